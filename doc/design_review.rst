@@ -1,0 +1,199 @@
+========================
+Pollux-DMP design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each worked concrete cases through the whole design for one kind of failure:
+ordinary operation, limits, errors and mode changes, and the budgets. Rows R1
+to R13 are their findings. Rows S1 to S6 are the cases of a second review of
+the plan, worked on paper. Each row held for the plan as it was reviewed, and
+its fix is part of the Pollux-DMP specification.
+
+Testbench runs are named by their ``+test=`` argument of the top-level
+testbench. The lock sweep of the reference model is ``make model-test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Idle deletion sat after the buffer, where the read port and the client
+       both move one word per tx_clk cycle. With the payload at +20 ppm and
+       tx_clk at -100 ppm the buffer gains about 94,000 words/s and overflows
+       0.34 ms after starting half full.
+     - serious
+     - Deletion moved to ``dmp_wr_pack`` on core_clk, driven by the write
+       side's fill. Insertion and the marker gaps stay on tx_clk.
+     - ``+test=ppm``: tx_clk at +100 and -100 ppm against the payload at -20
+       and +20 ppm over several marker periods, with no overflow, underrun or
+       Local Fault after lock
+   * - R2
+     - The throughput figure could not be measured. A full-bus burst reaches
+       1.99 blocks per cycle only over 100 cycles and adds 46.6 words, so it
+       must start near the bottom of the buffer, and the output had no figure.
+     - serious
+     - Two figures, ``blocks_per_core_cycle`` over a 100-cycle burst from the
+       low threshold and ``blocks_per_client_cycle`` over a sustained run,
+       held as goals of the top.
+     - ``+test=workload`` prints both figures and checks that the burst
+       causes no overflow
+   * - R3
+     - Block lock never locked. The verdict for a new offset arrives L cycles
+       after the slip, so slipping on every bad verdict walks past the true
+       offset.
+     - serious
+     - Verdicts of the L cycles after a slip are discarded, so a slip happens
+       at most every L + 1 cycles. L is 4, and the worst-case lock time is
+       stated.
+     - ``+test=lock`` from a sample of start offsets, within the stated time,
+       and ``make model-test`` over all 257
+   * - R4
+     - An all-idle stream passed a header-only test at offsets 64, 128 and 192
+       (and 58, 59), so relocking during idle usually locked 64 bits off.
+     - serious
+     - The good-block test checks every control block's type and characters
+       and the 64b/66b block order.
+     - ``+test=lock`` on an all-idle stream from the aliasing offsets, and
+       ``make model-test``
+   * - R5
+     - The plan drew its own SRAM abstract with 210 pins facing north, which
+       needs about 250 um per port against the 112 um available. The kit
+       already has a two-clock 64 x 64 memory with its pins on a 28 um edge.
+     - serious
+     - ``fakeregfile_64x64`` with our model from its LEF pins, upright in
+       mirrored pairs that share 5 um pin channels, about 100 um per port.
+     - Floorplan check (macro orientation and channels)
+   * - R6
+     - A Gray event count could step by two in one tx_clk cycle (SEC in two
+       codewords of one word) or jump to zero on a tx-side reset. The core
+       side then added a large wrapped difference and saturated the counter.
+     - serious
+     - One Gray count per codeword, stepping at most once per cycle and summed
+       on core_clk. Counts and their receiving copies are reset only by
+       ``rst_n``.
+     - ``+test=ecc`` with single errors in two codewords of one word, and
+       ``+test=resets`` with a tx-side reset in mid-traffic with counts not at zero
+   * - R7
+     - Nothing stopped the writer at a full buffer. A stopped tx_clk or a long
+       full-bus burst lapped the pointers, spliced packets and read a word
+       while it was written.
+     - serious
+     - The writer counts the words it has in flight and stops at 62. It drops
+       input up to the next start, idle or ordered set, ends the cut packet
+       with an error block and counts one overflow.
+     - ``+test=overflow``: tx_clk stopped and restarted mid-packet, and a
+       burst past full
+   * - R8
+     - A whole-block reset held the divider, so cfg_clk stopped and the
+       cfg_clk registers with synchronous reset were not reset. AXI ready
+       could stay 1 in reset and accept a write that was then lost.
+     - serious
+     - The divider is released first, so cfg_clk runs while its domain is
+       held. Ready, valid and ``irq`` are forced low by the asynchronous
+       reset, and ready waits for the register bus too. The order is divider,
+       cfg_clk domain, core_clk domain.
+     - ``+test=resets`` with ``rst_n`` in mid-traffic, AXI accesses and an
+       access in the first cycle after release, and the four-state reset
+       simulation
+   * - R9
+     - 640 ps of core_clk insertion over about 900 um at SS closes only with
+       SLVT clock buffers, the plan had no split between the levels, and the
+       top owns no horizontal layer over the partitions.
+     - serious
+     - Trunk on M6 in the south strip with SLVT buffers about every 100 um.
+       380 ps for the top and 240 ps for the partition. SLVT only through the
+       tree builder's buffer list.
+     - Insertion and skew script, per level and flat, at all corners
+   * - R10
+     - With the SRAM clocks matched to the partition's registers, the SRAM's
+       50 ps hold and 5% OCV on about 315 ps of unshared clock need 1 to 5
+       hold buffers on each of 5,500 SRAM inputs, over the top's 7% budget.
+     - serious
+     - SRAM ports are clocked about 80 ps (at FF) before the registers that
+       feed them, inside the 120 ps skew across levels.
+     - Flat hold at FF and the hold-buffer script per level
+   * - R11
+     - Nine SRAMs at 2 mW under each partition make about 4.5 W/mm2, and with
+       bumps 50 um apart the drop on this kit scales to 3.4 to 7% against a
+       2% share for the top.
+     - serious
+     - Split of 0.5% in the partition and 2.5% in the top, M5 and M6 straps
+       over the SRAM rows, the strip's grid sized first, bump pitch in the
+       integration notes.
+     - Sign-off ir at both levels
+   * - R12
+     - The ``cells`` setting at twice the estimates (68,000 for the
+       partition), with the size check at 1.5 times the setting, lets
+       synthesis reach 102,000 partition cells before the check fails.
+     - noted
+     - No change. The ceiling absorbs synthesis settings, which alone move the
+       count by half. The estimate is held by setting the sizing parameter at
+       the first synthesis and reporting cells against 34,000 and 30,000.
+     - First synthesis report and the cell counts in the run table
+   * - R13
+     - Minor arithmetic: 8 x 34,000 + 30,000 is 302,000, and 12 um channels
+       make the die 924 um long.
+     - minor
+     - Figures corrected, channels planned at 8 um.
+     - Floorplan check (channel width)
+   * - S1
+     - On an all-idle stream at offset 66 each candidate's header bit falls
+       on a one of a type byte, so all candidates read as four data blocks
+       and 64 of them declared lock. Offset 62 decodes as repeated starts and
+       also locked.
+     - serious
+     - Only candidates with a control block count towards lock, a start after
+       a start or a data block is bad, and a data run over 1600 blocks is
+       bad.
+     - ``+test=lock`` from offsets 62 and 66, and ``make model-test``
+   * - S2
+     - Reading on through a marker gap moved four words with no output slot,
+       losing 32 blocks of a packet per gap, and kept the fill from rising.
+     - serious
+     - The read pointer stops for the gap and the read pipeline holds its
+       words, so the fill rises and drives deletion.
+     - ``+test=markers``: no block lost across gaps in mid-packet, and the
+       fill rising by GAP words
+   * - S3
+     - A continuous Remote Fault stream has no idles to delete, so at
+       +20/-100 ppm the buffer overflows after about 0.7 ms, the drop waits
+       for a start that does not come, and the client then sees idles.
+     - serious
+     - Above the high threshold the second of two identical ordered sets is
+       deleted too, and a drop ends at the first start, idle or ordered set.
+     - ``+test=ppm`` with a Remote Fault stream, and ``+test=overflow`` with a
+       drop ending on an ordered set
+   * - S4
+     - Deleting on the present fill during a full-bus burst removed idles that
+       the client needed once the burst paused, and the buffer ran empty
+       inside the next packet.
+     - serious
+     - Deletion acts on the lowest fill of the last 256 core cycles, longer
+       than a burst and its pause. Thresholds derived from the burst, the
+       delays and the gaps give FILL_LOW 5 and FILL_HIGH 10.
+     - ``+test=workload`` with a burst and pause and no underrun, and
+       ``+test=ppm``
+   * - S5
+     - A tx-side reset zeroed the core side's copy of a Gray event count but
+       not the count, so the next comparison counted 37 old errors again and
+       could raise ``irq``.
+     - serious
+     - The copies follow the counts through all port resets, and both are
+       reset only by ``rst_n``.
+     - ``+test=resets``: tx-side reset after errors were counted and cleared,
+       with the counters checked unchanged
+   * - S6
+     - With client 3's clock not yet running at power-up, its tx registers
+       hold random values after ``rst_n``, so the core side counted false
+       events and used a random read pointer.
+     - serious
+     - A flag set by the asynchronously asserted tx reset synchronizer keeps
+       the core side in flush and the event receivers from counting until
+       that tx domain has left reset.
+     - ``+test=resets`` with ``tx_clk_3`` stopped through the release of
+       ``rst_n``

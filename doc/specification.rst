@@ -1,0 +1,1097 @@
+========================
+Pollux-DMP specification
+========================
+
+Pollux-DMP is the egress demapper of the line chip. Each of its eight ports
+takes the ODUflex (IMP) payload of one 400GE client from the OTN deframer,
+finds the 257b blocks in it, turns them back into 66b blocks and hands them to
+that client's PCS at the client rate. Marker insertion, RS-FEC and FEC-lane
+distribution stay in the client PCS.
+
+The block is built in ASAP7 for 1.475 GHz at the slow corner (SS, 0.63 V,
+100 C) as two levels. The port partition ``dmp_port`` is hardened once and
+placed eight times as ``u_port0`` to ``u_port7``. The top ``dmp_top`` holds the
+72 two-clock SRAMs of the rate buffers, the register file and the clocking.
+All clock-domain crossings are in the top, and each port of the partition is
+timed on one clock.
+
+The sizing parameter ``BLOCK_LANES`` (257b blocks per core cycle per port) is
+2 and is set in the package ``dmp_pkg`` at the first synthesis. At 1 a port
+carries a 200GE client on half-width buses. All widths then halve, while the
+word arithmetic of the rate buffer below stays the same. The ports, the
+registers and their bit orders are given in the Pollux-DMP interface.
+
+Data flow
+=========
+
+A payload word of 64 bytes arrives on ``pld<n>_data`` with its valid-byte
+count on ``pld<n>_bytes``. It carries the 257b block stream without scrambling
+and without alignment markers. The partition and the top handle it in these
+steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 8 62
+
+   * - Step
+     - Unit
+     - Level
+     - Clock
+     - Function
+   * - 1
+     - ``dmp_gearbox``
+     - port
+     - core
+     - Appends the valid bits to a residue, cuts 0, 1 or 2 257b blocks per
+       cycle at the block offset and hunts for block lock
+   * - 2
+     - ``dmp_transcode``
+     - port
+     - core
+     - Checks each candidate block for lock and, once locked, reverses the
+       256b/257b transcoding into four 66b blocks
+   * - 3
+     - ``dmp_wr_pack``
+     - port
+     - core
+     - Deletes idle blocks and repeated ordered sets while the write side's
+       fill is high, packs the rest into 8-block words and stops at a full
+       buffer
+   * - 4
+     - ``dmp_ecc_enc``
+     - port
+     - core
+     - Encodes each pair of 66b blocks as one (141,132) SEC-DED codeword, four
+       per word, and writes the word
+   * - 5
+     - ``dmp_rbuf``
+     - top
+     - core / tx
+     - Nine SRAMs per port, 64 words of 576 bits, with Gray pointers, fill
+       levels, the flush handshake and the event counts
+   * - 6
+     - ``dmp_ecc_dec``
+     - port
+     - tx
+     - Corrects single errors and flags double errors per codeword
+   * - 7
+     - ``dmp_rate_adapt``
+     - port
+     - tx
+     - Inserts idle blocks while the read side's fill is low, leaves the
+       marker gaps and drives eight 66b blocks per cycle on ``cli<n>_data``
+
+Idle deletion sits before the buffer because the read side has no spare
+bandwidth. The read port delivers one word per tx_clk cycle and the client
+takes one word per cycle, so a deletion after the buffer could not drain it
+when the payload runs faster than tx_clk. The write side needs about 0.53 words
+per core cycle and can write one.
+
+Gearbox
+-------
+
+The gearbox keeps a residue of fewer than 257 bits and appends the valid bits
+of each payload word to it, so it cuts blocks out of at most 768 bits. The
+block offset is the one true loop in the design. Each core cycle it adds the
+valid bits (8 times ``pld_bytes``, plus one bit for a slip while hunting) to
+the residue length and reduces the sum modulo 257, which also gives the number
+of blocks cut. The loop itself is an 11-bit add and a three-way select. Its
+result is registered in several copies, one for each slice of the shifter, and
+the shifter is pipelined behind it, so no path runs from the loop through the
+768-bit select in one cycle.
+
+Transcoder
+----------
+
+``dmp_transcode`` tests each candidate block against the lock rules below and
+reports a verdict to the gearbox. While the port hunts nothing is passed on.
+Once it is locked, each cycle it hands ``xc_count`` (0 to 8), ``xc_blocks``
+(valid 66b blocks packed from block 0, block 0 earliest) and the level
+``xc_locked`` to the write packer, all registered.
+
+Write packer and encoder
+------------------------
+
+``dmp_wr_pack`` applies the deletion and overflow rules of the rate buffer
+section and packs the remaining blocks in order into words of eight blocks. It
+writes at most one word per cycle. After lock is gained, after a flush and
+after an overflow drop it starts with a start, idle or ordered-set block, so
+the read side does not receive the middle of a packet. ``dmp_ecc_enc`` turns
+blocks 2k and 2k+1 of the word into codeword k and drives the 564-bit word on
+``wr_data``.
+
+Rate buffer
+-----------
+
+Each port's ``dmp_rbuf`` holds nine ``dmp_sram`` (the kit's
+``fakeregfile_64x64``, 64 words of 64 bits). SRAM i stores bits 64i+63 to 64i
+of the word. Bits 575 to 564 are spare and are written as 0 with mask 0. The
+write port is clocked from the core_clk tree and the read port from that
+port's tx_clk tree. The partition drives the SRAM pins straight from its
+boundary registers through the top's wiring, and ``rd_data`` comes straight
+from the SRAM outputs. The SRAM registers its read data, which it holds while
+``rd_en`` is low.
+
+The top converts the partition's 7-bit binary ``wr_ptr`` (64 words plus a wrap
+bit) to Gray code in a core_clk register and synchronizes it into tx_clk with
+two stages. The read pointer crosses the other way in the same manner.
+``wr_fill`` is the write pointer less the synchronized read pointer, and
+``rd_fill`` is the synchronized write pointer less the read pointer, each in a
+register on the clock of its side. A word is read only after its write has arrived
+through the Gray pointer, so no word is read in the cycle it is written. The
+overflow rule keeps the writer from overwriting an unread word.
+
+Decoder and rate adapter
+------------------------
+
+``dmp_ecc_dec`` checks the four codewords of each word read and reports SEC
+and DED per codeword. ``dmp_rate_adapt`` inserts idle blocks when the buffer
+runs low between packets, holds ``cli<n>_valid`` low in the marker gaps and
+sends Local Fault where the stream has nothing valid to give. From the read
+address (``rd_en`` and ``rd_addr`` registered in the partition, cycle 0) to
+``cli_data`` is at most six tx_clk cycles. The SRAM samples the address at
+edge 1, the partition registers the read data at edge 2, and ``cli_data`` is
+registered at edge 6 at the latest.
+
+Block lock
+==========
+
+The lock test looks at each candidate 257b block with the transcoding rules
+and the 64b/66b block order. The 66b sequence runs on across candidates.
+
+A candidate is **bad** when any of these holds:
+
+* its header bit is 0 and its four flag bits are all 1
+* the type nibble of its first control block is not one of 1, 4, 7, 8, 9, A,
+  B, C, D, E or F
+* a later control block carries an illegal type byte
+* a control block carries an illegal control character
+* a data block follows anything but a start or a data block
+* a terminate is followed by anything but a start, an idle block (type 0x1E)
+  or an ordered set (0x4B)
+* a start follows anything but a terminate, a block of type 0x1E or an ordered
+  set, so a start after a start or after a data block is bad
+* it makes a run of more than 1600 consecutive data blocks, which is longer
+  than a 12,800-byte frame
+
+A candidate that contains at least one control block and is not bad is
+**good**. A candidate of four data blocks (header bit 1) that breaks no rule is
+**neutral**. It neither counts towards lock nor is bad.
+
+While hunting, lock is declared after 64 consecutive good candidates. Neutral
+candidates neither reset nor advance the count. A bad candidate resets the
+count to 0 and slips the offset by one bit. The verdicts of the next L cycles
+after a slip are discarded, where L is the pipeline depth in core cycles from
+the offset register to the verdict. Those verdicts belong to candidates cut at
+the old offset. The order history and the data-run count start afresh with the
+first candidate at the new offset, whose first 66b block has no predecessor.
+
+While locked, lock is lost after 16 bad candidates within a window of 1024
+candidates. The window restarts every 1024 candidates, and good and neutral
+candidates count as candidates. A bad candidate passed on while locked leaves
+as four error blocks. On a loss the port raises the lock-loss event and hunts
+again from the current offset.
+
+Aliasing on an all-idle stream
+------------------------------
+
+An all-idle 257b block has ones only at bits 5, 66 to 69, 130 to 133 and 194 to
+197. Bit 5 is the low bit of the type nibble 0x1, and the others are the middle
+bits of the type byte 0x1E of blocks 1 to 3. The stream repeats every 257 bits,
+so a wrong offset sees the same candidate again and again. Worked through the
+rules, such a stream locks only at its true offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Offset
+     - Candidate decodes as
+     - Verdict
+   * - 64, 128, 192
+     - idle, data, data, data
+     - bad, because a data block follows an idle block
+   * - 62
+     - start, start, start, data
+     - bad, because a start follows a start
+   * - 66 (and 5, 67 to 69, 130 to 133, 194 to 197)
+     - four data blocks, since the header bit falls on a one of a type byte
+     - neutral, so not counted, and bad at the 401st candidate through the
+       data-run rule
+   * - any of the other 243 wrong offsets
+     - illegal flags, nibble, type byte or character, or a broken order
+     - bad at the first candidate
+
+A header-only test would have locked at 64, 128 and 192 (the idle structure
+repeats every 64 bits) and at 66. The reference model sweeps all 257 offsets
+(``make model-test``).
+
+Lock time
+---------
+
+In the worst case the hunt starts 256 slips away from the true offset. Each
+wrong offset costs L cycles of discarded verdicts and then the cycles up to
+its first bad verdict. The true offset costs L cycles and then 64 good
+candidates. While the payload brings at least one candidate every cycle, the
+worst-case lock time is
+
+   T = 256 (L + 1) + L + 64 + 400 N core cycles,
+
+where N counts the wrong offsets at which the stream gives only neutral
+candidates. Each of those needs 400 more candidates before the data-run rule
+marks it bad. Traffic whose wrong offsets are bad at their first candidate has
+N = 0 and locks within 257 L + 320 cycles. An all-idle stream has N = 13 and
+locks within 257 L + 5,520 cycles. At the full bus the gearbox cuts 1.99
+candidates per cycle on average, so the last two terms shrink to 33 and
+201 N. At lower input rates a cycle can pass without a candidate, and the
+terms after L stretch accordingly.
+
+L is 4 in the RTL (two gearbox stages, decode and check). The bounds are then
+1,348 cycles (0.91 us) for traffic and 6,548 cycles (4.44 us) for an all-idle
+stream, or 3,930 cycles (2.66 us) for an all-idle stream at the full bus.
+
+Transcoding and 66b blocks
+==========================
+
+The payload carries the 256b/257b transcoding of IEEE 802.3, clause 91.5.2.5,
+without scrambling. Bit 0 of a 257b block is its earliest bit on the payload.
+Bit 0 of a 66b block is its first sync-header bit. A data block has bit 0 at 0
+and bit 1 at 1, and a control block has bit 0 at 1 and bit 1 at 0. Payload bits
+are 65 to 2, and the type byte of a control block is bits 9 to 2 with its low
+bit at bit 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Header (bit 0)
+     - Bits
+     - Content
+   * - 1
+     - 256 to 1
+     - Four data blocks. Block j's 64 payload bits are 64j+64 to 64j+1.
+   * - 0
+     - 4 to 1
+     - Bit 1+j is 1 when block j is a data block and 0 when it is a control
+       block. At least one is 0.
+   * - 0
+     - 8 to 5
+     - Upper nibble (type bits 7 to 4) of the first control block's type byte
+   * - 0
+     - 256 to 9
+     - The four blocks' 64-bit payloads in order j = 0 to 3, with the first
+       control block's type byte left out (56 bits for that block)
+
+The upper nibble identifies the type byte uniquely, so the decoder restores
+it. The 400GE type bytes of IEEE 802.3, clause 82, that the port accepts are
+listed below. Control characters are 7 bits wide and start at bit 10 in the
+order C0 to C7. Any other type byte is illegal, including 0x2D, 0x33, 0x55
+and 0x66, which 400GE does not use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Type
+     - Block
+     - Accepted when
+   * - 0x1E
+     - C0 to C7 (idle or error)
+     - Each control character is Idle (0x00) or Error (0x1E)
+   * - 0x78
+     - S0, D1 to D7 (start)
+     - Always
+   * - 0x4B
+     - O0, D1 to D3 (ordered set)
+     - Always
+   * - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
+     - T0 to T7 (terminate after 0 to 7 data bytes)
+     - The control characters after the terminate are Idle (0x00)
+
+Three blocks are made by the port itself. As 66-bit numbers with bit 0 as the
+least significant bit they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Block
+     - Value
+     - Content
+   * - Idle
+     - 0x0_0000_0000_0000_0079
+     - Type 0x1E, all characters Idle
+   * - Error
+     - 0x0_F1E3_C78F_1E3C_7879
+     - Type 0x1E, all characters Error (0x1E)
+   * - Local Fault
+     - 0x0_0000_0000_0400_012D
+     - Type 0x4B, D1 = 0x00, D2 = 0x00, D3 = 0x01, O code 0x0, then zeros
+
+ECC
+===
+
+Each pair of 66b blocks is one extended Hamming (141,132) codeword. Its data
+bits d131 to d0 are block 2k+1 above block 2k, so d65 to d0 is block 2k.
+Codeword k occupies ``wr_data[141k+140:141k]`` and the same bits of the read
+word.
+
+The codeword positions are numbered 1 to 140. The positions that are powers of
+two (1, 2, 4 and so on up to 128) hold the check bits c0 to c7. The other 132
+positions hold d0 to d131 in ascending order, so d0 sits at position 3, d1 at
+5, d2 at 6, d3 at 7 and d4 at 9. Check bit cj is the XOR of the data bits whose
+position has bit j set. c8 is the XOR of all 132 data bits and c0 to c7. The
+stored codeword holds d131 to d0 in bits 131 to 0, c7 to c0 in bits 139 to 132
+(c0 at bit 132) and c8 in bit 140.
+
+The decoder recomputes c0 to c7 from the stored data, XORs them with the stored
+check bits to form the syndrome s, and XORs all 141 stored bits to form the
+overall parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Syndrome and parity
+     - Result
+   * - s = 0, parity 0
+     - Clean
+   * - parity 1, s from 1 to 140
+     - Single error at position s, corrected (SEC)
+   * - parity 1, s = 0
+     - Single error in c8, corrected (SEC)
+   * - parity 1, s above 140
+     - Double error (DED)
+   * - s not 0, parity 0
+     - Double error (DED)
+
+An injected single error flips d0 of codeword 0, which the decoder sees as
+s = 3 with parity 1 and corrects. An injected double error flips d0 and d1, so
+s = 3 XOR 5 = 6 with parity 0, a DED.
+
+Rate buffer and fill regulation
+===============================
+
+In the sizing below, a word is eight 66b blocks, which is one client cycle of
+data. The client reads one word per tx_clk cycle outside the marker gaps. At
+the client rate the payload brings 401.56 Gb/s of 257b blocks, which is 34.03
+valid bytes or 0.530 words per core cycle. At the full bus it brings 64 bytes,
+which is 512/257 = 1.99 blocks or 0.996 words per core cycle.
+
+Rules
+-----
+
+The write side deletes an idle block (type 0x1E, all characters Idle), or an
+ordered set identical to the block before it in the received stream, while
+the lowest ``wr_fill`` seen over the last 256 core cycles is above
+``FILL_HIGH``. A run of identical ordered sets therefore keeps its first one.
+Deleting on the lowest fill of a window, not on the present fill, keeps a
+passing input burst from deleting the idles that the client will need once
+the burst is over.
+
+The read side inserts idles while ``rd_fill`` is below ``FILL_LOW`` and the
+stream is between packets (after a terminate, idle or ordered set, before a
+start). It inserts a word of eight idle blocks at a time at the first block
+boundary between packets, so the blocks ahead of that boundary go out first
+and the rest of the word follows the idles. Words stay aligned to the client
+cycle.
+
+The client PCS inserts its alignment markers after this block. We leave room
+for them by holding ``cli<n>_valid`` low for the first GAP cycles of every
+period of PERIOD client cycles (reset values 4 and 81,920), counted from the
+tx side leaving reset. A 400GBASE-R marker group of eight 257b blocks comes
+once per 163,840 257b blocks (IEEE 802.3, clause 119), which is 32 66b blocks
+every 81,920 client cycles. During a gap the read pointer stops and the words
+already in the read pipeline are held, so the fill rises by GAP words and
+drives deletion on the write side.
+
+Delays
+------
+
+Each side sees the other side's pointer late and its own pointer a little
+late. These delays set the thresholds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Path
+     - Stages
+     - Effect at the client rate
+   * - Write pointer to ``rd_fill`` as the rate adapter uses it
+     - Gray register (one core cycle), two synchronizer stages (up to two tx
+       cycles), ``rd_fill`` register and the adapter's input register, up to
+       0.68 + 4 x 1.28 = 5.8 ns
+     - 4.5 written words not yet seen by the read side
+   * - Read pointer to ``wr_fill`` as the write packer uses it
+     - Gray register (one tx cycle), two stages (up to two core cycles),
+       ``wr_fill`` register and the packer's input register, up to
+       1.28 + 4 x 0.68 = 4.0 ns
+     - 3.1 read words not yet seen by the write side
+   * - Read side's reads to ``rd_fill``
+     - ``rd_ptr`` register, ``rd_fill`` register
+     - 2 reads not yet in ``rd_fill``
+   * - Write side's writes to ``wr_fill``
+     - write decision to ``wr_ptr`` (three cycles), ``wr_fill`` register,
+       input register
+     - writes of the last five cycles not yet in ``wr_fill``, 1.1 of them
+       already in ``wr_ptr``
+   * - Read address to ``cli_data``
+     - read pipeline, six tx cycles
+     - 6 words outside the buffer
+
+The words in the read pipeline have already left the buffer, so neither fill
+level includes them and the thresholds need not cover them. They add six
+cycles to the latency and are what the adapter holds through a gap.
+
+A given buffer content is therefore seen differently on each side. With reads
+and writes at the client rate, the read side sees ``rd_fill`` as the content
+less 4.5 plus 2, and the write side sees ``wr_fill`` as the content plus 3.1
+less 1.1. For its stop decision the write side adds the writes it still has in
+flight, so the figure it tests is the content plus 3.1.
+
+Payload at the port
+-------------------
+
+We size the buffer for this payload at each ``pld<n>`` port, which the
+testbench also follows:
+
+* Its mean is the client rate within 20 ppm. The marker gaps take another
+  4/81,920 = 48.8 ppm of the read slots.
+* It runs at most 64 bytes (one full-bus cycle, about one word) behind the
+  line of its mean rate.
+* It runs at most 2,997 bytes ahead of that line, which is a full-bus burst of
+  100 core cycles, and is back on the line within 250 core cycles of leaving
+  it. A burst of 100 cycles needs 88 cycles without payload to return.
+
+Low threshold
+-------------
+
+At the start of each packet ``rd_fill`` is at least ``FILL_LOW``, since
+otherwise the adapter would still be inserting idles. Inside the packet the
+read side cannot insert, so ``FILL_LOW`` must cover everything that can lower
+what it sees before the packet ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Term
+     - Words
+   * - Reads issued that ``rd_fill`` does not yet include
+     - 2
+   * - Payload behind its mean line (64 bytes)
+     - 1
+   * - Word quantization of the writer, which completes a word every one or two
+       core cycles, and drift over the longest packet (120 ppm of 200 words is
+       0.02)
+     - 1
+   * - One word present to read
+     - 1
+   * - ``FILL_LOW``
+     - **5**
+
+The 4.5 words still in the synchronizer are in the buffer but not in
+``rd_fill``, so the buffer holds about 5 less 2 plus 4.5 = 7.5 words when
+insertion stops. The write side sees that floor as ``wr_fill`` = 9.5.
+
+High threshold
+--------------
+
+Deletion holds the lowest ``wr_fill`` of the window at ``FILL_HIGH``, which is
+a buffer content of ``FILL_HIGH`` less 2. To keep insertion and deletion from
+working on one floor, that content must lie above the 7.5 words of the
+insertion floor, so ``FILL_HIGH`` is at least 9.5, which gives **10**.
+
+The set point of the buffer is therefore about 8 words, seen as ``rd_fill`` 5
+by the read side and ``wr_fill`` 10 by the write side. The latency from a
+write to the client is about 8 plus 6 = 14 tx cycles and the write pipeline.
+
+Full-bus burst
+--------------
+
+A full-bus burst must not reach the stop level of the overflow rule, where the
+write side's figure (the content plus 3.1) is 62, so the content must stay at
+or below 57.9 words. In 100 core cycles (67.8 ns) the burst writes 99.6 words
+while 53.0 are read at tx_clk less 100 ppm, a gain of 46.6 words. A marker gap
+inside the burst stops 4 reads, which makes 50.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Burst of 100 cycles starting at
+     - Floor
+     - Peak
+     - Peak with a gap
+     - Room left, without / with a gap
+   * - the low threshold, ``FILL_LOW`` 5
+     - 7.5
+     - 54.1
+     - 58.1
+     - 3.8 / -0.2
+   * - the high threshold, ``FILL_HIGH`` 10
+     - 8.0
+     - 54.6
+     - 58.6
+     - 3.3 / -0.7
+   * - a low threshold of 8
+     - 10.5
+     - 57.1
+     - 61.1
+     - 0.8 / -3.2
+   * - a high threshold of 16
+     - 14.0
+     - 60.6
+     - 64.6
+     - -2.7 / -6.7
+
+The buffer holds a 100-cycle burst from either floor with more than three
+words to spare. A marker gap inside the burst takes four of them, so a burst
+that meets a gap is held up to 98 cycles, and a longer one ends in an overflow
+episode. We accept this, because one threshold lower would take the word that
+covers the payload's lag. Thresholds of 8 and 16 would not do. With 8 the
+testbench's burst has under one word to spare even without a gap, and with 16
+a burst that arrives while deletion holds the floor reaches the stop level
+without any gap.
+
+The window of 256 core cycles is longer than a burst and its return (100 plus
+88 cycles) and the write side's view delay (6 cycles), so a burst's idles are
+not deleted for it. A burst of 100 cycles thus leaves the regulation
+untouched.
+
+The clock offsets set how much deletion and insertion have to do. With the
+payload at +20 ppm and tx_clk at -100 ppm the write side must delete up to
+20 + 100 + 48.8 = 168.8 ppm of the blocks, one in about 5,900. With the payload
+at -20 ppm and tx_clk at +100 ppm the read side inserts up to
+100 + 20 - 48.8 = 71.2 ppm. Over a window or a packet either drift is under
+0.03 words, which the quantization word above covers. A marker gap lifts the
+floor by 4 words, which deletion removes after the window when the payload is
+fast. When it is slow, the removed idles are inserted again later, which costs
+nothing but counts.
+
+Overflow
+--------
+
+The write side adds to ``wr_fill`` the words it has decided to write that
+``wr_fill`` does not yet include. When a word is ready and that sum is 62 or
+more, the word is not written. Since the writer counts the words in flight, nothing
+overwrites an unread word, and the synchronizer delay of the read pointer only
+makes the fill look higher. The two words below 64 are spare. The port then
+drops its input up to the next start, idle or ordered-set block at which the
+sum is below 62 again, writes an error block as the first block after the drop
+and raises ``ev_overflow`` once for the episode. The error block ends the cut
+packet. Words dropped by a flush are not overflows.
+
+Throughput
+==========
+
+At 64 valid bytes every cycle the gearbox cuts 512/257 = 1.992 blocks per
+core cycle, which is more than the client drains. A full-bus burst is
+therefore bounded by the buffer headroom derived above, and the sustained
+input is the client rate. The output carries eight 66b blocks in every client
+cycle outside the marker gaps.
+
+The workload run of the testbench (``+test=workload``) measures both figures,
+and the sign-off limits of the top hold them as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Figure
+     - Goal
+     - Measurement
+   * - ``blocks_per_core_cycle``
+     - 1.99
+     - After lock, with the payload at -20 ppm and tx_clk at +100 ppm so that
+       insertion holds the fill at the low threshold, the testbench drives 100
+       full-bus cycles of packet traffic and then pauses 88 cycles. It counts
+       the 257b blocks whose last bit arrived in the burst and whose four 66b
+       blocks all reach ``cli<n>_data`` in order, and divides by 100. It
+       expects 199 or 200 blocks and no overflow.
+   * - ``blocks_per_client_cycle``
+     - 8
+     - Over a sustained run after lock that spans several marker periods (the
+       testbench shortens PERIOD through the MARKER register), it counts the
+       66b blocks of every word with ``cli<n>_valid`` high, inserted idles
+       included and Local Fault excluded, and divides by the tx_clk cycles
+       outside the marker gaps.
+
+The run prints each as a line ``FIGURE blocks_per_core_cycle`` or ``FIGURE
+blocks_per_client_cycle`` followed by the value.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 22 12 11 12 10 20
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period (SDC)
+     - Uncertainty setup / hold
+     - Insertion
+     - Reaches
+   * - ``core_clk``
+     - pin ``core_clk`` (west) through the test clock mux
+     - 1.475 GHz
+     - 677.97 ps
+     - 20 / 8 ps
+     - 640 ps
+     - partitions' core side, SRAM write ports, register bus and stations
+   * - ``cfg_clk``
+     - core_clk divided by two in ``dmp_clkrst``
+     - 737.5 MHz
+     - 1355.93 ps
+     - 40 / 8 ps
+     - 760 ps
+     - AXI slave and register file at the west end
+   * - ``tx_clk_0`` to ``tx_clk_7``
+     - pins ``tx_clk_<n>`` (south) through the test clock mux
+     - 781.25 MHz within 100 ppm
+     - 1279.87 ps (at +100 ppm)
+     - 38 / 8 ps
+     - 640 ps
+     - partition n's ``tx_clk``, its nine SRAM read ports and its read side in
+       the top
+   * - ``scan_clk``
+     - pin ``scan_clk`` (west)
+     - 250 MHz
+     - 4000 ps
+     - 100 / 8 ps
+     -
+     - all registers in shift
+
+The tx clocks are asynchronous to core_clk and to each other. cfg_clk is
+synchronous to core_clk, with timed paths both ways. Skew is at most 60 ps
+within a partition and 120 ps across levels.
+
+There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, the test clock muxes put ``scan_clk`` on all trees, and
+the SDC defines only ``scan_clk``. In the partition's SDC the clocks are
+``core_clk`` and ``tx_clk`` in ``func`` and ``scan_clk`` on both clock ports in
+``shift``. ``test_mode`` changes only while the clocks are stopped, so the
+clock muxes are static.
+
+Clock structure
+---------------
+
+core_clk enters at the west and must reach the east end within 640 ps of
+insertion delay at the slow corner. Of this, at most 380 ps belongs to the
+top's trunk and branches and at most 240 ps to the tree inside the partition.
+The top owns no horizontal layer over the partitions, so a scripted trunk runs
+on M6 in the south strip with SLVT buffers about every 100 um. It taps off
+balanced branches to the eight partitions, the eight SRAM rows and the west
+end. SLVT reaches the clock tree only through the tree builder's buffer list.
+
+The SRAM ports are clocked about 80 ps (at FF) before the registers that feed
+them. This covers the SRAM's 50 ps hold requirement with setup slack the
+write path can afford, and stays inside the 120 ps skew across levels. The
+read ports are placed early on their tx_clk tree in the same way.
+
+cfg_clk comes from a divider register with asynchronous reset, followed by a
+``dmp_clkmux`` that selects ``scan_clk`` in test mode. The SDC creates the
+generated clock on the mux output, not on the divider register. The divider is
+clocked from a tap of the core_clk tree chosen so that cfg_clk arrives at its
+registers together with core_clk at the west-end registers they exchange data
+with. Each core_clk and tx_clk tree starts at a ``dmp_clkmux`` as well.
+
+Each tx_clk tree starts at its south pin and reaches the partition's
+``tx_clk`` pin and the nine read ports. Our insertion and skew script measures
+these figures at every corner from flat timing and holds them at the slow
+corner.
+
+Clock-domain crossings
+======================
+
+Every crossing is in the top and uses one of five schemes. In a Gray pointer
+synchronizer, a Gray-coded value that changes by at most one bit per source
+cycle passes two ``dmp_sync`` stages. A level synchronizer passes a level that
+stays put far longer than the two stages take. In a qualified handshake the
+source holds its data still and flips a request toggle, which is
+synchronized. The destination takes the data when it sees the toggle change
+and returns the toggle, and only then may the source change the data. A
+Gray event count is a 4-bit Gray counter in the source domain, stepping at
+most once per cycle, that the destination synchronizes, converts and
+differences. A reset synchronizer (``dmp_rstsync``) asserts at once and
+releases after its stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 13 13 42
+
+   * - Signal (per port unless noted)
+     - From
+     - To
+     - Scheme
+   * - Write pointer, 7 bits
+     - core_clk
+     - tx_clk_n
+     - Gray pointer synchronizer
+   * - Read pointer, 7 bits
+     - tx_clk_n
+     - core_clk
+     - Gray pointer synchronizer
+   * - SRAM words
+     - core_clk
+     - tx_clk_n
+     - no synchronizer, since a word is read only after its write is seen
+       through the write pointer
+   * - ``lock`` to ``rd_lock``
+     - core_clk
+     - tx_clk_n
+     - level synchronizer
+   * - Core flush request and its acknowledge
+     - core_clk
+     - tx_clk_n
+     - level synchronizers, four-phase
+   * - Tx flush request and its acknowledge
+     - tx_clk_n
+     - core_clk
+     - level synchronizers, four-phase
+   * - Tx side held by ``rst_n`` (flag of the tx reset synchronizer)
+     - tx_clk_n
+     - core_clk
+     - level synchronizer
+   * - CTRL.TX_RST
+     - core_clk
+     - tx_clk_n
+     - level synchronizer, then the tx reset
+   * - STATUS.TX_FLUSH
+     - tx_clk_n
+     - core_clk
+     - level synchronizer
+   * - FILL_LOW, PERIOD, GAP (28 bits)
+     - core_clk
+     - tx_clk_n
+     - qualified handshake
+   * - ``ev_sec`` and ``ev_ded`` per codeword, ``ev_underrun``,
+       ``ev_idle_inserted`` (ten counts)
+     - tx_clk_n
+     - core_clk
+     - Gray event counts
+   * - ``rst_n``
+     - pin
+     - each domain
+     - reset synchronizer
+   * - AXI requests and responses to the register bus (global)
+     - cfg_clk
+     - core_clk
+     - synchronous, registers on both sides
+   * - Station interrupt levels to ``irq`` (global)
+     - core_clk
+     - cfg_clk
+     - synchronous, registers on both sides
+
+An event that can happen in several codewords of one word has one Gray count
+per codeword, so each count steps at most once per cycle. core_clk is faster
+than any tx_clk, so each receiver sees small steps, well inside the 4-bit
+range, and sums the deltas of one kind into the port's counter. The Gray counts and their receiving copies
+are reset only by ``rst_n``, never by a port's own reset, and a receiver keeps
+following its count through every port reset. While the synchronized flag
+says the tx side is held by ``rst_n``, and for two cycles after, a receiver
+copies the synchronized value without counting.
+
+A Gray pointer may change by more than one step only while the other side
+holds its fill level at zero, or the other side can capture a mixed value for
+a cycle. A side that enters a flush therefore keeps its Gray register at its
+last value until it sees the acknowledge, and sets it to zero only then.
+
+Floorplan
+=========
+
+The outlines below are the plan. The partition's outline is fixed after the
+first synthesis from 62% utilization, and the die follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Planned size
+     - Contents
+   * - Die
+     - about 900 x 145 um (6.2:1)
+     - between the OTN deframer to the north and the client PCS to the south
+   * - West end
+     - about 40 um wide
+     - AXI slave and register file, divider, test clock control, reset
+       synchronizers, the west pins
+   * - North rows
+     - about 5 um
+     - input port buffers, each ``pld<n>_*`` pin above partition n
+   * - Partitions
+     - about 100 x 100 um each
+     - ``u_port0`` to ``u_port7`` west to east in a row along the north edge,
+       with 8 um channels (the limit is 12 um)
+   * - South strip
+     - about 40 um tall
+     - under each partition its nine SRAMs, ``dmp_rbuf``, ``dmp_port_csr``,
+       output port buffers and ``tx_clk_<n>`` pin
+
+The length adds up as 40 + 8 x 100 + 7 x 8 = 896 um. The SRAMs (8.36 by 28 um)
+stand upright in mirrored pairs, so that each pair's west-edge pins face a
+shared channel of about 5 um. Four pairs and one single take
+9 x 8.36 + 5 x 5 = 100 um, the width of a partition.
+
+The partition's north edge carries the 519 payload pins. Its south edge carries
+the rate-buffer, client, tx clock and register-bus pins, about 1,750 of them,
+on M3 and M5. The partition routes up to M6 and the top up to M7. The SRAMs
+block M1 to M4, so the strip routes over them on M5 to M7. M8 and M9 carry
+power. Our floorplan check holds utilization, keep-outs, pin sides, macro
+orientation, channels and routing layers.
+
+Power
+=====
+
+The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M5 and M6 straps over the SRAM rows, M7 straps over the
+partitions and the strip, and an M8 and M9 mesh that carries the current along
+the block. The supply enters at bumps on M9, whose locations the sign-off
+configuration names and whose pitch the integration notes give.
+
+The 3% static drop per rail (18.9 mV at 0.63 V) is split into 0.5% (3.2 mV)
+inside the partition and 2.5% (15.8 mV) in the top, because the drops of the
+two levels add. Each SRAM counts exactly 2 mW. The view of
+``fakeregfile_64x64`` that power analysis reads is a copy made at run time
+without the kit's internal power tables, and the limits add the 2 mW to each
+instance. Nine SRAMs under each partition make 18 mW in a strip of about
+100 x 40 um, about 4.5 W/mm2, so the strip's grid and bumps are sized first.
+
+Scan
+====
+
+Both levels are fully scanned with 16 chains. Chain k at the top starts at
+``scan_in[k]``, passes through chain k of all eight partitions from west to
+east, collects the top's own registers on the way back and ends at
+``scan_out[k]``. A lockup latch ends every partition chain and sits at every
+change of clock tree within a level, because the partitions' trees differ. No
+chain ends on the first stage of a synchronizer. Every clock gate takes
+``scan_en`` on its test enable.
+
+The RTL carries the scan ports with ``scan_out`` tied to 0. The flow swaps the
+flops for scan flops after the floorplan and stitches the chains by location
+after a first global placement, since the tools have no scan insertion for
+ASAP7.
+
+Partition port budgets
+======================
+
+The partition's budgets are taken relative to the mean clock arrival at its
+registers. Each is the top's budget, or the requirement of the SRAM or top
+register at the far end, plus the top's share of the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 11 11 44
+
+   * - Ports
+     - Clock
+     - Max
+     - Min
+     - Derivation
+   * - ``pld_data``, ``pld_bytes``
+     - core
+     - input 340 ps
+     - input 20 ps
+     - Top input 260 ps plus up to 80 ps through the north buffer row. At
+       least one buffer (20 ps) for hold.
+   * - ``cli_data``, ``cli_valid``
+     - tx
+     - output 580 ps
+     - output 0 ps
+     - Top output 500 ps plus 80 ps through the strip's output buffers. No
+       credit for hold.
+   * - ``wr_en``, ``wr_addr``, ``wr_data``
+     - core
+     - output 250 ps
+     - output -30 ps
+     - SRAM setup 50 ps plus 120 ps of wire and buffers to the SRAM pins plus
+       the 80 ps early SRAM clock. For hold, the 50 ps SRAM hold less the
+       80 ps early clock.
+   * - ``rd_en``, ``rd_addr``
+     - tx
+     - output 250 ps
+     - output -30 ps
+     - As for the write port
+   * - ``wr_ptr``, ``lock``, core events
+     - core
+     - output 250 ps
+     - output 0 ps
+     - 200 ps of wire and buffers to a register in the strip plus its 50 ps
+       setup
+   * - ``rd_ptr``, tx events
+     - tx
+     - output 250 ps
+     - output 0 ps
+     - As for the core outputs
+   * - ``rd_data``
+     - tx
+     - input 330 ps
+     - input 150 ps
+     - SRAM clock-to-output 218 ps at typical plus 10% (240 ps), 170 ps of
+       wire, less the 80 ps early clock. For hold 218 ps less 10% (196 ps),
+       34 ps of wire, less 80 ps.
+   * - ``wr_fill``, ``wr_flush``, core ``cfg_*``, ``core_rst_n``
+     - core
+     - input 200 ps
+     - input 20 ps
+     - Clock-to-output of the top's register (50 ps) plus 150 ps of wire. At
+       least 20 ps at the fast corner.
+   * - ``rd_fill``, ``rd_flush``, ``rd_lock``, tx ``cfg_*``, ``tx_rst_n``
+     - tx
+     - input 200 ps
+     - input 20 ps
+     - As for the core inputs
+
+The SRAM figures rest on the kit's typical-only timing view and are estimates.
+The top's own budgets are listed in the Pollux-DMP interface and held by the
+sign-off limits of the top.
+
+Errors and faults
+=================
+
+Local Fault
+-----------
+
+A port sends Local Fault ordered sets, eight per word with ``cli<n>_valid``
+high outside the gaps, while ``rd_lock`` is 0, while ``rd_flush`` is 1 and
+while its buffer is empty inside a packet, as ITU-T G.709 asks of an Ethernet
+demapper. The read pipeline stops while Local Fault is sent, so words left in
+the buffer wait. When the fault ends, a packet that it cut is closed with an
+error block, and the read side inserts idles between packets until the fill
+reaches ``FILL_LOW``. The write side starts again after lock with a start,
+idle or ordered-set block.
+
+Underrun
+--------
+
+When the buffer is empty inside a packet (after a start, before its
+terminate) while ``rd_lock`` is 1 and the port is not in a flush, the read
+side sends Local Fault ordered sets in place of the missing words and raises
+``ev_underrun`` once for the episode. When data resumes the packet is closed
+with an error block, so the client discards it. A lock loss that empties the
+buffer before ``rd_lock`` falls can count one underrun.
+
+Double error
+------------
+
+A codeword with a double error has both of its 66b blocks replaced by error
+blocks, and ``ev_ded`` is raised for that codeword. A corrected single error
+raises ``ev_sec`` for its codeword and passes the corrected blocks.
+
+Resets
+======
+
+``rst_n`` is asynchronous at the west pin and is synchronized into each domain.
+Every functional register uses a synchronous reset, because ASAP7's scan flops
+have none, and only the reset synchronizers and the divider use asynchronous
+flops. In test mode the synchronizer outputs follow ``rst_n`` through a mux, so
+scan controls them.
+
+Whole block
+-----------
+
+When ``rst_n`` falls, every reset synchronizer asserts at once. The AXI ready
+and valid outputs and ``irq`` are forced low from that moment, and each tx
+reset synchronizer raises its flag that the tx side is held. The divider is
+held, so cfg_clk stops while ``rst_n`` is low.
+
+When ``rst_n`` rises the domains are released in this order:
+
+#. The divider, after two core_clk cycles, so cfg_clk runs while its domain is
+   still held.
+#. The cfg_clk domain, after at least four cfg_clk cycles of running clock.
+#. The core_clk domain (register bus, stations, the ports' core side and the
+   write side of each rate buffer), after the cfg_clk domain.
+#. Each tx_clk domain two cycles after ``rst_n`` rises, on its own clock and
+   independently of the others. A tx_clk that is not running keeps its tx side
+   held.
+
+Each port then completes its flush handshakes in both directions before
+either side leaves flush. A port whose tx_clk is not running keeps its core
+side in flush, with no writes and no events counted, until tx_clk runs and the
+tx reset ends.
+
+The cfg_clk domain has no reset of its own besides ``rst_n``. Its place in the
+order ensures that its registers see at least four reset edges of a running
+clock.
+
+Port core side
+--------------
+
+CTRL.CORE_RST holds the port's core side in reset until software writes it
+back to 0. The gearbox, transcoder, write packer and encoder are reset, the
+write pointer goes to 0 and the core side raises its flush request. The port's
+register station is not reset, so its registers and counters keep their
+values and stay accessible. Lock drops without a lock-loss event. The tx side
+sends Local Fault, and the words left in the buffer are discarded. After the
+reset and the flush the gearbox hunts from offset 0.
+
+Port tx side
+------------
+
+CTRL.TX_RST, synchronized to tx_clk, holds the port's tx side in reset. The
+decoder and rate adapter are reset, ``cli<n>_valid`` is 0, the read pointer
+goes to 0 and the tx side raises its flush request. The core side keeps its
+lock. It stops writing and drops its blocks while it acknowledges, and resumes
+at the next start, idle or ordered-set block after the flush. The tx-side
+copies of FILL_LOW, PERIOD and GAP sit in the top and are reset only by
+``rst_n``, so they keep the values software wrote.
+
+Flush handshake
+---------------
+
+Each side that is reset raises a flush request level, which crosses to the
+other side through a level synchronizer. The four phases are:
+
+#. The requesting side, in reset, raises its request. From then on it writes
+   or reads nothing, and its fill level is held at 0.
+#. The other side sees the request, stops writing or reading, sets its pointer
+   to 0, holds its fill level at 0 and raises its acknowledge.
+#. The requester sees the acknowledge, sets its Gray pointer register to 0 and,
+   once its own reset has ended, lowers its request in a later cycle.
+#. The other side sees the request fall, lowers its acknowledge and leaves
+   flush. The requester leaves flush when it sees the acknowledge fall.
+
+While a side is in flush (own reset, own request pending, or acknowledging
+the other's request) its pointer is 0, its fill level is 0 and its
+``wr_flush`` or ``rd_flush`` is 1. STATUS.CORE_FLUSH and STATUS.TX_FLUSH show
+the two levels. After ``rst_n`` both handshakes run at the same time.
+
+What the ports accept
+---------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Port
+     - ``rst_n``
+     - Port core-side reset
+     - Port tx-side reset
+   * - AXI
+     - Ready and valid low until the cfg_clk and core_clk domains are both out
+       of reset. A request held from before is accepted in the first cycle
+       after.
+     - Accepted throughout
+     - Accepted throughout
+   * - ``pld<n>``
+     - Ignored until the core side is out of reset and out of flush. The first
+       word after that is the first that the gearbox takes.
+     - As for ``rst_n``
+     - Taken by the gearbox throughout. Blocks are dropped until the flush
+       ends and the next start, idle or ordered set arrives.
+   * - ``cli<n>``
+     - ``cli<n>_valid`` low until the tx side leaves reset and through the
+       first GAP cycles after, since a period starts with its gap. Valid then
+       rises with Local Fault.
+     - Local Fault with valid high, until lock returns and the fill reaches
+       ``FILL_LOW``
+     - As for ``rst_n``. Local Fault until the flush ends, then idles until
+       the fill reaches ``FILL_LOW``.
