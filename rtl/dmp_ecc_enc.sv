@@ -1,0 +1,132 @@
+// SEC-DED encoder and rate-buffer write port. Each pair of 66b blocks becomes one
+// (141,132) codeword, four to a word. The check bits are registered with the data in a
+// first stage, and the word, its address and the pointer after it are registered at the
+// partition boundary in the second. An injection request flips data bit 0 (single) or
+// bits 0 and 1 (double) of codeword 0 in the next word written after the request's cycle.
+module dmp_ecc_enc
+  import dmp_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 scan_en,
+  input  logic                 wr_flush,
+  input  logic                 word_valid,
+  input  logic [CLI_BITS-1:0]  word_blocks,
+  input  logic [5:0]           word_address,
+  input  logic [6:0]           word_pointer,
+  input  logic                 cfg_inject_single,
+  input  logic                 cfg_inject_double,
+  output logic                 wr_en,
+  output logic [5:0]           wr_addr,
+  output logic [WORD_BITS-1:0] wr_data,
+  output logic [6:0]           wr_ptr
+);
+
+  logic clear;
+
+  assign clear = !core_rst_n || wr_flush;
+
+  // Check bits
+
+  logic [CODEWORDS-1:0][8:0] check;
+  logic                      coded_clock;
+  logic                      coded_valid;
+  logic [CLI_BITS-1:0]       coded_blocks;
+  logic [CODEWORDS-1:0][8:0] coded_check;
+  logic [5:0]                coded_address;
+  logic [6:0]                coded_pointer;
+
+  for (genvar k = 0; k < CODEWORDS; k++) begin : code
+    dmp_ecc_check u_check (
+      .data  (word_blocks[132*k +: 132]),
+      .check (check[k])
+    );
+  end
+
+  dmp_icg u_coded_gate (
+    .clk         (core_clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (coded_clock)
+  );
+
+  always_ff @(posedge coded_clock) begin
+    coded_blocks  <= word_blocks;
+    coded_check   <= check;
+    coded_address <= word_address;
+    coded_pointer <= word_pointer;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear)
+      coded_valid <= 1'b0;
+    else
+      coded_valid <= word_valid;
+  end
+
+  // Error injection
+  // A request in the cycle before a write lands in that write, a request during a write
+  // waits for the next one.
+
+  logic                                    writing;
+  logic                                    single_pending;
+  logic                                    double_pending;
+  logic                                    flip_first;
+  logic                                    flip_second;
+  logic [CODEWORDS-1:0][CODEWORD_BITS-1:0] codeword;
+
+  assign writing     = coded_valid && !wr_flush;
+  assign flip_first  = single_pending || double_pending || cfg_inject_single || cfg_inject_double;
+  assign flip_second = double_pending || cfg_inject_double;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      single_pending <= 1'b0;
+      double_pending <= 1'b0;
+    end else if (writing) begin
+      single_pending <= 1'b0;
+      double_pending <= 1'b0;
+    end else begin
+      single_pending <= single_pending || cfg_inject_single;
+      double_pending <= double_pending || cfg_inject_double;
+    end
+  end
+
+  for (genvar k = 0; k < CODEWORDS; k++) begin : word
+    if (k == 0) begin : injected
+      assign codeword[k] = {coded_check[k], coded_blocks[131:2], coded_blocks[1] ^ flip_second, coded_blocks[0] ^ flip_first};
+    end else begin : plain
+      assign codeword[k] = {coded_check[k], coded_blocks[132*k +: 132]};
+    end
+  end
+
+  // Write port
+
+  logic data_clock;
+
+  dmp_icg u_data_gate (
+    .clk         (core_clk),
+    .enable      (writing),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    wr_data <= codeword;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      wr_en   <= 1'b0;
+      wr_addr <= '0;
+      wr_ptr  <= '0;
+    end else begin
+      wr_en <= writing;
+      if (writing) begin
+        wr_addr <= coded_address;
+        wr_ptr  <= coded_pointer;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,380 @@
+// Read side of the rate buffer: reads words, paces them out to the client and leaves
+// the alignment-marker gaps. The read pipeline (SRAM output and three decoder stages) feeds
+// a held word, which stops in a gap, under Local Fault and while idles are inserted. Words
+// in the pipeline wait behind it and only empty stages fill, and no read is made in a gap
+// or under Local Fault, so the read pointer stops and the fill level rises.
+// Idles go in eight at a time at the first block boundary between packets of a held word:
+// the blocks before it go out now, then idle words while the fill stays under the low
+// mark, then the rest of the word behind idles. Word alignment is kept, so no shifter is
+// needed. A missing word inside a packet sends Local Fault, and so do lost lock and
+// flush, and the packet is closed with an error block when data resumes.
+module dmp_rate_adapt
+  import dmp_pkg::*;
+(
+  input  logic                  tx_clk,
+  input  logic                  tx_rst_n,
+  input  logic                  scan_en,
+  input  logic                  rd_flush,
+  input  logic                  rd_lock,
+  input  logic [6:0]            rd_fill,
+  input  logic [6:0]            cfg_fill_low,
+  input  logic [16:0]           cfg_marker_period,
+  input  logic [3:0]            cfg_marker_gap,
+  output logic                  rd_en,
+  output logic [5:0]            rd_addr,
+  output logic [6:0]            rd_ptr,
+  output logic                  read_load,
+  output logic                  check_load,
+  output logic                  decode_load,
+  input  logic [CLI_BITS-1:0]   word_blocks,
+  input  logic [CLI_BLOCKS-1:0] word_inside,
+  input  logic                  word_first_resume,
+  output logic [CLI_BITS-1:0]   cli_data,
+  output logic                  cli_valid,
+  output logic                  ev_underrun,
+  output logic                  ev_idle_inserted
+);
+
+  localparam int LANES = CLI_BLOCKS;
+
+  localparam logic [65:0] IDLE_BLOCK  = {56'h0, 8'h1E, 2'b01};
+  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
+  localparam logic [65:0] FAULT_BLOCK = {28'h0, 4'h0, 8'h01, 8'h00, 8'h00, 8'h4B, 2'b01};
+
+  // One flop per phase. FIRST shows a new word (or its blocks before the split), WAIT
+  // shows idles, SECOND shows the blocks from the split on.
+  localparam int FIRST  = 0;
+  localparam int WAIT   = 1;
+  localparam int SECOND = 2;
+
+  typedef logic [LANES-1:0][65:0] lanes_t;
+
+  logic clear;
+
+  assign clear = !tx_rst_n || rd_flush;
+
+  // Inputs
+
+  logic [6:0] fill_seen;
+  logic       lock_seen;
+  logic       fault;
+  logic       fault_next;
+  logic       low;
+
+  // Local Fault for lost lock or flush comes a cycle after lock is registered, so that the
+  // stall a cycle ahead comes from a register too.
+  assign fault_next = !lock_seen || rd_flush;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      fill_seen <= '0;
+      lock_seen <= 1'b0;
+      fault     <= 1'b1;
+    end else begin
+      fill_seen <= rd_fill;
+      lock_seen <= rd_lock;
+      fault     <= fault_next;
+    end
+  end
+
+  assign low = (fill_seen < cfg_fill_low);
+
+  // Marker gaps
+  // The gap takes the first G cycles of every period of P cycles. The count runs from 1 to
+  // P two cycles ahead of the output, so the gap of the next cycle is a register too. Its
+  // upper bits step on a carry that was registered a cycle early, to keep the increment
+  // short.
+
+  logic [5:0]  marker_low;
+  logic [10:0] marker_high;
+  logic [16:0] marker_count;
+  logic        low_at_top;
+  logic        marker_wrap;
+  logic        in_gap;
+  logic        in_gap_next;
+
+  assign marker_count = {marker_high, marker_low};
+  assign marker_wrap  = (marker_count >= cfg_marker_period);
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n || marker_wrap) begin
+      marker_low  <= 6'd1;
+      marker_high <= '0;
+      low_at_top  <= 1'b0;
+    end else begin
+      marker_low <= marker_low + 6'd1;
+      low_at_top <= (marker_low == 6'd62);
+      if (low_at_top)
+        marker_high <= marker_high + 11'd1;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      in_gap_next <= 1'b1;
+      in_gap      <= 1'b1;
+    end else begin
+      in_gap_next <= (marker_count <= 17'(cfg_marker_gap));
+      in_gap      <= in_gap_next;
+    end
+  end
+
+  // Held word
+
+  logic [2:0]       phase;
+  lanes_t           held_blocks;
+  logic             held_valid;
+  logic             held_fault;
+  logic             held_split;
+  logic [LANES-1:0] held_before_split;
+  logic             held_resume;
+  logic             held_before;
+  logic             in_packet;
+  logic             error_pending;
+  logic             underrun;
+
+  logic             active;
+  logic             hold;
+  logic             taking;
+  logic [2:0]       phase_next;
+  logic             split_next;
+  logic             hold_next;
+  logic             taking_next;
+  logic             sram_valid;
+  logic             read_valid;
+  logic             check_valid;
+  logic             word_valid;
+
+  assign active  = !in_gap && !fault;
+  assign hold    = phase[WAIT] || (phase[FIRST] && held_split);
+  assign taking  = active && !hold;
+
+  // Decide on the next word
+
+  logic [LANES-1:0] before_split;
+  logic             any_outside;
+  logic             take_split;
+  logic             take_fault;
+
+  // A block is inside a packet when the block before it is a start or data block. The
+  // first boundary outside one is the start of the word if it begins outside, else the one
+  // after the first block that is neither, and the blocks before it are inside.
+  for (genvar k = 0; k < LANES; k++) begin : split
+    if (k == 0) begin : first
+      assign before_split[k] = in_packet;
+    end else begin : later
+      assign before_split[k] = in_packet && (&word_inside[k-1:0]);
+    end
+  end
+
+  assign any_outside = !in_packet || !(&word_inside[LANES-2:0]);
+  assign take_split  = word_valid && low && any_outside;
+  assign take_fault  = !word_valid && in_packet;
+
+  always_comb begin
+    phase_next = phase;
+    split_next = held_split;
+    if (active) begin
+      if (taking) begin
+        phase_next = 3'b001 << FIRST;
+        split_next = take_split;
+      end else if (low) begin
+        phase_next = 3'b001 << WAIT;
+      end else begin
+        phase_next = 3'b001 << SECOND;
+      end
+    end
+    if (clear) begin
+      phase_next = 3'b001 << FIRST;
+      split_next = 1'b0;
+    end
+  end
+
+  assign hold_next   = phase_next[WAIT] || (phase_next[FIRST] && split_next);
+  assign taking_next = !in_gap_next && !fault_next && !hold_next;
+
+  logic held_clock;
+
+  dmp_icg u_held_gate (
+    .clk         (tx_clk),
+    .enable      (taking && word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_blocks <= word_blocks;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (clear) begin
+      phase       <= 3'b001 << FIRST;
+      held_valid  <= 1'b0;
+      held_fault  <= 1'b0;
+      held_split  <= 1'b0;
+      held_before <= 1'b0;
+      in_packet   <= 1'b0;
+    end else begin
+      phase      <= phase_next;
+      held_split <= split_next;
+      if (taking) begin
+        held_valid  <= word_valid;
+        held_fault  <= take_fault;
+        held_before <= in_packet;
+        if (word_valid)
+          in_packet <= word_inside[LANES-1];
+      end
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (taking) begin
+      held_before_split <= before_split;
+      held_resume       <= word_first_resume;
+    end
+  end
+
+  // Read pipeline
+  // A stage takes the word before it when it is empty or its own word moves on. The SRAM
+  // output register holds while rd_en is low, so a read is made only when that register
+  // will be free in the next cycle: when one of the four stages will be empty, or the held
+  // word will move on. A count of the words in the stages saves looking at each.
+
+  logic       decode_take;
+  logic       check_take;
+  logic       read_take;
+  logic       took;
+  logic [2:0] stored;
+  logic [2:0] stored_next;
+  logic       read_last;
+  logic       available;
+  logic       read_next;
+  logic [6:0] pointer_after;
+
+  assign decode_take = !word_valid || taking;
+  assign check_take  = !check_valid || decode_take;
+  assign read_take   = !read_valid || check_take;
+  assign read_load   = read_take && sram_valid;
+  assign check_load  = check_take && read_valid;
+  assign decode_load = decode_take && check_valid;
+  assign took        = taking && word_valid;
+
+  assign stored_next = stored + 3'(rd_en) - 3'(took);
+
+  // our reads of the last two cycles are not yet in our copy of rd_fill
+  assign available = (fill_seen > 7'(rd_en) + 7'(read_last));
+  assign read_next = !in_gap_next && !fault_next && available && (stored_next != 3'd4 || taking_next);
+
+  always_ff @(posedge tx_clk) begin
+    if (clear) begin
+      sram_valid  <= 1'b0;
+      read_valid  <= 1'b0;
+      check_valid <= 1'b0;
+      word_valid  <= 1'b0;
+      stored      <= '0;
+    end else begin
+      sram_valid  <= rd_en || (sram_valid && !read_take);
+      read_valid  <= read_take ? sram_valid : read_valid;
+      check_valid <= check_take ? read_valid : check_valid;
+      word_valid  <= decode_take ? check_valid : word_valid;
+      stored      <= stored_next;
+    end
+  end
+
+  // the pointer after the next read is kept ready, so that a read only selects it
+  always_ff @(posedge tx_clk) begin
+    if (clear) begin
+      rd_en         <= 1'b0;
+      rd_addr       <= '0;
+      rd_ptr        <= '0;
+      pointer_after <= 7'd1;
+      read_last     <= 1'b0;
+    end else begin
+      rd_en     <= read_next;
+      read_last <= rd_en;
+      if (read_next) begin
+        rd_addr       <= rd_ptr[5:0];
+        rd_ptr        <= pointer_after;
+        pointer_after <= pointer_after + 7'd1;
+      end
+    end
+  end
+
+  // Client output
+
+  logic [LANES-1:0] from_stream;
+  logic             close;
+  logic             all_fault;
+  logic             starving;
+  logic             inserting;
+  lanes_t           out_blocks;
+
+  for (genvar k = 0; k < LANES; k++) begin : out_lane
+    assign from_stream[k] = (phase[FIRST] && held_valid && (!held_split || held_before_split[k]))
+                         || (phase[SECOND] && !held_before_split[k]);
+
+    always_comb begin
+      if (all_fault)
+        out_blocks[k] = FAULT_BLOCK;
+      else if (k == 0 && close)
+        out_blocks[k] = ERROR_BLOCK;
+      else if (from_stream[k])
+        out_blocks[k] = held_blocks[k];
+      else
+        out_blocks[k] = IDLE_BLOCK;
+    end
+  end
+
+  // The packet cut by Local Fault goes on with block 0 of a held word, because a split
+  // inside a packet comes later in the word. A word missing inside a packet is only ever
+  // held in FIRST, since it never splits.
+  assign close     = error_pending && phase[FIRST] && held_valid && !held_resume;
+  assign starving  = held_fault;
+  assign all_fault = fault || starving;
+  assign inserting = (phase[FIRST] && (held_valid ? held_split : !held_fault))
+                  || phase[WAIT]
+                  || (phase[SECOND] && held_before_split[0]);
+
+  // The error block is owed when Local Fault cuts in while the stream is inside a packet.
+  always_ff @(posedge tx_clk) begin
+    if (clear) begin
+      error_pending <= 1'b0;
+      underrun      <= 1'b0;
+    end else if (!in_gap) begin
+      if (all_fault && phase[FIRST] && held_before)
+        error_pending <= 1'b1;
+      else if (!fault && phase[FIRST] && held_valid)
+        error_pending <= 1'b0;
+      if (!fault && starving)
+        underrun <= 1'b1;
+      else if (!fault && phase[FIRST] && held_valid)
+        underrun <= 1'b0;
+    end
+  end
+
+  logic output_clock;
+
+  dmp_icg u_output_gate (
+    .clk         (tx_clk),
+    .enable      (!in_gap),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    cli_data <= out_blocks;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      cli_valid        <= 1'b0;
+      ev_underrun      <= 1'b0;
+      ev_idle_inserted <= 1'b0;
+    end else begin
+      cli_valid        <= !in_gap;
+      ev_underrun      <= !in_gap && !fault && starving && !underrun;
+      ev_idle_inserted <= !in_gap && !fault && inserting;
+    end
+  end
+
+endmodule

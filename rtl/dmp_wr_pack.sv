@@ -1,0 +1,522 @@
+// Write side of the rate buffer: deletes idles and repeated ordered sets while the buffer
+// runs full, and packs the remaining blocks into words. The first stage classifies the
+// blocks and marks those that deletion removes, the second counts the survivors, and the
+// third is a small control loop that decides where each kept block lands behind the
+// residue and whether a word is written. The last stage moves the blocks there.
+// We count our own words still in flight against the fill level, so the overflow test is
+// exact although the fill comes back from the top a few cycles late.
+module dmp_wr_pack
+  import dmp_pkg::*;
+(
+  input  logic                core_clk,
+  input  logic                core_rst_n,
+  input  logic                scan_en,
+  input  logic                wr_flush,
+  input  logic [3:0]          xc_count,
+  input  logic [CLI_BITS-1:0] xc_blocks,
+  input  logic                xc_locked,
+  input  logic [6:0]          wr_fill,
+  input  logic [6:0]          cfg_fill_high,
+  output logic                word_valid,
+  output logic [CLI_BITS-1:0] word_blocks,
+  output logic [5:0]          word_address,
+  output logic [6:0]          word_pointer,
+  output logic                ev_overflow,
+  output logic                ev_idle_deleted
+);
+
+  localparam int LANES         = CLI_BLOCKS;
+  localparam int PREFIX_BITS   = $clog2(LANES);
+  localparam int COUNT_BITS    = $clog2(LANES + 1);
+  localparam int SLOTS         = 2 * LANES - 1;
+  localparam int POSITION_BITS = $clog2(SLOTS);
+  localparam int FILL_LIMIT    = BUFFER_WORDS - 2;
+
+  // cycles from a write decision to wr_ptr, through the place stage, the word register
+  // and the encoder's two stages
+  localparam int WRITE_LAG = 4;
+
+  localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
+
+  typedef logic [LANES-1:0][65:0] lanes_t;
+
+  logic clear;
+
+  assign clear = !core_rst_n || wr_flush;
+
+  // Classify
+
+  lanes_t           in_blocks;
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] lane_data;
+  logic [LANES-1:0] lane_start;
+  logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] lane_ordered_set;
+  logic [LANES-1:0] lane_repeat;
+  logic [LANES-1:0] lane_last;
+  logic [LANES-1:0] lane_before;
+  logic [LANES-1:0] lane_after;
+  logic [LANES-1:0] lane_deletable;
+  logic [LANES-1:0] lane_resume;
+  logic [LANES-1:0] lane_reached;
+
+  logic        in_packet;
+  logic        last_ordered_set;
+  logic [55:0] last_body;
+  logic        next_in_packet;
+  logic        next_ordered_set;
+  logic [55:0] next_body;
+
+  assign in_blocks = xc_blocks;
+
+  for (genvar i = 0; i < LANES; i++) begin : lane
+    dmp_block_kind u_kind (
+      .block          (in_blocks[i]),
+      .is_data        (lane_data[i]),
+      .is_start       (lane_start[i]),
+      .is_idle        (lane_idle[i]),
+      .is_ordered_set (lane_ordered_set[i])
+    );
+
+    assign lane_valid[i] = xc_locked && (xc_count > 4'(i));
+
+    // A block is inside a packet when the block before it is a start or data block.
+    if (i == 0) begin : first
+      assign lane_repeat[i] = lane_ordered_set[i] && last_ordered_set && (in_blocks[i][65:10] == last_body);
+      assign lane_before[i] = in_packet;
+    end else begin : later
+      assign lane_repeat[i] = lane_ordered_set[i] && lane_ordered_set[i-1] && (in_blocks[i][65:10] == in_blocks[i-1][65:10]);
+      assign lane_before[i] = lane_after[i-1];
+    end
+
+    if (i == LANES - 1) begin : top
+      assign lane_last[i] = lane_valid[i];
+    end else begin : below
+      assign lane_last[i] = lane_valid[i] && !lane_valid[i+1];
+    end
+
+    assign lane_after[i]     = lane_start[i] || lane_data[i];
+    assign lane_deletable[i] = lane_valid[i] && !lane_before[i] && (lane_idle[i] || lane_repeat[i]);
+    assign lane_resume[i]    = lane_valid[i] && (lane_start[i] || lane_idle[i] || lane_ordered_set[i]);
+    assign lane_reached[i]   = |lane_resume[i:0];
+  end
+
+  // last block of the cycle, for the packet state and the repeat test of the next one
+  always_comb begin
+    next_in_packet   = 1'b0;
+    next_ordered_set = 1'b0;
+    next_body        = '0;
+    for (int i = 0; i < LANES; i++) begin
+      next_in_packet   = next_in_packet | (lane_last[i] && lane_after[i]);
+      next_ordered_set = next_ordered_set | (lane_last[i] && lane_ordered_set[i]);
+      next_body        = next_body | ({56{lane_last[i]}} & in_blocks[i][65:10]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear || !xc_locked) begin
+      in_packet        <= 1'b0;
+      last_ordered_set <= 1'b0;
+    end else if (lane_valid[0]) begin
+      in_packet        <= next_in_packet;
+      last_ordered_set <= next_ordered_set;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_valid[0])
+      last_body <= next_body;
+  end
+
+  // Deletion window
+  // Deletion is on once the fill has been above the high mark for 256 cycles in a row,
+  // which is its minimum over the last 256 cycles without keeping the samples.
+
+  logic [6:0] fill_seen;
+  logic [8:0] calm_cycles;
+  logic       delete_enable;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      fill_seen <= '0;
+    else
+      fill_seen <= wr_fill;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear || fill_seen <= cfg_fill_high)
+      calm_cycles <= '0;
+    else if (!calm_cycles[8])
+      calm_cycles <= calm_cycles + 9'd1;
+  end
+
+  assign delete_enable = calm_cycles[8];
+
+  logic             kind_clock;
+  lanes_t           kind_blocks;
+  logic [LANES-1:0] kind_valid;
+  logic [LANES-1:0] kind_keep;
+  logic [LANES-1:0] kind_reached;
+  logic [LANES-1:0] kind_after;
+  logic             kind_locked;
+
+  dmp_icg u_kind_gate (
+    .clk         (core_clk),
+    .enable      (lane_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (kind_clock)
+  );
+
+  always_ff @(posedge kind_clock) begin
+    kind_blocks <= in_blocks;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      kind_valid   <= '0;
+      kind_keep    <= '0;
+      kind_reached <= '0;
+      kind_after   <= '0;
+      kind_locked  <= 1'b0;
+    end else begin
+      kind_valid   <= lane_valid;
+      kind_keep    <= lane_valid & ~({LANES{delete_enable}} & lane_deletable);
+      kind_reached <= lane_reached;
+      kind_after   <= lane_after;
+      kind_locked  <= xc_locked;
+    end
+  end
+
+  // Count survivors
+
+  logic [LANES-1:0]                  keep_plain;
+  logic [LANES-1:0]                  keep_resumed;
+  logic [LANES-1:0][PREFIX_BITS-1:0] prefix_plain;
+  logic [LANES-1:0][PREFIX_BITS-1:0] prefix_resumed;
+  logic [COUNT_BITS-1:0]             total_plain;
+  logic [COUNT_BITS-1:0]             total_resumed;
+
+  // while dropping, the stream resumes at the first start, idle or ordered set
+  assign keep_plain   = kind_keep;
+  assign keep_resumed = kind_keep & kind_reached;
+
+  // each lane counts the kept blocks below it on its own, which is shallower than a chain
+  for (genvar i = 0; i < LANES; i++) begin : survivor
+    if (i == 0) begin : first
+      assign prefix_plain[i]   = '0;
+      assign prefix_resumed[i] = '0;
+    end else begin : later
+      assign prefix_plain[i]   = PREFIX_BITS'($countones(keep_plain[i-1:0]));
+      assign prefix_resumed[i] = PREFIX_BITS'($countones(keep_resumed[i-1:0]));
+    end
+  end
+
+  assign total_plain   = COUNT_BITS'($countones(keep_plain));
+  assign total_resumed = COUNT_BITS'($countones(keep_resumed));
+
+  logic                              count_clock;
+  lanes_t                            count_blocks;
+  logic [LANES-1:0]                  count_keep_plain;
+  logic [LANES-1:0]                  count_keep_resumed;
+  logic [LANES-1:0][PREFIX_BITS-1:0] count_prefix_plain;
+  logic [LANES-1:0][PREFIX_BITS-1:0] count_prefix_resumed;
+  logic [COUNT_BITS-1:0]             count_total_plain;
+  logic [COUNT_BITS-1:0]             count_total_resumed;
+  logic                              count_found;
+  logic                              count_deleted_plain;
+  logic                              count_deleted_resumed;
+  logic [LANES-1:0]                  count_after;
+  logic                              count_locked;
+
+  dmp_icg u_count_gate (
+    .clk         (core_clk),
+    .enable      (kind_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    count_blocks <= kind_blocks;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      count_keep_plain      <= '0;
+      count_keep_resumed    <= '0;
+      count_total_plain     <= '0;
+      count_total_resumed   <= '0;
+      count_found           <= 1'b0;
+      count_deleted_plain   <= 1'b0;
+      count_deleted_resumed <= 1'b0;
+      count_locked          <= 1'b0;
+    end else begin
+      count_keep_plain      <= keep_plain;
+      count_keep_resumed    <= keep_resumed;
+      count_total_plain     <= total_plain;
+      count_total_resumed   <= total_resumed;
+      count_found           <= kind_reached[LANES-1];
+      count_deleted_plain   <= |(kind_valid & ~keep_plain);
+      count_deleted_resumed <= |(kind_valid & kind_reached & ~keep_plain);
+      count_locked          <= kind_locked;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    count_prefix_plain   <= prefix_plain;
+    count_prefix_resumed <= prefix_resumed;
+    count_after          <= kind_after;
+  end
+
+  // Control loop
+
+  logic [PREFIX_BITS-1:0]              residue_count;
+  logic                                dropping;
+  logic                                written_in_packet;
+  logic [6:0]                          pointer;
+  logic [WRITE_LAG:0]                  wrote;
+  logic                                full_now;
+  logic                                full_after_write;
+  logic [7:0]                          fill_ahead;
+
+  logic [LANES-1:0]                    keep;
+  logic [LANES-1:0][PREFIX_BITS-1:0]   prefix;
+  logic [COUNT_BITS-1:0]               total;
+  logic                                close;
+  logic                                deleted;
+  logic [COUNT_BITS:0]                 held;
+  logic                                ready;
+  logic                                full;
+  logic                                overflow;
+  logic                                write;
+  logic [LANES-1:0][POSITION_BITS-1:0] position;
+  logic [LANES-1:0][SLOTS-1:0]         landing;
+  logic [LANES-1:0][LANES-1:0]         word_landing;
+  logic [LANES-1:0][LANES-2:0]         residue_landing;
+  logic [LANES-2:0]                    word_held;
+  logic [LANES-2:0]                    residue_held;
+
+  // While dropping, only the blocks from the first start, idle or ordered set on are kept.
+  always_comb begin
+    if (dropping) begin
+      keep    = count_found ? count_keep_resumed : '0;
+      total   = count_found ? count_total_resumed : '0;
+      prefix  = count_prefix_resumed;
+      close   = count_found && written_in_packet;
+      deleted = count_found && count_deleted_resumed;
+    end else begin
+      keep    = count_keep_plain;
+      total   = count_total_plain;
+      prefix  = count_prefix_plain;
+      close   = 1'b0;
+      deleted = count_deleted_plain;
+    end
+  end
+
+  assign held     = (COUNT_BITS + 1)'(residue_count) + (COUNT_BITS + 1)'(close) + (COUNT_BITS + 1)'(total);
+  assign ready    = (held >= (COUNT_BITS + 1)'(LANES));
+  assign full     = full_now || (full_after_write && wrote[0]);
+  assign overflow = ready && full;
+  assign write    = ready && !full;
+
+  // Where each kept block lands, as one bit per slot of the word and of the next residue,
+  // and which slots keep the residue's blocks. A word that is written takes slots 0 to 7
+  // and the residue slots 8 on, else the residue takes slots 0 on.
+  for (genvar i = 0; i < LANES; i++) begin : lands
+    assign position[i]        = POSITION_BITS'(residue_count) + POSITION_BITS'(close) + POSITION_BITS'(prefix[i]);
+    assign landing[i]         = {SLOTS{keep[i]}} & (SLOTS'(1) << position[i]);
+    assign word_landing[i]    = landing[i][LANES-1:0];
+    assign residue_landing[i] = write ? landing[i][SLOTS-1:LANES] : landing[i][LANES-2:0];
+  end
+
+  for (genvar q = 0; q < LANES - 1; q++) begin : held_slots
+    assign word_held[q]    = (PREFIX_BITS'(q) < residue_count);
+    assign residue_held[q] = word_held[q] && !write;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      residue_count <= '0;
+      dropping      <= 1'b1;
+      pointer       <= '0;
+    end else begin
+      if (!count_locked || overflow) begin
+        residue_count <= '0;
+        dropping      <= 1'b1;
+      end else begin
+        residue_count <= PREFIX_BITS'(held);
+        if (count_found)
+          dropping <= 1'b0;
+      end
+      if (write)
+        pointer <= pointer + 7'd1;
+    end
+  end
+
+  // Words in flight
+  // A decision reaches wr_ptr WRITE_LAG cycles later and our copy of wr_fill two more after
+  // that. So the decisions of the last WRITE_LAG + 1 cycles, and the one being made, are
+  // added to a fill one cycle old.
+  always_comb begin
+    fill_ahead = 8'(fill_seen);
+    for (int d = 0; d <= WRITE_LAG; d++)
+      fill_ahead = fill_ahead + 8'(wrote[d]);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      wrote            <= '0;
+      full_now         <= 1'b0;
+      full_after_write <= 1'b0;
+    end else begin
+      wrote            <= {wrote[WRITE_LAG-1:0], write};
+      full_now         <= (fill_ahead >= 8'(FILL_LIMIT));
+      full_after_write <= (fill_ahead >= 8'(FILL_LIMIT - 1));
+    end
+  end
+
+  // Deletions in a cycle that overflows are not counted. That is only known at the end of
+  // the loop, so the deletion is registered first and the event comes a cycle later.
+  logic deleted_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      ev_overflow     <= 1'b0;
+      deleted_seen    <= 1'b0;
+      ev_idle_deleted <= 1'b0;
+    end else begin
+      ev_overflow     <= overflow;
+      deleted_seen    <= deleted && count_locked;
+      ev_idle_deleted <= deleted_seen && !ev_overflow;
+    end
+  end
+
+  logic                        place_clock;
+  lanes_t                      place_blocks;
+  logic [LANES-1:0]            place_keep;
+  logic [LANES-1:0][LANES-1:0] place_word_landing;
+  logic [LANES-1:0][LANES-2:0] place_residue_landing;
+  logic [LANES-2:0]            place_word_held;
+  logic [LANES-2:0]            place_residue_held;
+  logic                        place_word_close;
+  logic                        place_residue_close;
+  logic                        place_write;
+  logic [5:0]                  place_address;
+  logic [6:0]                  place_pointer;
+  logic [LANES-1:0]            place_after;
+
+  dmp_icg u_place_gate (
+    .clk         (core_clk),
+    .enable      (|count_keep_plain),
+    .test_enable (scan_en),
+    .gated_clk   (place_clock)
+  );
+
+  always_ff @(posedge place_clock) begin
+    place_blocks <= count_blocks;
+  end
+
+  // After an overflow the residue count is zero, so whatever lands in the residue then is
+  // never read and need not be held back.
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      place_keep            <= '0;
+      place_word_landing    <= '0;
+      place_residue_landing <= '0;
+      place_word_close      <= 1'b0;
+      place_residue_close   <= 1'b0;
+      place_write           <= 1'b0;
+    end else begin
+      place_keep            <= keep;
+      place_word_landing    <= word_landing;
+      place_residue_landing <= residue_landing;
+      place_word_close      <= close;
+      place_residue_close   <= close && !write;
+      place_write           <= write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    place_word_held    <= word_held;
+    place_residue_held <= residue_held;
+    place_after        <= count_after;
+    place_address      <= pointer[5:0];
+    place_pointer      <= pointer + 7'd1;
+  end
+
+  // Packet state of the written stream
+  // It is taken from the last block of each word written, a cycle after the decision. The
+  // earliest decision that reads it is two cycles after a write, because a write never
+  // happens while dropping, nor in the cycle before a drop starts.
+  logic [LANES-1:0] word_end;
+
+  for (genvar i = 0; i < LANES; i++) begin : ending
+    assign word_end[i] = place_word_landing[i][LANES-1];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear)
+      written_in_packet <= 1'b0;
+    else if (place_write)
+      written_in_packet <= |(word_end & place_after);
+  end
+
+  // Place blocks
+
+  lanes_t                 word_next;
+  logic [LANES-2:0][65:0] residue;
+  logic [LANES-2:0][65:0] residue_next;
+  logic                   residue_clock;
+  logic                   word_clock;
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      word_next[p] = '0;
+      for (int i = 0; i < LANES; i++)
+        word_next[p] = word_next[p] | ({66{place_word_landing[i][p]}} & place_blocks[i]);
+      if (p < LANES - 1)
+        word_next[p] = word_next[p] | ({66{place_word_held[p]}} & residue[p]);
+    end
+    word_next[0] = word_next[0] | ({66{place_word_close}} & ERROR_BLOCK);
+  end
+
+  always_comb begin
+    for (int q = 0; q < LANES - 1; q++) begin
+      residue_next[q] = {66{place_residue_held[q]}} & residue[q];
+      for (int i = 0; i < LANES; i++)
+        residue_next[q] = residue_next[q] | ({66{place_residue_landing[i][q]}} & place_blocks[i]);
+    end
+    residue_next[0] = residue_next[0] | ({66{place_residue_close}} & ERROR_BLOCK);
+  end
+
+  dmp_icg u_residue_gate (
+    .clk         (core_clk),
+    .enable      (|place_keep || place_word_close),
+    .test_enable (scan_en),
+    .gated_clk   (residue_clock)
+  );
+
+  always_ff @(posedge residue_clock) begin
+    residue <= residue_next;
+  end
+
+  dmp_icg u_word_gate (
+    .clk         (core_clk),
+    .enable      (place_write),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word_blocks  <= word_next;
+    word_address <= place_address;
+    word_pointer <= place_pointer;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear)
+      word_valid <= 1'b0;
+    else
+      word_valid <= place_write;
+  end
+
+endmodule

@@ -1,0 +1,466 @@
+// Unit bench of the write side (dmp_wr_pack and dmp_ecc_enc) against a model of the top's
+// fill level. The written words are decoded and compared with the blocks sent, allowing
+// only the deletions and drops that the rules give.
+`timescale 1ps/1ps
+
+module pack_tb;
+  import dmp_pkg::*;
+  import port_bench_pkg::*;
+
+  localparam int HALF = 339;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #HALF clk = !clk;
+
+  logic                 wr_flush = 1'b0;
+  logic [3:0]           xc_count = '0;
+  logic [CLI_BITS-1:0]  xc_blocks = '0;
+  logic                 xc_locked = 1'b0;
+  logic [6:0]           wr_fill;
+  logic [6:0]           fill_high = 7'd16;
+  logic                 word_valid;
+  logic [CLI_BITS-1:0]  word_blocks;
+  logic [5:0]           word_address;
+  logic [6:0]           word_pointer;
+  logic                 ev_overflow;
+  logic                 ev_idle_deleted;
+  logic                 wr_en;
+  logic [5:0]           wr_addr;
+  logic [WORD_BITS-1:0] wr_data;
+  logic [6:0]           wr_ptr;
+
+  dmp_wr_pack u_pack (
+    .core_clk        (clk),
+    .core_rst_n      (rst_n),
+    .scan_en         (1'b0),
+    .wr_flush        (wr_flush),
+    .xc_count        (xc_count),
+    .xc_blocks       (xc_blocks),
+    .xc_locked       (xc_locked),
+    .wr_fill         (wr_fill),
+    .cfg_fill_high   (fill_high),
+    .word_valid      (word_valid),
+    .word_blocks     (word_blocks),
+    .word_address    (word_address),
+    .word_pointer    (word_pointer),
+    .ev_overflow     (ev_overflow),
+    .ev_idle_deleted (ev_idle_deleted)
+  );
+
+  dmp_ecc_enc u_enc (
+    .core_clk          (clk),
+    .core_rst_n        (rst_n),
+    .scan_en           (1'b0),
+    .wr_flush          (wr_flush),
+    .word_valid        (word_valid),
+    .word_blocks       (word_blocks),
+    .word_address      (word_address),
+    .word_pointer      (word_pointer),
+    .cfg_inject_single (1'b0),
+    .cfg_inject_double (1'b0),
+    .wr_en             (wr_en),
+    .wr_addr           (wr_addr),
+    .wr_data           (wr_data),
+    .wr_ptr            (wr_ptr)
+  );
+
+  // Top model: the read pointer reaches the write side through three registers (Gray
+  // register and two synchronizer stages) and the fill is a register.
+
+  logic [6:0] rd_ptr = '0;
+  logic [6:0] rd_delay [3];
+  int         reader_target = 0;
+  bit         reader_on = 1'b1;
+  int         occupancy;
+  int         peak_occupancy = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || wr_flush) begin
+      rd_delay[0] <= '0;
+      rd_delay[1] <= '0;
+      rd_delay[2] <= '0;
+      wr_fill     <= '0;
+    end else begin
+      rd_delay[0] <= rd_ptr;
+      rd_delay[1] <= rd_delay[0];
+      rd_delay[2] <= rd_delay[1];
+      wr_fill     <= wr_ptr - rd_delay[2];
+    end
+  end
+
+  // the reader takes one word per cycle while more than the target are stored
+  always_ff @(posedge clk) begin
+    if (!rst_n || wr_flush)
+      rd_ptr <= '0;
+    else if (reader_on && int'(7'(wr_ptr - rd_ptr)) > reader_target)
+      rd_ptr <= rd_ptr + 7'd1;
+  end
+
+  int failures = 0;
+  int words_written = 0;
+  int blocks_sent = 0;
+  int blocks_written = 0;
+  int blocks_deleted = 0;
+  int blocks_dropped = 0;
+  int overflows = 0;
+  int deleted_events = 0;
+  int error_blocks_seen = 0;
+  int cycle = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 20)
+      $display("pack_tb: FAIL at %0t (cycle %0d): %s", $time, cycle, text);
+  endfunction
+
+  // Fill history for the deletion rule: calm[t] is the number of cycles in a row, up
+  // to cycle t, that the model's fill was above the high mark.
+  int calm [int];
+  int calm_run = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    if (rst_n && !wr_flush && wr_fill > fill_high)
+      calm_run++;
+    else
+      calm_run = 0;
+    calm[cycle] = calm_run;
+  end
+
+  function automatic bit deletion_possible(int sent_cycle);
+    for (int t = sent_cycle - 3; t <= sent_cycle + 4; t++)
+      if (calm.exists(t) && calm[t] >= 256)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit deletion_certain(int sent_cycle);
+    for (int t = sent_cycle - 3; t <= sent_cycle + 4; t++)
+      if (!calm.exists(t) || calm[t] < 258)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Blocks sent, with what the rules say about each
+  typedef struct {
+    block_t block;
+    bit     deletable;
+    int     sent_cycle;
+  } sent_t;
+
+  sent_t expected [$];
+  bit    send_in_packet = 1'b0;
+  bit    send_have_last = 1'b0;
+  block_t send_last;
+
+  function automatic void note_sent(block_t b);
+    sent_t entry;
+    entry.block      = b;
+    entry.sent_cycle = cycle;
+    entry.deletable  = !send_in_packet && (kind(b) == IDLE || (kind(b) == ORDERED_SET && send_have_last && send_last == b));
+    send_in_packet   = inside_after(b);
+    send_have_last   = 1'b1;
+    send_last        = b;
+    expected.push_back(entry);
+    blocks_sent++;
+  endfunction
+
+  function automatic void forget_context();
+    send_in_packet = 1'b0;
+    send_have_last = 1'b0;
+  endfunction
+
+  // Written stream checker
+  // Each drop (overflow, lost lock, flush) comes with the first cycle whose blocks may
+  // resume the stream. The written stream is cut at the first block that does not follow
+  // from the blocks before that cycle, continues with an error block if the cut fell inside
+  // a packet, and then with the first start, idle or ordered set sent from that cycle on.
+  int queue_bounds [$];
+  bit written_in_packet = 1'b0;
+  bit awaiting_resume = 1'b0;
+
+  function automatic bit take_in_step(block_t b);
+    // A deletable block is skipped where deletion was certain, or where it may have been
+    // and the block does not match. Copies of one block make the first rule necessary.
+    while (expected.size() > 0 && expected[0].deletable
+           && (expected[0].block == b ? deletion_certain(expected[0].sent_cycle) : deletion_possible(expected[0].sent_cycle))) begin
+      void'(expected.pop_front());
+      blocks_deleted++;
+    end
+    if (expected.size() > 0 && expected[0].block == b) begin
+      void'(expected.pop_front());
+      written_in_packet = inside_after(b);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A write seen in cycle W was decided in W - 4 from blocks sent up to W - 6, and an
+  // episode announced with bound B was decided in B + 1. So the first write with
+  // W >= B + 5 is the first one after the cut, and it ends every episode up to W - 5.
+  function automatic int find_from(block_t b, int bound);
+    foreach (expected[i])
+      if (expected[i].sent_cycle >= bound && expected[i].block == b)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void resume(block_t b);
+    int bound;
+    int index;
+
+    if (!resumes(b))
+      fail($sformatf("stream resumed with a %s block", kind(b).name()));
+    bound = queue_bounds.pop_front();
+    while (queue_bounds.size() > 0 && queue_bounds[0] <= cycle - 5)
+      bound = queue_bounds.pop_front();
+    index = find_from(b, bound);
+    if (index < 0) begin
+      fail("resumed with a block that was never sent");
+      expected.delete();
+      return;
+    end
+    for (int i = 0; i < index; i++) begin
+      if (expected[0].sent_cycle >= bound && resumes(expected[0].block)
+          && !(expected[0].deletable && deletion_possible(expected[0].sent_cycle)))
+        fail($sformatf("stream resumed after a later block than the first start, idle or ordered set (bound %0d, skipped %s sent %0d, resumed at %0d)", bound, kind(expected[0].block).name(), expected[0].sent_cycle, expected[index - i].sent_cycle));
+      void'(expected.pop_front());
+      blocks_dropped++;
+    end
+    void'(expected.pop_front());
+    written_in_packet = inside_after(b);
+    awaiting_resume   = 1'b0;
+  endfunction
+
+  function automatic void take_written(block_t b);
+    blocks_written++;
+
+    if (awaiting_resume) begin
+      resume(b);
+      return;
+    end
+
+    if (queue_bounds.size() > 0 && cycle >= queue_bounds[0] + 5) begin
+      if (written_in_packet) begin
+        if (kind(b) != ERROR) begin
+          fail("drop inside a packet not closed with an error block");
+          resume(b);
+        end else begin
+          error_blocks_seen++;
+          awaiting_resume   = 1'b1;
+          written_in_packet = inside_after(b);
+        end
+      end else begin
+        resume(b);
+      end
+      return;
+    end
+
+    if (!take_in_step(b)) begin
+      fail($sformatf("written %s block %h does not follow the stream", kind(b).name(), b));
+      expected.delete();
+    end
+  endfunction
+
+  // Write port checks
+  logic [6:0] expect_pointer = '0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (wr_flush) begin
+        expect_pointer = '0;
+      end else if (wr_en) begin
+        words_written++;
+        if (wr_addr !== expect_pointer[5:0])
+          fail($sformatf("write address %0d, expected %0d", wr_addr, expect_pointer[5:0]));
+        expect_pointer++;
+        if (wr_ptr !== expect_pointer)
+          fail($sformatf("write pointer %0d, expected %0d", wr_ptr, expect_pointer));
+        for (int k = 0; k < CODEWORDS; k++)
+          if (wr_data[141 * k +: 141] !== ecc_encode(wr_data[141 * k +: 132]))
+            fail("codeword does not match the reference code");
+        for (int k = 0; k < CODEWORDS; k++) begin
+          take_written(wr_data[141 * k +: 66]);
+          take_written(wr_data[141 * k + 66 +: 66]);
+        end
+      end
+      occupancy = 7'(wr_ptr - rd_ptr);
+      if (occupancy > peak_occupancy)
+        peak_occupancy = occupancy;
+      if (occupancy > BUFFER_WORDS - 2)
+        fail($sformatf("%0d words stored, more than the limit", occupancy));
+      if (ev_overflow) begin
+        overflows++;
+        queue_bounds.push_back(cycle - 2);
+      end
+      if (ev_idle_deleted)
+        deleted_events++;
+    end
+  end
+
+  // Source
+  stream_source source;
+  int           max_count = CLI_BLOCKS;
+  int           min_count = 0;
+
+  task automatic send_cycles(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      xc_count = 4'(source.range(min_count, max_count));
+      xc_blocks = 'x;
+      for (int i = 0; i < int'(xc_count); i++) begin
+        block_t b;
+        b = source.next();
+        xc_blocks[66 * i +: 66] = b;
+        note_sent(b);
+      end
+    end
+    @(negedge clk);
+    xc_count = '0;
+  endtask
+
+  // Blocks made while hunting never reach the packer
+  task automatic lose_lock(int cycles);
+    @(negedge clk);
+    xc_count  = '0;
+    xc_locked = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk);
+      repeat (source.range(0, CLI_BLOCKS))
+        void'(source.next());
+    end
+    xc_locked = 1'b1;
+    queue_bounds.push_back(cycle);
+    forget_context();
+  endtask
+
+  task automatic settle();
+    repeat (20) @(negedge clk);
+  endtask
+
+  int overflows_before;
+  int deleted_before;
+
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    source = new(seed);
+
+    repeat (4) @(negedge clk);
+    rst_n     = 1'b1;
+    xc_locked = 1'b1;
+
+    // 1. Random counts, reader keeps the buffer near empty: every block arrives.
+    $display("pack_tb: random counts, no deletion");
+    send_cycles(3000);
+    settle();
+    if (blocks_deleted != 0 || deleted_events != 0 || overflows != 0)
+      fail("deletion or overflow with the buffer near empty");
+
+    // 2. Full bus every cycle: one write per cycle is enough.
+    $display("pack_tb: eight blocks every cycle");
+    min_count = CLI_BLOCKS;
+    send_cycles(2000);
+    settle();
+    min_count = 0;
+    if (overflows != 0)
+      fail("overflow at eight blocks per cycle with a free buffer");
+
+    // 3. Buffer held at 30 words with the high mark at 16: idles between packets and
+    //    repeated ordered sets go.
+    $display("pack_tb: deletion above the high mark");
+    reader_target = 30;
+    source.os_percent = 30;
+    deleted_before = blocks_deleted;
+    send_cycles(4000);
+    if (blocks_deleted == deleted_before || deleted_events == 0)
+      fail("nothing deleted above the high mark");
+
+    // Remote Fault only: repeated ordered sets are all that can go.
+    source.pending.delete();
+    source.idle_percent = 0;
+    source.os_percent   = 100;
+    deleted_before = blocks_deleted;
+    send_cycles(1500);
+    if (blocks_deleted - deleted_before < 1000)
+      fail($sformatf("only %0d repeated ordered sets deleted", blocks_deleted - deleted_before));
+    source.idle_percent = 20;
+    source.os_percent   = 5;
+    reader_target = 0;
+    send_cycles(1000);
+    settle();
+
+    // 4. Reader stopped: the buffer fills to exactly 62 words and the input is dropped.
+    $display("pack_tb: overflow");
+    fill_high = 7'd100;
+    reader_on = 1'b0;
+    overflows_before = overflows;
+    min_count = 4;
+    send_cycles(300);
+    if (peak_occupancy != BUFFER_WORDS - 2)
+      fail($sformatf("buffer stopped at %0d words, not %0d", peak_occupancy, BUFFER_WORDS - 2));
+    if (overflows == overflows_before)
+      fail("no overflow event with the reader stopped");
+    reader_on = 1'b1;
+    send_cycles(500);
+    reader_on = 1'b0;
+    send_cycles(200);
+    reader_on = 1'b1;
+    min_count = 0;
+    send_cycles(500);
+    settle();
+    fill_high = 7'd16;
+
+    // 5. Lock lost in mid-traffic, three times.
+    $display("pack_tb: lock loss");
+    repeat (3) begin
+      send_cycles(source.range(50, 200));
+      lose_lock(source.range(5, 40));
+    end
+    send_cycles(500);
+    settle();
+
+    // 6. Flush in mid-traffic: pointer back to zero, and the packer waits for a start,
+    //    idle or ordered set.
+    $display("pack_tb: flush");
+    repeat (2) begin
+      send_cycles(source.range(100, 300));
+      @(negedge clk);
+      wr_flush = 1'b1;
+      xc_count = '0;
+      @(negedge clk);
+      @(negedge clk);
+      if (wr_ptr !== '0 || wr_en)
+        fail("pointer not zero or a write during flush");
+      repeat (8) @(negedge clk);
+      wr_flush = 1'b0;
+      written_in_packet = 1'b0;
+      queue_bounds.push_back(cycle);
+      forget_context();
+    end
+    send_cycles(1000);
+    settle();
+
+    $display("pack_tb: %0d blocks sent, %0d written, %0d deleted, %0d dropped, %0d words, %0d overflow events, %0d error blocks, peak %0d words",
+             blocks_sent, blocks_written, blocks_deleted, blocks_dropped, words_written, overflows, error_blocks_seen, peak_occupancy);
+    if (words_written < 1000)
+      fail("too few words written");
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $error("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(4000 * 1000 * 1000);
+    $error("pack_tb: watchdog");
+    $finish;
+  end
+
+endmodule
