@@ -64,6 +64,7 @@ module dmp_rbuf
   logic       core_reset;
   logic       core_request;
   logic       core_ack;
+  logic       core_rst_local_n;
   logic       core_flushing;
   logic       core_far_flushing;
   logic       tx_live;
@@ -214,7 +215,14 @@ module dmp_rbuf
   );
 
   // core side resets
-  assign core_reset = ~core_rst_n | ctrl_core_reset;
+  // local reset copy
+  // The station's reset copy arrives from the neighbouring station and fans out to
+  // every core_clk register here, so we take it once more beside the buffer.
+  always_ff @(posedge core_clk) begin
+    core_rst_local_n <= core_rst_n;
+  end
+
+  assign core_reset = ~core_rst_local_n | ctrl_core_reset;
 
   always_ff @(posedge core_clk) begin
     port_core_rst_n <= ~core_reset;
@@ -256,7 +264,7 @@ module dmp_rbuf
 
   dmp_flush u_core_flush (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_local_n),
     .side_reset  (core_reset),
     .far_request (tx_request_sync | ~tx_live),
     .far_ack     (tx_ack_sync),
@@ -379,7 +387,7 @@ module dmp_rbuf
   // tx side configuration
   dmp_cfg_cross u_cfg_cross (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_local_n),
     .fill_low         (fill_low),
     .marker_period    (marker_period),
     .marker_gap       (marker_gap),
@@ -408,7 +416,7 @@ module dmp_rbuf
 
     dmp_event_receiver u_sec_receiver (
       .clk   (core_clk),
-      .rst_n (core_rst_n),
+      .rst_n (core_rst_local_n),
       .hold  (hold),
       .gray  (sec_gray[i]),
       .delta (sec_delta[i])
@@ -416,7 +424,7 @@ module dmp_rbuf
 
     dmp_event_receiver u_ded_receiver (
       .clk   (core_clk),
-      .rst_n (core_rst_n),
+      .rst_n (core_rst_local_n),
       .hold  (hold),
       .gray  (ded_gray[i]),
       .delta (ded_delta[i])
@@ -439,7 +447,7 @@ module dmp_rbuf
 
   dmp_event_receiver u_underrun_receiver (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_rst_local_n),
     .hold  (hold),
     .gray  (underrun_gray),
     .delta (underrun_delta)
@@ -447,7 +455,7 @@ module dmp_rbuf
 
   dmp_event_receiver u_inserted_receiver (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_rst_local_n),
     .hold  (hold),
     .gray  (inserted_gray),
     .delta (inserted_delta)
@@ -456,7 +464,7 @@ module dmp_rbuf
   // Receivers keep copying for two cycles after the tx reset ends, to cover the skew
   // between the bits of the count and the reset flag in their synchronizers.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !tx_live)
+    if (!core_rst_local_n || !tx_live)
       hold_count <= 2'd2;
     else if (hold_count != 2'd0)
       hold_count <= hold_count - 2'd1;
@@ -475,7 +483,7 @@ module dmp_rbuf
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_local_n) begin
       sec_count      <= '0;
       ded_count      <= '0;
       underrun_count <= '0;
