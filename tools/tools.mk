@@ -1,0 +1,26 @@
+# Tool names and command lines; the Makefile and flow/ use only these variables
+
+# threads for each run; make -j2 at most, so two runs share the machine
+NUM_CORES ?= 8
+
+# synthesis: tools/synth.tcl reads the variables that make exports
+SYNTH_TOOL := gatesyn
+SYNTH       = $(SYNTH_TOOL) tools/synth.tcl
+
+# placement and routing (OpenROAD's Tcl)
+PNR_TOOL := laypnr
+PNR       = $(PNR_TOOL) -threads $(NUM_CORES) -no_splash -exit
+
+# pictures: the placer draws none, so OpenROAD reads the DEF
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# simulation and equivalence, for the later stages
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+TOOL_VERSION_COMMANDS = \
+  "$(SYNTH_TOOL) --version" \
+  "$(PNR_TOOL) --version" \
+  "$(SIMULATOR) --version" \
+  "$(EQUIVALENCE) --version" \
+  "openroad -version"
