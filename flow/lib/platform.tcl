@@ -1,0 +1,18 @@
+# Technology, cells and macros at the slow corner
+
+set platform_dir $::env(PLATFORM_DIR)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+foreach library [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+
+# wire resistance and capacitance of the kit's correlation
+source $platform_dir/setRC.tcl
