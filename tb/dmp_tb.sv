@@ -1,0 +1,2016 @@
+// Top-level testbench of dmp_top, scored by the reference model
+module dmp_tb;
+
+  import dmp_pkg::*;
+  import dmp_model_pkg::*;
+
+  localparam int MAX_BYTES = PLD_BITS / 8;
+  localparam real TX_NOMINAL_PS = 1280.0;
+  localparam real CORE_DEFAULT_NS = 0.67797;
+  localparam real CLIENT_MARKER_SHARE = 4.0 / 81920.0;
+
+  // Register map
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_PARAMS    = 12'h004;
+  localparam logic [11:0] REG_SCRATCH   = 12'h008;
+  localparam logic [11:0] REG_IRQ_PORTS = 12'h010;
+
+  localparam logic [7:0] CTRL       = 8'h00;
+  localparam logic [7:0] MARKER     = 8'h04;
+  localparam logic [7:0] THRESH     = 8'h08;
+  localparam logic [7:0] STATUS     = 8'h0C;
+  localparam logic [7:0] EVENTS     = 8'h10;
+  localparam logic [7:0] IRQ_EN     = 8'h14;
+  localparam logic [7:0] CNT_LOCK   = 8'h18;
+  localparam logic [7:0] CNT_FLOW   = 8'h1C;
+  localparam logic [7:0] ECC_COUNT  = 8'h20;
+  localparam logic [7:0] ECC_INJECT = 8'h24;
+  localparam logic [7:0] CNT_IDLE   = 8'h28;
+
+  localparam int EV_ECC_SEC = 3;
+
+  localparam logic [31:0] ID_VALUE      = 32'h444D_5001;
+  localparam logic [31:0] PARAMS_VALUE  = {8'h00, 8'd64, 4'h0, 4'd8, 4'h0, 4'(BLOCK_LANES)};
+  localparam logic [31:0] MARKER_RESET  = {4'h0, 4'd4, 7'h0, 17'd81920};
+  localparam int FILL_LOW_RESET  = 5;
+  localparam int FILL_HIGH_RESET = 10;
+  localparam logic [31:0] THRESH_RESET  = {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'(FILL_LOW_RESET)};
+
+  // Worst-case lock times of the specification for L = 4, in core cycles at one candidate per
+  // cycle or more. The client sees lock later by the fill up to FILL_LOW and the read pipeline.
+  localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 320;
+  localparam int LOCK_BOUND_ALL_IDLE = 257 * 4 + 5520;
+  localparam int LOCK_SEEN_LATENCY   = 120;
+
+  // Access latency from issue to response, in cfg_clk cycles
+  localparam int GLOBAL_ANSWER_CYCLES = 3;
+  localparam int PORT_ANSWER_CYCLES   = 16;
+
+  // Ports of the design
+
+  logic                     core_clk;
+  logic                     scan_clk;
+  logic                     rst_n;
+  logic                     test_mode;
+  logic                     scan_en;
+  logic [15:0]              scan_in;
+  logic [15:0]              scan_out;
+  logic                     tx_clk [PORTS];
+  logic [PLD_BITS-1:0]      pld_data [PORTS];
+  logic [PLD_BYTE_BITS-1:0] pld_bytes [PORTS];
+  logic [CLI_BITS-1:0]      cli_data [PORTS];
+  logic                     cli_valid [PORTS];
+
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+  logic        cfg_phase;
+
+  dmp_top dut (
+    .core_clk      (core_clk),
+    .scan_clk      (scan_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .pld0_data     (pld_data[0]),
+    .pld0_bytes    (pld_bytes[0]),
+    .pld1_data     (pld_data[1]),
+    .pld1_bytes    (pld_bytes[1]),
+    .pld2_data     (pld_data[2]),
+    .pld2_bytes    (pld_bytes[2]),
+    .pld3_data     (pld_data[3]),
+    .pld3_bytes    (pld_bytes[3]),
+    .pld4_data     (pld_data[4]),
+    .pld4_bytes    (pld_bytes[4]),
+    .pld5_data     (pld_data[5]),
+    .pld5_bytes    (pld_bytes[5]),
+    .pld6_data     (pld_data[6]),
+    .pld6_bytes    (pld_bytes[6]),
+    .pld7_data     (pld_data[7]),
+    .pld7_bytes    (pld_bytes[7]),
+    .cli0_data     (cli_data[0]),
+    .cli0_valid    (cli_valid[0]),
+    .cli1_data     (cli_data[1]),
+    .cli1_valid    (cli_valid[1]),
+    .cli2_data     (cli_data[2]),
+    .cli2_valid    (cli_valid[2]),
+    .cli3_data     (cli_data[3]),
+    .cli3_valid    (cli_valid[3]),
+    .cli4_data     (cli_data[4]),
+    .cli4_valid    (cli_valid[4]),
+    .cli5_data     (cli_data[5]),
+    .cli5_valid    (cli_valid[5]),
+    .cli6_data     (cli_data[6]),
+    .cli6_valid    (cli_valid[6]),
+    .cli7_data     (cli_data[7]),
+    .cli7_valid    (cli_valid[7]),
+    .tx_clk_0      (tx_clk[0]),
+    .tx_clk_1      (tx_clk[1]),
+    .tx_clk_2      (tx_clk[2]),
+    .tx_clk_3      (tx_clk[3]),
+    .tx_clk_4      (tx_clk[4]),
+    .tx_clk_5      (tx_clk[5]),
+    .tx_clk_6      (tx_clk[6]),
+    .tx_clk_7      (tx_clk[7]),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .irq           (irq),
+    .cfg_phase     (cfg_phase)
+  );
+
+  // Run settings
+
+  string       test_name;
+  int unsigned seed;
+  real         core_period_ps;
+  real         tx_period_ps [PORTS];
+  bit          tx_running [PORTS];
+  int          tx_ppm [PORTS];
+  int          payload_ppm [PORTS];
+  real         payload_marker_share [PORTS];
+  int          marker_period [PORTS];
+  int          marker_gap [PORTS];
+
+  int          failures;
+  longint      core_cycles;
+  dmp_random   bench_random;
+
+  function automatic real now_ps();
+    return $realtime / 1ps;
+  endfunction
+
+  // A clock's first assignment at time 0 can be an edge when registers start random, so the
+  // code on clock edges waits until the main block has set the bench up
+  bit bench_ready;
+
+  function automatic bit bench_started();
+    return bench_ready && now_ps() >= 1.0;
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 40)
+      $display("ERROR %0t core cycle %0d: %s", $realtime, core_cycles, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE core cycle %0d: %s", core_cycles, text);
+  endfunction
+
+  function automatic logic [11:0] port_reg(int n, logic [7:0] offset);
+    return 12'(12'h100 * (n + 1) + offset);
+  endfunction
+
+  function automatic void read_plusargs();
+    real period_ns;
+    int value;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_port=%d", trace_port))
+      trace_port = -1;
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = 0;
+    if (!$value$plusargs("trace_to=%d", trace_to))
+      trace_to = 1 << 40;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = CORE_DEFAULT_NS;
+    core_period_ps = period_ns * 1000.0;
+
+    // +100 ppm on every tx_clk gives the 1279.87 ps of the constraints
+    for (int n = 0; n < PORTS; n++) begin
+      tx_ppm[n] = 100;
+      payload_ppm[n] = 0;
+    end
+    if ($value$plusargs("tx_ppm=%d", value))
+      foreach (tx_ppm[n])
+        tx_ppm[n] = value;
+    if ($value$plusargs("payload_ppm=%d", value))
+      foreach (payload_ppm[n])
+        payload_ppm[n] = value;
+  endfunction
+
+  // Plusargs per port win over the settings of a test
+  function automatic void read_port_plusargs();
+    int value;
+    for (int n = 0; n < PORTS; n++) begin
+      if ($value$plusargs($sformatf("tx_ppm%0d=%%d", n), value))
+        tx_ppm[n] = value;
+      if ($value$plusargs($sformatf("payload_ppm%0d=%%d", n), value))
+        payload_ppm[n] = value;
+    end
+  endfunction
+
+  function automatic void set_tx_ppm(int n, int ppm);
+    tx_ppm[n] = ppm;
+    tx_period_ps[n] = TX_NOMINAL_PS / (1.0 + real'(ppm) * 1.0e-6);
+  endfunction
+
+  // Clocks
+
+  initial begin : core_clock
+    real edge_ps;
+    read_plusargs();
+    core_clk = 1'b0;
+    edge_ps = 0.0;
+    forever begin
+      edge_ps += core_period_ps / 2.0;
+      #((edge_ps - now_ps()) * 1ps);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  // Edges are placed on an ideal time line and rounded, so the ppm offset holds on average
+  for (genvar g = 0; g < PORTS; g++) begin : tx_clocks
+    initial begin
+      real edge_ps;
+      tx_clk[g] = 1'b0;
+      #(1ps);
+      #((117.0 * g + 31.0) * 1ps);
+      edge_ps = now_ps();
+      forever begin
+        if (!tx_running[g] && !tx_clk[g]) begin
+          wait (tx_running[g]);
+          edge_ps = now_ps();
+        end
+        edge_ps += tx_period_ps[g] / 2.0;
+        #((edge_ps - now_ps()) * 1ps);
+        tx_clk[g] = ~tx_clk[g];
+      end
+    end
+  end
+
+  // Payload drivers
+
+  typedef enum {DRIVE_OFF, DRIVE_RATE, DRIVE_FULL} drive_mode_t;
+
+  dmp_traffic        traffic [PORTS];
+  dmp_payload        payload [PORTS];
+  dmp_stream_checker scoreboard [PORTS];
+
+  drive_mode_t drive_mode [PORTS];
+  real         drive_rate [PORTS];
+  real         drive_credit [PORTS];
+  bit          drive_nonzero [PORTS];
+  longint      drive_start_cycle [PORTS];
+  bit          drive_over_count [PORTS];
+  int          full_words [PORTS];
+  dmp_random   drive_random [PORTS];
+
+  // Bytes per core cycle that match the client rate less the marker share
+  function automatic real client_bytes_per_core_cycle(int n);
+    real blocks_257_per_tx_cycle;
+    blocks_257_per_tx_cycle = real'(CLI_BLOCKS) / 4.0;
+    return blocks_257_per_tx_cycle * 257.0 / 8.0 * core_period_ps / TX_NOMINAL_PS
+           * (1.0 - payload_marker_share[n]) * (1.0 + real'(payload_ppm[n]) * 1.0e-6);
+  endfunction
+
+  function automatic void update_rate(int n);
+    drive_rate[n] = client_bytes_per_core_cycle(n);
+  endfunction
+
+  // The random part keeps the payload within 64 bytes behind the line of its mean rate
+  function automatic void drive_port(int n);
+    int bytes;
+    int count;
+    logic [511:0] data;
+    logic [511:0] junk;
+    logic [511:0] mask;
+
+    if (!bench_started()) begin
+      pld_bytes[n] = '0;
+      return;
+    end
+
+    case (drive_mode[n])
+      DRIVE_OFF: begin
+        bytes = 0;
+      end
+      DRIVE_FULL: begin
+        bytes = MAX_BYTES;
+        drive_credit[n] += drive_rate[n];
+        full_words[n]++;
+      end
+      default: begin
+        drive_credit[n] += drive_rate[n];
+        bytes = int'($floor(drive_credit[n] + real'(drive_random[n].range(-30, 30))));
+        if (bytes < 0)
+          bytes = 0;
+        if (bytes > MAX_BYTES)
+          bytes = MAX_BYTES;
+        if (drive_nonzero[n] && bytes == 0)
+          bytes = 1;
+      end
+    endcase
+    drive_credit[n] -= real'(bytes);
+
+    if (payload[n] == null)
+      bytes = 0;
+    data = '0;
+    if (bytes > 0)
+      payload[n].next_word(bytes, data);
+
+    // A count above 64 is taken as 64
+    count = bytes;
+    if (bytes == MAX_BYTES && drive_over_count[n] && drive_random[n].chance(50))
+      count = drive_random[n].range(MAX_BYTES, (1 << PLD_BYTE_BITS) - 1);
+
+    // Bytes past the count carry junk, which the design must ignore
+    for (int i = 0; i < 16; i++)
+      junk[32 * i +: 32] = drive_random[n].next();
+    mask = (bytes == 0) ? '0 : ({512{1'b1}} >> (512 - 8 * bytes));
+    data = (data & mask) | (junk & ~mask);
+    pld_data[n] = data[PLD_BITS-1:0];
+    pld_bytes[n] = PLD_BYTE_BITS'(count);
+  endfunction
+
+  // Inputs change on the falling core_clk edge, half a cycle away from every edge that samples them
+  for (genvar g = 0; g < PORTS; g++) begin : drivers
+    always @(negedge core_clk)
+      drive_port(g);
+  end
+
+  // Starts a new stream on port n; junk bits put the first candidate that far ahead of a block
+  function automatic void start_stream(int n, traffic_mode_t mode, int junk_bits);
+    traffic[n] = new(seed * 1000 + 17 * n + 3, mode);
+    traffic[n].max_length = packet_max;
+    payload[n] = new(traffic[n], junk_bits, seed * 1000 + 29 * n + 5);
+    scoreboard[n] = new($sformatf("port%0d", n));
+    scoreboard[n].allow_fault(1);
+    payload[n].attach(scoreboard[n]);
+    drive_credit[n] = 0.0;
+    drive_start_cycle[n] = core_cycles;
+    update_rate(n);
+    drive_mode[n] = DRIVE_RATE;
+    feed[n] = 1;
+    strict[n] = 0;
+    lf_blocks[n] = 0;
+    first_data_core[n] = -1;
+  endfunction
+
+  // A fresh scoreboard after a disturbance that the model can't follow block by block
+  function automatic void restart_scoreboard(int n);
+    scoreboard[n] = new($sformatf("port%0d", n));
+    scoreboard[n].allow_fault(1);
+    scoreboard[n].allow_cut(1);
+    payload[n].attach(scoreboard[n]);
+    strict[n] = 0;
+  endfunction
+
+  // Client monitors
+
+  bit     feed [PORTS];
+  bit     strict [PORTS];
+  bit     valid_low_expected [PORTS];
+  bit     only_idle [PORTS];
+  bit     only_remote_fault [PORTS];
+  bit     remote_fault_seen [PORTS];
+  int     remote_fault_gap [PORTS];
+  int     remote_fault_idles [PORTS];
+  longint tx_cycles [PORTS];
+  longint words_received [PORTS];
+  longint lf_blocks [PORTS];
+  longint first_data_core [PORTS];
+  int     low_run [PORTS];
+  int     stream_faults [PORTS];
+
+  bit     gap_check [PORTS];
+  bit     gap_phase_known [PORTS];
+  longint gap_last_start [PORTS];
+  int     gaps_seen [PORTS];
+
+  bit     figure_request [PORTS];
+  bit     figure_open [PORTS];
+  longint figure_cycles [PORTS];
+  longint figure_gap_cycles [PORTS];
+  longint figure_blocks [PORTS];
+
+  function automatic void stream_fault(int n, string text);
+    stream_faults[n]++;
+    if (stream_faults[n] <= 4)
+      fail($sformatf("port %0d tx cycle %0d: %s", n, tx_cycles[n], text));
+  endfunction
+
+  function automatic void end_low_run(int n, longint start, int length);
+    if (figure_open[n] && length == marker_gap[n])
+      figure_gap_cycles[n] += length;
+    if (!gap_check[n])
+      return;
+    if (length != marker_gap[n])
+      stream_fault(n, $sformatf("cli_valid low for %0d cycles, the gap is %0d", length, marker_gap[n]));
+    else if (gap_phase_known[n] && start - gap_last_start[n] != marker_period[n])
+      stream_fault(n, $sformatf("gap %0d cycles after the last one, the period is %0d", start - gap_last_start[n], marker_period[n]));
+    gap_last_start[n] = start;
+    gap_phase_known[n] = 1;
+    gaps_seen[n]++;
+  endfunction
+
+  function automatic void receive_block(int n, block66_t b);
+    bit local_fault;
+    bit was_in_step;
+    int cuts;
+    int faults;
+    int errors;
+
+    local_fault = is_local_fault(b);
+    if (figure_open[n] && !local_fault)
+      figure_blocks[n]++;
+    if (local_fault) begin
+      lf_blocks[n]++;
+    end else if (first_data_core[n] < 0) begin
+      first_data_core[n] = core_cycles;
+    end
+
+    if (only_idle[n] && !local_fault && block_kind(b) != KIND_IDLE)
+      stream_fault(n, $sformatf("%s on an all-idle stream", block_text(b)));
+    // The client's reconciliation sublayer clears a fault after 128 columns (64 blocks) without
+    // a fault sequence (IEEE 802.3, clause 81.3.4), so inserted idles must stay shorter than that.
+    // Anything but idles and Remote Fault is wrong once the stream has started.
+    if (only_remote_fault[n]) begin
+      if (b == make_remote_fault()) begin
+        remote_fault_seen[n] = 1;
+        remote_fault_gap[n] = 0;
+      end else if (remote_fault_seen[n]) begin
+        remote_fault_gap[n]++;
+        if (block_kind(b) != KIND_IDLE)
+          stream_fault(n, $sformatf("%s in a Remote Fault stream", block_text(b)));
+        else if (remote_fault_gap[n] == 64)
+          stream_fault(n, "64 blocks without Remote Fault, which the client takes as a healthy link");
+        if (block_kind(b) == KIND_IDLE)
+          remote_fault_idles[n]++;
+      end
+    end
+
+    if (!feed[n] || scoreboard[n] == null)
+      return;
+    was_in_step = scoreboard[n].in_step();
+    cuts = scoreboard[n].cuts;
+    faults = scoreboard[n].faults_received;
+    errors = scoreboard[n].errors();
+    scoreboard[n].received(b);
+    if (scoreboard[n].errors() != errors)
+      fail($sformatf("port %0d: the client stream differs from the stimulus", n));
+    else if (was_in_step && !scoreboard[n].in_step() && scoreboard[n].cuts == cuts && scoreboard[n].faults_received == faults)
+      stream_fault(n, $sformatf("blocks lost with no error block or Local Fault, received %s", block_text(b)));
+  endfunction
+
+  function automatic void monitor_cycle(int n);
+    logic [CLI_BITS-1:0] data;
+    bit valid;
+
+    if (!bench_started())
+      return;
+    valid = cli_valid[n];
+    data = cli_data[n];
+    tx_cycles[n]++;
+
+    if (valid_low_expected[n] && valid)
+      stream_fault(n, "cli_valid high while the tx side is in reset");
+
+    // The figure window opens and closes on a valid cycle, so every low run inside it is whole
+    if (valid) begin
+      if (figure_request[n] && !figure_open[n]) begin
+        figure_open[n] = 1;
+        figure_cycles[n] = 0;
+        figure_gap_cycles[n] = 0;
+        figure_blocks[n] = 0;
+      end else if (!figure_request[n] && figure_open[n]) begin
+        figure_open[n] = 0;
+      end
+    end
+    if (figure_open[n])
+      figure_cycles[n]++;
+
+    if (!valid) begin
+      low_run[n]++;
+      return;
+    end
+
+    if (low_run[n] > 0)
+      end_low_run(n, tx_cycles[n] - low_run[n], low_run[n]);
+    low_run[n] = 0;
+    if (gap_check[n] && gap_phase_known[n] && marker_gap[n] > 0
+        && tx_cycles[n] - gap_last_start[n] > marker_period[n] + marker_gap[n]) begin
+      stream_fault(n, $sformatf("no gap for %0d cycles", tx_cycles[n] - gap_last_start[n]));
+      gap_phase_known[n] = 0;
+    end
+
+    words_received[n]++;
+    if (n == trace_port && core_cycles >= trace_from && core_cycles <= trace_to)
+      trace_word(n, data);
+    for (int k = 0; k < CLI_BLOCKS; k++)
+      receive_block(n, data[66 * k +: 66]);
+  endfunction
+
+  // +trace_port=N +trace_from=C +trace_to=C print port N's client words between two core cycles
+  int     trace_port;
+  longint trace_from;
+  longint trace_to;
+
+  function automatic void trace_word(int n, logic [CLI_BITS-1:0] data);
+    string text;
+    block66_t b;
+    text = "";
+    for (int k = 0; k < CLI_BLOCKS; k++) begin
+      b = data[66 * k +: 66];
+      text = {text, " ", is_local_fault(b) ? "LF" : kind_name(block_kind(b))};
+    end
+    $display("TRACE port %0d core %0d tx %0d:%s", n, core_cycles, tx_cycles[n], text);
+  endfunction
+
+  // Outputs are sampled on the falling tx_clk edge, where they are settled
+  for (genvar g = 0; g < PORTS; g++) begin : monitors
+    always @(negedge tx_clk[g])
+      monitor_cycle(g);
+  end
+
+  // Gap checks start from the next gap, whose phase is then held
+  function automatic void expect_gaps(int n, bit on);
+    gap_check[n] = on;
+    gap_phase_known[n] = 0;
+    gaps_seen[n] = 0;
+  endfunction
+
+  // cfg_clk timing
+  //
+  // cfg_clk is core_clk divided by two inside the design, and cfg_phase toggles on every
+  // cfg_clk rising edge. On each falling core_clk edge we compare cfg_phase with its value
+  // at the previous falling edge. A change means the rising core_clk edge just passed was a
+  // cfg_clk edge, so this falling edge is the drive point of the master (its outputs change
+  // half a core cycle after the cfg_clk edge). No change means the next rising core_clk edge
+  // is a cfg_clk edge, so this falling edge is the sample point, where the slave's outputs
+  // are settled and the handshakes of that edge are decided. While cfg_phase stands still
+  // in reset, every falling edge is a sample point and no drive point comes.
+
+  event    cfg_sample;
+  event    cfg_drive;
+  logic    cfg_phase_last;
+  longint  cfg_drive_count;
+  realtime cfg_drive_time;
+
+  // Reset window of the AXI outputs, judged here so that it sees the same edges as the master
+  bit     reset_outputs_check;
+  longint reset_negedges;
+  longint reset_violation_at;
+  string  reset_violation;
+
+  always @(negedge core_clk) begin
+    if (bench_started()) begin
+      reset_negedges++;
+      if (reset_outputs_check && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || irq)) begin
+        reset_violation_at = reset_negedges;
+        reset_violation = $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
+                                    s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq);
+        if (!rst_n)
+          fail($sformatf("AXI ready, valid or irq high while rst_n is low (%s)", reset_violation));
+      end
+
+      if (cfg_phase !== cfg_phase_last) begin
+        cfg_phase_last = cfg_phase;
+
+        // The slave may leave reset up to two cfg_clk cycles before cfg_phase first toggles
+        if (rst_n && reset_outputs_check) begin
+          if (reset_violation_at > 0 && reset_violation_at < reset_negedges - 4)
+            fail($sformatf("AXI ready, valid or irq high before the cfg_clk domain left reset (%s)", reset_violation));
+          reset_outputs_check = 0;
+        end
+        cfg_drive_count++;
+        cfg_drive_time = $realtime;
+        -> cfg_drive;
+      end else begin
+        -> cfg_sample;
+      end
+    end
+  end
+
+  task automatic cfg_cycles(int count);
+    repeat (count)
+      @(cfg_drive);
+  endtask
+
+  task automatic core_wait(int count);
+    repeat (count)
+      @(negedge core_clk);
+  endtask
+
+  // AXI4-Lite master
+
+  bit axi_busy;
+  int axi_ticket_next;
+  int axi_ticket_serving;
+  bit axi_abort;
+  bit axi_write_open;
+  bit axi_read_open;
+  bit axi_random_ready;
+  bit axi_skew;
+  int axi_transfers;
+
+  task automatic axi_transfer(input bit do_write, input logic [11:0] write_address, input logic [31:0] write_data,
+                              input logic [3:0] strobe, input bit do_read, input logic [11:0] read_address,
+                              output logic [31:0] read_data, output bit completed);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    bit aw_handshake;
+    bit w_handshake;
+    bit b_handshake;
+    bit ar_handshake;
+    bit r_handshake;
+    logic [31:0] data_seen;
+    logic [1:0] response;
+    int aw_delay;
+    int w_delay;
+    int waited;
+    int write_wait;
+    int read_wait;
+    int write_limit;
+    int read_limit;
+    int ticket;
+
+    // Callers are served in the order they came, so no polling thread starves another
+    ticket = axi_ticket_next;
+    axi_ticket_next++;
+    while (axi_busy || axi_ticket_serving != ticket)
+      @(negedge core_clk);
+    axi_busy = 1;
+    axi_ticket_serving++;
+    completed = 0;
+    read_data = 'x;
+
+    // A call made on a drive point goes out at once, so accesses can follow back to back
+    if (cfg_drive_time != $realtime || axi_abort)
+      @(cfg_drive);
+    if (axi_abort) begin
+      axi_busy = 0;
+      return;
+    end
+
+    aw_delay = (axi_skew && do_write) ? bench_random.range(0, 2) : 0;
+    w_delay = (axi_skew && do_write) ? bench_random.range(0, 2) : 0;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    axi_write_open = do_write;
+    axi_read_open = do_read;
+    s_axi_awaddr = write_address;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = strobe;
+    s_axi_araddr = read_address;
+    s_axi_awvalid = do_write && aw_delay == 0;
+    s_axi_wvalid = do_write && w_delay == 0;
+    s_axi_arvalid = do_read;
+    s_axi_bready = do_write && (!axi_random_ready || bench_random.chance(60));
+    s_axi_rready = do_read && (!axi_random_ready || bench_random.chance(60));
+    waited = 0;
+    write_wait = 0;
+    read_wait = 0;
+    write_limit = answer_cycles(write_address) + 1;
+    read_limit = answer_cycles(read_address) + 1 + (do_write ? write_limit : 0);
+
+    while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
+      @(cfg_sample);
+      if (axi_abort)
+        break;
+      aw_handshake = s_axi_awvalid && s_axi_awready;
+      w_handshake = s_axi_wvalid && s_axi_wready;
+      b_handshake = s_axi_bvalid && s_axi_bready;
+      ar_handshake = s_axi_arvalid && s_axi_arready;
+      r_handshake = s_axi_rvalid && s_axi_rready;
+      data_seen = s_axi_rdata;
+      response = s_axi_rresp;
+      if (s_axi_bvalid && !(aw_done && w_done))
+        fail("bvalid before the write address and data were taken");
+      if (s_axi_rvalid && !ar_done)
+        fail("rvalid before the read address was taken");
+      if (aw_done && w_done && !b_done && !s_axi_bvalid) begin
+        write_wait++;
+        if (write_wait == write_limit)
+          fail($sformatf("no write response within %0d cfg_clk cycles for 0x%03h", write_limit - 1, write_address));
+      end
+      if (ar_done && !r_done && !s_axi_rvalid) begin
+        read_wait++;
+        if (read_wait == read_limit)
+          fail($sformatf("no read response within %0d cfg_clk cycles for 0x%03h", read_limit - 1, read_address));
+      end
+      if (b_handshake && s_axi_bresp != 2'b00)
+        fail($sformatf("write to 0x%03h answered %0d", write_address, s_axi_bresp));
+      if (r_handshake && response != 2'b00)
+        fail($sformatf("read of 0x%03h answered %0d", read_address, response));
+
+      @(cfg_drive);
+      if (axi_abort)
+        break;
+      if (aw_handshake) begin
+        aw_done = 1;
+        s_axi_awvalid = 0;
+      end
+      if (w_handshake) begin
+        w_done = 1;
+        s_axi_wvalid = 0;
+      end
+      if (b_handshake) begin
+        b_done = 1;
+        axi_write_open = 0;
+      end
+      if (ar_handshake) begin
+        ar_done = 1;
+        s_axi_arvalid = 0;
+      end
+      if (r_handshake) begin
+        r_done = 1;
+        read_data = data_seen;
+        axi_read_open = 0;
+      end
+      aw_delay--;
+      w_delay--;
+      if (!aw_done && !s_axi_awvalid && aw_delay <= 0)
+        s_axi_awvalid = 1;
+      if (!w_done && !s_axi_wvalid && w_delay <= 0)
+        s_axi_wvalid = 1;
+      s_axi_bready = !b_done && (!axi_random_ready || bench_random.chance(60));
+      s_axi_rready = !r_done && (!axi_random_ready || bench_random.chance(60));
+
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("AXI access timed out (write %0d to 0x%03h, read %0d of 0x%03h)", do_write, write_address, do_read, read_address));
+        break;
+      end
+    end
+
+    completed = aw_done && w_done && b_done && ar_done && r_done;
+    if (completed)
+      axi_transfers++;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    axi_write_open = 0;
+    axi_read_open = 0;
+    axi_busy = 0;
+  endtask
+
+  function automatic int answer_cycles(logic [11:0] address);
+    return (address < 12'h100) ? GLOBAL_ANSWER_CYCLES : PORT_ANSWER_CYCLES;
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    bit completed;
+    axi_transfer(1, address, data, strobe, 0, '0, unused, completed);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit completed;
+    axi_transfer(0, '0, '0, '0, 1, address, data, completed);
+  endtask
+
+  task automatic reg_write_read(input logic [11:0] write_address, input logic [31:0] write_data,
+                                input logic [11:0] read_address, output logic [31:0] read_data);
+    bit completed;
+    axi_transfer(1, write_address, write_data, 4'hF, 1, read_address, read_data, completed);
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, value, expected, mask));
+  endtask
+
+  task automatic port_read(int n, logic [7:0] offset, output logic [31:0] value);
+    reg_read(port_reg(n, offset), value);
+  endtask
+
+  task automatic port_write(int n, logic [7:0] offset, logic [31:0] value, logic [3:0] strobe = 4'hF);
+    reg_write(port_reg(n, offset), value, strobe);
+  endtask
+
+  task automatic port_check(int n, logic [7:0] offset, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF, string what = "");
+    reg_check(port_reg(n, offset), expected, mask, $sformatf("(port %0d %s)", n, what));
+  endtask
+
+  // No response may come while nothing is asked
+  always @(cfg_sample) begin
+    if (rst_n && !axi_abort) begin
+      if (s_axi_bvalid && !axi_write_open)
+        fail("bvalid with no write in flight");
+      if (s_axi_rvalid && !axi_read_open)
+        fail("rvalid with no read in flight");
+    end
+  end
+
+  // Reset
+
+  // The outputs are forced low by the asynchronous reset, so they are checked just after rst_n falls
+  always @(negedge rst_n) begin
+    #(1ps);
+    if (reset_outputs_check && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || irq))
+      fail("AXI ready, valid or irq still high just after rst_n fell");
+  end
+
+  task automatic apply_reset(int cycles);
+    axi_abort = 1;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    reset_violation_at = 0;
+    reset_outputs_check = 1;
+    rst_n = 0;
+    core_wait(cycles);
+    for (int n = 0; n < PORTS; n++) begin
+      valid_low_expected[n] = 0;
+      if (tx_running[n] && cli_valid[n])
+        fail($sformatf("port %0d: cli_valid high after %0d core cycles of rst_n", n, cycles));
+    end
+    #((core_period_ps * 0.3) * 1ps);
+    rst_n = 1;
+    axi_abort = 0;
+  endtask
+
+  task automatic wait_cfg_running();
+    longint start;
+    start = cfg_drive_count;
+    while (cfg_drive_count == start)
+      @(negedge core_clk);
+  endtask
+
+  // Common sequences
+
+  int packet_max;
+
+  function automatic void set_markers(int n, int period, int gap, bit share_follows);
+    marker_period[n] = period;
+    marker_gap[n] = gap;
+    payload_marker_share[n] = share_follows ? real'(gap) / real'(period) : CLIENT_MARKER_SHARE;
+    update_rate(n);
+  endfunction
+
+  function automatic void apply_clock_settings();
+    read_port_plusargs();
+    foreach (tx_ppm[n])
+      set_tx_ppm(n, tx_ppm[n]);
+    foreach (payload_ppm[n])
+      update_rate(n);
+  endfunction
+
+  function automatic int tx_periods_in_core_cycles(real tx_cycles_wanted);
+    return int'(tx_cycles_wanted * TX_NOMINAL_PS / core_period_ps) + 16;
+  endfunction
+
+  task automatic program_markers(int n);
+    port_write(n, MARKER, {4'h0, 4'(marker_gap[n]), 7'h0, 17'(marker_period[n])});
+  endtask
+
+  task automatic wait_flush_done(int n, int limit);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      port_read(n, STATUS, value);
+      polls++;
+    end while (value[2:1] != 2'b00 && polls < limit);
+    if (value[2:1] != 2'b00)
+      fail($sformatf("port %0d still in flush (STATUS 0x%08h)", n, value));
+  endtask
+
+  // Waits until each port's scoreboard follows the stream, then holds it to the stimulus
+  task automatic wait_in_step(bit [PORTS-1:0] ports, int limit_cycles, int packets = 2);
+    int start_packets [PORTS];
+    bit ready;
+    longint deadline;
+
+    foreach (start_packets[n])
+      start_packets[n] = (scoreboard[n] == null) ? 0 : scoreboard[n].packets();
+    deadline = core_cycles + limit_cycles;
+    do begin
+      core_wait(16);
+      ready = 1;
+      for (int n = 0; n < PORTS; n++)
+        if (ports[n] && !(scoreboard[n].in_step() && scoreboard[n].packets() >= start_packets[n] + packets))
+          ready = 0;
+    end while (!ready && core_cycles < deadline);
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      if (scoreboard[n].in_step() && scoreboard[n].packets() >= start_packets[n] + packets)
+        make_strict(n);
+      else
+        fail($sformatf("port %0d: no steady client stream within %0d core cycles (%0d packets, %0d Local Fault blocks)",
+                       n, limit_cycles, scoreboard[n].packets(), lf_blocks[n]));
+    end
+  endtask
+
+  function automatic void make_strict(int n);
+    scoreboard[n].allow_fault(0);
+    scoreboard[n].allow_cut(0);
+    scoreboard[n].allow_replace(0);
+    strict[n] = 1;
+  endfunction
+
+  function automatic void relax(int n);
+    scoreboard[n].allow_fault(1);
+    scoreboard[n].allow_cut(1);
+    strict[n] = 0;
+  endfunction
+
+  // Brings the block out of reset with the given ports carrying traffic, locked and checked
+  task automatic bring_up(traffic_mode_t mode, bit [PORTS-1:0] ports = '1, int lock_limit = 12000);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        start_stream(n, mode, 0);
+    wait_in_step(ports, lock_limit);
+
+    // Events of the first lock are no concern of the runs
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_write(n, EVENTS, 32'h1F);
+      expect_gaps(n, 1);
+    end
+    note("every port locked and in step");
+  endtask
+
+  task automatic expect_events(int n, logic [4:0] expected, logic [4:0] mask, string when);
+    logic [31:0] value;
+    port_read(n, EVENTS, value);
+    if ((value[4:0] & mask) != (expected & mask))
+      fail($sformatf("port %0d: EVENTS 0x%02h %s, expected 0x%02h under mask 0x%02h", n, value[4:0], when, expected, mask));
+  endtask
+
+  task automatic finish_run();
+    int total_errors;
+    total_errors = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      if (scoreboard[n] == null)
+        continue;
+      scoreboard[n].report();
+      total_errors += scoreboard[n].errors();
+      if (strict[n] && scoreboard[n].pending() > 8 * BUFFER_WORDS + 256)
+        fail($sformatf("port %0d: %0d blocks sent and never received", n, scoreboard[n].pending()));
+    end
+    $display("NOTE %0d AXI transfers, %0d core cycles, %0d failures, %0d scoreboard mismatches",
+             axi_transfers, core_cycles, failures, total_errors);
+    if (failures == 0 && total_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+
+  longint watchdog_cycles;
+
+  always @(posedge core_clk) begin
+    if (watchdog_cycles > 0 && core_cycles > watchdog_cycles) begin
+      $display("ERROR watchdog: test %s still running after %0d core cycles", test_name, core_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Tests
+
+  // Sustained traffic and both throughput figures. The payload runs at -20 ppm against tx_clk
+  // at +100 ppm and leaves room for the shortened marker gaps, so insertion holds every
+  // buffer at the low threshold when its burst starts.
+  task automatic test_workload();
+    real x_figure;
+    real y_figure;
+    real figure;
+
+    watchdog_cycles = 30000;
+    for (int n = 0; n < PORTS; n++) begin
+      set_markers(n, 256, 4, 1);
+      tx_ppm[n] = 100;
+      payload_ppm[n] = -20;
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED);
+
+    // Output figure over four marker periods
+    for (int n = 0; n < PORTS; n++)
+      figure_request[n] = 1;
+    core_wait(tx_periods_in_core_cycles(4.0 * 256.0));
+    for (int n = 0; n < PORTS; n++)
+      figure_request[n] = 0;
+    core_wait(16);
+    y_figure = 1.0e9;
+    for (int n = 0; n < PORTS; n++) begin
+      if (figure_cycles[n] <= figure_gap_cycles[n]) begin
+        fail($sformatf("port %0d: no client cycles in the figure window", n));
+        continue;
+      end
+      figure = real'(figure_blocks[n]) / real'(figure_cycles[n] - figure_gap_cycles[n]);
+      note($sformatf("port %0d: %0d blocks in %0d client cycles outside %0d gap cycles, %.4f per cycle",
+                     n, figure_blocks[n], figure_cycles[n] - figure_gap_cycles[n], figure_gap_cycles[n], figure));
+      if (figure < y_figure)
+        y_figure = figure;
+    end
+
+    // Input figure over a full-bus burst on each port. Gaps stop for the bursts, and the payload
+    // stays slow until the last gap's words have gone and insertion holds the low threshold.
+    end_short_gaps();
+    for (int n = 0; n < PORTS; n++) begin
+      payload_marker_share[n] = CLIENT_MARKER_SHARE;
+      update_rate(n);
+    end
+    bursts_done = 0;
+    for (int n = 0; n < PORTS; n++)
+      fork
+        automatic int p = n;
+        burst_full(p, 0);
+      join_none
+    while (bursts_done < PORTS)
+      core_wait(8);
+    x_figure = 1.0e9;
+    for (int n = 0; n < PORTS; n++) begin
+      figure = real'(burst_blocks[n]) / 4.0 / real'(BURST_CYCLES);
+      note($sformatf("port %0d: burst from fill %0d, %0d of its 66b blocks reached the client in order and %0d were deleted, %.4f 257b blocks per core cycle",
+                     n, burst_fill[n], burst_blocks[n], burst_deleted[n], figure));
+      if (figure < x_figure)
+        x_figure = figure;
+      expect_events(n, 5'h0, 5'h07, "after the bursts");
+    end
+
+    $display("FIGURE blocks_per_core_cycle %.4f", x_figure);
+    $display("FIGURE blocks_per_client_cycle %.4f", y_figure);
+    finish_run();
+  endtask
+
+  localparam int BURST_CYCLES = 100;
+  localparam int BURST_PACKET_AT = 80;
+  localparam real BURST_RETURN_BYTES = 2900.0;
+
+  int burst_blocks [PORTS];
+  int burst_fill [PORTS];
+  int burst_deleted [PORTS];
+  int bursts_done;
+
+  function automatic int taken_blocks(int n);
+    return payload[n].blocks_sent() - scoreboard[n].pending();
+  endfunction
+
+  function automatic int deleted_blocks(int n);
+    return scoreboard[n].idles_deleted + scoreboard[n].os_deleted;
+  endfunction
+
+  // Back to the reset period, so no gap falls in a burst, and time for the last short gap's
+  // four words to leave the buffer
+  task automatic end_short_gaps();
+    for (int n = 0; n < PORTS; n++) begin
+      expect_gaps(n, 0);
+      marker_period[n] = 81920;
+      program_markers(n);
+    end
+    core_wait(600);
+  endtask
+
+  // A burst of 100 full-bus cycles, after which the payload stays silent for about 88 cycles
+  // until it is back on its mean line. With packet_last set, the burst carries idles and the
+  // start of a long packet that ends after the pause.
+  task automatic burst_full(int n, bit packet_last);
+    logic [31:0] value;
+    int start;
+    int end_count;
+    int deleted;
+    longint deadline;
+
+    port_read(n, STATUS, value);
+    burst_fill[n] = value[14:8];
+    // Modes change on the rising edge, so the drivers see exactly BURST_CYCLES full words
+    @(posedge core_clk);
+    start = payload[n].blocks_sent();
+    full_words[n] = 0;
+    drive_over_count[n] = 1;
+    drive_mode[n] = DRIVE_FULL;
+    repeat (packet_last ? BURST_PACKET_AT : BURST_CYCLES)
+      @(posedge core_clk);
+    if (packet_last) begin
+      traffic[n].fixed_length = 1518;
+      traffic[n].mode = TRAFFIC_BACK_TO_BACK;
+      repeat (BURST_CYCLES - BURST_PACKET_AT)
+        @(posedge core_clk);
+    end
+    drive_mode[n] = DRIVE_RATE;
+    drive_over_count[n] = 0;
+    end_count = payload[n].blocks_sent();
+    if (full_words[n] != BURST_CYCLES)
+      fail($sformatf("port %0d: %0d full-bus words in the burst", n, full_words[n]));
+
+    // Blocks of the burst count once the scoreboard has taken every one of them in order. Its
+    // deletion count is read as it passes the burst's first block and again at its last.
+    deadline = core_cycles + 2000;
+    while (taken_blocks(n) < start && core_cycles < deadline)
+      core_wait(1);
+    deleted = deleted_blocks(n);
+    while (taken_blocks(n) < end_count && core_cycles < deadline)
+      core_wait(1);
+    if (taken_blocks(n) < end_count)
+      fail($sformatf("port %0d: the blocks of the burst did not all reach the client", n));
+    deleted = deleted_blocks(n) - deleted;
+    burst_deleted[n] = deleted;
+    burst_blocks[n] = end_count - start - deleted;
+    bursts_done++;
+  endtask
+
+  // tx_clk at +100 and -100 ppm against the payload at -20 and +20 ppm
+  task automatic test_ppm();
+    watchdog_cycles = 30000;
+    for (int n = 0; n < PORTS; n++) begin
+      set_markers(n, 256, 4, 1);
+      tx_ppm[n] = (n % 2 == 0) ? 100 : -100;
+      payload_ppm[n] = (n % 2 == 0) ? -20 : 20;
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED);
+
+    core_wait(tx_periods_in_core_cycles(6.0 * 256.0));
+    for (int n = 0; n < PORTS; n++) begin
+      expect_events(n, 5'h0, 5'h07, "after six marker periods");
+      if (gaps_seen[n] < 5)
+        fail($sformatf("port %0d: only %0d marker gaps seen", n, gaps_seen[n]));
+    end
+    finish_run();
+  endtask
+
+  // Block lock from chosen offsets, the all-idle aliases, and a loss of lock
+  task automatic test_lock();
+    int idle_offsets [PORTS] = '{58, 59, 62, 64, 66, 128, 192, 0};
+    int traffic_junk [PORTS] = '{1, 30, 100, 128, 129, 200, 255, 256};
+    logic [31:0] value;
+
+    watchdog_cycles = 40000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    for (int n = 0; n < PORTS; n++)
+      wait_flush_done(n, 20);
+
+    // All-idle streams whose first candidate starts that many bits after a block boundary
+    for (int n = 0; n < PORTS; n++) begin
+      start_stream(n, TRAFFIC_IDLE, (257 - idle_offsets[n]) % 257);
+      only_idle[n] = 1;
+    end
+    wait_lock_all("all-idle", LOCK_BOUND_ALL_IDLE);
+
+    // Packets on the same streams show that the offset found is the true one
+    for (int n = 0; n < PORTS; n++) begin
+      traffic[n].mode = TRAFFIC_MIXED;
+      only_idle[n] = 0;
+    end
+    wait_in_step('1, 4000);
+
+    // Traffic from a sample of offsets, after each port's core side was reset
+    for (int n = 0; n < PORTS; n++) begin
+      relax(n);
+      drive_mode[n] = DRIVE_OFF;
+      port_write(n, CTRL, 32'h1);
+    end
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, CTRL, 32'h0);
+    for (int n = 0; n < PORTS; n++)
+      wait_flush_done(n, 20);
+    for (int n = 0; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, traffic_junk[n]);
+    wait_lock_all("traffic", LOCK_BOUND_TRAFFIC);
+    wait_in_step('1, 4000);
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, EVENTS, 32'h1F);
+
+    // Junk bits on ports 0 and 5 move the block boundary, so lock must be lost and found again
+    if (!$value$plusargs("slip_bits=%d", slip_bits))
+      slip_bits = 100;
+    if (!$value$plusargs("slip_ports=%h", slip_ports))
+      slip_ports = 8'b0010_0001;
+    for (int n = 0; n < PORTS; n++) begin
+      if (!slip_ports[n])
+        continue;
+      port_write(n, CNT_LOCK, 32'h0);
+      feed[n] = 0;
+      payload[n].add_junk(slip_bits + n);
+    end
+    relocks_done = 0;
+    for (int n = 0; n < PORTS; n++)
+      if (slip_ports[n])
+        fork
+          automatic int p = n;
+          relock_after_slip(p);
+        join_none
+    while (relocks_done < $countones(slip_ports))
+      core_wait(8);
+    wait_in_step(slip_ports, 4000);
+    for (int n = 0; n < PORTS; n++)
+      expect_events(n, slip_ports[n] ? 5'h01 : 5'h00, 5'h03, "after the block boundary moved");
+    for (int n = 0; n < PORTS; n++) begin
+      if (!slip_ports[n])
+        continue;
+      port_read(n, CNT_LOCK, value);
+      if (value[15:0] != 1)
+        fail($sformatf("port %0d: %0d lock losses counted, one expected", n, value[15:0]));
+    end
+    finish_run();
+  endtask
+
+  // Lock shows at the client as the first block that is not Local Fault. The time from the
+  // payload's first byte is held to the specification's bound and STATUS.LOCK confirms it.
+  task automatic wait_lock_all(string what, int bound);
+    logic [31:0] value;
+    bit all_seen;
+    longint elapsed;
+    longint deadline;
+
+    deadline = core_cycles + 2 * bound + LOCK_SEEN_LATENCY;
+    do begin
+      core_wait(16);
+      all_seen = 1;
+      for (int n = 0; n < PORTS; n++)
+        if (first_data_core[n] < 0)
+          all_seen = 0;
+    end while (!all_seen && core_cycles < deadline);
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (first_data_core[n] < 0) begin
+        fail($sformatf("port %0d: no lock on the %s stream within %0d core cycles", n, what, core_cycles - drive_start_cycle[n]));
+        continue;
+      end
+      elapsed = first_data_core[n] - drive_start_cycle[n];
+      note($sformatf("port %0d: the %s stream reached the client %0d core cycles after its first byte", n, what, elapsed));
+      if (elapsed > bound + LOCK_SEEN_LATENCY)
+        fail($sformatf("port %0d: lock on the %s stream took %0d core cycles, over the bound of %0d and %0d for the client to see it",
+                       n, what, elapsed, bound, LOCK_SEEN_LATENCY));
+      port_read(n, STATUS, value);
+      if (!value[0])
+        fail($sformatf("port %0d: STATUS 0x%08h without LOCK after the client saw the stream", n, value));
+    end
+  endtask
+
+  int slip_bits;
+  bit [PORTS-1:0] slip_ports;
+  int relocks_done;
+
+  task automatic relock_after_slip(int n);
+    logic [31:0] value;
+    logic [31:0] losses;
+    longint deadline;
+    deadline = core_cycles + 3000;
+    do begin
+      port_read(n, STATUS, value);
+      if (trace_port == n)
+        note($sformatf("port %0d STATUS 0x%08h", n, value));
+    end while (value[0] && core_cycles < deadline);
+    if (value[0]) begin
+      port_read(n, CNT_LOCK, losses);
+      fail($sformatf("port %0d: lock held for 3000 core cycles after the block boundary moved by %0d bits (STATUS 0x%08h, %0d lock losses, %0d Local Fault blocks)",
+                     n, slip_bits + n, value, losses[15:0], lf_blocks[n]));
+      relocks_done++;
+      return;
+    end
+    do begin
+      port_read(n, STATUS, value);
+      if (trace_port == n)
+        note($sformatf("port %0d STATUS 0x%08h", n, value));
+    end while (!value[0] && core_cycles < deadline);
+    if (!value[0]) begin
+      fail($sformatf("port %0d: no lock again after the block boundary moved", n));
+      relocks_done++;
+      return;
+    end
+
+    // The new scoreboard holds only blocks sent from now on, so it is fed once the blocks in
+    // flight and the words left in the buffer have gone by
+    restart_scoreboard(n);
+    core_wait(300);
+    feed[n] = 1;
+    relocks_done++;
+  endtask
+
+  // Resets of every kind in mid-traffic, and a tx_clk that starts late
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] ecc_before [PORTS];
+
+    watchdog_cycles = 40000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+
+    // tx_clk_3 is stopped at power-up and events of port 3 are enabled onto irq
+    tx_running[3] = 0;
+    apply_reset(16);
+    wait_cfg_running();
+    port_write(3, IRQ_EN, 32'h1F);
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    for (int n = 0; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, 0);
+    wait_in_step(8'b1111_0111, 8000);
+    port_check(3, STATUS, 32'h6, 32'h7F06, "both sides held in flush while tx_clk_3 is stopped");
+    port_check(3, EVENTS, 32'h0, 32'h1F, "no event while tx_clk_3 is stopped");
+    port_check(3, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "while tx_clk_3 is stopped");
+    port_check(3, CNT_FLOW, 32'h0, 32'hFFFF_FFFF, "while tx_clk_3 is stopped");
+    reg_check(REG_IRQ_PORTS, 32'h0, 32'h8, "(no interrupt from port 3)");
+
+    tx_running[3] = 1;
+    wait_in_step(8'b0000_1000, 8000);
+    port_check(3, EVENTS, 32'h0, 32'h1B, "no false event once tx_clk_3 runs");
+    port_check(3, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "once tx_clk_3 runs");
+    port_check(3, CNT_FLOW, 32'h0, 32'hFFFF, "no overflow once tx_clk_3 runs");
+    port_write(3, IRQ_EN, 32'h0);
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, EVENTS, 32'h1F);
+      expect_gaps(n, 1);
+    end
+
+    // Error counts that the resets must leave alone, cleared on port 1 and standing on port 2
+    for (int n = 1; n <= 2; n++) begin
+      scoreboard[n].allow_replace(1);
+      port_write(n, ECC_INJECT, 32'h100);
+      port_write(n, ECC_INJECT, 32'h100);
+      port_write(n, ECC_INJECT, 32'h200);
+    end
+    core_wait(300);
+    for (int n = 1; n <= 2; n++) begin
+      port_check(n, ECC_COUNT, 32'h0001_0002, 32'hFFFF_FFFF, "two single and one double injected");
+      scoreboard[n].allow_replace(0);
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, IRQ_EN, 32'h18);
+    end
+    port_write(1, ECC_COUNT, 32'h0);
+    ecc_before[1] = 32'h0;
+    ecc_before[2] = 32'h0001_0002;
+
+    // The core side of every port, then the tx side of every port
+    reset_ports(0);
+    wait_in_step('1, 8000);
+    reset_ports(1);
+    wait_in_step('1, 8000);
+    for (int n = 0; n < PORTS; n++)
+      expect_gaps(n, 1);
+    for (int n = 1; n <= 2; n++)
+      port_check(n, ECC_COUNT, ecc_before[n], 32'hFFFF_FFFF, "unchanged by the resets");
+    for (int n = 0; n < PORTS; n++)
+      expect_events(n, 5'h0, 5'h1B, "after resets of each side");
+    reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(no ECC interrupt from the resets)");
+
+    // rst_n in mid-traffic, during an access, then an access in the first cycle out of reset
+    port_write(2, THRESH, 32'h0000_1109);
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    for (int n = 0; n < PORTS; n++) begin
+      relax(n);
+      expect_gaps(n, 0);
+    end
+    fork
+      begin
+        logic [31:0] lost;
+        reg_write_read(REG_SCRATCH, 32'hDEAD_BEEF, port_reg(5, STATUS), lost);
+      end
+      begin
+        core_wait(3);
+        #((core_period_ps * 0.37) * 1ps);
+        apply_reset(24);
+      end
+    join
+    reg_write_read(REG_SCRATCH, 32'hA5A5_5A5A, REG_SCRATCH, value);
+    if (value !== 32'hA5A5_5A5A)
+      fail($sformatf("first access after reset: SCRATCH read 0x%08h beside its write", value));
+    port_check(2, THRESH, THRESH_RESET, 32'hFFFF_FFFF, "reset value after rst_n");
+    port_check(2, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "cleared by rst_n");
+    port_check(6, MARKER, MARKER_RESET, 32'hFFFF_FFFF, "reset value after rst_n");
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    wait_in_step('1, 8000);
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, EVENTS, 32'h1F);
+      expect_gaps(n, 1);
+    end
+    core_wait(600);
+    for (int n = 0; n < PORTS; n++)
+      expect_events(n, 5'h0, 5'h07, "after the resets");
+    finish_run();
+  endtask
+
+  // One side of every port in reset through CTRL. The ports go in and out one after another,
+  // so each release is followed at once by an access, and payload words carry bytes throughout.
+  task automatic reset_ports(bit tx_side);
+    logic [31:0] value;
+    for (int n = 0; n < PORTS; n++) begin
+      relax(n);
+      drive_nonzero[n] = 1;
+      expect_gaps(n, 0);
+    end
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, CTRL, tx_side ? 32'h2 : 32'h1);
+    core_wait(40);
+    for (int n = 0; n < PORTS; n++) begin
+      valid_low_expected[n] = tx_side;
+      port_read(n, STATUS, value);
+      if (tx_side && (!value[0] || !value[2]))
+        fail($sformatf("port %0d: STATUS 0x%08h in a tx-side reset, lock and TX_FLUSH expected", n, value));
+      if (!tx_side && (value[0] || !value[1]))
+        fail($sformatf("port %0d: STATUS 0x%08h in a core-side reset, CORE_FLUSH and no lock expected", n, value));
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      valid_low_expected[n] = 0;
+      port_write(n, CTRL, 32'h0);
+    end
+    port_read(PORTS - 1, STATUS, value);
+    port_check(0, CTRL, 32'h0, 32'h3, "after the reset");
+    for (int n = 0; n < PORTS; n++)
+      drive_nonzero[n] = 0;
+  endtask
+
+  // Single and double errors against the counters, flags and interrupt
+  task automatic test_ecc();
+    int replaced [PORTS];
+
+    watchdog_cycles = 30000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED);
+
+    // One single error on each port raises the flag and the interrupt
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, IRQ_EN, 32'h18);
+      port_write(n, ECC_INJECT, 32'h100);
+    end
+    core_wait(200);
+    for (int n = 0; n < PORTS; n++)
+      port_check(n, ECC_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "one single error");
+    reg_check(REG_IRQ_PORTS, 32'hFF, 32'hFF, "(every port flags a single error)");
+    check_irq(1, "with single errors flagged");
+
+    // A second single error in another word counts again, then a double error
+    for (int n = 0; n < PORTS; n++) begin
+      replaced[n] = scoreboard[n].replaced;
+      scoreboard[n].allow_replace(1);
+      port_write(n, EVENTS, 32'h08);
+      port_write(n, ECC_INJECT, 32'h100);
+      port_write(n, ECC_INJECT, 32'h200);
+    end
+    core_wait(200);
+    for (int n = 0; n < PORTS; n++) begin
+      scoreboard[n].allow_replace(0);
+      if (scoreboard[n].replaced - replaced[n] != 2)
+        fail($sformatf("port %0d: %0d blocks replaced by error blocks for one double error", n, scoreboard[n].replaced - replaced[n]));
+      port_check(n, ECC_COUNT, 32'h0001_0002, 32'hFFFF_FFFF, "two single errors and a double error");
+      port_check(n, EVENTS, 32'h18, 32'h1F, "after a single and a double error");
+      port_check(n, ECC_INJECT, 32'h0, 32'hFFFF_FFFF, "reads zero");
+    end
+
+    // Only the enabled flags reach the interrupt
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, IRQ_EN, (n == 6) ? 32'h10 : 32'h01);
+    reg_check(REG_IRQ_PORTS, 32'h40, 32'hFF, "(only port 6 enables DED)");
+    check_irq(1, "with port 6 flagging DED");
+    port_write(6, EVENTS, 32'h10);
+    reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(no enabled flag left)");
+    check_irq(0, "with no enabled flag");
+
+    // Counters clear on a write
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, ECC_COUNT, 32'h0);
+      port_check(n, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "after a clear");
+    end
+    for (int n = 0; n < PORTS; n++)
+      expect_events(n, 5'h0, 5'h07, "after the ECC injections");
+    finish_run();
+  endtask
+
+  // irq follows a flag or enable within 16 cfg_clk cycles
+  task automatic check_irq(bit expected, string when);
+    cfg_cycles(16);
+    @(cfg_sample);
+    if (irq !== expected)
+      fail($sformatf("irq is %b %s", irq, when));
+  endtask
+
+  // A stopped tx_clk, a burst past full and Remote Fault streams that need ordered-set deletion
+  task automatic test_overflow();
+    logic [31:0] value;
+
+    watchdog_cycles = 30000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+
+    // Remote Fault has no idle to delete, and these gaps take more than the payload leaves room for
+    set_markers(2, 64, 4, 0);
+    set_markers(3, 256, 4, 0);
+    for (int n = 2; n <= 3; n++) begin
+      tx_ppm[n] = -100;
+      payload_ppm[n] = 20;
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    for (int n = 0; n < PORTS; n++)
+      start_stream(n, (n == 2 || n == 3) ? TRAFFIC_REMOTE_FAULT : TRAFFIC_MIXED, 0);
+    for (int n = 2; n <= 3; n++)
+      only_remote_fault[n] = 1;
+    wait_in_step(8'b1111_0011, 8000);
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, EVENTS, 32'h1F);
+      expect_gaps(n, 1);
+    end
+
+    // tx_clk_0 stops in mid-packet until the buffer has long been full
+    relax(0);
+    expect_gaps(0, 0);
+    tx_running[0] = 0;
+    core_wait(400);
+    port_check(0, EVENTS, 32'h02, 32'h02, "overflow while tx_clk_0 is stopped");
+    tx_running[0] = 1;
+
+    // The payload then pauses long enough to bring the full buffer back to its set point
+    drive_credit[0] -= BURST_RETURN_BYTES;
+
+    // Port 1 bursts from its set point until well past full
+    relax(1);
+    drive_mode[1] = DRIVE_FULL;
+    core_wait(220);
+    drive_mode[1] = DRIVE_RATE;
+    drive_credit[1] = -BURST_RETURN_BYTES;
+
+    // Every episode's error block must leave the full buffer before the scoreboards are strict again
+    core_wait(600);
+    wait_in_step(8'b0000_0011, 8000);
+    for (int n = 0; n < 2; n++)
+      expect_gaps(n, 1);
+    core_wait(1000);
+
+    for (int n = 0; n < PORTS; n++) begin
+      port_read(n, CNT_FLOW, value);
+      if (n < 2 && (value[15:0] == 0 || value[31:16] != 0))
+        fail($sformatf("port %0d: %0d overflows and %0d underruns, at least one overflow and no underrun expected", n, value[15:0], value[31:16]));
+      if (n >= 2 && value != 0)
+        fail($sformatf("port %0d: %0d overflows and %0d underruns, none expected", n, value[15:0], value[31:16]));
+    end
+    for (int n = 2; n <= 3; n++)
+      if (!remote_fault_seen[n])
+        fail($sformatf("port %0d: the Remote Fault stream never reached the client", n));
+    for (int n = 2; n <= 3; n++)
+      note($sformatf("port %0d: %0d client words of the Remote Fault stream, %0d idle blocks inserted among them",
+                     n, words_received[n], remote_fault_idles[n]));
+    finish_run();
+  endtask
+
+  // Register behaviour: reset values, unused space, strobes, access order and clears against events
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] second;
+    int flags_set;
+    int flags_clear;
+    int sec_before;
+    bit saturation;
+    logic [11:0] unused_addresses [6] = '{12'h00C, 12'h0FC, 12'h12C, 12'h7FC, 12'h900, 12'hFFC};
+
+    saturation = $test$plusargs("saturation");
+    watchdog_cycles = saturation ? 120000 : 40000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+    apply_reset(16);
+    wait_cfg_running();
+    axi_skew = 1;
+    axi_random_ready = 1;
+
+    // Reset values
+    reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "(ID)");
+    reg_check(REG_PARAMS, PARAMS_VALUE, 32'hFFFF_FFFF, "(PARAMS)");
+    reg_check(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "(SCRATCH)");
+    reg_check(REG_IRQ_PORTS, 32'h0, 32'hFFFF_FFFF, "(IRQ_PORTS)");
+    for (int n = 0; n < PORTS; n += 7) begin
+      wait_flush_done(n, 20);
+      port_check(n, CTRL, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, MARKER, MARKER_RESET, 32'hFFFF_FFFF, "reset value");
+      port_check(n, THRESH, THRESH_RESET, 32'hFFFF_FFFF, "reset value");
+      port_check(n, STATUS, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, EVENTS, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, IRQ_EN, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, CNT_FLOW, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, ECC_INJECT, 32'h0, 32'hFFFF_FFFF, "reset value");
+      port_check(n, CNT_IDLE, 32'h0, 32'hFFFF_FFFF, "reset value");
+    end
+    for (int n = 1; n < 7; n++) begin
+      port_check(n, MARKER, MARKER_RESET, 32'hFFFF_FFFF, "reset value");
+      port_check(n, THRESH, THRESH_RESET, 32'hFFFF_FFFF, "reset value");
+    end
+
+    // Unused addresses read 0 and ignore writes
+    for (int a = 'h00C; a < 'h100; a += 'h14)
+      if (a != 'h010)
+        reg_check(12'(a), 32'h0, 32'hFFFF_FFFF, "(unused)");
+    for (int a = 'h02C; a < 'h100; a += 'h1C)
+      reg_check(port_reg(3, 8'(a)), 32'h0, 32'hFFFF_FFFF, "(unused in port 3)");
+    for (int a = 'h900; a < 'h1000; a += 'h124)
+      reg_check(12'(a), 32'h0, 32'hFFFF_FFFF, "(unused)");
+    foreach (unused_addresses[i]) begin
+      reg_write(unused_addresses[i], 32'hFFFF_FFFF);
+      reg_check(unused_addresses[i], 32'h0, 32'hFFFF_FFFF, "(unused, after a write)");
+    end
+    reg_check(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "(untouched by writes to unused addresses)");
+    port_check(0, MARKER, MARKER_RESET, 32'hFFFF_FFFF, "untouched by writes to unused addresses");
+    port_check(6, THRESH, THRESH_RESET, 32'hFFFF_FFFF, "untouched by writes to unused addresses");
+
+    // Strobes and unused bits
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    reg_write(REG_SCRATCH, 32'hAABB_CCDD, 4'b0101);
+    reg_check(REG_SCRATCH, 32'h12BB_56DD, 32'hFFFF_FFFF, "(byte lanes 0 and 2 written)");
+    reg_write(REG_SCRATCH, 32'h0, 4'b0000);
+    reg_check(REG_SCRATCH, 32'h12BB_56DD, 32'hFFFF_FFFF, "(write with no strobe)");
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "(ID after a write)");
+    reg_write(REG_SCRATCH | 12'h3, 32'h8765_4321);
+    reg_check(REG_SCRATCH | 12'h1, 32'h8765_4321, 32'hFFFF_FFFF, "(address bits 1 and 0 ignored)");
+    port_check(2, THRESH | 8'h2, THRESH_RESET, 32'hFFFF_FFFF, "address bits 1 and 0 ignored");
+    port_write(4, MARKER, 32'hFFFF_FFFF);
+    port_check(4, MARKER, 32'h0F01_FFFF, 32'hFFFF_FFFF, "all ones written");
+    port_write(4, MARKER, 32'h0000_0000, 4'b0010);
+    port_check(4, MARKER, 32'h0F01_00FF, 32'hFFFF_FFFF, "lane 1 cleared");
+    port_write(4, THRESH, 32'hFFFF_FFFF);
+    port_check(4, THRESH, 32'h0000_7F7F, 32'hFFFF_FFFF, "all ones written");
+    port_write(4, IRQ_EN, 32'hFFFF_FFFF);
+    port_check(4, IRQ_EN, 32'h0000_001F, 32'hFFFF_FFFF, "all ones written");
+    port_write(4, CTRL, 32'hFFFF_FFFC);
+    port_check(4, CTRL, 32'h0, 32'hFFFF_FFFF, "unused bits written");
+    port_write(4, STATUS, 32'hFFFF_FFFF);
+    port_check(4, STATUS, 32'h0, 32'h0000_7F06, "after a write to a read-only register");
+    port_write(4, MARKER, MARKER_RESET);
+    port_write(4, THRESH, THRESH_RESET);
+    port_write(4, IRQ_EN, 32'h0);
+
+    // Writes and reads together and back to back. The write's address and data go out with
+    // the read, so both are accepted in one cycle.
+    axi_skew = 0;
+    reg_write_read(REG_SCRATCH, 32'h0F0F_0F0F, REG_SCRATCH, value);
+    if (value !== 32'h0F0F_0F0F)
+      fail($sformatf("SCRATCH read 0x%08h beside its write of 0x0F0F0F0F, the write goes first", value));
+    reg_write_read(port_reg(5, THRESH), 32'h0000_1109, port_reg(5, THRESH), value);
+    if (value !== 32'h0000_1109)
+      fail($sformatf("port 5 THRESH read 0x%08h beside its write of 0x00001109", value));
+    reg_write_read(port_reg(1, IRQ_EN), 32'h3, REG_SCRATCH, value);
+    if (value !== 32'h0F0F_0F0F)
+      fail($sformatf("SCRATCH read 0x%08h beside a write elsewhere", value));
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_SCRATCH, 32'h1111_1111 * (i + 1));
+      reg_read(REG_SCRATCH, value);
+      if (value !== 32'h1111_1111 * (i + 1))
+        fail($sformatf("SCRATCH read 0x%08h right after writing 0x%08h", value, 32'h1111_1111 * (i + 1)));
+      reg_write(port_reg(2 * i, THRESH), {17'h0, 7'(16 + i), 1'b0, 7'(8 - i)});
+      reg_read(port_reg(2 * i, THRESH), second);
+      if (second !== {17'h0, 7'(16 + i), 1'b0, 7'(8 - i)})
+        fail($sformatf("port %0d THRESH read 0x%08h right after its write", 2 * i, second));
+      reg_write(port_reg(2 * i, THRESH), THRESH_RESET);
+    end
+    port_write(5, THRESH, THRESH_RESET);
+    port_write(1, IRQ_EN, 32'h0);
+    axi_skew = 0;
+    axi_random_ready = 0;
+
+    // Traffic for the event tests
+    bring_up(TRAFFIC_MIXED);
+
+    // W1 and W1C strobes, an enabled flag and the interrupt
+    port_write(4, IRQ_EN, 32'h08);
+    port_write(4, ECC_INJECT, 32'h100, 4'b0001);
+    port_write(4, ECC_INJECT, 32'h100, 4'b1101);
+    core_wait(200);
+    port_check(4, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "no injection without the strobe of its lane");
+    port_write(4, ECC_INJECT, 32'h100, 4'b0010);
+    core_wait(200);
+    port_check(4, EVENTS, 32'h08, 32'h1F, "single error flagged");
+    reg_check(REG_IRQ_PORTS, 32'h10, 32'hFF, "(port 4)");
+    check_irq(1, "with port 4 flagging a single error");
+    port_write(4, EVENTS, 32'h08, 4'b0000);
+    port_write(4, EVENTS, 32'h08, 4'b0010);
+    port_write(4, EVENTS, 32'h17);
+    port_check(4, EVENTS, 32'h08, 32'h1F, "kept by writes that do not set its bit in a strobed lane");
+    port_write(4, EVENTS, 32'h08, 4'b0001);
+    port_check(4, EVENTS, 32'h0, 32'h1F, "cleared");
+    reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(port 4 cleared)");
+    check_irq(0, "after the clear");
+
+    // Read-to-clear rules
+    port_check(4, ECC_COUNT, 32'h1, 32'hFFFF_FFFF, "one single error");
+    port_check(4, ECC_COUNT, 32'h1, 32'hFFFF_FFFF, "not cleared by a read");
+    port_write(4, ECC_COUNT, 32'h0, 4'b0000);
+    port_check(4, ECC_COUNT, 32'h1, 32'hFFFF_FFFF, "kept by a write with no strobe");
+    port_write(4, ECC_COUNT, 32'h0, 4'b1000);
+    port_check(4, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "cleared by a write on one lane");
+    port_write(4, IRQ_EN, 32'h0);
+
+    // Flag clears that sweep across the event they meet. A clear in the event's own cycle
+    // must leave the flag set, which can't be told apart from outside, so we check that
+    // each injection counts once and that the sweep saw both outcomes.
+    flags_set = 0;
+    flags_clear = 0;
+    port_read(6, ECC_COUNT, value);
+    sec_before = value[15:0];
+    for (int step = 0; step < 8; step++) begin
+      port_write(6, ECC_INJECT, 32'h100);
+      cfg_cycles(5 * step);
+      port_write(6, EVENTS, 32'h08);
+      core_wait(150);
+      port_read(6, EVENTS, value);
+      if (value[EV_ECC_SEC])
+        flags_set++;
+      else
+        flags_clear++;
+      port_read(6, ECC_COUNT, second);
+      if (second[15:0] != sec_before + step + 1)
+        fail($sformatf("port 6: SEC count %0d after %0d injections", second[15:0], step + 1));
+      port_write(6, EVENTS, 32'h08);
+    end
+    note($sformatf("flag clear sweep: flag set %0d times, clear %0d times", flags_set, flags_clear));
+    if (flags_set == 0 || flags_clear == 0)
+      fail("the flag clear sweep did not straddle the event");
+
+    // Counter clears with idle deletion in every core cycle on port 7. FILL_LOW = 127 stops
+    // the reads between packets, so the fill stands above FILL_HIGH = 0 and every idle of a
+    // full-width all-idle payload is deleted. A read behind its clear must find the event
+    // of the clear cycle.
+    port_write(7, THRESH, {17'h0, 7'd0, 1'b0, 7'd127});
+    traffic[7].mode = TRAFFIC_IDLE;
+    expect_gaps(7, 0);
+    relax(7);
+    core_wait(400);
+    drive_mode[7] = DRIVE_FULL;
+    core_wait(300);
+    for (int i = 0; i < 4; i++) begin
+      reg_write_read(port_reg(7, CNT_IDLE), 32'h0, port_reg(7, CNT_IDLE), value);
+      if (value[15:0] == 0 || value[15:0] > 64)
+        fail($sformatf("port 7: %0d deletions read beside a clear", value[15:0]));
+      core_wait(bench_random.range(0, 7));
+    end
+    port_read(7, CNT_IDLE, value);
+    port_read(7, CNT_IDLE, second);
+    if (second[15:0] <= value[15:0])
+      fail($sformatf("port 7: deletions %0d then %0d, not one per core cycle", value[15:0], second[15:0]));
+
+    // Saturation needs 65,536 events and so runs only when asked for (+saturation)
+    if (saturation) begin
+      for (int n = 0; n < 7; n++) begin
+        relax(n);
+        feed[n] = 0;
+        drive_mode[n] = DRIVE_OFF;
+        expect_gaps(n, 0);
+      end
+      core_wait(66000);
+      port_check(7, CNT_IDLE, 32'h0000_FFFF, 32'h0000_FFFF, "saturated");
+      core_wait(200);
+      port_check(7, CNT_IDLE, 32'h0000_FFFF, 32'h0000_FFFF, "held at saturation");
+      port_write(7, CNT_IDLE, 32'h0);
+      port_read(7, CNT_IDLE, value);
+      if (value[15:0] == 0 || value[15:0] > 64)
+        fail($sformatf("port 7: %0d deletions after clearing a saturated counter", value[15:0]));
+    end
+    drive_mode[7] = DRIVE_RATE;
+    port_write(7, THRESH, THRESH_RESET);
+    finish_run();
+  endtask
+
+  // Marker gaps of several sizes, deletion that the gaps call for, and a period change
+  task automatic test_markers();
+    int periods [PORTS] = '{256, 128, 300, 400, 256, 160, 128, 256};
+    int gaps [PORTS]    = '{4, 1, 2, 8, 8, 3, 4, 0};
+    logic [31:0] value;
+
+    watchdog_cycles = 30000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, periods[n], gaps[n], 0);
+    apply_clock_settings();
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    for (int n = 0; n < PORTS; n++) begin
+      start_stream(n, TRAFFIC_MIXED, 0);
+      traffic[n].extra_gap_bytes = 80;
+    end
+    wait_in_step('1, 8000);
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CNT_IDLE, 32'h0);
+      expect_gaps(n, 1);
+    end
+    core_wait(tx_periods_in_core_cycles(800.0));
+
+    // Port 1 moves to a period of 200 and a gap of 6
+    expect_gaps(1, 0);
+    marker_period[1] = 200;
+    marker_gap[1] = 6;
+    program_markers(1);
+    core_wait(tx_periods_in_core_cycles(400.0));
+    expect_gaps(1, 1);
+    core_wait(tx_periods_in_core_cycles(600.0));
+
+    for (int n = 0; n < PORTS; n++) begin
+      expect_events(n, 5'h0, 5'h07, "with marker gaps");
+      port_read(n, CNT_IDLE, value);
+      note($sformatf("port %0d: P %0d G %0d, %0d idles deleted, %0d inserted, %0d gaps checked",
+                     n, marker_period[n], marker_gap[n], value[15:0], value[31:16], gaps_seen[n]));
+      if (marker_gap[n] > 0 && value[15:0] == 0)
+        fail($sformatf("port %0d: no idle deleted although the gaps take more than the payload leaves", n));
+      if (marker_gap[n] > 0 && gaps_seen[n] < 2)
+        fail($sformatf("port %0d: only %0d gaps checked", n, gaps_seen[n]));
+    end
+    finish_run();
+  endtask
+
+  // A burst whose idles may not be deleted, then a long packet across the pause. Ports 0 to 3
+  // run faster than their client, so deletion holds them at the high threshold, and ports 4 to
+  // 7 run slower, so insertion holds them at the low one.
+  task automatic test_burst();
+    watchdog_cycles = 30000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++) begin
+      set_markers(n, 256, 4, n >= 4);
+      tx_ppm[n] = (n < 4) ? -100 : 100;
+      payload_ppm[n] = (n < 4) ? 20 : -20;
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED);
+    end_short_gaps();
+    for (int n = 0; n < PORTS; n++)
+      traffic[n].mode = TRAFFIC_IDLE;
+    core_wait(200);
+    bursts_done = 0;
+    for (int n = 0; n < PORTS; n++)
+      fork
+        automatic int p = n;
+        burst_full(p, 1);
+      join_none
+    while (bursts_done < PORTS)
+      core_wait(8);
+    core_wait(200);
+    for (int n = 0; n < PORTS; n++) begin
+      note($sformatf("port %0d: burst from fill %0d, %0d of its blocks deleted", n, burst_fill[n], burst_deleted[n]));
+      expect_events(n, 5'h0, 5'h07, "after a burst and a long packet");
+    end
+    finish_run();
+  endtask
+
+  // Main
+
+  initial begin : main
+    bench_ready = 0;
+    rst_n = 1;
+    scan_clk = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    failures = 0;
+    core_cycles = 0;
+    axi_busy = 0;
+    axi_ticket_next = 0;
+    axi_ticket_serving = 0;
+    axi_abort = 1;
+    axi_skew = 0;
+    axi_random_ready = 0;
+    axi_transfers = 0;
+    reset_outputs_check = 0;
+    reset_negedges = 0;
+    reset_violation_at = 0;
+    watchdog_cycles = 0;
+    packet_max = 1518;
+    cfg_drive_count = 0;
+    cfg_drive_time = -1.0;
+    for (int n = 0; n < PORTS; n++) begin
+      tx_running[n] = 1;
+      drive_mode[n] = DRIVE_OFF;
+      drive_credit[n] = 0.0;
+      drive_nonzero[n] = 0;
+      feed[n] = 0;
+      strict[n] = 0;
+      valid_low_expected[n] = 0;
+      only_idle[n] = 0;
+      only_remote_fault[n] = 0;
+      remote_fault_seen[n] = 0;
+      remote_fault_gap[n] = 0;
+      remote_fault_idles[n] = 0;
+      low_run[n] = 0;
+      stream_faults[n] = 0;
+      tx_cycles[n] = 0;
+      words_received[n] = 0;
+      lf_blocks[n] = 0;
+      first_data_core[n] = -1;
+      gaps_seen[n] = 0;
+      gap_phase_known[n] = 0;
+      figure_cycles[n] = 0;
+      figure_gap_cycles[n] = 0;
+      figure_blocks[n] = 0;
+      drive_start_cycle[n] = 0;
+      drive_over_count[n] = 0;
+      burst_blocks[n] = 0;
+      burst_fill[n] = 0;
+      burst_deleted[n] = 0;
+      gap_check[n] = 0;
+      figure_request[n] = 0;
+      figure_open[n] = 0;
+      marker_period[n] = 81920;
+      marker_gap[n] = 4;
+      payload_marker_share[n] = CLIENT_MARKER_SHARE;
+    end
+    #(1ps);
+    bench_random = new(seed);
+    for (int n = 0; n < PORTS; n++)
+      drive_random[n] = new(seed * 7919 + n);
+    apply_clock_settings();
+    bench_ready = 1;
+    $display("NOTE test %s, seed %0d, core_clk %.2f ps", test_name, seed, core_period_ps);
+
+    case (test_name)
+      "workload":  test_workload();
+      "ppm":       test_ppm();
+      "lock":      test_lock();
+      "resets":    test_resets();
+      "ecc":       test_ecc();
+      "overflow":  test_overflow();
+      "registers": test_registers();
+      "markers":   test_markers();
+      "burst":     test_burst();
+      default: begin
+        fail($sformatf("no test named %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule

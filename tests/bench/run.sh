@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench in Verilator and times each run.
+# Usage: tests/bench/run.sh [--random] [RUN ...]   (default: every run)
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BENCH_BUILD:-/var/cache/pollux/h_bench}
+threads=${BENCH_THREADS:-4}
+period_ns=${BENCH_PERIOD_NS:-0.67797}
+
+# Register contents start at zero, as in sign-off's RTL runs, unless --random is given
+start_args=()
+if [ "${1:-}" = "--random" ]; then
+  start_args=(+verilator+rand+reset+2 +verilator+seed+7)
+  shift
+fi
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(workload ppm lock resets ecc overflow registers markers burst)
+fi
+
+# The package goes first; the kit cells come from the unit tests' stand-ins
+rtl=("$root/rtl/dmp_pkg.sv")
+for file in "$root"/rtl/*.sv; do
+  [ "$file" = "$root/rtl/dmp_pkg.sv" ] || rtl+=("$file")
+done
+bench=("$root/tests/unit/kit_cell_models.sv" "$root/tb/macros/fakeregfile_64x64.sv" "$root/tb/dmp_model_pkg.sv" "$root/tb/dmp_tb.sv")
+
+mkdir -p "$build"
+rm -f "$build/obj/bench"
+cd "$root"
+start=$(date +%s.%N)
+verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module dmp_tb -o bench \
+  --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --Mdir "$build/obj" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 \
+  && make -s -C "$build/obj" -f Vdmp_tb.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1
+status=$?
+printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+if [ $status -ne 0 ]; then
+  grep -m 20 '%Error' "$build/build.log"
+  echo "the bench does not build; see $build/build.log"
+  exit 1
+fi
+
+failed=0
+total=0
+for run in "${runs[@]}"; do
+  log="$build/$run.log"
+  "$build/obj/bench" +verilator+seed+1 "${start_args[@]}" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -1)
+  [ -n "$verdict" ] || verdict="no verdict"
+  if [ "$verdict" != "BENCH PASS" ] || grep -qE '^BENCH FAIL$|^%Error|Assertion failed' "$log"; then
+    failed=$((failed + 1))
+  fi
+  total=$(echo "$total + ${cpu:-0}" | bc)
+  printf '%-10s %6s s  %s\n' "$run" "${cpu:-?}" "$verdict"
+  grep '^FIGURE' "$log"
+done
+printf 'all runs %.1f s of cpu, %d failed\n' "$total" "$failed"
+[ $failed -eq 0 ]
