@@ -9,6 +9,7 @@ module dmp_rstsync #(
 );
 
   logic [STAGES-1:0] stages;
+  logic              func_mode;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n)
@@ -17,7 +18,21 @@ module dmp_rstsync #(
       stages <= {stages[STAGES-2:0], 1'b1};
   end
 
-  // in test mode the reset pin drives the domain directly, so scan controls it
-  assign sync_rst_n = test_mode ? async_rst_n : stages[STAGES-1];
+  // test bypass
+  // In test mode the reset pin drives the domain directly, so scan controls it. The
+  // bypass is a kit cell of its own, so synthesis cannot merge it into the reset logic
+  // and the pin reaches only the synchronizer in functional mode.
+  INVx2_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (func_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (stages[STAGES-1]),
+    .A2 (func_mode),
+    .B1 (async_rst_n),
+    .B2 (test_mode),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
