@@ -1,0 +1,97 @@
+# dmp_port, functional mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 677.97 [get_ports core_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# tx_clk, 781.25 MHz plus 100 ppm
+create_clock -name tx_clk -period 1279.87 [get_ports tx_clk]
+set_clock_uncertainty -setup 38 [get_clocks tx_clk]
+set_clock_uncertainty -hold 8 [get_clocks tx_clk]
+
+# test controls
+# In functional mode scan is off and the clock gates follow their enables. Shift mode
+# holds both at 1 and times the chains.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+# Partition views are written with ::views_without_drivers set, because the timing model
+# would otherwise count the clock port's driver into every arc.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set tx [at_mean_arrival tx_clk]
+
+# payload from the deframer
+set_input_delay {*}$core -max 340 [get_ports {pld_data* pld_bytes*}]
+set_input_delay {*}$core -min 20 [get_ports {pld_data* pld_bytes*}]
+
+# rate-buffer write port, to the SRAMs in the top
+set_output_delay {*}$core -max 250 [get_ports {wr_en wr_addr* wr_data*}]
+set_output_delay {*}$core -min -30 [get_ports {wr_en wr_addr* wr_data*}]
+
+# write pointer, lock and core_clk events
+set_output_delay {*}$core -max 250 [get_ports {wr_ptr* lock ev_lock_loss ev_overflow ev_idle_deleted}]
+set_output_delay {*}$core -min 0 [get_ports {wr_ptr* lock ev_lock_loss ev_overflow ev_idle_deleted}]
+
+# fill level, flush, core_clk configuration and reset
+set_input_delay {*}$core -max 200 [get_ports {wr_fill* wr_flush cfg_fill_high* cfg_inject_single cfg_inject_double core_rst_n}]
+set_input_delay {*}$core -min 20 [get_ports {wr_fill* wr_flush cfg_fill_high* cfg_inject_single cfg_inject_double core_rst_n}]
+
+# rate-buffer read port
+set_output_delay {*}$tx -max 250 [get_ports {rd_en rd_addr*}]
+set_output_delay {*}$tx -min -30 [get_ports {rd_en rd_addr*}]
+set_input_delay {*}$tx -max 330 [get_ports rd_data*]
+set_input_delay {*}$tx -min 150 [get_ports rd_data*]
+
+# read pointer and tx_clk events
+set_output_delay {*}$tx -max 250 [get_ports {rd_ptr* ev_sec* ev_ded* ev_underrun ev_idle_inserted}]
+set_output_delay {*}$tx -min 0 [get_ports {rd_ptr* ev_sec* ev_ded* ev_underrun ev_idle_inserted}]
+
+# fill level, flush, lock, tx_clk configuration and reset
+set_input_delay {*}$tx -max 200 [get_ports {rd_fill* rd_flush rd_lock cfg_fill_low* cfg_marker_period* cfg_marker_gap* tx_rst_n}]
+set_input_delay {*}$tx -min 20 [get_ports {rd_fill* rd_flush rd_lock cfg_fill_low* cfg_marker_period* cfg_marker_gap* tx_rst_n}]
+
+# client output
+set_output_delay {*}$tx -max 580 [get_ports {cli_data* cli_valid}]
+set_output_delay {*}$tx -min 0 [get_ports {cli_data* cli_valid}]
+
+# scan ports
+set_input_delay {*}$core -max 1000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 1000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# scan chains, once the flow has stitched them
+# With scan_en low the chains carry no data, yet the timer follows each scan output into
+# the next scan input, also where a chain changes clock at a lockup latch. These links are
+# bounded like a crossing, and their hold is checked in shift mode, where the chains move.
+# A chain may pass through both clocks, so its ports are left to shift mode. Views for the
+# top keep the scan arcs, because the top times its chains through the partitions.
+set chain_heads [get_fanout -from [get_ports scan_in*] -flat -endpoints_only]
+if {[llength $chain_heads] && ![info exists ::views_without_drivers]} {
+  set scan_links [get_pins -hierarchical */SI]
+  set_max_delay 677.97 -ignore_clock_latency -to $scan_links
+  set_false_path -hold -to $scan_links
+  set_false_path -from [get_ports scan_in*]
+}
+set chain_tails {}
+foreach pin [get_fanin -to [get_ports scan_out*] -flat -startpoints_only] {
+  if {[string match */* [get_full_name $pin]]} {
+    lappend chain_tails $pin
+  }
+}
+if {[llength $chain_tails] && ![info exists ::views_without_drivers]} {
+  set_false_path -to [get_ports scan_out*]
+}

@@ -1,0 +1,50 @@
+# dmp_top, scan shift mode (ps, fF)
+
+# scan_clk, onto every tree through the test clock muxes
+create_clock -name scan_clk -period 4000 [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# test controls
+# Shift mode holds test mode and scan enable high: the clock muxes pass scan_clk, the
+# reset synchronizers are bypassed, and every scan cell takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# scan chains, a quarter of the scan_clk period on each side
+set_input_delay {*}$scan -max 1000 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan -max 1000 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# functional ports, with their functional budgets
+set_input_delay {*}$scan -max 260 [get_ports {pld*_data* pld*_bytes*}]
+set_input_delay {*}$scan -min 0 [get_ports {pld*_data* pld*_bytes*}]
+set_output_delay {*}$scan -max 500 [get_ports {cli*_data* cli*_valid}]
+set_output_delay {*}$scan -min 0 [get_ports {cli*_data* cli*_valid}]
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq cfg_phase}]
+set_input_delay {*}$scan -max 680 $axi_inputs
+set_input_delay {*}$scan -min 0 $axi_inputs
+set_output_delay {*}$scan -max 680 $axi_outputs
+set_output_delay {*}$scan -min 0 $axi_outputs
+
+# asynchronous reset
+# With the synchronizers bypassed, rst_n drives every domain's reset directly. The tester
+# holds it while the chains shift, so it is bounded to half a scan_clk period and has no
+# hold check.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
