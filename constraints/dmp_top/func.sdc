@@ -64,10 +64,12 @@ set_output_delay {*}$cfg -max 680 $axi_outputs
 set_output_delay {*}$cfg -min 0 $axi_outputs
 
 # asynchronous reset
-# rst_n reaches the clear pins of the reset synchronizers. It is bounded to one core_clk
-# period so that every domain sees it within a cycle, and it has no hold check because
+# rst_n reaches the clear pins of the reset synchronizers from the west pin to the east
+# end of the die. It is bounded to 2 ns, about three core_clk cycles: each synchronizer
+# holds its domain two or more edges after it sees the release, and the release order is
+# kept by the chained synchronizers, not by this arrival. It has no hold check because
 # each synchronizer samples its release afresh.
-set_max_delay 677.97 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # rst_n also forces the AXI handshake outputs and irq low without a clock. The timer takes
 # the master's 680 ps from this bound, so one cfg_clk period leaves about 676 ps inside.
