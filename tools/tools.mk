@@ -14,6 +14,9 @@ PNR       = $(PNR_TOOL) -threads $(NUM_CORES) -no_splash -exit
 # pictures: the placer draws none, so OpenROAD reads the DEF
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# GDS from the routed DEF and the kit's cell layouts
+STREAM = klayout -zz -r
+
 # simulation and equivalence, for the later stages
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
@@ -24,3 +27,9 @@ TOOL_VERSION_COMMANDS = \
   "$(SIMULATOR) --version" \
   "$(EQUIVALENCE) --version" \
   "openroad -version"
+
+# own checks: the reference model's tests, flat timing and the four-state runs
+MODEL_SIM         = $(SIMULATOR) sim --threads 2 --build-threads 2 --seed 1
+TIMER             = $(PNR_TOOL) -threads 2 -no_splash -exit
+XPROP_SIM         = $(SIMULATOR) sim --threads 2 --build-threads 2 --top xprop_tb --seed 1
+XPROP_NETLIST_SIM = $(XPROP_SIM) -nospecify
