@@ -48,6 +48,7 @@ TOP_VIEWS := $(TOP)/views/dmp_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/vi
 
 .PHONY: flow place picture check-floorplan clean versions \
   synth-port floorplan-port scan-port place-port picture-port \
+  cts-port route-port final-port gds-port views-port final-picture-port scan-test-port \
   synth-top floorplan-top scan-top place-top picture-top
 
 flow: place picture
@@ -100,7 +101,8 @@ scan-port: floorplan-port
 
 place-port: scan-port
 	@$(call stage,dmp_port,place, \
-	  $(PORT)/scan.odb $(call sdc_file,dmp_port) $(PLACE_LIB) flow/dmp_port/setup.tcl flow/dmp_port/place.tcl, \
+	  $(PORT)/scan.odb $(call sdc_file,dmp_port) $(PLACE_LIB) flow/lib/scan_stitch.tcl flow/dmp_port/setup.tcl \
+	  flow/dmp_port/place.tcl, \
 	  $(PORT)/placed.odb $(PORT)/placed.def $(PORT)/views/dmp_port.lef, \
 	  $(call layout_env,dmp_port,,) $(PNR) flow/lib/place.tcl)
 	@$(foreach corner,$(VIEW_CORNERS),$(call stage,dmp_port,views_$(corner), \
@@ -113,6 +115,58 @@ picture-port: place-port
 	  $(PORT)/placed.def flow/lib/picture.tcl, \
 	  $(PORT)/placed.png, \
 	  $(call picture_env,dmp_port,,1600) $(VIEWER) flow/lib/picture.tcl)
+
+# partition after placement: clock tree, routing, fill and extraction, GDS and views
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CLOSING_LIB := $(FLOW_LIB) flow/lib/scenes.tcl flow/lib/stage_report.tcl
+PORT_CLOSING := $(call sdc_file,dmp_port) constraints/dmp_port/shift.sdc $(CLOSING_LIB) \
+  flow/dmp_port/setup.tcl flow/dmp_port/eco.tcl
+
+# environment of the stages after the clock tree, which time the fast corner too
+closing_env = $(call layout_env,$(1),$(2),$(3)) FAST_LIB_FILES="$(call cell_libs,$(LAYOUT_VT),FF)"
+
+cts-port: place-port
+	@$(call stage,dmp_port,cts, \
+	  $(PORT)/placed.odb $(PORT_CLOSING) flow/lib/cts.tcl flow/dmp_port/clock.tcl, \
+	  $(PORT)/cts.odb, \
+	  $(call closing_env,dmp_port,,) $(PNR) flow/lib/cts.tcl)
+
+route-port: cts-port
+	@$(call stage,dmp_port,route, \
+	  $(PORT)/cts.odb $(PORT_CLOSING) flow/lib/route.tcl flow/dmp_port/route.tcl, \
+	  $(PORT)/routed.odb, \
+	  $(call closing_env,dmp_port,,) $(PNR) flow/lib/route.tcl)
+
+# The placement stage writes an abstract under the same name, so this stage also
+# follows the placement's stamp and writes the routed one again after it.
+final-port: route-port
+	@$(call stage,dmp_port,finish, \
+	  $(PORT)/routed.odb $(PORT)/place.sha256 $(PORT_CLOSING) flow/lib/finish.tcl, \
+	  $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef $(PORT)/views/dmp_port.lef, \
+	  $(call closing_env,dmp_port,,) $(PNR) flow/lib/finish.tcl)
+
+gds-port: final-port
+	@$(call stage,dmp_port,gds, \
+	  $(PORT)/final.def flow/lib/stream.py, \
+	  $(PORT)/final.gds, \
+	  $(STREAM) flow/lib/stream.py -rd def=$(PORT)/final.def -rd lefs="$(CELL_LEFS)" \
+	  -rd gds="$(CELL_GDS)" -rd tech=$(KLAYOUT_TECH) -rd out=$(PORT)/final.gds)
+
+views-port: final-port
+	@$(foreach corner,$(VIEW_CORNERS),$(call stage,dmp_port,final_views_$(corner), \
+	  $(PORT)/final.odb $(PORT)/final.spef $(PORT)/views_$(corner).sha256 $(call sdc_file,dmp_port) \
+	  $(FLOW_LIB) flow/lib/final_views.tcl, \
+	  $(PORT)/views/dmp_port_$(corner).lib, \
+	  $(call view_env,dmp_port,$(corner),,) $(PNR) flow/lib/final_views.tcl) &&) true
+
+final-picture-port: final-port
+	@$(call stage,dmp_port,final_picture, \
+	  $(PORT)/final.def flow/lib/picture.tcl, \
+	  $(PORT)/final.png, \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="" PICTURE_DEF=$(PORT)/final.def \
+	  PICTURE_FILE=$(PORT)/final.png PICTURE_WIDTH=1600 $(VIEWER) flow/lib/picture.tcl)
 
 # top, with the partition as a hardened block and the SRAMs as macros
 synth-top:
@@ -163,3 +217,6 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/dmp_port $(BUILD)/dmp_top
+
+# own checks and the integration sequence
+include checks.mk

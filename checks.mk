@@ -1,0 +1,65 @@
+# Checks of the project's own and the continuous-integration sequence
+
+.PHONY: ci model-test unit-test check-cells check-xprop check-xprop-netlist check-flat-timing \
+  signoff-lock signoff-function signoff-early
+
+SIGNOFF := signoff
+
+# reference model: block lock from all 257 offsets, ECC and transcoding self-test
+model-test:
+	$(MODEL_SIM) -f tests/lock_sweep/files.f --top lock_sweep_tb
+	$(MODEL_SIM) -f tests/model/files.f --top model_tb
+
+# sign-off's own checks that need only the sources
+signoff-lock:
+	$(SIGNOFF) lock
+
+signoff-function:
+	$(SIGNOFF) run signoff/dmp_port.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_dmp_port
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_dmp_top
+
+# constraints and taps on each placed level
+signoff-early: place
+	$(SIGNOFF) run signoff/dmp_port.toml -j $(NUM_CORES) --early $(PORT)/placed.def --out $(BUILD)/signoff/early_dmp_port
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(NUM_CORES) --early $(TOP)/placed.def --out $(BUILD)/signoff/early_dmp_top
+
+# cell mix, hold buffers and utilization of each level's last layout
+layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
+
+check-cells:
+	python3 scripts/check_cells.py dmp_port $(call layout_def,dmp_port) --floorplan $(PORT)/floorplan.def
+	python3 scripts/check_cells.py dmp_top $(call layout_def,dmp_top) --lef $(PORT)/views/dmp_port.lef
+
+# flat timing and clock latency and skew, both modes at SS, TT and FF
+check-flat-timing:
+	python3 scripts/check_flat_timing.py --run "$(TIMER)" --build $(BUILD)
+
+# four-state reset check of the control outputs, with every clock running and with
+# tx_clk_3 stopped (XPROP_ARGS=+skip_reset shows it failing)
+XPROP_RTL = $(call rtl_files,dmp_top) tests/unit/kit_cell_models.sv tb/macros/fakeregfile_64x64.sv \
+  tests/xprop/xprop_tb.sv
+
+check-xprop:
+	$(XPROP_SIM) $(XPROP_RTL) $(XPROP_ARGS)
+	$(XPROP_SIM) $(XPROP_RTL) +stop_tx_clk=3 $(XPROP_ARGS)
+
+# The same on the netlists. The kit models only its RVT cells and the threshold
+# flavours share their function, so a run-time copy of each netlist names RVT cells.
+XPROP_NETLIST ?= synth
+KIT_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+XPROP_GATES = rtl/dmp_pkg.sv $(BUILD)/xprop/dmp_top.v $(BUILD)/xprop/dmp_port.v $(KIT_CELL_MODELS) \
+  tb/macros/fakeregfile_64x64.sv tests/xprop/xprop_tb.sv
+
+check-xprop-netlist:
+	@mkdir -p $(BUILD)/xprop
+	@for level in dmp_top dmp_port; do \
+	  sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(BUILD)/$$level/$(XPROP_NETLIST).v > $(BUILD)/xprop/$$level.v || exit 1; \
+	done
+	$(XPROP_NETLIST_SIM) $(XPROP_GATES) $(XPROP_ARGS)
+	$(XPROP_NETLIST_SIM) $(XPROP_GATES) +stop_tx_clk=3 $(XPROP_ARGS)
+
+# the whole sequence, each step logged under build/ci, with a closing count
+ci:
+	python3 scripts/ci.py --log-dir $(BUILD)/ci
