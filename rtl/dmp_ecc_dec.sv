@@ -22,21 +22,6 @@ module dmp_ecc_dec
 
   localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
 
-  function automatic logic [7:0] data_position(int index);
-    int seen;
-    logic [7:0] result;
-    seen   = 0;
-    result = '0;
-    for (int p = 3; p <= 140; p++) begin
-      if ((p & (p - 1)) != 0) begin
-        if (seen == index)
-          result = 8'(p);
-        seen++;
-      end
-    end
-    return result;
-  endfunction
-
   logic                 read_clock;
   logic                 check_clock;
   logic                 decode_clock;
@@ -90,10 +75,16 @@ module dmp_ecc_dec
   end
 
   // Correct
-  // The syndrome is decoded as two nibbles, the upper one with the parity folded in.
+  // The syndrome is decoded as two nibbles, the upper one with the parity folded in, into a
+  // one-hot flag per codeword position. The data positions of those flags are the flip mask.
 
   logic [CODEWORDS-1:0][15:0]  odd_high;
   logic [CODEWORDS-1:0][15:0]  syndrome_low;
+  // the flags at the check-bit positions and past 140 are not needed
+  // verilator lint_off UNUSEDSIGNAL
+  logic [CODEWORDS-1:0][143:0] error_position;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [CODEWORDS-1:0][131:0] flip;
   logic [CODEWORDS-1:0]        single;
   logic [CODEWORDS-1:0]        double;
   logic [CODEWORDS-1:0][131:0] corrected;
@@ -105,11 +96,16 @@ module dmp_ecc_dec
     assign single[k]       = check_odd[k] && (check_syndrome[k] <= 8'd140);
     assign double[k]       = check_odd[k] ? (check_syndrome[k] > 8'd140) : (check_syndrome[k] != '0);
 
-    for (genvar i = 0; i < 132; i++) begin : data_bit
-      localparam logic [7:0] POSITION = data_position(i);
-
-      assign corrected[k][i] = check_data[k][i] ^ (odd_high[k][POSITION[7:4]] && syndrome_low[k][POSITION[3:0]]);
+    for (genvar h = 0; h < 9; h++) begin : position_row
+      assign error_position[k][16*h +: 16] = {16{odd_high[k][h]}} & syndrome_low[k];
     end
+
+    // data bits sit at the positions from 3 to 140 that are not powers of two
+    assign flip[k] = {error_position[k][140:129], error_position[k][127:65], error_position[k][63:33],
+                      error_position[k][31:17], error_position[k][15:9], error_position[k][7:5],
+                      error_position[k][3]};
+
+    assign corrected[k] = check_data[k] ^ flip[k];
 
     assign decoded[132*k +: 132] = double[k] ? {ERROR_BLOCK, ERROR_BLOCK} : corrected[k];
   end

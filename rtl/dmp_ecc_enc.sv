@@ -2,7 +2,8 @@
 // (141,132) codeword, four to a word. The check bits are registered with the data in a
 // first stage, and the word, its address and the pointer after it are registered at the
 // partition boundary in the second. An injection request flips data bit 0 (single) or
-// bits 0 and 1 (double) of codeword 0 in the next word written after the request's cycle.
+// bits 0 and 1 (double) of each selected codeword in the next word written after the
+// request's cycle.
 module dmp_ecc_enc
   import dmp_pkg::*;
 (
@@ -16,6 +17,7 @@ module dmp_ecc_enc
   input  logic [6:0]           word_pointer,
   input  logic                 cfg_inject_single,
   input  logic                 cfg_inject_double,
+  input  logic [CODEWORDS-1:0] cfg_inject_codewords,
   output logic                 wr_en,
   output logic [5:0]           wr_addr,
   output logic [WORD_BITS-1:0] wr_data,
@@ -66,38 +68,39 @@ module dmp_ecc_enc
 
   // Error injection
   // A request in the cycle before a write lands in that write, a request during a write
-  // waits for the next one.
+  // waits for the next one. Requests before a write merge per codeword.
 
   logic                                    writing;
-  logic                                    single_pending;
-  logic                                    double_pending;
-  logic                                    flip_first;
-  logic                                    flip_second;
+  logic [CODEWORDS-1:0]                    single_request;
+  logic [CODEWORDS-1:0]                    double_request;
+  logic [CODEWORDS-1:0]                    single_pending;
+  logic [CODEWORDS-1:0]                    double_pending;
+  logic [CODEWORDS-1:0]                    flip_first;
+  logic [CODEWORDS-1:0]                    flip_second;
   logic [CODEWORDS-1:0][CODEWORD_BITS-1:0] codeword;
 
-  assign writing     = coded_valid && !wr_flush;
-  assign flip_first  = single_pending || double_pending || cfg_inject_single || cfg_inject_double;
-  assign flip_second = double_pending || cfg_inject_double;
+  assign writing        = coded_valid && !wr_flush;
+  assign single_request = {CODEWORDS{cfg_inject_single}} & cfg_inject_codewords;
+  assign double_request = {CODEWORDS{cfg_inject_double}} & cfg_inject_codewords;
+  assign flip_first     = single_pending | double_pending | single_request | double_request;
+  assign flip_second    = double_pending | double_request;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      single_pending <= 1'b0;
-      double_pending <= 1'b0;
+      single_pending <= '0;
+      double_pending <= '0;
     end else if (writing) begin
-      single_pending <= 1'b0;
-      double_pending <= 1'b0;
+      single_pending <= '0;
+      double_pending <= '0;
     end else begin
-      single_pending <= single_pending || cfg_inject_single;
-      double_pending <= double_pending || cfg_inject_double;
+      single_pending <= single_pending | single_request;
+      double_pending <= double_pending | double_request;
     end
   end
 
   for (genvar k = 0; k < CODEWORDS; k++) begin : word
-    if (k == 0) begin : injected
-      assign codeword[k] = {coded_check[k], coded_blocks[131:2], coded_blocks[1] ^ flip_second, coded_blocks[0] ^ flip_first};
-    end else begin : plain
-      assign codeword[k] = {coded_check[k], coded_blocks[132*k +: 132]};
-    end
+    assign codeword[k] = {coded_check[k], coded_blocks[132*k+2 +: 130],
+                          coded_blocks[132*k+1] ^ flip_second[k], coded_blocks[132*k] ^ flip_first[k]};
   end
 
   // Write port

@@ -161,13 +161,24 @@ module dmp_gearbox
     end
   end
 
+  // Each slice's select is spread over the slice's bits, so that every level is a mux of
+  // whole vectors. The simulator runs a loop over single bits far more slowly.
+  logic [PLD_BYTE_BITS-1:0][WINDOW_BITS-1:0] recent_mask;
+
+  for (genvar s = 0; s < BYTE_SLICES; s++) begin : byte_slice
+    localparam int LOW   = s * BYTE_SLICE;
+    localparam int WIDTH = (LOW + BYTE_SLICE > WINDOW_BITS) ? WINDOW_BITS - LOW : BYTE_SLICE;
+
+    for (genvar level = 0; level < PLD_BYTE_BITS; level++) begin : level_mask
+      assign recent_mask[level][LOW +: WIDTH] = {WIDTH{bytes_select[s][PLD_BYTE_BITS-1-level]}};
+    end
+  end
+
   always_comb begin
     recent[0] = window;
     for (int level = 0; level < PLD_BYTE_BITS; level++) begin
       recent_shifted[level] = recent[level] >> (8 << (PLD_BYTE_BITS - 1 - level));
-      for (int x = 0; x < WINDOW_BITS; x++) begin
-        recent[level+1][x] = bytes_select[x/BYTE_SLICE][PLD_BYTE_BITS-1-level] ? recent_shifted[level][x] : recent[level][x];
-      end
+      recent[level+1]       = (recent_shifted[level] & recent_mask[level]) | (recent[level] & ~recent_mask[level]);
     end
   end
 
@@ -196,13 +207,23 @@ module dmp_gearbox
     end
   end
 
+  // select masks, spread over each slice as above
+  logic [UPPER_LEVELS-1:0][SHIFT_BITS-1:0] upper_mask;
+
+  for (genvar s = 0; s < SLICES; s++) begin : upper_slice
+    localparam int LOW   = s * SLICE_BITS;
+    localparam int WIDTH = (LOW + SLICE_BITS > SHIFT_BITS) ? SHIFT_BITS - LOW : SLICE_BITS;
+
+    for (genvar level = 0; level < UPPER_LEVELS; level++) begin : upper_level
+      assign upper_mask[level][LOW +: WIDTH] = {WIDTH{upper_select[level][s]}};
+    end
+  end
+
   always_comb begin
     upper[0] = SHIFT_BITS'(window);
     for (int level = 0; level < UPPER_LEVELS; level++) begin
       upper_shifted[level] = upper[level] << ((level == 0) ? 1 : 2 ** (OFFSET_BITS - level));
-      for (int x = 0; x < SHIFT_BITS; x++) begin
-        upper[level+1][x] = upper_select[level][x/SLICE_BITS] ? upper_shifted[level][x] : upper[level][x];
-      end
+      upper[level+1]       = (upper_shifted[level] & upper_mask[level]) | (upper[level] & ~upper_mask[level]);
     end
   end
 
@@ -243,16 +264,24 @@ module dmp_gearbox
   end
 
   // lower shifter: offset bits 4 to 0
-  logic [SHIFT_BITS-1:0] lower [LOW_BITS+1];
-  logic [SHIFT_BITS-1:0] lower_shifted [LOW_BITS];
+  logic [SHIFT_BITS-1:0]               lower [LOW_BITS+1];
+  logic [SHIFT_BITS-1:0]               lower_shifted [LOW_BITS];
+  logic [LOW_BITS-1:0][SHIFT_BITS-1:0] lower_mask;
+
+  for (genvar s = 0; s < SLICES; s++) begin : lower_slice
+    localparam int LOW   = s * SLICE_BITS;
+    localparam int WIDTH = (LOW + SLICE_BITS > SHIFT_BITS) ? SHIFT_BITS - LOW : SLICE_BITS;
+
+    for (genvar level = 0; level < LOW_BITS; level++) begin : lower_level
+      assign lower_mask[level][LOW +: WIDTH] = {WIDTH{middle_low_copy[s][LOW_BITS-1-level]}};
+    end
+  end
 
   always_comb begin
     lower[0] = {middle_data, {MIDDLE_LOW{1'b0}}};
     for (int level = 0; level < LOW_BITS; level++) begin
       lower_shifted[level] = lower[level] << (2 ** (LOW_BITS - 1 - level));
-      for (int x = 0; x < SHIFT_BITS; x++) begin
-        lower[level+1][x] = middle_low_copy[x/SLICE_BITS][LOW_BITS-1-level] ? lower_shifted[level][x] : lower[level][x];
-      end
+      lower[level+1]       = (lower_shifted[level] & lower_mask[level]) | (lower[level] & ~lower_mask[level]);
     end
   end
 

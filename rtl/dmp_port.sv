@@ -28,6 +28,7 @@ module dmp_port
   input  logic [6:0]               cfg_fill_high,
   input  logic                     cfg_inject_single,
   input  logic                     cfg_inject_double,
+  input  logic [CODEWORDS-1:0]     cfg_inject_codewords,
   output logic                     ev_lock_loss,
   output logic                     ev_overflow,
   output logic                     ev_idle_deleted,
@@ -127,20 +128,21 @@ module dmp_port
   );
 
   dmp_ecc_enc u_ecc_enc (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
-    .scan_en           (scan_en),
-    .wr_flush          (core_flush),
-    .word_valid        (word_valid),
-    .word_blocks       (word_blocks),
-    .word_address      (word_address),
-    .word_pointer      (word_pointer),
-    .cfg_inject_single (cfg_inject_single),
-    .cfg_inject_double (cfg_inject_double),
-    .wr_en             (wr_en),
-    .wr_addr           (wr_addr),
-    .wr_data           (wr_data),
-    .wr_ptr            (wr_ptr)
+    .core_clk             (core_clk),
+    .core_rst_n           (core_reset_n),
+    .scan_en              (scan_en),
+    .wr_flush             (core_flush),
+    .word_valid           (word_valid),
+    .word_blocks          (word_blocks),
+    .word_address         (word_address),
+    .word_pointer         (word_pointer),
+    .cfg_inject_single    (cfg_inject_single),
+    .cfg_inject_double    (cfg_inject_double),
+    .cfg_inject_codewords (cfg_inject_codewords),
+    .wr_en                (wr_en),
+    .wr_addr              (wr_addr),
+    .wr_data              (wr_data),
+    .wr_ptr               (wr_ptr)
   );
 
   // tx_clk side

@@ -9,50 +9,51 @@ module dmp_port_csr
 #(
   parameter int PORT = 0
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  output logic             east_rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  output logic                 east_rst_n,
 
-  input  logic             west_req_valid,
-  input  logic             west_req_write,
-  input  logic [11:0]      west_req_addr,
-  input  logic [31:0]      west_req_data,
-  input  logic [3:0]       west_req_strobe,
-  output logic             east_req_valid,
-  output logic             east_req_write,
-  output logic [11:0]      east_req_addr,
-  output logic [31:0]      east_req_data,
-  output logic [3:0]       east_req_strobe,
-  input  logic             east_resp_valid,
-  input  logic [31:0]      east_resp_data,
-  output logic             west_resp_valid,
-  output logic [31:0]      west_resp_data,
+  input  logic                 west_req_valid,
+  input  logic                 west_req_write,
+  input  logic [11:0]          west_req_addr,
+  input  logic [31:0]          west_req_data,
+  input  logic [3:0]           west_req_strobe,
+  output logic                 east_req_valid,
+  output logic                 east_req_write,
+  output logic [11:0]          east_req_addr,
+  output logic [31:0]          east_req_data,
+  output logic [3:0]           east_req_strobe,
+  input  logic                 east_resp_valid,
+  input  logic [31:0]          east_resp_data,
+  output logic                 west_resp_valid,
+  output logic [31:0]          west_resp_data,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [PORTS-1:0] east_irq,
+  input  logic [PORTS-1:0]     east_irq,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [PORTS-1:0] west_irq,
+  output logic [PORTS-1:0]     west_irq,
 
-  output logic             core_reset,
-  output logic             tx_reset,
-  output logic [16:0]      marker_period,
-  output logic [3:0]       marker_gap,
-  output logic [6:0]       fill_low,
-  output logic [6:0]       fill_high,
-  output logic             inject_single,
-  output logic             inject_double,
+  output logic                 core_reset,
+  output logic                 tx_reset,
+  output logic [16:0]          marker_period,
+  output logic [3:0]           marker_gap,
+  output logic [6:0]           fill_low,
+  output logic [6:0]           fill_high,
+  output logic                 inject_single,
+  output logic                 inject_double,
+  output logic [CODEWORDS-1:0] inject_codewords,
 
-  input  logic             lock,
-  input  logic             core_flush,
-  input  logic             tx_flush,
-  input  logic [6:0]       fill,
-  input  logic             lock_loss,
-  input  logic             overflow,
-  input  logic             idle_deleted,
-  input  logic [5:0]       underrun_count,
-  input  logic [5:0]       sec_count,
-  input  logic [5:0]       ded_count,
-  input  logic [5:0]       inserted_count
+  input  logic                 lock,
+  input  logic                 core_flush,
+  input  logic                 tx_flush,
+  input  logic [6:0]           fill,
+  input  logic                 lock_loss,
+  input  logic                 overflow,
+  input  logic                 idle_deleted,
+  input  logic [5:0]           underrun_count,
+  input  logic [5:0]           sec_count,
+  input  logic [5:0]           ded_count,
+  input  logic [5:0]           inserted_count
 );
 
   // register words of the page
@@ -216,13 +217,22 @@ module dmp_port_csr
   end
 
   // error injection pulses
+  // The codeword selection is written with them and held until the next request. A write
+  // that selects no codeword, or leaves out the selection's byte, means codeword 0.
+  logic [CODEWORDS-1:0] inject_selected;
+
+  assign inject_selected = strobe[0] ? east_req_data[CODEWORDS-1:0] : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_single <= 1'b0;
-      inject_double <= 1'b0;
+      inject_single    <= 1'b0;
+      inject_double    <= 1'b0;
+      inject_codewords <= CODEWORDS'(1);
     end else begin
       inject_single <= write_inject & strobe[1] & east_req_data[8];
       inject_double <= write_inject & strobe[1] & east_req_data[9];
+      if (write_inject)
+        inject_codewords <= (inject_selected != '0) ? inject_selected : CODEWORDS'(1);
     end
   end
 

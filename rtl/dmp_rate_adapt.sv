@@ -6,8 +6,9 @@
 // Idles go in eight at a time at the first block boundary between packets of a held word:
 // the blocks before it go out now, then idle words while the fill stays under the low
 // mark, then the rest of the word behind idles. Word alignment is kept, so no shifter is
-// needed. A missing word inside a packet sends Local Fault, and so do lost lock and
-// flush, and the packet is closed with an error block when data resumes.
+// needed. Where the last block passed on was an ordered set, its copies go in instead of
+// idles. A missing word inside a packet sends Local Fault, and so do lost lock and flush,
+// and the packet is closed with an error block when data resumes.
 module dmp_rate_adapt
   import dmp_pkg::*;
 (
@@ -300,6 +301,53 @@ module dmp_rate_adapt
     end
   end
 
+  // Inserted block
+  // IEEE 802.3 clause 82 lets rate matching repeat a sequence ordered set, which keeps a
+  // fault signal unbroken. A split inside a packet inserts behind the block that ends the
+  // packet in the held word. Otherwise the last block sent decides, and one sent under
+  // Local Fault counts as none, so that idles follow a fault.
+
+  logic [LANES-1:0] split_last;
+  logic [LANES-1:0] held_ordered_set;
+  logic             split_ordered_set;
+  logic [55:0]      split_body;
+  logic             sent_ordered_set;
+  logic [55:0]      sent_body;
+  logic             insert_ordered_set;
+  logic [55:0]      insert_body;
+  logic [65:0]      insert_block;
+
+  for (genvar k = 0; k < LANES; k++) begin : split_lane
+    if (k == LANES - 1) begin : top
+      assign split_last[k] = held_before_split[k];
+    end else begin : below
+      assign split_last[k] = held_before_split[k] && !held_before_split[k+1];
+    end
+
+    assign held_ordered_set[k] = (held_blocks[k][9:0] == {8'h4B, 2'b01});
+  end
+
+  always_comb begin
+    split_ordered_set = 1'b0;
+    split_body        = '0;
+    for (int k = 0; k < LANES; k++) begin
+      split_ordered_set = split_ordered_set | (split_last[k] && held_ordered_set[k]);
+      split_body        = split_body | ({56{split_last[k]}} & held_blocks[k][65:10]);
+    end
+  end
+
+  always_comb begin
+    if (phase[FIRST] && held_split && held_before_split[0]) begin
+      insert_ordered_set = split_ordered_set;
+      insert_body        = split_body;
+    end else begin
+      insert_ordered_set = sent_ordered_set;
+      insert_body        = sent_body;
+    end
+  end
+
+  assign insert_block = insert_ordered_set ? {insert_body, 8'h4B, 2'b01} : IDLE_BLOCK;
+
   // Client output
 
   logic [LANES-1:0] from_stream;
@@ -321,7 +369,7 @@ module dmp_rate_adapt
       else if (from_stream[k])
         out_blocks[k] = held_blocks[k];
       else
-        out_blocks[k] = IDLE_BLOCK;
+        out_blocks[k] = insert_block;
     end
   end
 
@@ -362,7 +410,15 @@ module dmp_rate_adapt
   );
 
   always_ff @(posedge output_clock) begin
-    cli_data <= out_blocks;
+    cli_data  <= out_blocks;
+    sent_body <= out_blocks[LANES-1][65:10];
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (clear)
+      sent_ordered_set <= 1'b0;
+    else if (!in_gap)
+      sent_ordered_set <= !all_fault && (out_blocks[LANES-1][9:0] == {8'h4B, 2'b01});
   end
 
   always_ff @(posedge tx_clk) begin

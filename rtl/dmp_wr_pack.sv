@@ -1,8 +1,9 @@
 // Write side of the rate buffer: deletes idles and repeated ordered sets while the buffer
-// runs full, and packs the remaining blocks into words. The first stage classifies the
-// blocks and marks those that deletion removes, the second counts the survivors, and the
-// third is a small control loop that decides where each kept block lands behind the
-// residue and whether a word is written. The last stage moves the blocks there.
+// holds more than it should, and packs the remaining blocks into words. The first stage
+// classifies the blocks and ranks those that deletion may remove, the second deletes as
+// many as the credit of this window allows and counts the survivors, and the third is a
+// small control loop that decides where each kept block lands behind the residue and
+// whether a word is written. The last stage moves the blocks there.
 // We count our own words still in flight against the fill level, so the overflow test is
 // exact although the fill comes back from the top a few cycles late.
 module dmp_wr_pack
@@ -46,19 +47,21 @@ module dmp_wr_pack
 
   // Classify
 
-  lanes_t           in_blocks;
-  logic [LANES-1:0] lane_valid;
-  logic [LANES-1:0] lane_data;
-  logic [LANES-1:0] lane_start;
-  logic [LANES-1:0] lane_idle;
-  logic [LANES-1:0] lane_ordered_set;
-  logic [LANES-1:0] lane_repeat;
-  logic [LANES-1:0] lane_last;
-  logic [LANES-1:0] lane_before;
-  logic [LANES-1:0] lane_after;
-  logic [LANES-1:0] lane_deletable;
-  logic [LANES-1:0] lane_resume;
-  logic [LANES-1:0] lane_reached;
+  lanes_t                            in_blocks;
+  logic [LANES-1:0]                  lane_valid;
+  logic [LANES-1:0]                  lane_data;
+  logic [LANES-1:0]                  lane_start;
+  logic [LANES-1:0]                  lane_idle;
+  logic [LANES-1:0]                  lane_ordered_set;
+  logic [LANES-1:0]                  lane_repeat;
+  logic [LANES-1:0]                  lane_last;
+  logic [LANES-1:0]                  lane_before;
+  logic [LANES-1:0]                  lane_after;
+  logic [LANES-1:0]                  lane_deletable;
+  logic [LANES-1:0][PREFIX_BITS-1:0] lane_rank;
+  logic [COUNT_BITS-1:0]             deletable_total;
+  logic [LANES-1:0]                  lane_resume;
+  logic [LANES-1:0]                  lane_reached;
 
   logic        in_packet;
   logic        last_ordered_set;
@@ -99,7 +102,16 @@ module dmp_wr_pack
     assign lane_deletable[i] = lane_valid[i] && !lane_before[i] && (lane_idle[i] || lane_repeat[i]);
     assign lane_resume[i]    = lane_valid[i] && (lane_start[i] || lane_idle[i] || lane_ordered_set[i]);
     assign lane_reached[i]   = |lane_resume[i:0];
+
+    // deletable blocks below this one, to hand out the credit in stream order
+    if (i == 0) begin : first_rank
+      assign lane_rank[i] = '0;
+    end else begin : later_rank
+      assign lane_rank[i] = PREFIX_BITS'($countones(lane_deletable[i-1:0]));
+    end
   end
+
+  assign deletable_total = COUNT_BITS'($countones(lane_deletable));
 
   // last block of the cycle, for the packet state and the repeat test of the next one
   always_comb begin
@@ -128,13 +140,27 @@ module dmp_wr_pack
       last_body <= next_body;
   end
 
-  // Deletion window
-  // Deletion is on once the fill has been above the high mark for 256 cycles in a row,
-  // which is its minimum over the last 256 cycles without keeping the samples.
+  // Deletion credit
+  // At the end of every window of 256 cycles, the lowest fill seen in it tells how many
+  // words the buffer held above the high mark all along. That many words of blocks may be
+  // deleted in the next 256 cycles and no more. A burst raises the fill only for a while,
+  // so its idles are not deleted, and the excess measured before a burst is removed once.
 
-  logic [6:0] fill_seen;
-  logic [8:0] calm_cycles;
-  logic       delete_enable;
+  localparam int CREDIT_BITS = $clog2(BUFFER_WORDS * LANES + 1);
+
+  logic [6:0]             fill_seen;
+  logic [7:0]             window_count;
+  logic [6:0]             window_low;
+  logic [6:0]             fill_high;
+  logic [6:0]             excess;
+  logic [6:0]             window_excess;
+  logic                   window_end;
+  logic                   window_start;
+  logic [CREDIT_BITS-1:0] credit;
+  logic [CREDIT_BITS-1:0] credit_left;
+  logic [COUNT_BITS-1:0]  credit_now;
+  logic [LANES-1:0]       credit_allows;
+  logic [COUNT_BITS-1:0]  spent;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
@@ -143,22 +169,65 @@ module dmp_wr_pack
       fill_seen <= wr_fill;
   end
 
+  // The lowest fill is followed on wr_fill itself, a cycle ahead of fill_seen, so that the
+  // credit at the end of a window comes from registers alone. A window still takes 256
+  // samples, those that fill_seen holds in its cycles.
   always_ff @(posedge core_clk) begin
-    if (clear || fill_seen <= cfg_fill_high)
-      calm_cycles <= '0;
-    else if (!calm_cycles[8])
-      calm_cycles <= calm_cycles + 9'd1;
+    if (!core_rst_n)
+      window_low <= '0;
+    else if (wr_flush || window_end || wr_fill < window_low)
+      window_low <= wr_fill;
   end
 
-  assign delete_enable = calm_cycles[8];
+  // FILL_HIGH arrives late in the cycle and the subtract behind it needs most of one, so
+  // it is registered here first. It counts only once per window.
+  always_ff @(posedge core_clk) begin
+    fill_high <= cfg_fill_high;
+  end
 
-  logic             kind_clock;
-  lanes_t           kind_blocks;
-  logic [LANES-1:0] kind_valid;
-  logic [LANES-1:0] kind_keep;
-  logic [LANES-1:0] kind_reached;
-  logic [LANES-1:0] kind_after;
-  logic             kind_locked;
+  assign excess       = (window_low > fill_high) ? window_low - fill_high : '0;
+  assign window_end   = (window_count == '1);
+  assign window_start = (window_count == '0);
+  assign credit_left  = credit - CREDIT_BITS'(spent);
+
+  // The excess of a window is registered at its end and becomes the credit one cycle
+  // later, so a credit lasts from the second cycle of a window to the first of the next,
+  // and what is left then is lost. The part that one cycle can use has registers of its
+  // own (a count, and a flag per rank of deletable block), which keep the compare of the
+  // full count out of the deletion and the survivor count.
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      window_count  <= '0;
+      window_excess <= '0;
+      credit        <= '0;
+      credit_now    <= '0;
+      credit_allows <= '0;
+    end else begin
+      window_count <= window_count + 8'd1;
+      if (window_end)
+        window_excess <= excess;
+      if (window_start) begin
+        credit        <= CREDIT_BITS'(window_excess) * CREDIT_BITS'(LANES);
+        credit_now    <= (window_excess != '0) ? COUNT_BITS'(LANES) : '0;
+        credit_allows <= {LANES{window_excess != '0}};
+      end else begin
+        credit     <= credit_left;
+        credit_now <= (credit_left >= CREDIT_BITS'(LANES)) ? COUNT_BITS'(LANES) : COUNT_BITS'(credit_left);
+        for (int j = 0; j < LANES; j++)
+          credit_allows[j] <= (credit_left > CREDIT_BITS'(j));
+      end
+    end
+  end
+
+  logic                              kind_clock;
+  lanes_t                            kind_blocks;
+  logic [LANES-1:0]                  kind_valid;
+  logic [LANES-1:0]                  kind_deletable;
+  logic [LANES-1:0][PREFIX_BITS-1:0] kind_rank;
+  logic [COUNT_BITS-1:0]             kind_deletable_total;
+  logic [LANES-1:0]                  kind_reached;
+  logic [LANES-1:0]                  kind_after;
+  logic                              kind_locked;
 
   dmp_icg u_kind_gate (
     .clk         (core_clk),
@@ -173,22 +242,29 @@ module dmp_wr_pack
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
-      kind_valid   <= '0;
-      kind_keep    <= '0;
-      kind_reached <= '0;
-      kind_after   <= '0;
-      kind_locked  <= 1'b0;
+      kind_valid           <= '0;
+      kind_deletable       <= '0;
+      kind_deletable_total <= '0;
+      kind_reached         <= '0;
+      kind_after           <= '0;
+      kind_locked          <= 1'b0;
     end else begin
-      kind_valid   <= lane_valid;
-      kind_keep    <= lane_valid & ~({LANES{delete_enable}} & lane_deletable);
-      kind_reached <= lane_reached;
-      kind_after   <= lane_after;
-      kind_locked  <= xc_locked;
+      kind_valid           <= lane_valid;
+      kind_deletable       <= lane_deletable;
+      kind_deletable_total <= deletable_total;
+      kind_reached         <= lane_reached;
+      kind_after           <= lane_after;
+      kind_locked          <= xc_locked;
     end
   end
 
-  // Count survivors
+  always_ff @(posedge core_clk) begin
+    kind_rank <= lane_rank;
+  end
 
+  // Delete and count survivors
+
+  logic [LANES-1:0]                  delete;
   logic [LANES-1:0]                  keep_plain;
   logic [LANES-1:0]                  keep_resumed;
   logic [LANES-1:0][PREFIX_BITS-1:0] prefix_plain;
@@ -196,9 +272,15 @@ module dmp_wr_pack
   logic [COUNT_BITS-1:0]             total_plain;
   logic [COUNT_BITS-1:0]             total_resumed;
 
+  for (genvar i = 0; i < LANES; i++) begin : credit_lane
+    assign delete[i] = kind_deletable[i] && credit_allows[kind_rank[i]];
+  end
+
+  assign spent = (kind_deletable_total < credit_now) ? kind_deletable_total : credit_now;
+
   // while dropping, the stream resumes at the first start, idle or ordered set
-  assign keep_plain   = kind_keep;
-  assign keep_resumed = kind_keep & kind_reached;
+  assign keep_plain   = kind_valid & ~delete;
+  assign keep_resumed = keep_plain & kind_reached;
 
   // each lane counts the kept blocks below it on its own, which is shallower than a chain
   for (genvar i = 0; i < LANES; i++) begin : survivor
@@ -255,8 +337,8 @@ module dmp_wr_pack
       count_total_plain     <= total_plain;
       count_total_resumed   <= total_resumed;
       count_found           <= kind_reached[LANES-1];
-      count_deleted_plain   <= |(kind_valid & ~keep_plain);
-      count_deleted_resumed <= |(kind_valid & kind_reached & ~keep_plain);
+      count_deleted_plain   <= |delete;
+      count_deleted_resumed <= |(delete & kind_reached);
       count_locked          <= kind_locked;
     end
   end

@@ -1,5 +1,6 @@
 // Unit bench of dmp_ecc_enc and dmp_ecc_dec: the encoder against a reference code, every
-// single-bit error in every codeword, double and triple errors, holding, and injection.
+// single-bit error in every codeword, double and triple errors, holding, and injection into
+// selected codewords.
 `timescale 1ps/1ps
 
 module ecc_tb;
@@ -21,26 +22,28 @@ module ecc_tb;
   logic [6:0]           word_pointer = '0;
   logic                 inject_single = 1'b0;
   logic                 inject_double = 1'b0;
+  logic [CODEWORDS-1:0] inject_codewords = CODEWORDS'(1);
   logic                 wr_en;
   logic [5:0]           wr_addr;
   logic [WORD_BITS-1:0] wr_data;
   logic [6:0]           wr_ptr;
 
   dmp_ecc_enc u_enc (
-    .core_clk          (clk),
-    .core_rst_n        (rst_n),
-    .scan_en           (1'b0),
-    .wr_flush          (1'b0),
-    .word_valid        (word_valid),
-    .word_blocks       (word_blocks),
-    .word_address      (word_address),
-    .word_pointer      (word_pointer),
-    .cfg_inject_single (inject_single),
-    .cfg_inject_double (inject_double),
-    .wr_en             (wr_en),
-    .wr_addr           (wr_addr),
-    .wr_data           (wr_data),
-    .wr_ptr            (wr_ptr)
+    .core_clk             (clk),
+    .core_rst_n           (rst_n),
+    .scan_en              (1'b0),
+    .wr_flush             (1'b0),
+    .word_valid           (word_valid),
+    .word_blocks          (word_blocks),
+    .word_address         (word_address),
+    .word_pointer         (word_pointer),
+    .cfg_inject_single    (inject_single),
+    .cfg_inject_double    (inject_double),
+    .cfg_inject_codewords (inject_codewords),
+    .wr_en                (wr_en),
+    .wr_addr              (wr_addr),
+    .wr_data              (wr_data),
+    .wr_ptr               (wr_ptr)
   );
 
   // Decoder
@@ -83,6 +86,20 @@ module ecc_tb;
     logic [WORD_BITS-1:0] word;
     for (int k = 0; k < CODEWORDS; k++)
       word[141 * k +: 141] = ecc_encode(blocks[132 * k +: 132]);
+    return word;
+  endfunction
+
+  // The word that an injection gives: data bit 0 of every codeword in either mask flips,
+  // and data bit 1 of those in the double mask.
+  function automatic logic [WORD_BITS-1:0] injected_word(logic [CLI_BITS-1:0] blocks,
+                                                         logic [CODEWORDS-1:0] single_mask,
+                                                         logic [CODEWORDS-1:0] double_mask);
+    logic [WORD_BITS-1:0] word;
+    word = reference_word(blocks);
+    for (int k = 0; k < CODEWORDS; k++) begin
+      word[141 * k]     ^= single_mask[k] | double_mask[k];
+      word[141 * k + 1] ^= double_mask[k];
+    end
     return word;
   endfunction
 
@@ -155,6 +172,8 @@ module ecc_tb;
   logic [WORD_BITS-1:0] word;
   logic [WORD_BITS-1:0] flipped;
   logic [CODEWORDS-1:0] all_sec;
+  logic [CODEWORDS-1:0] single_mask;
+  logic [CODEWORDS-1:0] double_mask;
   int                   first_bit;
   int                   second_bit;
   int                   third_bit;
@@ -338,6 +357,68 @@ module ecc_tb;
     checks++;
     if (word !== reference_word(blocks))
       fail("request during a write applied twice");
+
+    // Selected codewords: two single errors in one word count two, and a double error
+    // goes into every codeword selected
+    single_mask = CODEWORDS'(4'b1010);
+    blocks = random_blocks();
+    @(negedge clk);
+    inject_codewords = single_mask;
+    inject_single    = 1'b1;
+    @(negedge clk);
+    inject_single    = 1'b0;
+    inject_codewords = 'x;
+    encode(blocks, word);
+    checks++;
+    if (word !== injected_word(blocks, single_mask, '0))
+      fail($sformatf("single injection into codewords %b differs in bits %h", single_mask, word ^ injected_word(blocks, single_mask, '0)));
+    decode(word, blocks, single_mask, '0, "single errors in two codewords");
+
+    blocks = random_blocks();
+    @(negedge clk);
+    inject_codewords = '1;
+    inject_double    = 1'b1;
+    @(negedge clk);
+    inject_double    = 1'b0;
+    inject_codewords = 'x;
+    encode(blocks, word);
+    checks++;
+    if (word !== injected_word(blocks, '0, '1))
+      fail("double injection into every codeword not applied");
+    decode(word, error_blocks, '0, '1, "double errors in every codeword");
+
+    // Requests before one write merge per codeword: a single and a double into codeword 0
+    // make a double there, and a later single into the last codeword adds its own error.
+    blocks = random_blocks();
+    @(negedge clk);
+    inject_codewords = CODEWORDS'(1);
+    inject_single    = 1'b1;
+    @(negedge clk);
+    inject_single    = 1'b0;
+    inject_double    = 1'b1;
+    @(negedge clk);
+    inject_double    = 1'b0;
+    inject_codewords = CODEWORDS'(1) << (CODEWORDS - 1);
+    inject_single    = 1'b1;
+    @(negedge clk);
+    inject_single    = 1'b0;
+    inject_codewords = 'x;
+    encode(blocks, word);
+    single_mask = CODEWORDS'(1) << (CODEWORDS - 1);
+    double_mask = CODEWORDS'(1);
+    checks++;
+    if (word !== injected_word(blocks, single_mask, double_mask))
+      fail("merged requests into two codewords not applied");
+    begin
+      logic [CLI_BITS-1:0] expected;
+      expected = blocks;
+      expected[131:0] = error_blocks[131:0];
+      decode(word, expected, single_mask, double_mask, "merged double and single requests");
+    end
+    encode(blocks, word);
+    checks++;
+    if (word !== reference_word(blocks))
+      fail("merged requests applied twice");
 
     $display("ecc_tb: %0d checks, %0d failures", checks, failures);
     if (failures == 0)

@@ -1,4 +1,6 @@
 // Behavioural stand-in for the kit's clock gate, for simulation only
+// The module carries the kit's cell name, which no file name can match.
+// verilator lint_off DECLFILENAME
 module ICGx2_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

@@ -1,4 +1,6 @@
 // Behavioural models of the kit cells behind the wrappers, for unit simulation only
+// The modules carry the kit's cell names, which no file name can match.
+// verilator lint_off DECLFILENAME
 
 module INVx2_ASAP7_75t_R (
   input  logic A,

@@ -1,6 +1,6 @@
 // Unit bench of the write side (dmp_wr_pack and dmp_ecc_enc) against a model of the top's
-// fill level. The written words are decoded and compared with the blocks sent, allowing
-// only the deletions and drops that the rules give.
+// fill level. The written words are decoded and compared with the blocks sent. A model of
+// the deletion credit says which blocks must go, and drops follow the overflow rules.
 `timescale 1ps/1ps
 
 module pack_tb;
@@ -50,20 +50,21 @@ module pack_tb;
   );
 
   dmp_ecc_enc u_enc (
-    .core_clk          (clk),
-    .core_rst_n        (rst_n),
-    .scan_en           (1'b0),
-    .wr_flush          (wr_flush),
-    .word_valid        (word_valid),
-    .word_blocks       (word_blocks),
-    .word_address      (word_address),
-    .word_pointer      (word_pointer),
-    .cfg_inject_single (1'b0),
-    .cfg_inject_double (1'b0),
-    .wr_en             (wr_en),
-    .wr_addr           (wr_addr),
-    .wr_data           (wr_data),
-    .wr_ptr            (wr_ptr)
+    .core_clk             (clk),
+    .core_rst_n           (rst_n),
+    .scan_en              (1'b0),
+    .wr_flush             (wr_flush),
+    .word_valid           (word_valid),
+    .word_blocks          (word_blocks),
+    .word_address         (word_address),
+    .word_pointer         (word_pointer),
+    .cfg_inject_single    (1'b0),
+    .cfg_inject_double    (1'b0),
+    .cfg_inject_codewords (CODEWORDS'(1)),
+    .wr_en                (wr_en),
+    .wr_addr              (wr_addr),
+    .wr_data              (wr_data),
+    .wr_ptr               (wr_ptr)
   );
 
   // Top model: the read pointer reaches the write side through three registers (Gray
@@ -115,41 +116,83 @@ module pack_tb;
       $display("pack_tb: FAIL at %0t (cycle %0d): %s", $time, cycle, text);
   endfunction
 
-  // Fill history for the deletion rule: calm[t] is the number of cycles in a row, up
-  // to cycle t, that the model's fill was above the high mark.
-  int calm [int];
-  int calm_run = 0;
-
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  always @(negedge clk) begin
-    if (rst_n && !wr_flush && wr_fill > fill_high)
-      calm_run++;
-    else
-      calm_run = 0;
-    calm[cycle] = calm_run;
+  // Deletion credit model
+  // It follows the packer's credit cycle by cycle and marks the deletable blocks that the
+  // credit removes, so the written stream must lack exactly those.
+  int model_fill_seen    = 0;
+  int model_window_count = 0;
+  int model_window_low   = 127;
+  int model_credit       = 0;
+  int model_excess       = 0;
+  int model_fill_high    = 0;
+  int model_first [$];
+  int model_input [$];
+  bit deleted_ids [int];
+  int credit_granted     = 0;
+  int credit_spent       = 0;
+  int burst_from         = -1;
+  int burst_to           = -1;
+  int burst_deleted      = 0;
+
+  always @(posedge clk) begin
+    int lowest;
+    int excess;
+    int usable;
+    int spent;
+
+    lowest = (model_fill_seen < model_window_low) ? model_fill_seen : model_window_low;
+    excess = (lowest > model_fill_high) ? lowest - model_fill_high : 0;
+    usable = (model_credit > CLI_BLOCKS) ? CLI_BLOCKS : model_credit;
+    spent  = 0;
+    foreach (model_first[i]) begin
+      if (spent < usable) begin
+        deleted_ids[model_first[i]] = 1'b1;
+        spent++;
+      end
+    end
+    credit_spent += spent;
+    if (cycle == burst_from)
+      credit_at_burst = model_credit;
+    if (cycle >= burst_from && cycle <= burst_to)
+      burst_deleted += spent;
+
+    // the lowest fill of a window becomes credit one cycle after the window ends
+    if (!rst_n || wr_flush) begin
+      model_window_count = 0;
+      model_window_low   = 127;
+      model_credit       = 0;
+      model_excess       = 0;
+      model_first.delete();
+    end else begin
+      if (model_window_count == 0) begin
+        model_credit    = model_excess * CLI_BLOCKS;
+        credit_granted += model_credit;
+      end else begin
+        model_credit -= spent;
+      end
+      if (model_window_count == 255) begin
+        model_window_low = 127;
+        model_excess     = excess;
+      end else begin
+        model_window_low = lowest;
+      end
+      model_window_count = (model_window_count + 1) % 256;
+      model_first = model_input;
+    end
+    model_input.delete();
+    model_fill_seen = rst_n ? int'(wr_fill) : 0;
+    model_fill_high = int'(fill_high);
   end
-
-  function automatic bit deletion_possible(int sent_cycle);
-    for (int t = sent_cycle - 3; t <= sent_cycle + 4; t++)
-      if (calm.exists(t) && calm[t] >= 256)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit deletion_certain(int sent_cycle);
-    for (int t = sent_cycle - 3; t <= sent_cycle + 4; t++)
-      if (!calm.exists(t) || calm[t] < 258)
-        return 1'b0;
-    return 1'b1;
-  endfunction
 
   // Blocks sent, with what the rules say about each
   typedef struct {
     block_t block;
     bit     deletable;
     int     sent_cycle;
+    int     id;
   } sent_t;
 
   sent_t expected [$];
@@ -162,10 +205,13 @@ module pack_tb;
     entry.block      = b;
     entry.sent_cycle = cycle;
     entry.deletable  = !send_in_packet && (kind(b) == IDLE || (kind(b) == ORDERED_SET && send_have_last && send_last == b));
+    entry.id         = blocks_sent;
     send_in_packet   = inside_after(b);
     send_have_last   = 1'b1;
     send_last        = b;
     expected.push_back(entry);
+    if (entry.deletable)
+      model_input.push_back(entry.id);
     blocks_sent++;
   endfunction
 
@@ -183,11 +229,12 @@ module pack_tb;
   bit written_in_packet = 1'b0;
   bit awaiting_resume = 1'b0;
 
+  function automatic bit deleted(sent_t entry);
+    return deleted_ids.exists(entry.id);
+  endfunction
+
   function automatic bit take_in_step(block_t b);
-    // A deletable block is skipped where deletion was certain, or where it may have been
-    // and the block does not match. Copies of one block make the first rule necessary.
-    while (expected.size() > 0 && expected[0].deletable
-           && (expected[0].block == b ? deletion_certain(expected[0].sent_cycle) : deletion_possible(expected[0].sent_cycle))) begin
+    while (expected.size() > 0 && deleted(expected[0])) begin
       void'(expected.pop_front());
       blocks_deleted++;
     end
@@ -225,8 +272,7 @@ module pack_tb;
       return;
     end
     for (int i = 0; i < index; i++) begin
-      if (expected[0].sent_cycle >= bound && resumes(expected[0].block)
-          && !(expected[0].deletable && deletion_possible(expected[0].sent_cycle)))
+      if (expected[0].sent_cycle >= bound && resumes(expected[0].block) && !deleted(expected[0]))
         fail($sformatf("stream resumed after a later block than the first start, idle or ordered set (bound %0d, skipped %s sent %0d, resumed at %0d)", bound, kind(expected[0].block).name(), expected[0].sent_cycle, expected[index - i].sent_cycle));
       void'(expected.pop_front());
       blocks_dropped++;
@@ -344,6 +390,11 @@ module pack_tb;
 
   int overflows_before;
   int deleted_before;
+  int spent_before;
+  int granted_before;
+  int granted_in_burst;
+  int credit_at_burst;
+
 
   initial begin
     int unsigned seed;
@@ -372,7 +423,7 @@ module pack_tb;
       fail("overflow at eight blocks per cycle with a free buffer");
 
     // 3. Buffer held at 30 words with the high mark at 16: idles between packets and
-    //    repeated ordered sets go.
+    //    repeated ordered sets go, as far as the credit of each window allows.
     $display("pack_tb: deletion above the high mark");
     reader_target = 30;
     source.os_percent = 30;
@@ -381,16 +432,52 @@ module pack_tb;
     if (blocks_deleted == deleted_before || deleted_events == 0)
       fail("nothing deleted above the high mark");
 
-    // Remote Fault only: repeated ordered sets are all that can go.
+    // Remote Fault only: repeated ordered sets are all that can go. The reader holds the
+    // fill, so each of the five or six windows grants about 14 words of credit, and all of
+    // it is used.
     source.pending.delete();
     source.idle_percent = 0;
     source.os_percent   = 100;
     deleted_before = blocks_deleted;
+    spent_before = credit_spent;
     send_cycles(1500);
-    if (blocks_deleted - deleted_before < 1000)
+    if (blocks_deleted - deleted_before < 60 * CLI_BLOCKS)
       fail($sformatf("only %0d repeated ordered sets deleted", blocks_deleted - deleted_before));
+    if (credit_spent - spent_before < 60 * CLI_BLOCKS)
+      fail($sformatf("only %0d blocks of credit used on repeated ordered sets", credit_spent - spent_before));
     source.idle_percent = 20;
     source.os_percent   = 5;
+    reader_target = 0;
+    send_cycles(1000);
+    settle();
+
+    // 3a. An idle burst after a window whose lowest fill stood a few words above the mark.
+    //     The reader stops for 36 cycles of eight idles each, which stays below the stop
+    //     level, and only the credit of the windows that the burst touches may go.
+    $display("pack_tb: idle burst against the deletion credit");
+    reader_target = 20;
+    send_cycles(1200);
+    source.pending.delete();
+    source.idle_percent = 100;
+    source.os_percent   = 0;
+    min_count = CLI_BLOCKS;
+    max_count = CLI_BLOCKS;
+    granted_before = credit_granted;
+    reader_on = 1'b0;
+    burst_from = cycle + 2;
+    burst_to = cycle + 37;
+    send_cycles(36);
+    reader_on = 1'b1;
+    granted_in_burst = credit_granted - granted_before;
+    repeat (20) @(negedge clk);
+    $display("pack_tb: %0d of %0d burst idles deleted, %0d blocks of credit at its start, %0d granted during it",
+             burst_deleted, 36 * CLI_BLOCKS, credit_at_burst, granted_in_burst);
+    if (burst_deleted > credit_at_burst + granted_in_burst)
+      fail("the burst lost more idles than the credit");
+    if (burst_deleted > 100)
+      fail($sformatf("%0d idles of the burst deleted", burst_deleted));
+    min_count = 0;
+    source.idle_percent = 20;
     reader_target = 0;
     send_cycles(1000);
     settle();
@@ -446,8 +533,8 @@ module pack_tb;
     send_cycles(1000);
     settle();
 
-    $display("pack_tb: %0d blocks sent, %0d written, %0d deleted, %0d dropped, %0d words, %0d overflow events, %0d error blocks, peak %0d words",
-             blocks_sent, blocks_written, blocks_deleted, blocks_dropped, words_written, overflows, error_blocks_seen, peak_occupancy);
+    $display("pack_tb: %0d blocks sent, %0d written, %0d deleted, %0d dropped, %0d words, %0d overflow events, %0d error blocks, peak %0d words, %0d blocks of credit granted and %0d used",
+             blocks_sent, blocks_written, blocks_deleted, blocks_dropped, words_written, overflows, error_blocks_seen, peak_occupancy, credit_granted, credit_spent);
     if (words_written < 1000)
       fail("too few words written");
     if (failures == 0)

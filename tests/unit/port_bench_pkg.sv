@@ -92,6 +92,7 @@ package port_bench_pkg;
     int unsigned seed;
     int          idle_percent = 20;
     int          os_percent   = 5;
+    int          cut_percent  = 0;
     int          min_packet   = 8;
     int          max_packet   = 60;
     block_t      pending [$];
@@ -126,8 +127,13 @@ package port_bench_pkg;
         pending.push_back(start_block({next_random(), 24'(next_random())}));
         for (int i = 0; i < length; i++)
           pending.push_back(data_block({next_random(), next_random()}));
-        pending.push_back(terminate_block(range(0, 7), {next_random(), 24'(next_random())}));
-        pending.push_back(idle_block());
+        // a packet cut by an ordered set, as a far end's PCS sends it when a fault begins
+        if (cut_percent > 0 && range(0, 99) < cut_percent) begin
+          pending.push_back(ordered_set({8'(range(1, 4)), 16'h0001}));
+        end else begin
+          pending.push_back(terminate_block(range(0, 7), {next_random(), 24'(next_random())}));
+          pending.push_back(idle_block());
+        end
       end
     endfunction
 

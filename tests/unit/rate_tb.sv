@@ -1,8 +1,8 @@
 // Unit bench of the read side (dmp_ecc_dec and dmp_rate_adapt) with a two-clock SRAM and a
 // model of the top's pointers. A writer on core_clk fills the buffer with encoded words of
-// a random block stream, and the client stream is compared with it, allowing only idles
-// between packets, Local Fault where the rules give it, and error blocks where they close
-// a packet or stand for a double error.
+// a random block stream, and the client stream is compared with it, allowing only inserted
+// idles (or copies of an ordered set just passed) between packets, Local Fault where the
+// rules give it, and error blocks where they close a packet or stand for a double error.
 `timescale 1ps/1ps
 
 module rate_tb;
@@ -196,8 +196,11 @@ module rate_tb;
   int  latency_max = 0;
   int  latency_min = 1000;
   int  fault_window = 0;
+  int  copies_inserted = 0;
   bit  underrun_allowed = 1'b0;
   bit  stream_in_packet = 1'b0;
+  bit  last_ordered_set = 1'b0;
+  block_t last_block;
   bit  close_pending = 1'b0;
   bit  checking = 1'b0;
 
@@ -217,6 +220,7 @@ module rate_tb;
 
     if (b == local_fault()) begin
       faults_out++;
+      last_ordered_set = 1'b0;
       if (fault_window == 0 && !(underrun_allowed && stream_in_packet))
         fail("Local Fault where none was allowed");
       if (stream_in_packet)
@@ -231,6 +235,7 @@ module rate_tb;
         fail($sformatf("packet cut by Local Fault not closed, got %s", kind(b).name()));
       end else begin
         closes++;
+        last_ordered_set = 1'b0;
         stream_in_packet = inside_after(decoded(expected[0]));
         void'(expected.pop_front());
         return;
@@ -253,11 +258,22 @@ module rate_tb;
       if (expected[0].corrupt)
         replaced++;
       stream_in_packet = inside_after(decoded(expected[0]));
+      last_ordered_set = kind(b) == ORDERED_SET;
+      last_block       = b;
       void'(expected.pop_front());
       return;
     end
 
+    // Between packets the adapter inserts copies of an ordered set that it has just
+    // passed on, and idles otherwise.
+    if (!stream_in_packet && last_ordered_set && b == last_block) begin
+      copies_inserted++;
+      return;
+    end
+
     if (kind(b) == IDLE && !stream_in_packet) begin
+      if (last_ordered_set)
+        fail("idle inserted behind an ordered set");
       idles_inserted++;
       return;
     end
@@ -358,6 +374,7 @@ module rate_tb;
     read_stalls.delete();
     source.pending.delete();
     stream_in_packet = 1'b0;
+    last_ordered_set = 1'b0;
     close_pending    = 1'b0;
     writer_in_packet = 1'b0;
     @(negedge core_clk);
@@ -372,6 +389,8 @@ module rate_tb;
   int gaps_before;
   int inserted_before;
   int faults_before;
+  int idles_before;
+  int copies_before;
 
   // tx_clk 781.25 MHz against core_clk 1475 MHz, in words per core cycle
   localparam real CLIENT_RATE = 1280.0 / 678.0;
@@ -491,7 +510,35 @@ module rate_tb;
     write_rate    = 0.98 / CLIENT_RATE;
     tx_cycles(300);
 
-    // 7. Longer gaps, then flush in mid-traffic
+    // 7. Ordered sets only, as under Remote Fault, from a slow writer: the adapter inserts
+    //    copies of them and never an idle.
+    $display("rate_tb: ordered sets inserted in a fault stream");
+    source.pending.delete();
+    source.idle_percent = 0;
+    source.os_percent   = 100;
+    tx_cycles(300);
+    idles_before  = idles_inserted;
+    copies_before = copies_inserted;
+    tx_cycles(2000);
+    if (copies_inserted == copies_before)
+      fail("no ordered set inserted in a fault stream");
+    if (idles_inserted != idles_before)
+      fail($sformatf("%0d idles inserted in a fault stream", idles_inserted - idles_before));
+
+    // Packets cut by an ordered set: the adapter splits behind it inside the word and
+    // fills the rest of the word with its copies.
+    source.pending.delete();
+    source.idle_percent = 20;
+    source.os_percent   = 5;
+    source.cut_percent  = 60;
+    copies_before = copies_inserted;
+    tx_cycles(3000);
+    if (copies_inserted == copies_before)
+      fail("no ordered set inserted behind a packet cut by one");
+    source.cut_percent = 0;
+    tx_cycles(300);
+
+    // 8. Longer gaps, then flush in mid-traffic
     $display("rate_tb: gap change and flush");
     start_flush();
     marker_period = 17'd150;
@@ -503,7 +550,7 @@ module rate_tb;
     end_flush(0.98 / CLIENT_RATE);
     tx_cycles(1500);
 
-    // 8. tx side reset in mid-traffic, with the flush that the top gives it
+    // 9. tx side reset in mid-traffic, with the flush that the top gives it
     $display("rate_tb: tx reset");
     start_flush();
     tx_rst_n = 1'b0;
@@ -517,8 +564,8 @@ module rate_tb;
     end_flush(0.98 / CLIENT_RATE);
     tx_cycles(1500);
 
-    $display("rate_tb: %0d words written, %0d blocks out, %0d idles inserted (%0d events), %0d Local Fault, %0d underruns, %0d closed, %0d replaced, %0d gaps, latency %0d..%0d",
-             words_written, blocks_out, idles_inserted, inserted_events, faults_out, underruns, closes, replaced, gaps, latency_min, latency_max);
+    $display("rate_tb: %0d words written, %0d blocks out, %0d idles and %0d ordered sets inserted (%0d events), %0d Local Fault, %0d underruns, %0d closed, %0d replaced, %0d gaps, latency %0d..%0d",
+             words_written, blocks_out, idles_inserted, copies_inserted, inserted_events, faults_out, underruns, closes, replaced, gaps, latency_min, latency_max);
     if (latency_max > 6)
       fail($sformatf("read to client took %0d cycles", latency_max));
     if (failures == 0)

@@ -1,8 +1,10 @@
 // Stand-in for the port partition in the top's unit bench, with the partition's ports.
 // A payload word with a non-zero byte count is written to the rate buffer as it is. A word
 // with a zero count is a command: bit 8 loads lock from bit 9, and bits 10 to 12 pulse the
-// lock-loss, overflow and idle-deleted events. On the read side, bits 500 to 509 of each
-// word read give the tx events: SEC per codeword, DED per codeword, underrun, idle inserted.
+// lock-loss, overflow and idle-deleted events. An injection flips bit 0 (single) or bits 0
+// and 1 (double) of each selected codeword of the next word written. On the read side, bits
+// 500 to 509 of each word read give the tx events: SEC per codeword, DED per codeword,
+// underrun, idle inserted.
 module dmp_port
   import dmp_pkg::*;
 (
@@ -31,6 +33,7 @@ module dmp_port
   input  logic [6:0]               cfg_fill_high,
   input  logic                     cfg_inject_single,
   input  logic                     cfg_inject_double,
+  input  logic [CODEWORDS-1:0]     cfg_inject_codewords,
   output logic                     ev_lock_loss,
   output logic                     ev_overflow,
   output logic                     ev_idle_deleted,
@@ -47,13 +50,27 @@ module dmp_port
   output logic [15:0]              scan_out
 );
 
-  logic command;
-  logic inject_single_pending;
-  logic inject_double_pending;
-  logic read_pending;
+  logic                 command;
+  logic [CODEWORDS-1:0] single_request;
+  logic [CODEWORDS-1:0] double_request;
+  logic [CODEWORDS-1:0] inject_single_pending;
+  logic [CODEWORDS-1:0] inject_double_pending;
+  logic [WORD_BITS-1:0] inject_flips;
+  logic                 read_pending;
 
   assign scan_out = '0;
   assign command  = (pld_bytes == '0);
+
+  assign single_request = {CODEWORDS{cfg_inject_single}} & cfg_inject_codewords;
+  assign double_request = {CODEWORDS{cfg_inject_double}} & cfg_inject_codewords;
+
+  always_comb begin
+    inject_flips = '0;
+    for (int k = 0; k < CODEWORDS; k++) begin
+      inject_flips[CODEWORD_BITS * k]     = inject_single_pending[k] | inject_double_pending[k];
+      inject_flips[CODEWORD_BITS * k + 1] = inject_double_pending[k];
+    end
+  end
 
   // write side
   always_ff @(posedge core_clk) begin
@@ -62,8 +79,8 @@ module dmp_port
       ev_lock_loss          <= 1'b0;
       ev_overflow           <= 1'b0;
       ev_idle_deleted       <= 1'b0;
-      inject_single_pending <= 1'b0;
-      inject_double_pending <= 1'b0;
+      inject_single_pending <= '0;
+      inject_double_pending <= '0;
     end else begin
       if (command && pld_data[8])
         lock <= pld_data[9];
@@ -71,11 +88,11 @@ module dmp_port
       ev_overflow     <= command & pld_data[11];
       ev_idle_deleted <= command & pld_data[12];
       if (wr_en) begin
-        inject_single_pending <= cfg_inject_single;
-        inject_double_pending <= cfg_inject_double;
+        inject_single_pending <= single_request;
+        inject_double_pending <= double_request;
       end else begin
-        inject_single_pending <= inject_single_pending | cfg_inject_single;
-        inject_double_pending <= inject_double_pending | cfg_inject_double;
+        inject_single_pending <= inject_single_pending | single_request;
+        inject_double_pending <= inject_double_pending | double_request;
       end
     end
   end
@@ -87,7 +104,7 @@ module dmp_port
     end else if (!command && wr_fill < 7'd60) begin
       wr_en   <= 1'b1;
       wr_addr <= wr_ptr[5:0];
-      wr_data <= WORD_BITS'(pld_data) ^ WORD_BITS'({inject_double_pending, inject_single_pending | inject_double_pending});
+      wr_data <= WORD_BITS'(pld_data) ^ inject_flips;
       wr_ptr  <= wr_ptr + 7'd1;
     end else begin
       wr_en <= 1'b0;

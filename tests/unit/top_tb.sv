@@ -325,6 +325,7 @@ module top_tb;
   initial begin : sequence_of_tests
     logic [31:0] value;
     logic [PLD_BITS-1:0] word;
+    logic [CLI_BITS-1:0] flips;
 
     errors    = 0;
     judging   = 1'b0;
@@ -496,6 +497,23 @@ module top_tb;
     send_word(0, word, 1'b0);
     wait_core(60);
     check(expected[0].size() == 0, "port 0 delivers the word with a double error");
+    axi_write(port_addr(0, ECC_INJECT), 32'h0000_010A);
+    wait_core(10);
+    word = PLD_BITS'(512'h3C3C_0000);
+    flips = '0;
+    flips[CODEWORD_BITS * 1] = 1'b1;
+    flips[CODEWORD_BITS * 3] = 1'b1;
+    expected[0].push_back(CLI_BITS'(word) ^ flips);
+    send_word(0, word, 1'b0);
+    wait_core(60);
+    check(expected[0].size() == 0, "port 0 delivers the word with single errors in codewords 1 and 3");
+    axi_write(port_addr(0, ECC_INJECT), 32'h0000_020F, 4'b0010);
+    wait_core(10);
+    word = PLD_BITS'(512'h9696_0000);
+    expected[0].push_back(CLI_BITS'(word ^ 512'h3));
+    send_word(0, word, 1'b0);
+    wait_core(60);
+    check(expected[0].size() == 0, "an injection without the codeword byte goes to codeword 0");
     check(dut.u_rbuf0.u_sram8.wr_mask === {12'h000, {52{1'b1}}}, "spare SRAM bits masked");
     check(dut.u_rbuf0.u_sram8.wr_data[63:52] === 12'h000, "spare SRAM bits written as zero");
 
