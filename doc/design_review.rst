@@ -10,7 +10,8 @@ the plan, worked on paper. Each row held for the plan as it was reviewed, and
 its fix is part of the Pollux-DMP specification.
 
 Testbench runs are named by their ``+test=`` argument of the top-level
-testbench. The lock sweep of the reference model is ``make model-test``.
+testbench. The lock sweep is the reference model's test in
+``tests/lock_sweep``, which starts a hunt at each of the 257 offsets.
 
 .. list-table::
    :header-rows: 1
@@ -49,17 +50,19 @@ testbench. The lock sweep of the reference model is ``make model-test``.
      - serious
      - Verdicts of the L cycles after a slip are discarded, so a slip happens
        at most every L + 1 cycles. L is 4, and the worst-case lock time is
-       stated.
-     - ``+test=lock`` from a sample of start offsets, within the stated time,
-       and ``make model-test`` over all 257
+       stated for all-idle streams and for packet traffic.
+     - ``+test=lock``: hunts on traffic from starts of 1 to 256 bits and on
+       all-idle streams from 0 to 128, each within the bound for its stream.
+       The lock sweep over all 257 starts.
    * - R4
      - An all-idle stream passed a header-only test at offsets 64, 128 and 192
        (and 58, 59), so relocking during idle usually locked 64 bits off.
      - serious
      - The good-block test checks every control block's type and characters
        and the 64b/66b block order.
-     - ``+test=lock`` on an all-idle stream from the aliasing offsets, and
-       ``make model-test``
+     - ``+test=lock``: all-idle hunts from 128, 66 and 62 bits, which pass
+       the aliasing offsets 128, 64, 62, 59 and 58 and lock only at the
+       boundary. The lock sweep, which also starts at 192.
    * - R5
      - The plan drew its own SRAM abstract with 210 pins facing north, which
        needs about 250 um per port against the 112 um available. The kit
@@ -75,9 +78,10 @@ testbench. The lock sweep of the reference model is ``make model-test``.
      - serious
      - One Gray count per codeword, stepping at most once per cycle and summed
        on core_clk. Counts and their receiving copies are reset only by
-       ``rst_n``.
-     - ``+test=ecc`` with single errors in two codewords of one word, and
-       ``+test=resets`` with a tx-side reset in mid-traffic with counts not at zero
+       ``rst_n``. ECC_INJECT selects the codewords that get an error.
+     - ``+test=ecc``: single errors in two codewords of one word count two,
+       and double errors in one and in two codewords. ``+test=resets``: a
+       tx-side reset in mid-traffic with counts not at zero.
    * - R7
      - Nothing stopped the writer at a full buffer. A stopped tx_clk or a long
        full-bus burst lapped the pointers, spliced packets and read a word
@@ -150,34 +154,42 @@ testbench. The lock sweep of the reference model is ``make model-test``.
      - Only candidates with a control block count towards lock, a start after
        a start or a data block is bad, and a data run over 1600 blocks is
        bad.
-     - ``+test=lock`` from offsets 62 and 66, and ``make model-test``
+     - ``+test=lock``: all-idle hunts from 66 and 62 and through 69 to 66
+       from 128. The lock sweep, which fails with any of the three rules
+       switched off.
    * - S2
      - Reading on through a marker gap moved four words with no output slot,
        losing 32 blocks of a packet per gap, and kept the fill from rising.
      - serious
      - The read pointer stops for the gap and the read pipeline holds its
        words, so the fill rises and drives deletion.
-     - ``+test=markers``: no block lost across gaps in mid-packet, and the
-       fill rising by GAP words
+     - ``+test=markers``: gaps of 1 to 8 cycles at periods of 128 to 400,
+       with no block lost across gaps in mid-packet and the words that the
+       gaps hold back removed by deletion
    * - S3
      - A continuous Remote Fault stream has no idles to delete, so at
        +20/-100 ppm the buffer overflows after about 0.7 ms, the drop waits
        for a start that does not come, and the client then sees idles.
      - serious
-     - Above the high threshold the second of two identical ordered sets is
-       deleted too, and a drop ends at the first start, idle or ordered set.
-     - ``+test=ppm`` with a Remote Fault stream, and ``+test=overflow`` with a
-       drop ending on an ordered set
+     - The second of two identical ordered sets is deleted like an idle, a
+       drop ends at the first start, idle or ordered set, and the read side
+       inserts copies of the last ordered set in place of idles after one.
+     - ``+test=overflow``: Remote Fault streams with tx_clk at -100 ppm and
+       the payload at +20 ppm, and gaps that need deletion, reach the client
+       as Remote Fault alone, with no overflow. Drops at a full buffer on
+       packet traffic.
    * - S4
      - Deleting on the present fill during a full-bus burst removed idles that
        the client needed once the burst paused, and the buffer ran empty
        inside the next packet.
      - serious
-     - Deletion acts on the lowest fill of the last 256 core cycles, longer
-       than a burst and its pause. Thresholds derived from the burst, the
-       delays and the gaps give FILL_LOW 5 and FILL_HIGH 10.
-     - ``+test=workload`` with a burst and pause and no underrun, and
-       ``+test=ppm``
+     - Deletion is limited to a credit that each window of 256 core cycles,
+       longer than a burst and its pause, sets from its lowest fill less
+       FILL_HIGH. Thresholds derived from the burst, the delays and the gaps
+       give FILL_LOW 5 and FILL_HIGH 10.
+     - ``+test=burst``: a burst of idles with a 1,518-byte packet across the
+       pause, on ports held at either threshold, with no underrun or
+       overflow. ``+test=workload``: bursts with no overflow.
    * - S5
      - A tx-side reset zeroed the core side's copy of a Gray event count but
        not the count, so the next comparison counted 37 old errors again and

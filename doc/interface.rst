@@ -53,9 +53,9 @@ clock. ``<n>`` is the port number 0 to 7.
    * - ``scan_en``
      - in
      - 1
-     - ``scan_clk``
-     - in 0 to 1,000 ps (shift)
-     - Shift enable and test enable of all clock gates
+     - none
+     - static
+     - Shift enable and test enable of all clock gates. 1 in shift mode.
    * - ``scan_in[15:0]``
      - in
      - 16
@@ -217,6 +217,10 @@ cfg_clk is core_clk divided by two inside the block. The AXI master runs on a
 cfg_clk of its own, derived from the same core_clk, and uses ``cfg_phase`` to
 line its edges up with ours.
 
+The scan budgets apply in shift mode only, where ``scan_en`` is held at 1.
+The RTL has no scan chains, so the testbench does not check them, and only
+the timing of the laid-out design can.
+
 Payload port
 ------------
 
@@ -237,8 +241,9 @@ The type byte of a control block is bits 66k+9 to 66k+2.
 
 ``cli<n>_valid`` is low in the marker gaps (the first GAP cycles of each period
 of PERIOD cycles) and while the port's tx side is in reset. Otherwise it is
-high and the word carries eight blocks of the client stream, inserted idles,
-error blocks or Local Fault ordered sets, as the specification describes.
+high and the word carries eight blocks of the client stream, inserted idles
+or repeated ordered sets, error blocks or Local Fault ordered sets, as the
+specification describes.
 While it is low, ``cli<n>_data`` holds no meaning.
 
 Register port
@@ -259,8 +264,11 @@ The register bus carries one access at a time, and a waiting write goes
 before a waiting read. An access is issued when it has been accepted and no
 access is ahead of it. A global register answers within 3 cfg_clk cycles of
 the issue. An access to a port page travels along the register bus and is
-answered within 16 cfg_clk cycles of the issue. A read returns the register as
-it stands when the read reaches it.
+answered within 16 cfg_clk cycles of the issue. The cycles are counted from
+the edge at which the access is issued to the edge at which its valid rises. A
+read returns the register as it stands when the read reaches it. The testbench
+holds every access of every run to these bounds, and a read that came with a
+write to the bound after that write's response.
 
 Write strobes apply per byte lane. A write with ``s_axi_wstrb`` = 0 changes
 nothing. For RW fields the lanes whose strobe is 0 keep their value. W1C and
@@ -303,6 +311,8 @@ clear.
      - Read only
    * - RW
      - Read and write
+   * - WO
+     - Write only: an argument of the command written with it, reads as zero
    * - W1
      - Write one: command, reads as zero
    * - W1C
@@ -458,7 +468,8 @@ Address 0x010.
      - 0
      - Bit n is set while port n has an event flag set whose IRQ_EN bit is
        set. ``irq`` is the OR of these bits and follows a change of a flag or
-       enable within 16 cfg_clk cycles.
+       enable within 16 cfg_clk cycles. The testbench times this from the
+       write that clears a flag.
 
 CTRL
 ----
@@ -532,13 +543,14 @@ takes FILL_LOW through the qualified handshake.
      - FILL_HIGH
      - RW
      - 10
-     - Idle deletion while the lowest ``wr_fill`` of the last 256 core cycles
-       is above this value
+     - Deletion in each window of 256 core cycles is limited to the lowest
+       ``wr_fill`` of the window before less this value, in words of eight
+       blocks
    * - 6:0
      - FILL_LOW
      - RW
      - 5
-     - Idle insertion between packets while ``rd_fill`` is below this value
+     - Insertion between packets while ``rd_fill`` is below this value
 
 STATUS
 ------
@@ -719,7 +731,9 @@ tx_clk cycle.
 ECC_INJECT
 ----------
 
-Address base + 0x24.
+Address base + 0x24. A write with SINGLE or DOUBLE set injects an error into
+the codewords that CODEWORDS selects in the next word written, and into
+codeword 0 when CODEWORDS is 0.
 
 .. list-table::
    :header-rows: 1
@@ -734,12 +748,19 @@ Address base + 0x24.
      - DOUBLE
      - W1
      - 0
-     - Flip data bits 0 and 1 of codeword 0 of the next word written
+     - Flip data bits 0 and 1 of each selected codeword
    * - 8
      - SINGLE
      - W1
      - 0
-     - Flip data bit 0 of codeword 0 of the next word written
+     - Flip data bit 0 of each selected codeword
+   * - 3:0
+     - CODEWORDS
+     - WO
+     - 0
+     - Bit k selects codeword k. A write that selects none, or whose byte
+       lane 0 has no strobe, selects codeword 0. With ``BLOCK_LANES`` = 1 only
+       bits 1 and 0 are used.
 
 CNT_IDLE
 --------
@@ -759,7 +780,8 @@ Address base + 0x28.
      - INSERTED
      - RC
      - 0
-     - tx_clk cycles in which a word of idles was inserted
+     - tx_clk cycles in which a word of idles or repeated ordered sets was
+       inserted
    * - 15:0
      - DELETED
      - RC
@@ -794,8 +816,9 @@ resource.
      - The injection applies to the first word whose ``wr_en`` is high after
        the cycle in which the request reaches the port, so a word with
        ``wr_en`` high in that cycle keeps its bits. Requests made before that
-       word merge into one, and SINGLE and DOUBLE together give a double
-       error. A reset of the port's core side drops a pending injection.
+       word merge codeword by codeword, and a codeword that both SINGLE and
+       DOUBLE select gets a double error. A reset of the port's core side
+       drops a pending injection.
    * - CTRL.CORE_RST against traffic
      - From the cycle the reset reaches the port, its payload is ignored and
        the words in its buffer are discarded. Lock drops, and the client gets
@@ -961,6 +984,12 @@ Partition port budgets. Widths in parentheses are for ``BLOCK_LANES`` = 1.
      - 1 each
      - core
      - One-cycle requests to inject into the next word written
+   * - ``cfg_inject_codewords``
+     - in
+     - 4 (2)
+     - core
+     - Codewords that a request injects into, taken with the request. The
+       station never sends 0.
    * - ``ev_lock_loss``, ``ev_overflow``, ``ev_idle_deleted``
      - out
      - 1 each

@@ -54,9 +54,9 @@ steps.
      - ``dmp_wr_pack``
      - port
      - core
-     - Deletes idle blocks and repeated ordered sets while the write side's
-       fill is high, packs the rest into 8-block words and stops at a full
-       buffer
+     - Deletes idle blocks and repeated ordered sets up to the fill that
+       stood above the high threshold over the last window, packs the rest
+       into 8-block words and stops at a full buffer
    * - 4
      - ``dmp_ecc_enc``
      - port
@@ -78,8 +78,9 @@ steps.
      - ``dmp_rate_adapt``
      - port
      - tx
-     - Inserts idle blocks while the read side's fill is low, leaves the
-       marker gaps and drives eight 66b blocks per cycle on ``cli<n>_data``
+     - Inserts idle blocks, or repeats an ordered set, while the read side's
+       fill is low, leaves the marker gaps and drives eight 66b blocks per
+       cycle on ``cli<n>_data``
 
 Idle deletion sits before the buffer because the read side has no spare
 bandwidth. The read port delivers one word per tx_clk cycle and the client
@@ -95,7 +96,8 @@ of each payload word to it, so it cuts blocks out of at most 768 bits. The
 block offset is the one true loop in the design. Each core cycle it adds the
 valid bits (8 times ``pld_bytes``, plus one bit for a slip while hunting) to
 the residue length and reduces the sum modulo 257, which also gives the number
-of blocks cut. The loop itself is an 11-bit add and a three-way select. Its
+of blocks cut. The extra bit of a slip moves the cut one bit earlier in the
+stream. The loop itself is an 11-bit add and a three-way select. Its
 result is registered in several copies, one for each slice of the shifter, and
 the shifter is pipelined behind it, so no path runs from the loop through the
 768-bit select in one cycle.
@@ -180,9 +182,11 @@ A candidate that contains at least one control block and is not bad is
 
 While hunting, lock is declared after 64 consecutive good candidates. Neutral
 candidates neither reset nor advance the count. A bad candidate resets the
-count to 0 and slips the offset by one bit. The verdicts of the next L cycles
-after a slip are discarded, where L is the pipeline depth in core cycles from
-the offset register to the verdict. Those verdicts belong to candidates cut at
+count to 0 and slips the offset, which moves the cut one bit earlier in the
+stream. A hunt that starts s bits after a block boundary therefore tries the
+offsets s, s - 1 and so on down to the boundary, and needs s slips. The
+verdicts of the next L cycles after a slip are discarded, where L is the
+pipeline depth in core cycles from the offset register to the verdict. Those verdicts belong to candidates cut at
 the old offset. The order history and the data-run count start afresh with the
 first candidate at the new offset, whose first 66b block has no predecessor.
 
@@ -223,32 +227,54 @@ rules, such a stream locks only at its true offset.
      - bad at the first candidate
 
 A header-only test would have locked at 64, 128 and 192 (the idle structure
-repeats every 64 bits) and at 66. The reference model sweeps all 257 offsets
-(``make model-test``).
+repeats every 64 bits) and at 66. The lock sweep of the reference model starts
+a hunt at each of the 257 offsets.
 
 Lock time
 ---------
 
-In the worst case the hunt starts 256 slips away from the true offset. Each
-wrong offset costs L cycles of discarded verdicts and then the cycles up to
-its first bad verdict. The true offset costs L cycles and then 64 good
-candidates. While the payload brings at least one candidate every cycle, the
-worst-case lock time is
+Each wrong offset costs L cycles of discarded verdicts and then the candidates
+judged there up to its first bad one. Since the first of them has no
+predecessor and a candidate of four data blocks is neutral, a wrong offset can
+hold several candidates before one is bad. We write R for the sum, over the
+wrong offsets that the hunt passes, of the candidates judged before the bad
+one. The true offset costs L cycles and then G candidates, up to and including
+its 64th good one. In the worst case the hunt starts 256 slips away from the
+true offset, and while the payload brings at least one candidate every cycle
+it locks within
 
-   T = 256 (L + 1) + L + 64 + 400 N core cycles,
+   T = L + 256 (L + 1) + R + G core cycles.
 
-where N counts the wrong offsets at which the stream gives only neutral
-candidates. Each of those needs 400 more candidates before the data-run rule
-marks it bad. Traffic whose wrong offsets are bad at their first candidate has
-N = 0 and locks within 257 L + 320 cycles. An all-idle stream has N = 13 and
-locks within 257 L + 5,520 cycles. At the full bus the gearbox cuts 1.99
-candidates per cycle on average, so the last two terms shrink to 33 and
-201 N. At lower input rates a cycle can pass without a candidate, and the
-terms after L stretch accordingly.
+The first L is the pipeline from the offset register to the first verdict.
+
+An all-idle stream gives only neutral candidates at 13 wrong offsets, and each
+of those needs 400 of them before the data-run rule marks the 401st bad. Every
+other wrong offset is bad at its first candidate, and every candidate at the
+true offset is good. So R = 13 x 400 and G = 64, and T = 257 L + 5,520.
+
+On packet traffic a candidate at a wrong offset takes its header bit from the
+payload, so about half of the first candidates there are neutral. A run of
+neutral candidates ends at the first one with header bit 0, which is almost
+always bad, so a wrong offset is left within L + 1 + R_max candidates, where
+R_max is the longest such run. At the true offset the candidates inside a frame
+are neutral, so G grows with the frame length. For the traffic of the testbench
+and the reference model (frames of 64 to 1,518 bytes with random data and
+gaps), the lock sweep measures over all 257 starts a longest run R_max of 15
+candidates and at most G = 1,104. With R at most 256 R_max, such traffic locks
+within T = 257 L + 5,200. A longer run is possible but rare, since each further
+neutral candidate halves its chance.
+
+At the full bus the gearbox cuts 1.99 candidates per cycle on average, so R and
+G shrink by about half. At lower input rates a cycle can pass without a
+candidate, and the terms after L stretch accordingly.
 
 L is 4 in the RTL (two gearbox stages, decode and check). The bounds are then
-1,348 cycles (0.91 us) for traffic and 6,548 cycles (4.44 us) for an all-idle
-stream, or 3,930 cycles (2.66 us) for an all-idle stream at the full bus.
+6,548 cycles (4.44 us) for an all-idle stream, 3,930 cycles (2.66 us) for an
+all-idle stream at the full bus, and 6,228 cycles (4.22 us) for packet
+traffic. The lock run of the testbench holds each port to the bound of its
+stream, measured from the first payload byte to the first block at the client
+that is not Local Fault, with 120 cycles more for the write side to restart and
+the read side to reach ``FILL_LOW``.
 
 Transcoding and 66b blocks
 ==========================
@@ -365,9 +391,12 @@ overall parity.
    * - s not 0, parity 0
      - Double error (DED)
 
-An injected single error flips d0 of codeword 0, which the decoder sees as
-s = 3 with parity 1 and corrects. An injected double error flips d0 and d1, so
-s = 3 XOR 5 = 6 with parity 0, a DED.
+ECC_INJECT selects the codewords of the next word written that receive an
+error, or codeword 0 when it selects none. An injected single error flips d0
+of each selected codeword, which the decoder sees as s = 3 with parity 1 and
+corrects. An injected double error flips d0 and d1, so s = 3 XOR 5 = 6 with
+parity 0, a DED. A single error injected into codewords 0 and 2 of one word,
+for example, counts two SEC in the same tx_clk cycle.
 
 Rate buffer and fill regulation
 ===============================
@@ -381,20 +410,33 @@ which is 512/257 = 1.99 blocks or 0.996 words per core cycle.
 Rules
 -----
 
-The write side deletes an idle block (type 0x1E, all characters Idle), or an
-ordered set identical to the block before it in the received stream, while
-the lowest ``wr_fill`` seen over the last 256 core cycles is above
-``FILL_HIGH``. A run of identical ordered sets therefore keeps its first one.
-Deleting on the lowest fill of a window, not on the present fill, keeps a
-passing input burst from deleting the idles that the client will need once
-the burst is over.
+The write side deletes against a credit that it sets once per window of 256
+core cycles. Over each window it takes the lowest ``wr_fill``, and at the end
+of the window it sets the credit for the next one to that lowest fill less
+``FILL_HIGH`` in words, counted as eight blocks a word, or to 0 when the
+lowest fill is at or below ``FILL_HIGH``. During a window an idle block (type
+0x1E, all characters Idle), or an ordered set identical to the block before it
+in the received stream, is deleted while credit remains, and each deletion
+uses one block of it. Credit left at the end of a window is lost. The first
+window starts when the core side leaves reset or flush, with no credit. A run
+of identical ordered sets keeps its first one. For example, a window whose
+lowest fill was 13 with ``FILL_HIGH`` at 10 allows 24 deletions in the next
+window.
 
-The read side inserts idles while ``rd_fill`` is below ``FILL_LOW`` and the
-stream is between packets (after a terminate, idle or ordered set, before a
-start). It inserts a word of eight idle blocks at a time at the first block
-boundary between packets, so the blocks ahead of that boundary go out first
-and the rest of the word follows the idles. Words stay aligned to the client
-cycle.
+Deletion thus removes only the excess that stood in the buffer for a whole
+window. A passing input burst raises the fill for less than a window, so the
+idles that the client needs once the burst is over are kept.
+
+The read side inserts while ``rd_fill`` is below ``FILL_LOW`` and the stream
+is between packets (after a terminate, idle or ordered set, before a start).
+It inserts a word of eight blocks at a time at the first block boundary
+between packets, so the blocks ahead of that boundary go out first and the
+rest of the word follows the inserted ones. Words stay aligned to the client
+cycle. The inserted blocks are idles, except when the last block passed to the
+client was an ordered set of the stream. They then repeat that ordered set, as
+the rate matching of IEEE 802.3, clause 82 does, so a stream of Remote Fault
+stays a fault stream. A Local Fault sent by the port counts as no block here,
+so idles follow it.
 
 The client PCS inserts its alignment markers after this block. We leave room
 for them by holding ``cli<n>_valid`` low for the first GAP cycles of every
@@ -498,10 +540,11 @@ insertion stops. The write side sees that floor as ``wr_fill`` = 9.5.
 High threshold
 --------------
 
-Deletion holds the lowest ``wr_fill`` of the window at ``FILL_HIGH``, which is
-a buffer content of ``FILL_HIGH`` less 2. To keep insertion and deletion from
-working on one floor, that content must lie above the 7.5 words of the
-insertion floor, so ``FILL_HIGH`` is at least 9.5, which gives **10**.
+The credit brings the lowest ``wr_fill`` of a window down to ``FILL_HIGH``
+within the next window, which is a buffer content of ``FILL_HIGH`` less 2. To
+keep insertion and deletion from working on one floor, that content must lie
+above the 7.5 words of the insertion floor, so ``FILL_HIGH`` is at least 9.5,
+which gives **10**.
 
 The set point of the buffer is therefore about 8 words, seen as ``rd_fill`` 5
 by the read side and ``wr_fill`` 10 by the write side. The latency from a
@@ -556,9 +599,10 @@ a burst that arrives while deletion holds the floor reaches the stop level
 without any gap.
 
 The window of 256 core cycles is longer than a burst and its return (100 plus
-88 cycles) and the write side's view delay (6 cycles), so a burst's idles are
-not deleted for it. A burst of 100 cycles thus leaves the regulation
-untouched.
+88 cycles) and the write side's view delay (6 cycles). Every window that
+overlaps a burst therefore also sees the fill before the burst or after its
+return, and its credit does not grow by the burst. A burst of 100 cycles thus
+leaves the regulation untouched.
 
 The clock offsets set how much deletion and insertion have to do. With the
 payload at +20 ppm and tx_clk at -100 ppm the write side must delete up to
@@ -566,9 +610,9 @@ payload at +20 ppm and tx_clk at -100 ppm the write side must delete up to
 at -20 ppm and tx_clk at +100 ppm the read side inserts up to
 100 + 20 - 48.8 = 71.2 ppm. Over a window or a packet either drift is under
 0.03 words, which the quantization word above covers. A marker gap lifts the
-floor by 4 words, which deletion removes after the window when the payload is
-fast. When it is slow, the removed idles are inserted again later, which costs
-nothing but counts.
+floor by 4 words, which the credit removes in the window after the one that
+saw it when the payload is fast. When it is slow, the removed idles are
+inserted again later, which costs nothing but counts.
 
 Overflow
 --------
@@ -614,7 +658,7 @@ and the sign-off limits of the top hold them as goals.
      - 8
      - Over a sustained run after lock that spans several marker periods (the
        testbench shortens PERIOD through the MARKER register), it counts the
-       66b blocks of every word with ``cli<n>_valid`` high, inserted idles
+       66b blocks of every word with ``cli<n>_valid`` high, inserted blocks
        included and Local Fault excluded, and divides by the tx_clk cycles
        outside the marker gaps.
 
@@ -797,8 +841,8 @@ copies the synchronized value without counting.
 
 A Gray pointer may change by more than one step only while the other side
 holds its fill level at zero, or the other side can capture a mixed value for
-a cycle. A side that enters a flush therefore keeps its Gray register at its
-last value until it sees the acknowledge, and sets it to zero only then.
+a cycle. The flush handshake below therefore zeroes each Gray register only
+once the other side is known to be in flush.
 
 Floorplan
 =========
@@ -962,9 +1006,9 @@ high outside the gaps, while ``rd_lock`` is 0, while ``rd_flush`` is 1 and
 while its buffer is empty inside a packet, as ITU-T G.709 asks of an Ethernet
 demapper. The read pipeline stops while Local Fault is sent, so words left in
 the buffer wait. When the fault ends, a packet that it cut is closed with an
-error block, and the read side inserts idles between packets until the fill
-reaches ``FILL_LOW``. The write side starts again after lock with a start,
-idle or ordered-set block.
+error block, and the read side inserts between packets until the fill reaches
+``FILL_LOW``. The write side starts again after lock with a start, idle or
+ordered-set block.
 
 Underrun
 --------
@@ -1049,13 +1093,26 @@ Each side that is reset raises a flush request level, which crosses to the
 other side through a level synchronizer. The four phases are:
 
 #. The requesting side, in reset, raises its request. From then on it writes
-   or reads nothing, and its fill level is held at 0.
-#. The other side sees the request, stops writing or reading, sets its pointer
-   to 0, holds its fill level at 0 and raises its acknowledge.
-#. The requester sees the acknowledge, sets its Gray pointer register to 0 and,
-   once its own reset has ended, lowers its request in a later cycle.
-#. The other side sees the request fall, lowers its acknowledge and leaves
-   flush. The requester leaves flush when it sees the acknowledge fall.
+   or reads nothing, and its fill level is held at 0. Its Gray pointer
+   register keeps its last value.
+#. The other side sees the request, stops writing or reading, sets its
+   pointer to 0, holds its fill level at 0 and raises its acknowledge. Its
+   Gray register goes to 0 at once, since the requester is known to be in
+   flush.
+#. The requester sees the acknowledge and sets its Gray register to 0. Once
+   its own reset has ended it lowers its request.
+#. The other side sees the request fall and keeps its acknowledge for three
+   more cycles, then lowers it and leaves flush. The requester leaves flush
+   when it sees the acknowledge fall.
+
+A side knows that the other is in flush when it sees the other's request or
+acknowledge through its synchronizer, and the core side also while the flag
+of the tx reset synchronizer is set. Until then a flushing side holds its Gray
+register, so the jump to zero is never sampled while the other side uses the
+pointer. The requester's zero pointer and its falling request cross through
+separate synchronizers and can arrive a cycle apart. The three extra cycles
+of the acknowledge make sure that the zero has arrived before the acknowledger
+leaves flush and computes its fill from it.
 
 While a side is in flush (own reset, own request pending, or acknowledging
 the other's request) its pointer is 0, its fill level is 0 and its

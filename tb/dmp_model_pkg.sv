@@ -321,16 +321,17 @@ package dmp_model_pkg;
 
   // Upper bound on the candidates from the start of a hunt to lock, for a stream that
   // repeats one 257b block (pattern) and a hunt that starts start bits after a boundary.
-  // Each slip costs the bad candidate and the depth discarded ones. Where the pattern has a
-  // one the stream decodes as data only, and only the data-run rule rejects that offset,
-  // after 401 candidates. Lock takes 64 good candidates, and the very first candidate has no
-  // predecessor for the order rules, so the start offset may need one more.
+  // Each slip moves the cut one bit earlier, so the hunt passes offsets start down to 1, and
+  // each costs the bad candidate and the depth discarded ones. Where the pattern has a one the
+  // stream decodes as data only, and only the data-run rule rejects that offset, after 401
+  // candidates. Lock takes 64 good candidates, and the first candidate after a slip has no
+  // predecessor for the order rules, so the true offset may need one more.
   function automatic int lock_bound(int depth, block257_t pattern, int start);
     int slips;
     int aliased;
-    slips = (257 - start) % 257;
+    slips = start % 257;
     aliased = 0;
-    for (int r = start; r < 257 && slips > 0; r++)
+    for (int r = slips; r > 0; r--)
       if (pattern[r])
         aliased++;
     return slips * (depth + 1) + aliased * (MAX_DATA_RUN / 4) + LOCK_GOOD + ((slips > 0) ? 1 : 0);
@@ -453,6 +454,7 @@ package dmp_model_pkg;
     int mismatches;
     int idles_inserted;
     int idles_deleted;
+    int os_inserted;
     int os_deleted;
     int faults_received;
     int cuts;
@@ -461,10 +463,13 @@ package dmp_model_pkg;
     int skipped;
 
     local block66_t queue [$];
+    local int faults_queued;
     local block66_t previous_sent;
+    local block66_t previous_received;
     local bit in_packet;
     local bit resync;
     local bit resync_after_error;
+    local bit resync_on_ordered_set;
     local bit fault_allowed;
     local bit cut_allowed;
     local bit replace_allowed;
@@ -474,6 +479,7 @@ package dmp_model_pkg;
       this.name = name;
       resync = 1;
       previous_sent = make_idle();
+      previous_received = make_idle();
     endfunction
 
     function void allow_fault(bit on);
@@ -511,6 +517,18 @@ package dmp_model_pkg;
 
     function void sent(block66_t b);
       queue.push_back(b);
+      if (is_local_fault(b))
+        faults_queued++;
+    endfunction
+
+    // Local Fault is counted in the queue, since a search for it on every fault block
+    // received would scan the whole queue
+    local function block66_t pop_head();
+      block66_t b;
+      b = queue.pop_front();
+      if (is_local_fault(b))
+        faults_queued--;
+      return b;
     endfunction
 
     local function void mismatch(string text);
@@ -524,6 +542,8 @@ package dmp_model_pkg;
       kind = block_kind(b);
       if (kind != KIND_IDLE)
         previous_sent = b;
+      if (kind == KIND_START)
+        resync_on_ordered_set = 0;
       in_packet = (kind == KIND_START || kind == KIND_DATA);
       if (kind == KIND_TERM)
         packets_received++;
@@ -540,8 +560,13 @@ package dmp_model_pkg;
 
     local function void drop(int count);
       for (int i = 0; i < count; i++)
-        void'(queue.pop_front());
+        void'(pop_head());
       skipped += count;
+    endfunction
+
+    local function void drop_deleted(int count);
+      for (int i = 0; i < count; i++)
+        void'(pop_head());
     endfunction
 
     local function void enter_resync(bit after_error);
@@ -551,8 +576,14 @@ package dmp_model_pkg;
     endfunction
 
     function void received(block66_t b);
+      received_block(b);
+      previous_received = b;
+    endfunction
+
+    local function void received_block(block66_t b);
       block_kind_t kind;
       block_kind_t head_kind;
+      int repeats;
 
       blocks_received++;
       if ($isunknown(b)) begin
@@ -567,10 +598,19 @@ package dmp_model_pkg;
         return;
       end
 
+      // An idle sent after deleted copies of an ordered set is that idle
       if (kind == KIND_IDLE) begin
-        if (queue.size() > 0 && block_kind(queue[0]) == KIND_IDLE) begin
-          void'(queue.pop_front());
+        repeats = 0;
+        while (repeats < queue.size() && block_kind(queue[repeats]) == KIND_OS && queue[repeats] == previous_sent)
+          repeats++;
+        if (repeats < queue.size() && block_kind(queue[repeats]) == KIND_IDLE) begin
+          os_deleted += repeats;
+          drop_deleted(repeats);
+          void'(pop_head());
           in_packet = 0;
+        end else if (!in_packet && block_kind(previous_received) == KIND_OS && !resync_on_ordered_set) begin
+          mismatch($sformatf("idle inserted after %s, which should have been repeated", block_text(previous_received)));
+          enter_resync(1);
         end else if (!in_packet) begin
           idles_inserted++;
         end else begin
@@ -581,13 +621,19 @@ package dmp_model_pkg;
       end
 
       if (queue.size() > 0 && queue[0] == b) begin
-        take(queue.pop_front());
+        take(pop_head());
+        return;
+      end
+
+      // Between packets the read side repeats the ordered set just passed in place of idles
+      if (kind == KIND_OS && !in_packet && b == previous_received) begin
+        os_inserted++;
         return;
       end
 
       if (kind == KIND_ERROR && replace_allowed && queue.size() > 0) begin
         replaced++;
-        void'(queue.pop_front());
+        void'(pop_head());
         return;
       end
 
@@ -596,17 +642,17 @@ package dmp_model_pkg;
         head_kind = block_kind(queue[0]);
         if (head_kind == KIND_IDLE) begin
           idles_deleted++;
-          void'(queue.pop_front());
+          void'(pop_head());
         end else if (head_kind == KIND_OS && queue[0] == previous_sent) begin
           os_deleted++;
-          void'(queue.pop_front());
+          void'(pop_head());
         end else begin
           break;
         end
       end
 
       if (queue.size() > 0 && queue[0] == b) begin
-        take(queue.pop_front());
+        take(pop_head());
         return;
       end
 
@@ -642,7 +688,9 @@ package dmp_model_pkg;
     // Out of step we wait for a start block or an ordered set that the stimulus sent and
     // continue from the first one in the queue. An ordered set can be the wrong copy of a
     // repeated one, but the blocks between two copies can only be idles or more copies
-    // unless a packet was lost, and a lost packet shows up as a mismatch in step.
+    // unless a packet was lost, and a lost packet shows up as a mismatch in step. Until the
+    // next start an idle after an ordered set is taken as inserted, since the copy we found
+    // may be an earlier one than the client got.
     local function void received_out_of_step(block66_t b);
       block_kind_t kind;
       int index;
@@ -661,13 +709,13 @@ package dmp_model_pkg;
             return;
           end
           drop(index);
-          take(queue.pop_front());
+          take(pop_head());
           resync = 0;
           resync_after_error = 0;
         end
 
         KIND_OS: begin
-          if (is_local_fault(b) && find(b) < 0) begin
+          if (is_local_fault(b) && faults_queued == 0) begin
             faults_received++;
             if (!fault_allowed && !resync_after_error)
               mismatch("Local Fault while no fault was allowed");
@@ -680,9 +728,10 @@ package dmp_model_pkg;
             return;
           end
           drop(index);
-          take(queue.pop_front());
+          take(pop_head());
           resync = 0;
           resync_after_error = 0;
+          resync_on_ordered_set = 1;
         end
 
         KIND_ERROR: begin
@@ -703,9 +752,9 @@ package dmp_model_pkg;
     endfunction
 
     function void report();
-      $display("MODEL: %s: %0d blocks, %0d packets, %0d mismatches, %0d idles inserted, %0d deleted, %0d ordered sets deleted, %0d Local Fault, %0d cuts, %0d replaced, %0d skipped, %0d pending",
+      $display("MODEL: %s: %0d blocks, %0d packets, %0d mismatches, %0d idles inserted, %0d deleted, %0d ordered sets inserted, %0d deleted, %0d Local Fault, %0d cuts, %0d replaced, %0d skipped, %0d pending",
                name, blocks_received, packets_received, mismatches, idles_inserted, idles_deleted,
-               os_deleted, faults_received, cuts, replaced, skipped, queue.size());
+               os_inserted, os_deleted, faults_received, cuts, replaced, skipped, queue.size());
     endfunction
   endclass
 
@@ -807,9 +856,10 @@ package dmp_model_pkg;
     endfunction
   endclass
 
-  // Block lock, one verdict per 257b candidate. After a slip the next L verdicts are
-  // discarded. The 66b order state restarts at a slip and is rebuilt from the discarded
-  // candidates, which are already cut at the new offset.
+  // Block lock, one verdict per 257b candidate. A slip moves the cut one bit earlier and the
+  // next L verdicts are discarded, since they stand for candidates still in flight. The 66b
+  // order state restarts with the first candidate judged after the slip, which has no
+  // predecessor.
   class dmp_lock_model #(int L = 4);
     bit rule_start_order = 1;
     bit rule_data_run    = 1;
@@ -824,11 +874,22 @@ package dmp_model_pkg;
     int neutral_verdicts;
     verdict_t last_verdict;
 
+    // Candidates judged at an offset before its bad verdict, the longest over the offsets
+    // left by a slip, and how many of those were neutral
+    int longest_stay;
+    int longest_stay_neutral;
+
+    // Candidates judged at the offset where lock was last declared, up to the 64th good one
+    int lock_stay;
+
     local bit is_locked;
     local bit slipped_now;
     local int slips;
     local int good_count;
     local int discard;
+    local bit fresh;
+    local int stay;
+    local int stay_neutral;
     local int window_count;
     local int window_bad;
 
@@ -838,7 +899,6 @@ package dmp_model_pkg;
 
     local logic [1023:0] residue;
     local int residue_bits;
-    local int skip_bits;
 
     function new();
       residue = '0;
@@ -851,14 +911,14 @@ package dmp_model_pkg;
 
     // Bit position of the candidates in the stream given, modulo 257
     function int offset();
-      return slips % 257;
+      return (257 - slips % 257) % 257;
     endfunction
 
     function int slip_count();
       return slips;
     endfunction
 
-    // The candidate just given caused a slip, so the next one starts one bit later
+    // The candidate just given caused a slip, so the next one starts one bit earlier
     function bit slipped();
       return slipped_now;
     endfunction
@@ -921,6 +981,11 @@ package dmp_model_pkg;
 
       candidates++;
       slipped_now = 0;
+      if (discard == 0 && fresh) begin
+        history_valid = 0;
+        data_run = 0;
+        fresh = 0;
+      end
       verdict = judge(x);
       last_verdict = verdict;
 
@@ -936,22 +1001,31 @@ package dmp_model_pkg;
       endcase
 
       if (!is_locked) begin
+        stay++;
+        if (verdict == VERDICT_NEUTRAL)
+          stay_neutral++;
         if (verdict == VERDICT_GOOD) begin
           good_count++;
           if (good_count == LOCK_GOOD) begin
             is_locked = 1;
             lock_count++;
             lock_candidate = candidates;
+            lock_stay = stay;
             window_count = 0;
             window_bad = 0;
           end
         end else if (verdict == VERDICT_BAD) begin
+          if (stay - 1 > longest_stay) begin
+            longest_stay = stay - 1;
+            longest_stay_neutral = stay_neutral;
+          end
           good_count = 0;
           slips++;
           slipped_now = 1;
           discard = L;
-          history_valid = 0;
-          data_run = 0;
+          fresh = 1;
+          stay = 0;
+          stay_neutral = 0;
         end
       end else begin
         window_count++;
@@ -961,6 +1035,8 @@ package dmp_model_pkg;
           is_locked = 0;
           loss_count++;
           good_count = 0;
+          stay = 0;
+          stay_neutral = 0;
         end
         if (window_bad >= LOSS_BAD || window_count == LOSS_WINDOW) begin
           window_count = 0;
@@ -969,10 +1045,10 @@ package dmp_model_pkg;
       end
     endfunction
 
-    // Bit stream, LSB first, cut into candidates at the model's own offset
+    // Bit stream, LSB first, cut into candidates at the model's own offset. After a slip the
+    // next candidate starts on the last bit of the one just cut.
     function void put_bits(logic [511:0] data, int count);
       logic [1023:0] bits;
-      int dropped;
 
       bits = '0;
       bits[511:0] = data;
@@ -981,20 +1057,10 @@ package dmp_model_pkg;
       residue |= bits << residue_bits;
       residue_bits += count;
 
-      forever begin
-        if (skip_bits > 0) begin
-          dropped = (skip_bits < residue_bits) ? skip_bits : residue_bits;
-          residue >>= dropped;
-          residue_bits -= dropped;
-          skip_bits -= dropped;
-        end
-        if (skip_bits > 0 || residue_bits < 257)
-          break;
+      while (residue_bits >= 257) begin
         put_candidate(residue[256:0]);
-        residue >>= 257;
-        residue_bits -= 257;
-        if (slipped_now)
-          skip_bits++;
+        residue >>= slipped_now ? 256 : 257;
+        residue_bits -= slipped_now ? 256 : 257;
       end
     endfunction
   endclass

@@ -38,13 +38,14 @@ module dmp_tb;
 
   // Worst-case lock times of the specification for L = 4, in core cycles at one candidate per
   // cycle or more. The client sees lock later by the fill up to FILL_LOW and the read pipeline.
-  localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 320;
+  localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 5200;
   localparam int LOCK_BOUND_ALL_IDLE = 257 * 4 + 5520;
   localparam int LOCK_SEEN_LATENCY   = 120;
 
   // Access latency from issue to response, in cfg_clk cycles
   localparam int GLOBAL_ANSWER_CYCLES = 3;
   localparam int PORT_ANSWER_CYCLES   = 16;
+  localparam int IRQ_CYCLES           = 16;
 
   // Ports of the design
 
@@ -402,8 +403,7 @@ module dmp_tb;
   bit     only_idle [PORTS];
   bit     only_remote_fault [PORTS];
   bit     remote_fault_seen [PORTS];
-  int     remote_fault_gap [PORTS];
-  int     remote_fault_idles [PORTS];
+  longint remote_fault_blocks [PORTS];
   longint tx_cycles [PORTS];
   longint words_received [PORTS];
   longint lf_blocks [PORTS];
@@ -460,21 +460,15 @@ module dmp_tb;
 
     if (only_idle[n] && !local_fault && block_kind(b) != KIND_IDLE)
       stream_fault(n, $sformatf("%s on an all-idle stream", block_text(b)));
-    // The client's reconciliation sublayer clears a fault after 128 columns (64 blocks) without
-    // a fault sequence (IEEE 802.3, clause 81.3.4), so inserted idles must stay shorter than that.
-    // Anything but idles and Remote Fault is wrong once the stream has started.
+    // Rate matching repeats the ordered set, so once the Remote Fault stream has reached the
+    // client every block is Remote Fault. An idle would start the count of the client's
+    // reconciliation sublayer towards a healthy link (IEEE 802.3, clause 81.3.4).
     if (only_remote_fault[n]) begin
       if (b == make_remote_fault()) begin
         remote_fault_seen[n] = 1;
-        remote_fault_gap[n] = 0;
+        remote_fault_blocks[n]++;
       end else if (remote_fault_seen[n]) begin
-        remote_fault_gap[n]++;
-        if (block_kind(b) != KIND_IDLE)
-          stream_fault(n, $sformatf("%s in a Remote Fault stream", block_text(b)));
-        else if (remote_fault_gap[n] == 64)
-          stream_fault(n, "64 blocks without Remote Fault, which the client takes as a healthy link");
-        if (block_kind(b) == KIND_IDLE)
-          remote_fault_idles[n]++;
+        stream_fault(n, $sformatf("%s in a Remote Fault stream", block_text(b)));
       end
     end
 
@@ -660,9 +654,12 @@ module dmp_tb;
     int aw_delay;
     int w_delay;
     int waited;
-    int write_wait;
-    int read_wait;
-    int write_limit;
+    longint write_accepted;
+    longint read_accepted;
+    longint write_answered;
+    longint read_answered;
+    int write_latency;
+    int read_latency;
     int read_limit;
     int ticket;
 
@@ -703,10 +700,10 @@ module dmp_tb;
     s_axi_bready = do_write && (!axi_random_ready || bench_random.chance(60));
     s_axi_rready = do_read && (!axi_random_ready || bench_random.chance(60));
     waited = 0;
-    write_wait = 0;
-    read_wait = 0;
-    write_limit = answer_cycles(write_address) + 1;
-    read_limit = answer_cycles(read_address) + 1 + (do_write ? write_limit : 0);
+    write_accepted = -1;
+    read_accepted = -1;
+    write_answered = -1;
+    read_answered = -1;
 
     while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
       @(cfg_sample);
@@ -723,16 +720,10 @@ module dmp_tb;
         fail("bvalid before the write address and data were taken");
       if (s_axi_rvalid && !ar_done)
         fail("rvalid before the read address was taken");
-      if (aw_done && w_done && !b_done && !s_axi_bvalid) begin
-        write_wait++;
-        if (write_wait == write_limit)
-          fail($sformatf("no write response within %0d cfg_clk cycles for 0x%03h", write_limit - 1, write_address));
-      end
-      if (ar_done && !r_done && !s_axi_rvalid) begin
-        read_wait++;
-        if (read_wait == read_limit)
-          fail($sformatf("no read response within %0d cfg_clk cycles for 0x%03h", read_limit - 1, read_address));
-      end
+      if (aw_done && w_done && !b_done && s_axi_bvalid && write_answered < 0)
+        write_answered = cfg_drive_count;
+      if (ar_done && !r_done && s_axi_rvalid && read_answered < 0)
+        read_answered = cfg_drive_count;
       if (b_handshake && s_axi_bresp != 2'b00)
         fail($sformatf("write to 0x%03h answered %0d", write_address, s_axi_bresp));
       if (r_handshake && response != 2'b00)
@@ -749,6 +740,12 @@ module dmp_tb;
         w_done = 1;
         s_axi_wvalid = 0;
       end
+      if (do_write && aw_done && w_done && write_accepted < 0) begin
+        write_accepted = cfg_drive_count;
+        last_write_accepted = cfg_drive_count;
+      end
+      if (ar_handshake)
+        read_accepted = cfg_drive_count;
       if (b_handshake) begin
         b_done = 1;
         axi_write_open = 0;
@@ -781,6 +778,27 @@ module dmp_tb;
     completed = aw_done && w_done && b_done && ar_done && r_done;
     if (completed)
       axi_transfers++;
+
+    // Latency from the edge that accepted the access to the edge that raised its response. A
+    // read that came with a write is issued once the write is done on the register bus.
+    if (completed && do_write) begin
+      write_latency = int'(write_answered - write_accepted);
+      note_latency(write_address, write_latency);
+      if (write_latency > answer_cycles(write_address))
+        fail($sformatf("write to 0x%03h answered after %0d cfg_clk cycles, the bound is %0d",
+                       write_address, write_latency, answer_cycles(write_address)));
+    end
+    if (completed && do_read) begin
+      read_latency = int'(read_answered - read_accepted);
+      read_limit = answer_cycles(read_address);
+      if (do_write)
+        read_limit += int'(write_answered - read_accepted);
+      else
+        note_latency(read_address, read_latency);
+      if (read_latency > read_limit)
+        fail($sformatf("read of 0x%03h answered after %0d cfg_clk cycles, the bound is %0d",
+                       read_address, read_latency, read_limit));
+    end
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
@@ -793,6 +811,17 @@ module dmp_tb;
 
   function automatic int answer_cycles(logic [11:0] address);
     return (address < 12'h100) ? GLOBAL_ANSWER_CYCLES : PORT_ANSWER_CYCLES;
+  endfunction
+
+  int     longest_global_answer;
+  int     longest_port_answer;
+  longint last_write_accepted;
+
+  function automatic void note_latency(logic [11:0] address, int latency);
+    if (address < 12'h100 && latency > longest_global_answer)
+      longest_global_answer = latency;
+    if (address >= 12'h100 && latency > longest_port_answer)
+      longest_port_answer = latency;
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
@@ -997,6 +1026,8 @@ module dmp_tb;
       if (strict[n] && scoreboard[n].pending() > 8 * BUFFER_WORDS + 256)
         fail($sformatf("port %0d: %0d blocks sent and never received", n, scoreboard[n].pending()));
     end
+    $display("NOTE longest AXI answer %0d cfg_clk cycles for global registers and %0d for port pages, longest irq change after its write %0d",
+             longest_global_answer, longest_port_answer, longest_irq);
     $display("NOTE %0d AXI transfers, %0d core cycles, %0d failures, %0d scoreboard mismatches",
              axi_transfers, core_cycles, failures, total_errors);
     if (failures == 0 && total_errors == 0)
@@ -1185,14 +1216,19 @@ module dmp_tb;
     finish_run();
   endtask
 
-  // Block lock from chosen offsets, the all-idle aliases, and a loss of lock
+  // Block lock from chosen offsets, the all-idle aliases, and a loss of lock. Ports 0 to 3
+  // hunt on all-idle streams and ports 4 to 7 on packet traffic. Each starts that many bits
+  // after a block boundary, which is also the number of slips it needs, since a slip moves
+  // the cut one bit earlier. The hunt from 128 passes the aliases 69 to 66, 64, 62, 59, 58
+  // and 5, and traffic from 256 is the longest hunt.
   task automatic test_lock();
-    int idle_offsets [PORTS] = '{58, 59, 62, 64, 66, 128, 192, 0};
-    int traffic_junk [PORTS] = '{1, 30, 100, 128, 129, 200, 255, 256};
+    int starts [PORTS] = '{128, 66, 62, 0, 256, 193, 100, 1};
     logic [31:0] value;
+    bit [PORTS-1:0] idle_ports;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 20000;
     packet_max = 600;
+    idle_ports = 8'b0000_1111;
     for (int n = 0; n < PORTS; n++)
       set_markers(n, 256, 4, 1);
     apply_clock_settings();
@@ -1203,40 +1239,25 @@ module dmp_tb;
     for (int n = 0; n < PORTS; n++)
       wait_flush_done(n, 20);
 
-    // All-idle streams whose first candidate starts that many bits after a block boundary
     for (int n = 0; n < PORTS; n++) begin
-      start_stream(n, TRAFFIC_IDLE, (257 - idle_offsets[n]) % 257);
-      only_idle[n] = 1;
+      start_stream(n, idle_ports[n] ? TRAFFIC_IDLE : TRAFFIC_MIXED, (257 - starts[n]) % 257);
+      only_idle[n] = idle_ports[n];
     end
-    wait_lock_all("all-idle", LOCK_BOUND_ALL_IDLE);
+    wait_lock_all(idle_ports);
 
-    // Packets on the same streams show that the offset found is the true one
+    // Packets on the all-idle streams show that the offset found is the true one
     for (int n = 0; n < PORTS; n++) begin
       traffic[n].mode = TRAFFIC_MIXED;
       only_idle[n] = 0;
     end
     wait_in_step('1, 4000);
-
-    // Traffic from a sample of offsets, after each port's core side was reset
-    for (int n = 0; n < PORTS; n++) begin
-      relax(n);
-      drive_mode[n] = DRIVE_OFF;
-      port_write(n, CTRL, 32'h1);
-    end
-    for (int n = 0; n < PORTS; n++)
-      port_write(n, CTRL, 32'h0);
-    for (int n = 0; n < PORTS; n++)
-      wait_flush_done(n, 20);
-    for (int n = 0; n < PORTS; n++)
-      start_stream(n, TRAFFIC_MIXED, traffic_junk[n]);
-    wait_lock_all("traffic", LOCK_BOUND_TRAFFIC);
-    wait_in_step('1, 4000);
     for (int n = 0; n < PORTS; n++)
       port_write(n, EVENTS, 32'h1F);
 
-    // Junk bits on ports 0 and 5 move the block boundary, so lock must be lost and found again
+    // Junk bits on ports 0 and 5 move the block boundary 240 and 245 bits later, which the
+    // hunt reaches 17 and 12 slips earlier, so lock must be lost and found again
     if (!$value$plusargs("slip_bits=%d", slip_bits))
-      slip_bits = 100;
+      slip_bits = 240;
     if (!$value$plusargs("slip_ports=%h", slip_ports))
       slip_ports = 8'b0010_0001;
     for (int n = 0; n < PORTS; n++) begin
@@ -1269,14 +1290,17 @@ module dmp_tb;
   endtask
 
   // Lock shows at the client as the first block that is not Local Fault. The time from the
-  // payload's first byte is held to the specification's bound and STATUS.LOCK confirms it.
-  task automatic wait_lock_all(string what, int bound);
+  // payload's first byte is held to the specification's bound for the port's stream, and
+  // STATUS.LOCK confirms it.
+  task automatic wait_lock_all(bit [PORTS-1:0] idle_ports);
     logic [31:0] value;
     bit all_seen;
+    int bound;
+    string what;
     longint elapsed;
     longint deadline;
 
-    deadline = core_cycles + 2 * bound + LOCK_SEEN_LATENCY;
+    deadline = core_cycles + 2 * LOCK_BOUND_ALL_IDLE + LOCK_SEEN_LATENCY;
     do begin
       core_wait(16);
       all_seen = 1;
@@ -1286,6 +1310,8 @@ module dmp_tb;
     end while (!all_seen && core_cycles < deadline);
 
     for (int n = 0; n < PORTS; n++) begin
+      what = idle_ports[n] ? "all-idle" : "traffic";
+      bound = idle_ports[n] ? LOCK_BOUND_ALL_IDLE : LOCK_BOUND_TRAFFIC;
       if (first_data_core[n] < 0) begin
         fail($sformatf("port %0d: no lock on the %s stream within %0d core cycles", n, what, core_cycles - drive_start_cycle[n]));
         continue;
@@ -1477,9 +1503,19 @@ module dmp_tb;
       drive_nonzero[n] = 0;
   endtask
 
+  // Two codewords of a word, chosen so that the ports between them use every codeword
+  function automatic logic [31:0] codeword_bit(int k);
+    return 32'(1) << (k % CODEWORDS);
+  endfunction
+
+  function automatic logic [31:0] codeword_pair(int k);
+    return codeword_bit(k) | codeword_bit(k + 1);
+  endfunction
+
   // Single and double errors against the counters, flags and interrupt
   task automatic test_ecc();
     int replaced [PORTS];
+    int double_codewords;
 
     watchdog_cycles = 30000;
     packet_max = 600;
@@ -1500,21 +1536,25 @@ module dmp_tb;
     reg_check(REG_IRQ_PORTS, 32'hFF, 32'hFF, "(every port flags a single error)");
     check_irq(1, "with single errors flagged");
 
-    // A second single error in another word counts again, then a double error
+    // Single errors in two codewords of one word count two, which their Gray counts carry
+    // across in the same tx_clk cycle. Then a double error in one codeword on ports 0 to 3
+    // and in two on ports 4 to 7.
     for (int n = 0; n < PORTS; n++) begin
       replaced[n] = scoreboard[n].replaced;
       scoreboard[n].allow_replace(1);
       port_write(n, EVENTS, 32'h08);
-      port_write(n, ECC_INJECT, 32'h100);
-      port_write(n, ECC_INJECT, 32'h200);
+      port_write(n, ECC_INJECT, 32'h100 | codeword_pair(n));
+      port_write(n, ECC_INJECT, 32'h200 | ((n < 4) ? codeword_bit(n + 2) : codeword_pair(n + 2)));
     end
     core_wait(200);
     for (int n = 0; n < PORTS; n++) begin
       scoreboard[n].allow_replace(0);
-      if (scoreboard[n].replaced - replaced[n] != 2)
-        fail($sformatf("port %0d: %0d blocks replaced by error blocks for one double error", n, scoreboard[n].replaced - replaced[n]));
-      port_check(n, ECC_COUNT, 32'h0001_0002, 32'hFFFF_FFFF, "two single errors and a double error");
-      port_check(n, EVENTS, 32'h18, 32'h1F, "after a single and a double error");
+      double_codewords = (n < 4) ? 1 : 2;
+      if (scoreboard[n].replaced - replaced[n] != 2 * double_codewords)
+        fail($sformatf("port %0d: %0d blocks replaced by error blocks for double errors in %0d codewords",
+                       n, scoreboard[n].replaced - replaced[n], double_codewords));
+      port_check(n, ECC_COUNT, {16'(double_codewords), 16'd3}, 32'hFFFF_FFFF, "three single errors and the double errors");
+      port_check(n, EVENTS, 32'h18, 32'h1F, "after single and double errors");
       port_check(n, ECC_INJECT, 32'h0, 32'hFFFF_FFFF, "reads zero");
     end
 
@@ -1525,7 +1565,7 @@ module dmp_tb;
     check_irq(1, "with port 6 flagging DED");
     port_write(6, EVENTS, 32'h10);
     reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(no enabled flag left)");
-    check_irq(0, "with no enabled flag");
+    check_irq(0, "with no enabled flag", 1);
 
     // Counters clear on a write
     for (int n = 0; n < PORTS; n++) begin
@@ -1537,12 +1577,36 @@ module dmp_tb;
     finish_run();
   endtask
 
-  // irq follows a flag or enable within 16 cfg_clk cycles
-  task automatic check_irq(bit expected, string when);
-    cfg_cycles(16);
+  // irq follows a flag or enable within 16 cfg_clk cycles. Where the last write changed it,
+  // the time from that write's acceptance to the change is held to the bound.
+  int     longest_irq;
+  logic   irq_seen;
+  longint irq_changed_at;
+
+  always @(cfg_sample) begin
+    if (irq !== irq_seen) begin
+      irq_seen = irq;
+      irq_changed_at = cfg_drive_count;
+    end
+  end
+
+  task automatic check_irq(bit expected, string when, bit timed = 0);
+    longint deadline;
+    int latency;
+
+    deadline = (timed ? last_write_accepted : cfg_drive_count) + IRQ_CYCLES;
+    while (cfg_drive_count < deadline)
+      @(cfg_drive);
     @(cfg_sample);
-    if (irq !== expected)
+    if (irq !== expected) begin
       fail($sformatf("irq is %b %s", irq, when));
+    end else if (timed) begin
+      latency = int'(irq_changed_at - last_write_accepted);
+      if (latency > longest_irq)
+        longest_irq = latency;
+      if (latency <= 0 || latency > IRQ_CYCLES)
+        fail($sformatf("irq changed %0d cfg_clk cycles after the write %s", latency, when));
+    end
   endtask
 
   // A stopped tx_clk, a burst past full and Remote Fault streams that need ordered-set deletion
@@ -1611,9 +1675,13 @@ module dmp_tb;
     for (int n = 2; n <= 3; n++)
       if (!remote_fault_seen[n])
         fail($sformatf("port %0d: the Remote Fault stream never reached the client", n));
-    for (int n = 2; n <= 3; n++)
-      note($sformatf("port %0d: %0d client words of the Remote Fault stream, %0d idle blocks inserted among them",
-                     n, words_received[n], remote_fault_idles[n]));
+    for (int n = 2; n <= 3; n++) begin
+      port_read(n, CNT_IDLE, value);
+      note($sformatf("port %0d: %0d Remote Fault blocks at the client, deletions in %0d core cycles, %0d words inserted",
+                     n, remote_fault_blocks[n], value[15:0], value[31:16]));
+      if (value[15:0] == 0)
+        fail($sformatf("port %0d: no ordered set deleted although the gaps take more than the payload leaves", n));
+    end
     finish_run();
   endtask
 
@@ -1628,7 +1696,7 @@ module dmp_tb;
     logic [11:0] unused_addresses [6] = '{12'h00C, 12'h0FC, 12'h12C, 12'h7FC, 12'h900, 12'hFFC};
 
     saturation = $test$plusargs("saturation");
-    watchdog_cycles = saturation ? 120000 : 40000;
+    watchdog_cycles = saturation ? 160000 : 40000;
     packet_max = 600;
     for (int n = 0; n < PORTS; n++)
       set_markers(n, 256, 4, 1);
@@ -1754,7 +1822,7 @@ module dmp_tb;
     port_write(4, EVENTS, 32'h08, 4'b0001);
     port_check(4, EVENTS, 32'h0, 32'h1F, "cleared");
     reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(port 4 cleared)");
-    check_irq(0, "after the clear");
+    check_irq(0, "after the clear", 1);
 
     // Read-to-clear rules
     port_check(4, ECC_COUNT, 32'h1, 32'hFFFF_FFFF, "one single error");
@@ -1791,29 +1859,29 @@ module dmp_tb;
     if (flags_set == 0 || flags_clear == 0)
       fail("the flag clear sweep did not straddle the event");
 
-    // Counter clears with idle deletion in every core cycle on port 7. FILL_LOW = 127 stops
-    // the reads between packets, so the fill stands above FILL_HIGH = 0 and every idle of a
-    // full-width all-idle payload is deleted. A read behind its clear must find the event
-    // of the clear cycle.
-    port_write(7, THRESH, {17'h0, 7'd0, 1'b0, 7'd127});
+    // Counter clears against a steady stream of events on port 7. Its stream turns to idles
+    // and then stops, and with FILL_LOW = 127 the read side inserts a word of idles in every
+    // client cycle outside the gaps. A read behind its clear must find the insertions since
+    // the clear and no older ones.
+    port_write(7, THRESH, {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'd127});
     traffic[7].mode = TRAFFIC_IDLE;
     expect_gaps(7, 0);
     relax(7);
-    core_wait(400);
-    drive_mode[7] = DRIVE_FULL;
     core_wait(300);
+    drive_mode[7] = DRIVE_OFF;
+    core_wait(200);
     for (int i = 0; i < 4; i++) begin
       reg_write_read(port_reg(7, CNT_IDLE), 32'h0, port_reg(7, CNT_IDLE), value);
-      if (value[15:0] == 0 || value[15:0] > 64)
-        fail($sformatf("port 7: %0d deletions read beside a clear", value[15:0]));
+      if (value[31:16] == 0 || value[31:16] > 64)
+        fail($sformatf("port 7: %0d insertions read beside a clear", value[31:16]));
       core_wait(bench_random.range(0, 7));
     end
     port_read(7, CNT_IDLE, value);
     port_read(7, CNT_IDLE, second);
-    if (second[15:0] <= value[15:0])
-      fail($sformatf("port 7: deletions %0d then %0d, not one per core cycle", value[15:0], second[15:0]));
+    if (second[31:16] <= value[31:16])
+      fail($sformatf("port 7: insertions %0d then %0d, not one per client cycle", value[31:16], second[31:16]));
 
-    // Saturation needs 65,536 events and so runs only when asked for (+saturation)
+    // Saturation needs 65,536 client cycles and so runs only when asked for (+saturation)
     if (saturation) begin
       for (int n = 0; n < 7; n++) begin
         relax(n);
@@ -1821,16 +1889,15 @@ module dmp_tb;
         drive_mode[n] = DRIVE_OFF;
         expect_gaps(n, 0);
       end
-      core_wait(66000);
-      port_check(7, CNT_IDLE, 32'h0000_FFFF, 32'h0000_FFFF, "saturated");
+      core_wait(tx_periods_in_core_cycles(67000.0));
+      port_check(7, CNT_IDLE, 32'hFFFF_0000, 32'hFFFF_0000, "saturated");
       core_wait(200);
-      port_check(7, CNT_IDLE, 32'h0000_FFFF, 32'h0000_FFFF, "held at saturation");
+      port_check(7, CNT_IDLE, 32'hFFFF_0000, 32'hFFFF_0000, "held at saturation");
       port_write(7, CNT_IDLE, 32'h0);
       port_read(7, CNT_IDLE, value);
-      if (value[15:0] == 0 || value[15:0] > 64)
-        fail($sformatf("port 7: %0d deletions after clearing a saturated counter", value[15:0]));
+      if (value[31:16] == 0 || value[31:16] > 64)
+        fail($sformatf("port 7: %0d insertions after clearing a saturated counter", value[31:16]));
     end
-    drive_mode[7] = DRIVE_RATE;
     port_write(7, THRESH, THRESH_RESET);
     finish_run();
   endtask
@@ -1952,6 +2019,11 @@ module dmp_tb;
     packet_max = 1518;
     cfg_drive_count = 0;
     cfg_drive_time = -1.0;
+    longest_global_answer = 0;
+    longest_port_answer = 0;
+    longest_irq = 0;
+    last_write_accepted = 0;
+    irq_changed_at = 0;
     for (int n = 0; n < PORTS; n++) begin
       tx_running[n] = 1;
       drive_mode[n] = DRIVE_OFF;
@@ -1963,8 +2035,7 @@ module dmp_tb;
       only_idle[n] = 0;
       only_remote_fault[n] = 0;
       remote_fault_seen[n] = 0;
-      remote_fault_gap[n] = 0;
-      remote_fault_idles[n] = 0;
+      remote_fault_blocks[n] = 0;
       low_run[n] = 0;
       stream_faults[n] = 0;
       tx_cycles[n] = 0;

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BENCH_BUILD:-/var/cache/pollux/h_bench}
+build=${BENCH_BUILD:-$root/build/bench}
 threads=${BENCH_THREADS:-4}
 period_ns=${BENCH_PERIOD_NS:-0.67797}
 
@@ -60,4 +60,10 @@ for run in "${runs[@]}"; do
   grep '^FIGURE' "$log"
 done
 printf 'all runs %.1f s of cpu, %d failed\n' "$total" "$failed"
+
+# gate-level runs and mutants repeat every run, so all of them together get 40 s
+if [ "$(echo "$total > 40" | bc)" -eq 1 ]; then
+  echo "the runs are over their budget of 40 s"
+  failed=$((failed + 1))
+fi
 [ $failed -eq 0 ]

@@ -5,6 +5,11 @@ module lock_sweep_tb;
   parameter int LOCK_DEPTH = 4;
   parameter int HOLD = 1100;
 
+  // Stays that the lock time bound for mixed traffic allows: candidates judged at a wrong offset
+  // before its bad one, and candidates at the true offset up to the 64th good one
+  parameter int TRAFFIC_STAY = 15;
+  parameter int TRAFFIC_TRUE_STAY = 1104;
+
   localparam int REPORTED [7] = '{58, 59, 62, 64, 66, 128, 192};
 
   int passed;
@@ -15,7 +20,8 @@ module lock_sweep_tb;
     return encode_257(b, b, b, b);
   endfunction
 
-  task automatic sweep_one(traffic_mode_t mode, string label, int start, int bound, output int lock_time);
+  task automatic sweep_one(traffic_mode_t mode, string label, int start, int bound, output int lock_time,
+                           output int stay, output int stay_neutral, output int true_stay);
     dmp_traffic traffic;
     dmp_payload payload;
     dmp_lock_model #(LOCK_DEPTH) lock;
@@ -49,10 +55,14 @@ module lock_sweep_tb;
       lock.put_bits(word, 8 * bytes);
       if (lock_time < 0 && lock.lock_count > 0) begin
         lock_time = lock.lock_candidate;
-        lock_offset = (lock.slip_count() - junk) % 257;
+        lock_offset = (lock.slip_count() + junk) % 257;
         limit = lock.candidates + HOLD;
       end
     end
+
+    stay = lock.longest_stay;
+    stay_neutral = lock.longest_stay_neutral;
+    true_stay = lock.lock_stay;
 
     ok = 1;
     if (lock_time < 0) begin
@@ -60,8 +70,8 @@ module lock_sweep_tb;
       ok = 0;
     end else begin
       result = $sformatf("lock after %0d candidates (bound %0d), %0d slips", lock_time, bound, lock.slip_count());
-      if (lock_offset != 0 || lock.slip_count() != junk) begin
-        result = {result, $sformatf(", at offset %0d from the boundary", (lock_offset + 257) % 257)};
+      if (lock_offset != 0 || lock.slip_count() != start) begin
+        result = {result, $sformatf(", at offset %0d from the boundary", (257 - lock_offset) % 257)};
         ok = 0;
       end
       if (lock_time > bound) begin
@@ -84,30 +94,59 @@ module lock_sweep_tb;
     end
   endtask
 
-  // Real traffic is held to the worst case of an all-idle stream
-  task automatic sweep(traffic_mode_t mode, string label, block257_t pattern, bit periodic, int worst);
+  // Real traffic is held to the bound that the longest stays allow
+  task automatic sweep(traffic_mode_t mode, string label, block257_t pattern, bit periodic, int traffic_bound);
     int lock_time;
     int longest;
     int longest_start;
     int bound;
+    int stay;
+    int stay_neutral;
+    int true_stay;
+    int longest_stay;
+    int longest_stay_neutral;
+    int longest_true_stay;
 
     longest = 0;
     longest_start = 0;
+    longest_stay = 0;
+    longest_stay_neutral = 0;
+    longest_true_stay = 0;
     for (int start = 0; start < 257; start++) begin
-      bound = periodic ? lock_bound(LOCK_DEPTH, pattern, start) : worst;
-      sweep_one(mode, label, start, bound, lock_time);
+      bound = periodic ? lock_bound(LOCK_DEPTH, pattern, start) : traffic_bound;
+      sweep_one(mode, label, start, bound, lock_time, stay, stay_neutral, true_stay);
       if (lock_time > longest) begin
         longest = lock_time;
         longest_start = start;
       end
+      if (stay > longest_stay) begin
+        longest_stay = stay;
+        longest_stay_neutral = stay_neutral;
+      end
+      if (true_stay > longest_true_stay)
+        longest_true_stay = true_stay;
     end
     $display("%s: longest lock %0d candidates from start %0d", label, longest, longest_start);
+    $display("%s: longest stay at a wrong offset %0d candidates (%0d neutral), at the true offset %0d",
+             label, longest_stay, longest_stay_neutral, longest_true_stay);
+
+    if (!periodic) begin
+      if (longest_stay > TRAFFIC_STAY) begin
+        $display("FAIL %s: a wrong offset held %0d candidates, more than the %0d allowed for", label, longest_stay, TRAFFIC_STAY);
+        failed++;
+      end
+      if (longest_true_stay > TRAFFIC_TRUE_STAY) begin
+        $display("FAIL %s: %0d candidates at the true offset, more than the %0d allowed for", label, longest_true_stay, TRAFFIC_TRUE_STAY);
+        failed++;
+      end
+    end
   endtask
 
   initial begin
     block257_t idle_pattern;
     block257_t fault_pattern;
     int worst;
+    int traffic_bound;
 
     // Negative check: +break_rule=start_after_start, data_run or neutral switches a rule off
     if (!$value$plusargs("break_rule=%s", broken_rule))
@@ -121,12 +160,14 @@ module lock_sweep_tb;
 
     idle_pattern = pattern_of(make_idle());
     fault_pattern = pattern_of(make_remote_fault());
-    worst = lock_bound(LOCK_DEPTH, idle_pattern, 1);
-    $display("L = %0d, worst case from any start %0d candidates", LOCK_DEPTH, worst);
+    worst = lock_bound(LOCK_DEPTH, idle_pattern, 256);
+    traffic_bound = 256 * (LOCK_DEPTH + 1 + TRAFFIC_STAY) + TRAFFIC_TRUE_STAY;
+    $display("L = %0d, worst case from any start %0d candidates on an all-idle stream, %0d on mixed traffic",
+             LOCK_DEPTH, worst, traffic_bound);
 
-    sweep(TRAFFIC_MIXED, "traffic", idle_pattern, 0, worst);
-    sweep(TRAFFIC_IDLE, "idle", idle_pattern, 1, worst);
-    sweep(TRAFFIC_REMOTE_FAULT, "remote fault", fault_pattern, 1, worst);
+    sweep(TRAFFIC_MIXED, "traffic", idle_pattern, 0, traffic_bound);
+    sweep(TRAFFIC_IDLE, "idle", idle_pattern, 1, 0);
+    sweep(TRAFFIC_REMOTE_FAULT, "remote fault", fault_pattern, 1, 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0)

@@ -493,22 +493,60 @@ module model_tb;
     feed(scoreboard, received);
     expect_true(scoreboard.errors() > 0, "checker: lone ordered set may not be deleted");
 
-    // Continuous Remote Fault with deletions and inserted idles. Equal ordered sets cannot
-    // tell a deletion from delay, so the deleted ones stay pending.
+    // The read side repeats an ordered set in place of idles and may not insert an idle after one
+    sent = {};
+    sent.push_back(make_start(56'h11));
+    for (int i = 0; i < 3; i++)
+      sent.push_back(make_data(64'h100 + i));
+    sent.push_back(make_term(2, 56'h22));
+    sent.push_back(make_remote_fault());
+    sent.push_back(make_start(56'h33));
+    sent.push_back(make_data(64'h200));
+    sent.push_back(make_term(0, '0));
+    sent.push_back(make_idle());
+
+    received = sent;
+    for (int i = 0; i < 3; i++)
+      received.insert(6, make_remote_fault());
+    scoreboard = new("ordered set repeated");
+    foreach (sent[i])
+      scoreboard.sent(sent[i]);
+    feed(scoreboard, received);
+    expect_true(scoreboard.errors() == 0 && scoreboard.os_inserted == 3 && scoreboard.packets() == 2,
+                "checker: ordered set repeated between packets");
+
+    received = sent;
+    received.insert(6, make_idle());
+    scoreboard = new("idle after ordered set");
+    scoreboard.max_printed = 0;
+    foreach (sent[i])
+      scoreboard.sent(sent[i]);
+    feed(scoreboard, received);
+    expect_true(scoreboard.errors() > 0, "checker: idle inserted after an ordered set is an error");
+
+    received = sent;
+    received.insert(2, make_remote_fault());
+    scoreboard = new("ordered set in packet");
+    scoreboard.max_printed = 0;
+    foreach (sent[i])
+      scoreboard.sent(sent[i]);
+    feed(scoreboard, received);
+    expect_true(scoreboard.errors() > 0, "checker: ordered set inside a packet is an error");
+
+    // Continuous Remote Fault with deletions and repeated copies. Equal ordered sets cannot
+    // tell a deletion from an insertion, so each copy received takes one sent.
     traffic = new(2, TRAFFIC_REMOTE_FAULT);
     scoreboard = new("fault stream");
     received = {};
-    fault_blocks = 0;
     for (int i = 0; i < 500; i++) begin
       b = traffic.next_block();
       scoreboard.sent(b);
-      if (i % 7 != 3) begin
+      if (i % 7 != 3)
         received.push_back(b);
-        fault_blocks++;
-      end
       if (i % 11 == 5)
-        received.push_back(make_idle());
+        received.push_back(b);
     end
+    fault_blocks = received.size();
     feed(scoreboard, received);
     expect_true(scoreboard.errors() == 0 && scoreboard.os_received == fault_blocks && scoreboard.pending() == 500 - fault_blocks,
                 $sformatf("checker: fault stream, %0d ordered sets received, %0d pending", scoreboard.os_received, scoreboard.pending()));
