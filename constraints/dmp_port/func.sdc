@@ -46,8 +46,8 @@ set_output_delay {*}$core -max 250 [get_ports {wr_ptr* lock ev_lock_loss ev_over
 set_output_delay {*}$core -min 0 [get_ports {wr_ptr* lock ev_lock_loss ev_overflow ev_idle_deleted}]
 
 # fill level, flush, core_clk configuration and reset
-set_input_delay {*}$core -max 200 [get_ports {wr_fill* wr_flush cfg_fill_high* cfg_inject_single cfg_inject_double core_rst_n}]
-set_input_delay {*}$core -min 20 [get_ports {wr_fill* wr_flush cfg_fill_high* cfg_inject_single cfg_inject_double core_rst_n}]
+set_input_delay {*}$core -max 200 [get_ports {wr_fill* wr_flush cfg_fill_high* cfg_inject_single cfg_inject_double cfg_inject_codewords* core_rst_n}]
+set_input_delay {*}$core -min 20 [get_ports {wr_fill* wr_flush cfg_fill_high* cfg_inject_single cfg_inject_double cfg_inject_codewords* core_rst_n}]
 
 # rate-buffer read port
 set_output_delay {*}$tx -max 250 [get_ports {rd_en rd_addr*}]
