@@ -37,7 +37,12 @@ puts "clock cells kept: [llength $clock_cells]"
 
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
-synthesize
+# inner stages guide the equivalence check and leave the netlist as it is
+set stages {}
+if {[info exists ::env(SYNTH_STAGES_DIR)] && $::env(SYNTH_STAGES_DIR) ne ""} {
+  set stages [list -stages $::env(SYNTH_STAGES_DIR)]
+}
+synthesize {*}$stages
 
 # reports
 report_results > $::env(REPORTS_DIR)/synth.rpt

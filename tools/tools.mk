@@ -21,6 +21,9 @@ STREAM = klayout -zz -r
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 
+# gate-level simulation without delays: {top} and {files} are filled in by the caller
+SCAN_SIMULATION = $(SIMULATOR) sim -nospecify --top {top} -f {files}
+
 TOOL_VERSION_COMMANDS = \
   "$(SYNTH_TOOL) --version" \
   "$(PNR_TOOL) --version" \
