@@ -49,7 +49,8 @@ TOP_VIEWS := $(TOP)/views/dmp_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/vi
 .PHONY: flow place picture check-floorplan clean versions \
   synth-port floorplan-port scan-port place-port picture-port \
   cts-port route-port final-port gds-port views-port final-picture-port scan-test-port \
-  synth-top floorplan-top scan-top place-top picture-top
+  synth-top floorplan-top scan-top place-top picture-top \
+  cts-top route-top final-top gds-top power-top final-picture-top
 
 flow: place picture
 
@@ -151,7 +152,7 @@ gds-port: final-port
 	@$(call stage,dmp_port,gds, \
 	  $(PORT)/final.def flow/lib/stream.py, \
 	  $(PORT)/final.gds, \
-	  $(STREAM) flow/lib/stream.py -rd def=$(PORT)/final.def -rd lefs="$(CELL_LEFS)" \
+	  $(STREAM) flow/lib/stream.py -rd def_file=$(PORT)/final.def -rd lefs="$(CELL_LEFS)" \
 	  -rd gds="$(CELL_GDS)" -rd tech=$(KLAYOUT_TECH) -rd out=$(PORT)/final.gds)
 
 views-port: final-port
@@ -167,6 +168,13 @@ final-picture-port: final-port
 	  $(PORT)/final.png, \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="" PICTURE_DEF=$(PORT)/final.def \
 	  PICTURE_FILE=$(PORT)/final.png PICTURE_WIDTH=1600 $(VIEWER) flow/lib/picture.tcl)
+
+# scan shift through every chain of the routed netlist; SCAN_TEST_ARGS=--break-chain=N
+# simulates a copy with one chain broken, which must fail
+SCAN_TEST_ARGS ?=
+scan-test-port: final-port
+	python3 tests/scan/scan_shift.py --netlist $(PORT)/final.v --chains $(PORT)/reports/scan_chains.rpt \
+	  --liberty "$(LAYOUT_LIBS)" --work $(PORT)/scan_test --simulator '$(SCAN_SIMULATION)' $(SCAN_TEST_ARGS)
 
 # top, with the partition as a hardened block and the SRAMs as macros
 synth-top:
@@ -192,7 +200,8 @@ scan-top: floorplan-top
 
 place-top: scan-top
 	@$(call stage,dmp_top,place, \
-	  $(TOP)/scan.odb $(call sdc_file,dmp_top) $(PORT_VIEWS) $(PLACE_LIB) flow/dmp_top/setup.tcl flow/dmp_top/place.tcl, \
+	  $(TOP)/scan.odb $(call sdc_file,dmp_top) $(PORT_VIEWS) $(PLACE_LIB) flow/dmp_top/setup.tcl flow/dmp_top/place.tcl \
+	  flow/dmp_top/regions.tcl flow/dmp_top/scan_stitch.tcl, \
 	  $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/views/dmp_top.lef, \
 	  $(call layout_env,dmp_top,$(SRAM_LIB) $(PORT)/views/dmp_port_SS.lib,$(SRAM_LEF) $(PORT)/views/dmp_port.lef) \
 	  $(PNR) flow/lib/place.tcl)
@@ -208,6 +217,64 @@ picture-top: place-top
 	  $(TOP)/placed.png, \
 	  $(call picture_env,dmp_top,$(SRAM_LEF) $(PORT)/views/dmp_port.lef,3000) $(VIEWER) flow/lib/picture.tcl)
 
+# top after placement: clock trees, routing, fill and extraction, GDS with the
+# partition merged, picture
+# The partition's timing view of each corner goes with that corner's cells, so
+# that the fast scenes time the partition by its fast view.
+TOP_CLOSING := $(call sdc_file,dmp_top) constraints/dmp_top/shift.sdc $(PORT_VIEWS) $(CLOSING_LIB) \
+  flow/dmp_top/setup.tcl flow/dmp_top/eco.tcl
+top_closing_env = env DESIGN_NAME=dmp_top PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) \
+  REPORTS_DIR=$(TOP)/reports SDC_FILE=$(call sdc_file,dmp_top) \
+  LIB_FILES="$(LAYOUT_LIBS) $(PORT)/views/dmp_port_SS.lib" \
+  FAST_LIB_FILES="$(call cell_libs,$(LAYOUT_VT),FF) $(PORT)/views/dmp_port_FF.lib" \
+  ADDITIONAL_LIBS="$(SRAM_LIB)" ADDITIONAL_LEFS="$(SRAM_LEF) $(PORT)/views/dmp_port.lef"
+
+cts-top: place-top
+	@$(call stage,dmp_top,cts, \
+	  $(TOP)/placed.odb $(TOP_CLOSING) flow/lib/cts.tcl flow/dmp_top/clock.tcl flow/lib/clock_trunk.tcl \
+	  flow/lib/sram_clock.tcl flow/lib/rate_buffer.tcl, \
+	  $(TOP)/cts.odb, \
+	  $(top_closing_env) $(PNR) flow/lib/cts.tcl)
+
+route-top: cts-top
+	@$(call stage,dmp_top,route, \
+	  $(TOP)/cts.odb $(TOP_CLOSING) flow/lib/route.tcl flow/dmp_top/route.tcl, \
+	  $(TOP)/routed.odb, \
+	  $(top_closing_env) $(PNR) flow/lib/route.tcl)
+
+# The placement stage writes an abstract under the same name, so this stage also
+# follows the placement's stamp.
+final-top: route-top
+	@$(call stage,dmp_top,finish, \
+	  $(TOP)/routed.odb $(TOP)/place.sha256 $(TOP_CLOSING) flow/lib/finish.tcl, \
+	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/dmp_top.lef, \
+	  $(top_closing_env) $(PNR) flow/lib/finish.tcl)
+
+# The SRAMs have no layout in the kit and stay empty cells, as black boxes.
+gds-top: final-top
+	@$(call stage,dmp_top,gds, \
+	  $(TOP)/final.def $(PORT)/final.gds $(PORT)/views/dmp_port.lef flow/lib/gds_merge.py, \
+	  $(TOP)/final.gds, \
+	  $(STREAM) flow/lib/gds_merge.py -rd def_file=$(TOP)/final.def \
+	  -rd lefs="$(CELL_LEFS) $(SRAM_LEF) $(PORT)/views/dmp_port.lef" \
+	  -rd gds="$(CELL_GDS)" -rd blocks=$(PORT)/final.gds -rd empty=fakeregfile_64x64 -rd tech=$(KLAYOUT_TECH) \
+	  -rd out=$(TOP)/final.gds)
+
+# supply bumps of the top for sign-off, and the flow's own drop analysis on them
+power-top: final-top
+	@$(call stage,dmp_top,power, \
+	  $(TOP)/final.odb $(FLOW_LIB) flow/dmp_top/setup.tcl flow/lib/power_sources.tcl, \
+	  $(TOP)/power_sources.toml, \
+	  $(call layout_env,dmp_top,$(SRAM_LIB) $(PORT)/views/dmp_port_SS.lib,$(SRAM_LEF) $(PORT)/views/dmp_port.lef) \
+	  $(PNR) flow/lib/power_sources.tcl)
+
+final-picture-top: final-top
+	@$(call stage,dmp_top,final_picture, \
+	  $(TOP)/final.def $(PORT)/views/dmp_port.lef flow/lib/picture.tcl, \
+	  $(TOP)/final.png, \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEF) $(PORT)/views/dmp_port.lef" \
+	  PICTURE_DEF=$(TOP)/final.def PICTURE_FILE=$(TOP)/final.png PICTURE_WIDTH=3000 $(VIEWER) flow/lib/picture.tcl)
+
 # floorplan and scan targets against the placed levels
 check-floorplan:
 	python3 scripts/check_floorplan.py --build $(BUILD)
@@ -220,3 +287,4 @@ clean:
 
 # own checks and the integration sequence
 include checks.mk
+include handoff.mk

@@ -10,3 +10,11 @@ set clock_wire_layer M5
 # skew within the partition, and its share of the 640 ps core_clk insertion delay (ps)
 set clock_max_skew 60
 set clock_insertion_budget 240
+
+# The platform prices clock wires at 51 ohm/um; the tree is routed on M5 at 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SLVT stays dont_use for the logic, so it is freed for the tree alone
+unset_dont_use [concat $clock_buffers $clock_root_buffer]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set_dont_use [concat $clock_buffers $clock_root_buffer]

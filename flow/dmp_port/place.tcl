@@ -6,7 +6,10 @@ set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $place_density
-source flow/lib/scan_ties.tcl
+source flow/lib/scan_stitch.tcl
+
+# The constraints name the chains' ends once they exist, so they are read again.
+source flow/lib/constraints.tcl
 
 # scan_en is a constant under the functional constraints, so its tree needs -case_ports
 estimate_parasitics -placement

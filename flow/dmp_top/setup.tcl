@@ -31,17 +31,41 @@ set side_pin_layer M4
 
 # power grid
 set supply_pin_layer M9
+# Supply bumps stand on every M9 strap of each rail, 43.2 um apart along the
+# block, in rows 50 um apart; each pad covers 16 um of its strap, with the
+# supply entering at four points along it. The drop is judged at the typical
+# corner's supply.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_points 4
+set supply_voltage 0.7
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+# share of each layer's tracks that global routing leaves to the detailed router
+set route_layer_adjustment 0.2
+# The clock trunks run along the strip on M6, and each partition's clock branch
+# up its channel on M7, since the horizontal layers over a partition are closed.
+set clock_trunk_layer M6
+set partition_branch_layer M7
 
 # placement
 # The SRAMs fill most of the strip's density bins, so a lower target pushes the
 # rate-buffer logic out of the strip and into the rows under the north edge.
 set place_density 0.85
 set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+# setup slack kept at placement for the clock trees and routes to come (ps)
+set place_setup_margin 20
+
+# scan chains
+set scan_chain_count 16
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+
+# fill, and the cells without a timing view that the netlist leaves out
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # M8 and M9 carry only the power mesh, and the kit's RC set leaves them without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -1,0 +1,30 @@
+# Routing of the top
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+# The trunks' runs, which carry the wide rule, keep to their layer, and each
+# partition's clock branch to its own.
+set trunk_runs {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_runs [$net getName]
+  }
+}
+set_net_routing -layers $clock_trunk_layer [get_nets $trunk_runs]
+set_net_routing -layers $partition_branch_layer [get_nets partition_clock_*]
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report global_route
+
+# repair on the global routes, which are then updated where cells moved
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+stage_report global_route_repaired
+
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
