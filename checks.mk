@@ -1,6 +1,6 @@
 # Checks of the project's own and the continuous-integration sequence
 
-.PHONY: ci model-test unit-test check-cells check-xprop check-xprop-netlist check-flat-timing \
+.PHONY: ci ci-flow check-routed model-test unit-test check-cells check-xprop check-xprop-netlist check-flat-timing \
   signoff-lock signoff-function signoff-early
 
 SIGNOFF := signoff
@@ -14,9 +14,12 @@ model-test:
 signoff-lock:
 	$(SIGNOFF) lock
 
+# with mutants, since the bench passes; four cores each, because the flow runs beside them
+FUNCTION_CHECKS := lock,design,bench,mutants
+
 signoff-function:
-	$(SIGNOFF) run signoff/dmp_port.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_dmp_port
-	$(SIGNOFF) run signoff/dmp_top.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_dmp_top
+	$(SIGNOFF) run signoff/dmp_port.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dmp_port
+	$(SIGNOFF) run signoff/dmp_top.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dmp_top
 
 # constraints and taps on each placed level
 signoff-early: place
@@ -59,6 +62,15 @@ check-xprop-netlist:
 	done
 	$(XPROP_NETLIST_SIM) $(XPROP_GATES) $(XPROP_ARGS)
 	$(XPROP_NETLIST_SIM) $(XPROP_GATES) +stop_tx_clk=3 $(XPROP_ARGS)
+
+# the flow as far as each level goes at this landing
+ci-flow: gds-port views-port final-picture-port place-top picture-top
+
+# each routed level: no negative slack and no router violation that signoff/pending does not list
+ROUTED_LEVELS := dmp_port
+
+check-routed:
+	python3 scripts/check_routed.py $(ROUTED_LEVELS) --build $(BUILD)
 
 # the whole sequence, each step logged under build/ci, with a closing count
 ci:
