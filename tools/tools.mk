@@ -36,3 +36,16 @@ MODEL_SIM         = $(SIMULATOR) sim --threads 2 --build-threads 2 --seed 1
 TIMER             = $(PNR_TOOL) -threads 2 -no_splash -exit
 XPROP_SIM         = $(SIMULATOR) sim --threads 2 --build-threads 2 --top xprop_tb --seed 1
 XPROP_NETLIST_SIM = $(XPROP_SIM) -nospecify
+
+# equivalence: the netlist of a layout database, synthesis again for its inner
+# stages, a reference from the RTL without the scan outputs, and the check;
+# {names} are filled in by scripts/equivalence.py
+EQUIVALENCE_THREADS := 4
+EQUIVALENCE_REMOVED := scan_out
+EQUIVALENCE_NETLIST = echo 'write_verilog {netlist}' | $(PNR_TOOL) -threads {threads} -no_splash -exit \
+  -db {database} /dev/stdin
+EQUIVALENCE_STAGES = env SYNTH_STAGES_DIR={stages} $(MAKE) --no-print-directory synth-$(1) \
+  BUILD={work}/synthesis NUM_CORES={threads}
+EQUIVALENCE_REFERENCE = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) \
+  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) --findings {findings} -o {reference} $(call rtl_files,$(1))
+EQUIVALENCE_CHECK = $(EQUIVALENCE) --config job.yaml
