@@ -75,3 +75,32 @@ check-routed:
 # the whole sequence, each step logged under build/ci, with a closing count
 ci:
 	python3 scripts/ci.py --log-dir $(BUILD)/ci
+
+# equivalence of the netlist of the furthest stage that each level finished;
+# EQUIVALENCE_ARGS=--change-gate checks a copy with one gate changed, which must fail.
+# A stage removes its stamp when it starts, so a stage that failed is passed over.
+NETLIST_STAGES := finish:final.v route:routed.odb cts:cts.odb place:placed.odb synth:synth.v
+stage_output = $(if $(wildcard $(BUILD)/$(1)/$(firstword $(subst :, ,$(2))).sha256), \
+  $(wildcard $(BUILD)/$(1)/$(lastword $(subst :, ,$(2)))))
+last_netlist = $(or $(firstword $(foreach stage,$(NETLIST_STAGES),$(call stage_output,$(1),$(stage)))), \
+  $(BUILD)/$(1)/synth.v)
+EQUIVALENCE_ARGS ?=
+
+# equivalence_run LEVEL SHORT LIBRARIES BLACKBOXES
+equivalence_run = python3 scripts/equivalence.py $(1) $(call last_netlist,$(1)) --work $(BUILD)/equivalence/$(1) \
+  --job tools/eqcheck/$(1).yaml --libraries "$(3)" --threads $(EQUIVALENCE_THREADS) \
+  $(addprefix --remove-output ,$(EQUIVALENCE_REMOVED)) \
+  --write-netlist-command "$(EQUIVALENCE_NETLIST)" \
+  --stages-command '$(call EQUIVALENCE_STAGES,$(2))' \
+  --reference-command '$(call EQUIVALENCE_REFERENCE,$(1),$(3),$(4))' \
+  --check-command '$(EQUIVALENCE_CHECK)' $(EQUIVALENCE_ARGS)
+
+.PHONY: equivalence equivalence-port equivalence-top
+
+equivalence: equivalence-port equivalence-top
+
+equivalence-port:
+	$(call equivalence_run,dmp_port,port,$(LAYOUT_LIBS),)
+
+equivalence-top:
+	$(call equivalence_run,dmp_top,top,$(LAYOUT_LIBS) $(SRAM_LIB),dmp_port)
