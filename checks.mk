@@ -5,6 +5,12 @@
 
 SIGNOFF := signoff
 
+# the SRAM view that sign-off's power analysis reads, without the kit's internal power
+SRAM_POWER_VIEW := $(BUILD)/views/fakeregfile_64x64_nopower.lib
+
+$(SRAM_POWER_VIEW): scripts/sram_power_view.py
+	python3 scripts/sram_power_view.py $@
+
 # reference model: block lock from all 257 offsets, ECC and transcoding self-test
 model-test:
 	$(MODEL_SIM) -f tests/lock_sweep/files.f --top lock_sweep_tb
@@ -17,21 +23,25 @@ signoff-lock:
 # with mutants, since the bench passes; four cores each, because the flow runs beside them
 FUNCTION_CHECKS := lock,design,bench,mutants
 
-signoff-function:
+signoff-function: $(SRAM_POWER_VIEW)
 	$(SIGNOFF) run signoff/dmp_port.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dmp_port
 	$(SIGNOFF) run signoff/dmp_top.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dmp_top
 
 # constraints and taps on each placed level
-signoff-early: place
-	$(SIGNOFF) run signoff/dmp_port.toml -j $(NUM_CORES) --early $(PORT)/placed.def --out $(BUILD)/signoff/early_dmp_port
-	$(SIGNOFF) run signoff/dmp_top.toml -j $(NUM_CORES) --early $(TOP)/placed.def --out $(BUILD)/signoff/early_dmp_top
+signoff-early: place $(SRAM_POWER_VIEW)
+	@status=0; \
+	$(SIGNOFF) run signoff/dmp_port.toml -j $(NUM_CORES) --early $(PORT)/placed.def --out $(BUILD)/signoff/early_dmp_port || status=1; \
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(NUM_CORES) --early $(TOP)/placed.def --out $(BUILD)/signoff/early_dmp_top || status=1; \
+	exit $$status
 
 # cell mix, hold buffers and utilization of each level's last layout
 layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
 
 check-cells:
-	python3 scripts/check_cells.py dmp_port $(call layout_def,dmp_port) --floorplan $(PORT)/floorplan.def
-	python3 scripts/check_cells.py dmp_top $(call layout_def,dmp_top) --lef $(PORT)/views/dmp_port.lef
+	@status=0; \
+	python3 scripts/check_cells.py dmp_port $(call layout_def,dmp_port) --floorplan $(PORT)/floorplan.def || status=1; \
+	python3 scripts/check_cells.py dmp_top $(call layout_def,dmp_top) --lef $(PORT)/views/dmp_port.lef || status=1; \
+	exit $$status
 
 # flat timing and clock latency and skew, both modes at SS, TT and FF
 check-flat-timing:

@@ -80,3 +80,11 @@ reason = "a lockup latch ends every chain and sits at each change of clock tree,
 what = "unread_input"
 names = ["test_mode"]
 reason = "the test clock muxes of both partition clocks sit in the top, so the partition reads test_mode nowhere"
+
+# scan outputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain that ends in the tx_clk tree leaves through its lockup latch to a scan output timed on core_clk; the outputs carry data only in shift mode, where scan_clk drives both trees"

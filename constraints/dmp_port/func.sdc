@@ -77,14 +77,17 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # With scan_en low the chains carry no data, yet the timer follows each scan output into
 # the next scan input, also where a chain changes clock at a lockup latch. These links are
 # bounded like a crossing, and their hold is checked in shift mode, where the chains move.
-# A chain may pass through both clocks, so its ports are left to shift mode. Views for the
-# top keep the scan arcs, because the top times its chains through the partitions.
+# The hold false path inside one clock rests on the equivalence check, which proves with
+# scan_en at 0 that no scan input reaches a register. A chain may start in either clock,
+# so the scan inputs get a loose bound of 2 ns here and are timed in shift mode. Views for
+# the top keep the scan arcs, because the top times its chains through the partitions.
 set chain_heads [get_fanout -from [get_ports scan_in*] -flat -endpoints_only]
 if {[llength $chain_heads] && ![info exists ::views_without_drivers]} {
   set scan_links [get_pins -hierarchical */SI]
   set_max_delay 677.97 -ignore_clock_latency -to $scan_links
   set_false_path -hold -to $scan_links
-  set_false_path -from [get_ports scan_in*]
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
 }
 set chain_tails {}
 foreach pin [get_fanin -to [get_ports scan_out*] -flat -startpoints_only] {
