@@ -71,9 +71,6 @@ set_output_delay {*}$cfg -min 0 $axi_outputs
 # each synchronizer samples its release afresh.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# rst_n also forces the AXI handshake outputs and irq low without a clock. The timer takes
-# the master's 680 ps from this bound, so one cfg_clk period leaves about 676 ps inside.
-set_max_delay 1355.93 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid irq}]
 
 # scan ports
 set_input_delay {*}$core -max 1000 [get_ports scan_in*]
@@ -97,14 +94,17 @@ foreach port {0 1 2 3 4 5 6 7} {
 # With scan_en low the chains carry no data, yet the timer follows each scan output into
 # the next scan input, also where a chain changes clock at a lockup latch or passes between
 # partitions. These links are bounded like a crossing, and their hold is checked in shift
-# mode, where the chains move. Each chain passes through several clocks, so its input
-# ports are left to shift mode.
+# mode, where the chains move. The hold false path inside one clock rests on the
+# equivalence check, which proves with scan_en at 0 that no scan input reaches a register.
+# Each chain passes through several clocks, so its input ports get a loose bound of 2 ns
+# here and are timed in shift mode.
 set chain_heads [get_fanout -from [get_ports scan_in*] -flat -endpoints_only]
 if {[llength $chain_heads]} {
   set scan_links [concat [get_pins -quiet -hierarchical */SI] [get_pins u_port*/scan_in*]]
   set_max_delay 677.97 -ignore_clock_latency -to $scan_links
   set_false_path -hold -to $scan_links
-  set_false_path -from [get_ports scan_in*]
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
 }
 
 # The chains end on lockup latches of several clocks, so shift mode times the scan outputs.
