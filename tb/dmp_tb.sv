@@ -381,6 +381,7 @@ module dmp_tb;
     update_rate(n);
     drive_mode[n] = DRIVE_RATE;
     feed[n] = 1;
+    order_state[n] = ORDER_ANY;
     strict[n] = 0;
     lf_blocks[n] = 0;
     first_data_core[n] = -1;
@@ -407,6 +408,7 @@ module dmp_tb;
   longint tx_cycles [PORTS];
   longint words_received [PORTS];
   longint lf_blocks [PORTS];
+  longint error_blocks [PORTS];
   longint first_data_core [PORTS];
   int     low_run [PORTS];
   int     stream_faults [PORTS];
@@ -415,6 +417,14 @@ module dmp_tb;
   bit     gap_phase_known [PORTS];
   longint gap_last_start [PORTS];
   int     gaps_seen [PORTS];
+  bit     reset_in_run [PORTS];
+
+  // Where the client stream stands for the block order check. A Local Fault or error block
+  // that may have cut a packet leaves it open whether data can follow.
+  typedef enum {ORDER_ANY, ORDER_OUTSIDE, ORDER_INSIDE, ORDER_FAULT_OUTSIDE, ORDER_FAULT_INSIDE} order_t;
+
+  order_t order_state [PORTS];
+  bit     errors_expected [PORTS];
 
   bit     figure_request [PORTS];
   bit     figure_open [PORTS];
@@ -429,10 +439,24 @@ module dmp_tb;
   endfunction
 
   function automatic void end_low_run(int n, longint start, int length);
+    bit after_reset;
+    after_reset = reset_in_run[n];
+    reset_in_run[n] = 0;
     if (figure_open[n] && length == marker_gap[n])
       figure_gap_cycles[n] += length;
     if (!gap_check[n])
       return;
+
+    // A period starts with its gap when the tx side leaves reset, so the low run of a reset
+    // ends with a whole gap, and the next one comes a period after that gap began
+    if (after_reset) begin
+      if (length < marker_gap[n])
+        stream_fault(n, $sformatf("cli_valid low for %0d cycles over a tx reset, the gap is %0d", length, marker_gap[n]));
+      gap_last_start[n] = start + length - marker_gap[n];
+      gap_phase_known[n] = 1;
+      return;
+    end
+
     if (length != marker_gap[n])
       stream_fault(n, $sformatf("cli_valid low for %0d cycles, the gap is %0d", length, marker_gap[n]));
     else if (gap_phase_known[n] && start - gap_last_start[n] != marker_period[n])
@@ -440,6 +464,50 @@ module dmp_tb;
     gap_last_start[n] = start;
     gap_phase_known[n] = 1;
     gaps_seen[n]++;
+  endfunction
+
+  // Data may only continue a packet and a start may not cut into one, whatever the port
+  // drops, inserts or replaces. After Local Fault inside a packet an error block must come
+  // before any data. An error block inside a packet ends it, unless errors may stand for
+  // blocks (double errors), so a port that drops input resumes at a start, idle or
+  // ordered set.
+  function automatic void check_order(int n, block66_t b);
+    block_kind_t kind;
+    order_t state;
+
+    kind = block_kind(b);
+    state = order_state[n];
+    if (is_local_fault(b)) begin
+      order_state[n] = (state inside {ORDER_INSIDE, ORDER_FAULT_INSIDE}) ? ORDER_FAULT_INSIDE : ORDER_FAULT_OUTSIDE;
+      return;
+    end
+
+    case (kind)
+      KIND_START: begin
+        if (state == ORDER_INSIDE)
+          stream_fault(n, $sformatf("%s inside a packet", block_text(b)));
+        order_state[n] = ORDER_INSIDE;
+      end
+      KIND_DATA, KIND_TERM: begin
+        if (state inside {ORDER_OUTSIDE, ORDER_FAULT_OUTSIDE})
+          stream_fault(n, $sformatf("%s outside a packet", block_text(b)));
+        else if (state == ORDER_FAULT_INSIDE)
+          stream_fault(n, $sformatf("%s after Local Fault with no error block", block_text(b)));
+        order_state[n] = (kind == KIND_DATA) ? ORDER_INSIDE : ORDER_OUTSIDE;
+      end
+      KIND_IDLE, KIND_OS: begin
+        if (state == ORDER_INSIDE)
+          stream_fault(n, $sformatf("%s inside a packet", block_text(b)));
+        order_state[n] = ORDER_OUTSIDE;
+      end
+      KIND_ERROR: begin
+        order_state[n] = (state == ORDER_INSIDE && !errors_expected[n]) ? ORDER_OUTSIDE : ORDER_ANY;
+      end
+      default: begin
+        stream_fault(n, $sformatf("illegal block %017h", b));
+        order_state[n] = ORDER_ANY;
+      end
+    endcase
   endfunction
 
   function automatic void receive_block(int n, block66_t b);
@@ -452,6 +520,8 @@ module dmp_tb;
     local_fault = is_local_fault(b);
     if (figure_open[n] && !local_fault)
       figure_blocks[n]++;
+    if (block_kind(b) == KIND_ERROR)
+      error_blocks[n]++;
     if (local_fault) begin
       lf_blocks[n]++;
     end else if (first_data_core[n] < 0) begin
@@ -474,6 +544,7 @@ module dmp_tb;
 
     if (!feed[n] || scoreboard[n] == null)
       return;
+    check_order(n, b);
     was_in_step = scoreboard[n].in_step();
     cuts = scoreboard[n].cuts;
     faults = scoreboard[n].faults_received;
@@ -497,6 +568,8 @@ module dmp_tb;
 
     if (valid_low_expected[n] && valid)
       stream_fault(n, "cli_valid high while the tx side is in reset");
+    if (valid_low_expected[n])
+      reset_in_run[n] = 1;
 
     // The figure window opens and closes on a valid cycle, so every low run inside it is whole
     if (valid) begin
@@ -978,8 +1051,14 @@ module dmp_tb;
   function automatic void make_strict(int n);
     scoreboard[n].allow_fault(0);
     scoreboard[n].allow_cut(0);
-    scoreboard[n].allow_replace(0);
+    expect_errors(n, 0);
     strict[n] = 1;
+  endfunction
+
+  // Error blocks may stand for the two blocks of a codeword with a double error
+  function automatic void expect_errors(int n, bit on);
+    scoreboard[n].allow_replace(on);
+    errors_expected[n] = on;
   endfunction
 
   function automatic void relax(int n);
@@ -1195,7 +1274,10 @@ module dmp_tb;
     bursts_done++;
   endtask
 
-  // tx_clk at +100 and -100 ppm against the payload at -20 and +20 ppm
+  localparam int SLOW_PAYLOAD_PPM = -50000;
+
+  // tx_clk at +100 and -100 ppm against the payload at -20 and +20 ppm, then a low
+  // threshold under its reset value
   task automatic test_ppm();
     watchdog_cycles = 30000;
     for (int n = 0; n < PORTS; n++) begin
@@ -1213,6 +1295,40 @@ module dmp_tb;
       if (gaps_seen[n] < 5)
         fail($sformatf("port %0d: only %0d marker gaps seen", n, gaps_seen[n]));
     end
+
+    // The ports with the faster client then insert at low thresholds of 4 and 3, and their
+    // payload runs 5% slow, far slower than the buffer is sized for, so that idles go in
+    // often. The fill then stays where reads wait for words, and the read pipeline runs
+    // with holes in it while idles go in. Short packets with long gaps keep underruns
+    // rare, but where one comes no block may go missing without Local Fault or an error
+    // block, and the ports settle again afterwards.
+    for (int n = 0; n < PORTS; n += 2) begin
+      relax(n);
+      payload_ppm[n] = SLOW_PAYLOAD_PPM;
+      update_rate(n);
+      traffic[n].max_length = 128;
+      traffic[n].extra_gap_bytes = 160;
+    end
+    for (int low = 4; low >= 3; low--) begin
+      for (int n = 0; n < PORTS; n += 2)
+        port_write(n, THRESH, {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'(low)});
+      core_wait(tx_periods_in_core_cycles(2.0 * 256.0));
+    end
+    for (int n = 0; n < PORTS; n += 2) begin
+      port_write(n, THRESH, THRESH_RESET);
+      payload_ppm[n] = -20;
+      update_rate(n);
+      traffic[n].max_length = packet_max;
+      traffic[n].extra_gap_bytes = 40;
+    end
+    wait_in_step(8'b0101_0101, 4000);
+    for (int n = 0; n < PORTS; n += 2) begin
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CNT_FLOW, 32'h0);
+    end
+    core_wait(tx_periods_in_core_cycles(256.0));
+    for (int n = 0; n < PORTS; n++)
+      expect_events(n, 5'h0, 5'h07, "at the usual threshold again");
     finish_run();
   endtask
 
@@ -1220,7 +1336,8 @@ module dmp_tb;
   // hunt on all-idle streams and ports 4 to 7 on packet traffic. Each starts that many bits
   // after a block boundary, which is also the number of slips it needs, since a slip moves
   // the cut one bit earlier. The hunt from 128 passes the aliases 69 to 66, 64, 62, 59, 58
-  // and 5, and traffic from 256 is the longest hunt.
+  // and 5, and traffic from 256 is the longest hunt. Locked ports then keep their lock
+  // through a few bad candidates.
   task automatic test_lock();
     int starts [PORTS] = '{128, 66, 62, 0, 256, 193, 100, 1};
     logic [31:0] value;
@@ -1253,13 +1370,15 @@ module dmp_tb;
     wait_in_step('1, 4000);
     for (int n = 0; n < PORTS; n++)
       port_write(n, EVENTS, 32'h1F);
+    bad_candidates_while_locked();
+    wait_in_step('1, 4000);
 
-    // Junk bits on ports 0 and 5 move the block boundary 240 and 245 bits later, which the
-    // hunt reaches 17 and 12 slips earlier, so lock must be lost and found again
+    // Junk bits on ports 0, 4 and 5 move the block boundary 240, 244 and 245 bits later,
+    // which the hunt reaches 17, 13 and 12 slips earlier, so lock must be lost and found again
     if (!$value$plusargs("slip_bits=%d", slip_bits))
       slip_bits = 240;
     if (!$value$plusargs("slip_ports=%h", slip_ports))
-      slip_ports = 8'b0010_0001;
+      slip_ports = 8'b0011_0001;
     for (int n = 0; n < PORTS; n++) begin
       if (!slip_ports[n])
         continue;
@@ -1279,9 +1398,11 @@ module dmp_tb;
     wait_in_step(slip_ports, 4000);
     for (int n = 0; n < PORTS; n++)
       expect_events(n, slip_ports[n] ? 5'h01 : 5'h00, 5'h03, "after the block boundary moved");
+    // The count stays through a write to another register of the port
     for (int n = 0; n < PORTS; n++) begin
       if (!slip_ports[n])
         continue;
+      port_write(n, EVENTS, 32'h1F);
       port_read(n, CNT_LOCK, value);
       if (value[15:0] != 1)
         fail($sformatf("port %0d: %0d lock losses counted, one expected", n, value[15:0]));
@@ -1363,6 +1484,7 @@ module dmp_tb;
     // flight and the words left in the buffer have gone by
     restart_scoreboard(n);
     core_wait(300);
+    order_state[n] = ORDER_ANY;
     feed[n] = 1;
     relocks_done++;
   endtask
@@ -1407,7 +1529,7 @@ module dmp_tb;
 
     // Error counts that the resets must leave alone, cleared on port 1 and standing on port 2
     for (int n = 1; n <= 2; n++) begin
-      scoreboard[n].allow_replace(1);
+      expect_errors(n, 1);
       port_write(n, ECC_INJECT, 32'h100);
       port_write(n, ECC_INJECT, 32'h100);
       port_write(n, ECC_INJECT, 32'h200);
@@ -1415,7 +1537,7 @@ module dmp_tb;
     core_wait(300);
     for (int n = 1; n <= 2; n++) begin
       port_check(n, ECC_COUNT, 32'h0001_0002, 32'hFFFF_FFFF, "two single and one double injected");
-      scoreboard[n].allow_replace(0);
+      expect_errors(n, 0);
       port_write(n, EVENTS, 32'h1F);
       port_write(n, IRQ_EN, 32'h18);
     end
@@ -1475,12 +1597,12 @@ module dmp_tb;
 
   // One side of every port in reset through CTRL. The ports go in and out one after another,
   // so each release is followed at once by an access, and payload words carry bytes throughout.
+  // The marker gaps stay checked, since a tx reset restarts the period with its gap.
   task automatic reset_ports(bit tx_side);
     logic [31:0] value;
     for (int n = 0; n < PORTS; n++) begin
       relax(n);
       drive_nonzero[n] = 1;
-      expect_gaps(n, 0);
     end
     for (int n = 0; n < PORTS; n++)
       port_write(n, CTRL, tx_side ? 32'h2 : 32'h1);
@@ -1541,14 +1663,14 @@ module dmp_tb;
     // and in two on ports 4 to 7.
     for (int n = 0; n < PORTS; n++) begin
       replaced[n] = scoreboard[n].replaced;
-      scoreboard[n].allow_replace(1);
+      expect_errors(n, 1);
       port_write(n, EVENTS, 32'h08);
       port_write(n, ECC_INJECT, 32'h100 | codeword_pair(n));
       port_write(n, ECC_INJECT, 32'h200 | ((n < 4) ? codeword_bit(n + 2) : codeword_pair(n + 2)));
     end
     core_wait(200);
     for (int n = 0; n < PORTS; n++) begin
-      scoreboard[n].allow_replace(0);
+      expect_errors(n, 0);
       double_codewords = (n < 4) ? 1 : 2;
       if (scoreboard[n].replaced - replaced[n] != 2 * double_codewords)
         fail($sformatf("port %0d: %0d blocks replaced by error blocks for double errors in %0d codewords",
@@ -1572,10 +1694,35 @@ module dmp_tb;
       port_write(n, ECC_COUNT, 32'h0);
       port_check(n, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "after a clear");
     end
+
+    // Sixteen single and sixteen double errors in every codeword take each Gray count of
+    // every port once around
+    for (int n = 0; n < PORTS; n++) begin
+      replaced[n] = scoreboard[n].replaced;
+      expect_errors(n, 1);
+    end
+    for (int round = 0; round < GRAY_STEPS; round++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        port_write(n, ECC_INJECT, 32'h100 | ALL_CODEWORDS);
+        port_write(n, ECC_INJECT, 32'h200 | ALL_CODEWORDS);
+      end
+    end
+    core_wait(200);
+    for (int n = 0; n < PORTS; n++) begin
+      expect_errors(n, 0);
+      if (scoreboard[n].replaced - replaced[n] != GRAY_STEPS * CLI_BLOCKS)
+        fail($sformatf("port %0d: %0d blocks replaced by error blocks for %0d words with double errors in every codeword",
+                       n, scoreboard[n].replaced - replaced[n], GRAY_STEPS));
+      port_check(n, ECC_COUNT, {16'(GRAY_STEPS * CODEWORDS), 16'(GRAY_STEPS * CODEWORDS)}, 32'hFFFF_FFFF,
+                 "after errors in every codeword of 32 words");
+    end
     for (int n = 0; n < PORTS; n++)
       expect_events(n, 5'h0, 5'h07, "after the ECC injections");
     finish_run();
   endtask
+
+  localparam int GRAY_STEPS = 16;
+  localparam logic [31:0] ALL_CODEWORDS = 32'((1 << CODEWORDS) - 1);
 
   // irq follows a flag or enable within 16 cfg_clk cycles. Where the last write changed it,
   // the time from that write's acceptance to the change is held to the bound.
@@ -1609,7 +1756,11 @@ module dmp_tb;
     end
   endtask
 
-  // A stopped tx_clk, a burst past full and Remote Fault streams that need ordered-set deletion
+  // Stopped tx clocks, bursts past full, Remote Fault streams that need ordered-set deletion,
+  // and underruns
+  localparam bit [PORTS-1:0] OVERFLOW_PORTS = 8'b1111_0011;
+  localparam bit [PORTS-1:0] STOPPED_PORTS  = 8'b0001_0001;
+
   task automatic test_overflow();
     logic [31:0] value;
 
@@ -1640,38 +1791,54 @@ module dmp_tb;
       expect_gaps(n, 1);
     end
 
-    // tx_clk_0 stops in mid-packet until the buffer has long been full
-    relax(0);
-    expect_gaps(0, 0);
-    tx_running[0] = 0;
-    core_wait(400);
-    port_check(0, EVENTS, 32'h02, 32'h02, "overflow while tx_clk_0 is stopped");
-    tx_running[0] = 1;
-
-    // The payload then pauses long enough to bring the full buffer back to its set point
-    drive_credit[0] -= BURST_RETURN_BYTES;
-
-    // Port 1 bursts from its set point until well past full
-    relax(1);
-    drive_mode[1] = DRIVE_FULL;
+    // tx_clk_0 and tx_clk_4 stop in mid-packet until the buffer has long been full, while
+    // ports 1, 5, 6 and 7 burst from their set point until well past full
+    for (int n = 0; n < PORTS; n++) begin
+      if (!OVERFLOW_PORTS[n])
+        continue;
+      relax(n);
+      expect_gaps(n, 0);
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      if (STOPPED_PORTS[n])
+        tx_running[n] = 0;
+      else if (OVERFLOW_PORTS[n])
+        drive_mode[n] = DRIVE_FULL;
+    end
     core_wait(220);
-    drive_mode[1] = DRIVE_RATE;
-    drive_credit[1] = -BURST_RETURN_BYTES;
+    for (int n = 0; n < PORTS; n++) begin
+      if (OVERFLOW_PORTS[n] && !STOPPED_PORTS[n]) begin
+        drive_mode[n] = DRIVE_RATE;
+        drive_credit[n] = -BURST_RETURN_BYTES;
+      end
+    end
+    core_wait(180);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!STOPPED_PORTS[n])
+        continue;
+      port_check(n, EVENTS, 32'h02, 32'h02, "overflow while tx_clk is stopped");
+      tx_running[n] = 1;
+
+      // The payload then pauses long enough to bring the full buffer back to its set point
+      drive_credit[n] -= BURST_RETURN_BYTES;
+    end
 
     // Every episode's error block must leave the full buffer before the scoreboards are strict again
     core_wait(600);
-    wait_in_step(8'b0000_0011, 8000);
-    for (int n = 0; n < 2; n++)
-      expect_gaps(n, 1);
+    wait_in_step(OVERFLOW_PORTS, 8000);
+    for (int n = 0; n < PORTS; n++)
+      if (OVERFLOW_PORTS[n])
+        expect_gaps(n, 1);
     core_wait(1000);
 
     for (int n = 0; n < PORTS; n++) begin
       port_read(n, CNT_FLOW, value);
-      if (n < 2 && (value[15:0] == 0 || value[31:16] != 0))
+      if (OVERFLOW_PORTS[n] && (value[15:0] == 0 || value[31:16] != 0))
         fail($sformatf("port %0d: %0d overflows and %0d underruns, at least one overflow and no underrun expected", n, value[15:0], value[31:16]));
-      if (n >= 2 && value != 0)
+      if (!OVERFLOW_PORTS[n] && value != 0)
         fail($sformatf("port %0d: %0d overflows and %0d underruns, none expected", n, value[15:0], value[31:16]));
     end
+    underrun_inside_packets(OVERFLOW_PORTS);
     for (int n = 2; n <= 3; n++)
       if (!remote_fault_seen[n])
         fail($sformatf("port %0d: the Remote Fault stream never reached the client", n));
@@ -1772,6 +1939,8 @@ module dmp_tb;
     port_write(4, MARKER, MARKER_RESET);
     port_write(4, THRESH, THRESH_RESET);
     port_write(4, IRQ_EN, 32'h0);
+    for (int n = 0; n < PORTS; n++)
+      check_station_lanes(n);
 
     // Writes and reads together and back to back. The write's address and data go out with
     // the read, so both are accepted in one cycle.
@@ -1902,7 +2071,43 @@ module dmp_tb;
     finish_run();
   endtask
 
-  // Marker gaps of several sizes, deletion that the gaps call for, and a period change
+  // Byte lanes of every writable register of one station, and clears of its counters, which
+  // have nothing to count yet. Each write leaves out a lane that holds a field, which must
+  // keep its value.
+  task automatic check_station_lanes(int n);
+    port_write(n, MARKER, 32'hFFFF_FFFF);
+    port_write(n, MARKER, 32'h0, 4'b0101);
+    port_check(n, MARKER, 32'h0F00_FF00, 32'hFFFF_FFFF, "lanes 0 and 2 cleared");
+    port_write(n, MARKER, 32'h0, 4'b1010);
+    port_check(n, MARKER, 32'h0, 32'hFFFF_FFFF, "lanes 1 and 3 cleared");
+    port_write(n, THRESH, 32'hFFFF_FFFF);
+    port_write(n, THRESH, 32'h0, 4'b1101);
+    port_check(n, THRESH, 32'h0000_7F00, 32'hFFFF_FFFF, "FILL_LOW cleared");
+    port_write(n, THRESH, 32'h0, 4'b0010);
+    port_check(n, THRESH, 32'h0, 32'hFFFF_FFFF, "FILL_HIGH cleared");
+    port_write(n, IRQ_EN, 32'hFFFF_FFFF, 4'b1110);
+    port_check(n, IRQ_EN, 32'h0, 32'hFFFF_FFFF, "written without lane 0");
+    port_write(n, IRQ_EN, 32'h0000_0015, 4'b0001);
+    port_check(n, IRQ_EN, 32'h0000_0015, 32'hFFFF_FFFF, "written on lane 0");
+    port_write(n, CTRL, 32'h0000_0003, 4'b1110);
+    port_check(n, CTRL, 32'h0, 32'hFFFF_FFFF, "written without lane 0");
+    port_write(n, ECC_INJECT, 32'hFFFF_FCFF);
+    port_check(n, ECC_INJECT, 32'h0, 32'hFFFF_FFFF, "reads zero");
+    foreach (COUNTERS[i]) begin
+      port_write(n, COUNTERS[i], 32'hFFFF_FFFF);
+      port_check(n, COUNTERS[i], 32'h0, 32'hFFFF_FFFF, "cleared with no event");
+    end
+    port_write(n, MARKER, MARKER_RESET);
+    port_write(n, THRESH, THRESH_RESET);
+    port_write(n, IRQ_EN, 32'h0);
+  endtask
+
+  localparam logic [7:0] COUNTERS [4] = '{CNT_LOCK, CNT_FLOW, ECC_COUNT, CNT_IDLE};
+
+  localparam int GAP_FLIPS [PORTS] = '{1, 0, 0, 2, 1, 0, 2, 3};
+
+  // Marker gaps of several sizes, deletion that the gaps call for, a period change and
+  // changes of single bits of GAP
   task automatic test_markers();
     int periods [PORTS] = '{256, 128, 300, 400, 256, 160, 128, 256};
     int gaps [PORTS]    = '{4, 1, 2, 8, 8, 3, 4, 0};
@@ -1929,14 +2134,29 @@ module dmp_tb;
     end
     core_wait(tx_periods_in_core_cycles(800.0));
 
-    // Port 1 moves to a period of 200 and a gap of 6
-    expect_gaps(1, 0);
-    marker_period[1] = 200;
-    marker_gap[1] = 6;
-    program_markers(1);
-    core_wait(tx_periods_in_core_cycles(400.0));
-    expect_gaps(1, 1);
-    core_wait(tx_periods_in_core_cycles(600.0));
+    // Port 1 moves to a period of 200 and a gap of 6. The others change one bit of GAP
+    // alone and then change it back, which the tx side must take both ways, and port 6
+    // loses its gaps for a while.
+    for (int step = 0; step < 2; step++) begin
+      for (int n = 0; n < PORTS; n++)
+        expect_gaps(n, 0);
+      if (step == 0) begin
+        marker_period[1] = 200;
+        marker_gap[1] = 6;
+      end
+      for (int n = 0; n < PORTS; n++)
+        if (n != 1 || step == 1)
+          marker_gap[n] ^= 1 << GAP_FLIPS[n];
+      for (int n = 0; n < PORTS; n++)
+        program_markers(n);
+      core_wait(tx_periods_in_core_cycles(150.0));
+      for (int n = 0; n < PORTS; n++)
+        expect_gaps(n, 1);
+      core_wait(tx_periods_in_core_cycles(850.0));
+      for (int n = 0; n < PORTS; n++)
+        if (marker_gap[n] > 0 && gaps_seen[n] < 2)
+          fail($sformatf("port %0d: only %0d gaps of %0d cycles checked", n, gaps_seen[n], marker_gap[n]));
+    end
 
     for (int n = 0; n < PORTS; n++) begin
       expect_events(n, 5'h0, 5'h07, "with marker gaps");
@@ -1945,8 +2165,6 @@ module dmp_tb;
                      n, marker_period[n], marker_gap[n], value[15:0], value[31:16], gaps_seen[n]));
       if (marker_gap[n] > 0 && value[15:0] == 0)
         fail($sformatf("port %0d: no idle deleted although the gaps take more than the payload leaves", n));
-      if (marker_gap[n] > 0 && gaps_seen[n] < 2)
-        fail($sformatf("port %0d: only %0d gaps checked", n, gaps_seen[n]));
     end
     finish_run();
   endtask
@@ -1984,6 +2202,96 @@ module dmp_tb;
     end
     finish_run();
   endtask
+
+  // Long packets, then the payload stops for 150 cycles, so each buffer runs empty inside
+  // a packet. A short full-bus burst brings the fill back.
+  task automatic underrun_inside_packets(bit [PORTS-1:0] ports);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      traffic[n].fixed_length = 1518;
+      traffic[n].mode = TRAFFIC_BACK_TO_BACK;
+    end
+    core_wait(600);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CNT_FLOW, 32'h0);
+      relax(n);
+    end
+    @(posedge core_clk);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        drive_mode[n] = DRIVE_OFF;
+    repeat (PAUSE_CYCLES)
+      @(posedge core_clk);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        drive_mode[n] = DRIVE_FULL;
+    repeat (REFILL_CYCLES)
+      @(posedge core_clk);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      drive_mode[n] = DRIVE_RATE;
+      drive_credit[n] = 0.0;
+      traffic[n].fixed_length = 0;
+      traffic[n].mode = TRAFFIC_MIXED;
+    end
+    wait_in_step(ports, 4000);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      expect_events(n, 5'h04, 5'h07, "after the payload stopped inside a packet");
+      port_write(n, EVENTS, 32'h1F);
+      port_check(n, CNT_FLOW, 32'h0001_0000, 32'hFFFF_FFFF, "one underrun episode");
+    end
+  endtask
+
+  // Idle streams, and one bit in every 64 inverted in three full-bus words. Each candidate
+  // that they touch is bad, some of them two in a cycle, and all are fewer than the 16 that
+  // lose lock. Each bad candidate leaves as four error blocks.
+  task automatic bad_candidates_while_locked();
+    for (int n = 0; n < PORTS; n++)
+      traffic[n].mode = TRAFFIC_IDLE;
+    core_wait(400);
+    for (int n = 0; n < PORTS; n++) begin
+      feed[n] = 0;
+      error_blocks[n] = 0;
+      port_write(n, CNT_LOCK, 32'h0);
+    end
+    @(posedge core_clk);
+    for (int n = 0; n < PORTS; n++)
+      drive_mode[n] = DRIVE_FULL;
+    for (int word = 0; word < 6; word++) begin
+      for (int n = 0; n < PORTS; n++)
+        if (word >= 1 && word <= 3)
+          payload[n].flip_next_word(FLIP_MASK);
+      @(posedge core_clk);
+    end
+    for (int n = 0; n < PORTS; n++)
+      drive_mode[n] = DRIVE_RATE;
+    core_wait(300);
+    for (int n = 0; n < PORTS; n++) begin
+      port_check(n, STATUS, 32'h1, 32'h7, "locked after a few bad candidates");
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "no lock loss for a few bad candidates");
+      if (error_blocks[n] < 12)
+        fail($sformatf("port %0d: %0d error blocks for the bad candidates, at least 12 expected", n, error_blocks[n]));
+    end
+
+    // Traffic again, checked from the next start
+    for (int n = 0; n < PORTS; n++) begin
+      traffic[n].mode = TRAFFIC_MIXED;
+      restart_scoreboard(n);
+      order_state[n] = ORDER_ANY;
+      feed[n] = 1;
+    end
+  endtask
+
+  localparam int PAUSE_CYCLES  = 150;
+  localparam int REFILL_CYCLES = 20;
+  localparam logic [511:0] FLIP_MASK = {8{64'h1}};
 
   // Main
 
@@ -2032,6 +2340,9 @@ module dmp_tb;
       feed[n] = 0;
       strict[n] = 0;
       valid_low_expected[n] = 0;
+      reset_in_run[n] = 0;
+      order_state[n] = ORDER_ANY;
+      errors_expected[n] = 0;
       only_idle[n] = 0;
       only_remote_fault[n] = 0;
       remote_fault_seen[n] = 0;
@@ -2041,6 +2352,7 @@ module dmp_tb;
       tx_cycles[n] = 0;
       words_received[n] = 0;
       lf_blocks[n] = 0;
+      error_blocks[n] = 0;
       first_data_core[n] = -1;
       gaps_seen[n] = 0;
       gap_phase_known[n] = 0;
