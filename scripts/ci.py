@@ -26,6 +26,7 @@ LAYOUT_STEPS = [
     ("floorplan and scan targets", "check-floorplan", "check_floorplan"),
     ("cell mix, hold buffers and utilization", "check-cells", "check_cells"),
     ("routed slack and router violations", "check-routed", None),
+    ("scan shift through every partition chain", "scan-test-port", "check_scan"),
     ("equivalence of the last netlists", "equivalence", "equivalence"),
 ]
 

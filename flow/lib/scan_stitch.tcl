@@ -173,7 +173,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $buffer setLocation [$pin_box xMax] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 
-  set previous $head
+  # The head is timed from scan_in with no input delay against the tree's mean
+  # arrival, whose reference register moves a few ps with the corners that a
+  # session loads. A hold buffer keeps it met when sign-off loads one corner.
+  set first [new_net scan_chain${chain}_first]
+  set hold [odb::dbInst_create $block $input_buffer_master hold_scan_in_$chain]
+  [$hold findITerm A] connect $head
+  [$hold findITerm Y] connect $first
+  $hold setLocation [$pin_box xMax] [$pin_box yMin]
+  $hold setPlacementStatus PLACED
+
+  set previous $first
   set previous_xy [list [$pin_box xMax] [$pin_box yMin]]
   set latches {}
   set trees_seen {}
