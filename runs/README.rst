@@ -1,14 +1,22 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. WNS and TNS are at SS
-for core_clk, hold at FF, in ps.
+Each row is one run of the flow that decided something. WNS and TNS are setup at
+SS for core_clk, hold is the worst over SS, TT and FF, all in ps. Areas are
+standard-cell areas.
 
-=====================  ==========  =========  ========  =======  =========  ======  ===========  ======================
-Run                    Level       Stage      WNS       TNS      Hold       Overfl  DRC          Area (um2)
-=====================  ==========  =========  ========  =======  =========  ======  ===========  ======================
-`place_first`_         dmp_port    placed     +17.5     0        not run    n/a     n/a          7,270 cells
-`place_first`_         dmp_top     placed     -383.7    -2,240   not run    n/a     n/a          5,735 cells
-=====================  ==========  =========  ========  =======  =========  ======  ===========  ======================
+========================  ========  ==========  ======  =======  ======  ========  ====  ==========
+Run                       Level     Stage       WNS     TNS      Hold    Overflow  DRC   Area (um2)
+========================  ========  ==========  ======  =======  ======  ========  ====  ==========
+`place_first`_            dmp_port  placed      +17.5   0        n/a     n/a       n/a   7,270
+`place_first`_            dmp_top   placed      -383.7  -2,240   n/a     n/a       n/a   5,735
+`dmp_port_route`_         dmp_port  signed off  +43.6   0        +3.5    0         0     7,466
+CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a       n/a   n/a
+========================  ========  ==========  ======  =======  ======  ========  ====  ==========
+
+The equivalence of each level's last netlist with its RTL is recorded in
+`equivalence`_.
 
 .. _place_first: place_first.rst
+.. _dmp_port_route: dmp_port_route.rst
+.. _equivalence: equivalence.rst
