@@ -5,11 +5,11 @@
 # M6 along the strip below the SRAMs, with a buffer at most every 110 um, to the
 # middle of the block and splits there into balanced halves down to one tap per
 # partition, at the foot of the channel west of it. The tree builder then grows
-# each tap's tree over the strip's registers, balanced against the partition's
-# own insertion delay, and the first tap's tree reaches the west end too. The
-# partition's clock pin and its SRAMs' write ports hang on the tap itself, so the
-# SRAMs are clocked earlier than the partition's registers by about the
-# partition's insertion delay. Each tx_clk tree starts at its south pin.
+# each tap's tree over the strip's registers, and the first tap's tree reaches
+# the west end too. The partition's clock pin and its SRAMs' write ports hang on
+# the trunk buffer above the tap, so the SRAMs are clocked earlier than the
+# partition's registers by about the partition's insertion delay. Each tx_clk
+# tree starts at its south pin.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
@@ -36,8 +36,9 @@ set divider_depth 3
 # the payload ports missed hold by 37 ps at SS and 54 ps at FF on 4,100 pins,
 # since their budget has no minimum delay against the top's mean register and
 # the 5% on each 500 ps tree gets no common-path credit through the reference
-# register. A third buffer put the byte counts 31 ps over setup at SS.
-set register_lead 2
+# register. With two buffers the byte counts, whose path inside the partition
+# is 55 ps longer than the data's, missed setup at SS by 19 ps after routing.
+set register_lead 1
 
 # In shift mode the tx_clk trees, shallower than the strips' core_clk trees and
 # without the lead above, would run 100 ps ahead of them, and every crossing in

@@ -151,6 +151,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
-define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE
+# The core grid's M6 straps stop short of each partition: ended at its edge, they
+# came 8 nm from the partition's own M6 supply shapes at its corners.
+define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE -halo $partition_grid_halo
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen

@@ -18,10 +18,13 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_report global_route
 
-# repair on the global routes, which are then updated where cells moved
+# hold repair on the global routes, which are then updated where cells moved
+# Slew, load and setup are left as the clock tree stage repaired them. Here
+# repair_design took 5,100 wires as long and added 62,000 buffers, which the
+# router could not place, and setup repair then ran for 40 minutes after its
+# last row on the scan links between partitions without an end.
 global_route -start_incremental
-repair_design -case_ports
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -31,6 +31,7 @@ set side_pin_layer M4
 
 # power grid
 set supply_pin_layer M9
+set partition_grid_halo 0.5
 # Supply bumps stand on every M9 strap of each rail, 43.2 um apart along the
 # block, in rows 50 um apart; each pad covers 16 um of its strap, with the
 # supply entering at four points along it. The drop is judged at the typical
@@ -64,8 +65,13 @@ set scan_chain_count 16
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # fill, and the cells without a timing view that the netlist leaves out
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set physical_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The filler takes the threshold of its neighbours, so each threshold in use
+# needs its own.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 
 # M8 and M9 carry only the power mesh, and the kit's RC set leaves them without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -35,6 +35,9 @@ foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
       if {[[$wire getTechLayer] getName] eq $supply_pin_layer && [$wire getDY] > [$wire getDX]} {
         lappend straps [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
       }
