@@ -12,6 +12,7 @@ Run                       Level     Stage       WNS     TNS      Hold    Overflo
 `place_first`_            dmp_top   placed      -383.7  -2,240   n/a     n/a       n/a   5,735
 `dmp_port_route`_         dmp_port  signed off  +43.6   0        +3.5    0         0     7,466
 CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a       n/a   n/a
+`dmp_top_route`_          dmp_top   routed      -26.9   -1,442   -1.3    100       0     7,161
 ========================  ========  ==========  ======  =======  ======  ========  ====  ==========
 
 The equivalence of each level's last netlist with its RTL is recorded in
@@ -20,3 +21,4 @@ The equivalence of each level's last netlist with its RTL is recorded in
 .. _place_first: place_first.rst
 .. _dmp_port_route: dmp_port_route.rst
 .. _equivalence: equivalence.rst
+.. _dmp_top_route: dmp_top_route.rst
