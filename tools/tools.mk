@@ -49,3 +49,6 @@ EQUIVALENCE_STAGES = env SYNTH_STAGES_DIR={stages} $(MAKE) --no-print-directory 
 EQUIVALENCE_REFERENCE = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) \
   $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) --findings {findings} -o {reference} $(call rtl_files,$(1))
 EQUIVALENCE_CHECK = $(EQUIVALENCE) --config job.yaml
+
+# the equivalence job template of a level
+EQUIVALENCE_JOB = tools/eqcheck/$(1).yaml
