@@ -98,7 +98,7 @@ EQUIVALENCE_ARGS ?=
 
 # equivalence_run LEVEL SHORT LIBRARIES BLACKBOXES
 equivalence_run = python3 scripts/equivalence.py $(1) $(call last_netlist,$(1)) --work $(BUILD)/equivalence/$(1) \
-  --job tools/eqcheck/$(1).yaml --libraries "$(3)" --threads $(EQUIVALENCE_THREADS) \
+  --job $(call EQUIVALENCE_JOB,$(1)) --libraries "$(3)" --threads $(EQUIVALENCE_THREADS) \
   $(addprefix --remove-output ,$(EQUIVALENCE_REMOVED)) \
   --write-netlist-command "$(EQUIVALENCE_NETLIST)" \
   --stages-command '$(call EQUIVALENCE_STAGES,$(2))' \
