@@ -22,7 +22,7 @@ SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 
 # gate-level simulation without delays: {top} and {files} are filled in by the caller
-SCAN_SIMULATION = $(SIMULATOR) sim -nospecify --top {top} -f {files}
+SCAN_SIMULATION = $(SIMULATOR) sim -nospecify --threads 4 --build-threads 4 --top {top} -f {files}
 
 TOOL_VERSION_COMMANDS = \
   "$(SYNTH_TOOL) --version" \
