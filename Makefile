@@ -176,6 +176,15 @@ scan-test-port: final-port
 	python3 tests/scan/scan_shift.py --netlist $(PORT)/final.v --chains $(PORT)/reports/scan_chains.rpt \
 	  --liberty "$(LAYOUT_LIBS)" --work $(PORT)/scan_test --simulator '$(SCAN_SIMULATION)' $(SCAN_TEST_ARGS)
 
+# scan shift at the top, through chain k of every partition and then the top's
+# own flops, with scan_clk on the test clock muxes and the SRAMs as models
+.PHONY: scan-test-top
+scan-test-top: final-top final-port
+	python3 tests/scan/scan_shift.py --top dmp_top --netlist $(TOP)/final.v --chains $(TOP)/reports/scan_chains.rpt \
+	  --block-netlist $(PORT)/final.v --block-chains $(PORT)/reports/scan_chains.rpt --clocks scan_clk \
+	  --macros tb/macros/fakeregfile_64x64.sv --liberty "$(LAYOUT_LIBS)" --work $(TOP)/scan_test \
+	  --simulator '$(SCAN_SIMULATION)' $(SCAN_TEST_ARGS)
+
 # top, with the partition as a hardened block and the SRAMs as macros
 synth-top:
 	@mkdir -p $(TOP)/reports

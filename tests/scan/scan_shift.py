@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a stitched partition netlist through every chain."""
+"""Scan shift simulation of a stitched netlist through every chain, at either level."""
 
 import argparse
 import gzip
@@ -9,7 +9,6 @@ import shlex
 import subprocess
 import sys
 
-CHAIN_LINE = re.compile(r"^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s")
 BRACE = re.compile(r"[{}]")
 RESULT_LINE = re.compile(r"^chain (\d+) length (\d+): (\d+) bits compared, (\d+) wrong")
 
@@ -19,6 +18,9 @@ RESULT_LINE = re.compile(r"^chain (\d+) length (\d+): (\d+) bits compared, (\d+)
 SEQUENTIAL = [
     (r"^SDFH", "  always @(posedge CLK) QN <= ~(SE ? SI : D);\n", {"QN"}),
     (r"^SDFL", "  always @(negedge CLK) QN <= ~(SE ? SI : D);\n", {"QN"}),
+    # SETN wins when both are low, as the kit's Liberty has it
+    (r"^DFFASRHQN", "  always @(posedge CLK or negedge RESETN or negedge SETN)\n"
+                    "    if (!SETN) QN <= 1'b0;\n    else if (!RESETN) QN <= 1'b1;\n    else QN <= ~D;\n", {"QN"}),
     (r"^DFFHQN", "  always @(posedge CLK) QN <= ~D;\n", {"QN"}),
     (r"^DFFHQ", "  always @(posedge CLK) Q <= D;\n", {"Q"}),
     (r"^DFFLQN", "  always @(negedge CLK) QN <= ~D;\n", {"QN"}),
@@ -99,14 +101,45 @@ def write_models(cells, path):
             stream.write("endmodule\n")
 
 
-def read_chains(path):
-    chains = []
+def read_report(path, wanted):
+    """Rows of a chain report as {column: text}, by the names in its header line."""
+    rows = []
+    columns = None
     with open(path) as stream:
         for line in stream:
-            match = CHAIN_LINE.match(line)
-            if match:
-                chains.append({"chain": int(match.group(1)), "length": int(match.group(2)),
-                               "last": match.group(5).replace("\\", "")})
+            fields = line.split()
+            if columns is None:
+                if fields[:1] == ["chain"]:
+                    columns = fields
+            elif fields and fields[0].isdigit():
+                values = [value.strip() for value in line.split(None, len(columns) - 1)]
+                rows.append(dict(zip(columns, values)))
+            else:
+                break
+    absent = [name for name in wanted if name not in (columns or [])]
+    if absent:
+        raise ValueError(f"{path} has no column {absent[0]}")
+    return rows
+
+
+def partition_chains(path):
+    return [{"chain": int(row["chain"]), "length": int(row["length"]),
+             "last": row["last_flop"].replace("\\", "")}
+            for row in read_report(path, ["chain", "length", "last_flop"])]
+
+
+def top_chains(path, block_lengths, blocks):
+    """Chains of the top: chain k of every partition, then the top's own flops of chain k.
+
+    Lockup latches hold a bit for half a cycle and add no length."""
+    chains = []
+    for row in read_report(path, ["chain", "head", "top_flops", "lockups"]):
+        number = int(row["chain"])
+        if number not in block_lengths:
+            raise ValueError(f"chain {number} is not in the partition's chain report")
+        instance, pin = row["head"].split("/")
+        chains.append({"chain": number, "length": blocks * block_lengths[number] + int(row["top_flops"]),
+                       "head": (instance, pin), "tail": f"scan_lockup_{number}_{int(row['lockups']) - 1}"})
     return chains
 
 
@@ -132,12 +165,43 @@ def break_chain(netlist, chain):
     return patched
 
 
-def write_bench(path, top, ports, chains, seed):
+def pin_net(netlist, instance, pin):
+    """The net on a pin of an instance, or on one bit of a bus pin such as scan_out[3]."""
+    name, _, bit = pin.partition("[")
+    cell = re.search(rf"^\s*\w+\s+\\?{re.escape(instance)}\s+\((.*?)\);", netlist, re.S | re.M)
+    if cell is None:
+        raise ValueError(f"instance {instance} not found in the netlist")
+    connection = re.search(rf"\.{re.escape(name)}\((\s*\{{.*?\}}|[^)]*)\)", cell.group(1), re.S)
+    if connection is None:
+        raise ValueError(f"{instance} has no pin {name}")
+    nets = [net.strip() for net in connection.group(1).strip().strip("{}").split(",")]
+    net = nets[0]
+    if bit:
+        index = int(bit.rstrip("]"))
+        if connection.group(1).strip().startswith("{"):
+            net = nets[len(nets) - 1 - index]
+        else:
+            net = f"{net}[{index}]"
+    # an escaped name ends at white space
+    return net + " " if net.startswith("\\") else net
+
+
+def break_top_chain(netlist, chain):
+    """The netlist with the tail latch of the chain taking the chain's head, past the top's own flops."""
+    head = pin_net(netlist, *chain["head"])
+    pattern = re.compile(rf"(^\s*\w+\s+{re.escape(chain['tail'])}\s+\(.*?\.D\()([^)]*)(\))", re.S | re.M)
+    patched, count = pattern.subn(lambda match: match.group(1) + head + match.group(3), netlist, count=1)
+    if count != 1:
+        raise ValueError(f"latch {chain['tail']} not found in the netlist")
+    return patched
+
+
+def write_bench(path, top, ports, clocks, chains, seed):
     lengths = ", ".join(str(chain["length"]) for chain in sorted(chains, key=lambda entry: entry["chain"]))
     cycles = max(chain["length"] for chain in chains) + 64
     connections = []
     for name, direction, width in ports:
-        if name in ("core_clk", "tx_clk"):
+        if name in clocks:
             connections.append(f".{name}(clock)")
         elif name in ("scan_en", "test_mode"):
             connections.append(f".{name}(1'b1)")
@@ -167,7 +231,8 @@ module scan_shift_tb;
     {joined}
   );
 
-  // Shift mode: scan_clk on both clock ports, scan enable and test mode high.
+  // Shift mode: clock on {" and ".join(clocks)}, scan enable and test mode high,
+  // every other input at 0.
   // A bit driven in cycle c leaves a chain of L flops before the rising edge of
   // cycle c + L, inverted once by each flop, since the scan flops have QN only.
   // The chain's last lockup latch passes it while the clock is low.
@@ -213,19 +278,45 @@ def main():
     parser.add_argument("--work", required=True, help="run folder, outside the repository")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--top", default="dmp_port")
+    parser.add_argument("--clocks", default="core_clk tx_clk", help="ports that take scan_clk, one string")
+    parser.add_argument("--block-netlist", help="netlist of the hardened partition, for the top")
+    parser.add_argument("--block-chains", help="chain report of the hardened partition, for the top")
+    parser.add_argument("--macros", default="", help="models of the macros, one string")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-chain", type=int, help="simulate a copy whose chain N has one scan input moved")
     args = parser.parse_args()
+    if (args.block_netlist is None) != (args.block_chains is None):
+        parser.error("--block-netlist and --block-chains go together")
 
     try:
         os.makedirs(args.work, exist_ok=True)
         with open(args.netlist) as stream:
             netlist = stream.read()
-        chains = read_chains(args.chains)
+        sources = [os.path.abspath(path) for path in args.macros.split()]
+        masters = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", netlist, re.M))
+
+        # partition alone, or the top with the partition's chains in each of its instances
+        if args.block_netlist is None:
+            chains = partition_chains(args.chains)
+        else:
+            with open(args.block_netlist) as stream:
+                block = stream.read()
+            module = re.search(r"^module\s+(\w+)", block, re.M)
+            if module is None:
+                raise ValueError(f"no module in {args.block_netlist}")
+            blocks = len(re.findall(rf"^\s*{module.group(1)}\s+\\?\S+\s*\(", netlist, re.M))
+            if not blocks:
+                raise ValueError(f"no instance of {module.group(1)} in {args.netlist}")
+            block_lengths = {chain["chain"]: chain["length"] for chain in partition_chains(args.block_chains)}
+            chains = top_chains(args.chains, block_lengths, blocks)
+            masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", block, re.M))
+            sources.append(os.path.abspath(args.block_netlist))
+            print(f"{blocks} instances of {module.group(1)} in each chain, "
+                  f"{min(block_lengths.values())} to {max(block_lengths.values())} flops each")
         if not chains:
             raise ValueError(f"no chains in {args.chains}")
+
         ports = read_ports(netlist, args.top)
-        masters = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", netlist, re.M))
         cells = read_liberty(args.liberty.split(), masters)
         missing = masters - set(cells)
         if missing:
@@ -236,13 +327,20 @@ def main():
         if args.break_chain is not None:
             chain = next(entry for entry in chains if entry["chain"] == args.break_chain)
             design = os.path.join(args.work, "broken.v")
+            if "last" in chain:
+                broken = break_chain(netlist, chain)
+                print(f"chain {args.break_chain}: scan input of {chain['last']} moved to the chain's head")
+            else:
+                broken = break_top_chain(netlist, chain)
+                print(f"chain {args.break_chain}: data input of {chain['tail']} moved to "
+                      f"{'/'.join(chain['head'])}, past the top's own flops")
             with open(design, "w") as stream:
-                stream.write(break_chain(netlist, chain))
-            print(f"chain {args.break_chain}: scan input of {chain['last']} moved to the chain's head")
-        write_bench(os.path.join(args.work, "scan_shift_tb.sv"), args.top, ports, chains, args.seed)
+                stream.write(broken)
+        write_bench(os.path.join(args.work, "scan_shift_tb.sv"), args.top, ports, args.clocks.split(), chains,
+                    args.seed)
         files = os.path.join(args.work, "files.f")
         with open(files, "w") as stream:
-            stream.write("\n".join([os.path.abspath(os.path.join(args.work, "cells.v")), design,
+            stream.write("\n".join([os.path.abspath(os.path.join(args.work, "cells.v"))] + sources + [design,
                                     os.path.abspath(os.path.join(args.work, "scan_shift_tb.sv"))]) + "\n")
     except (OSError, ValueError, StopIteration) as error:
         print(f"scan shift: cannot run: {error}")
