@@ -34,8 +34,14 @@ set core [at_mean_arrival core_clk]
 set tx [at_mean_arrival tx_clk]
 
 # payload from the deframer
+# The top launches the payload at its mean register, which at FF leads ours by
+# up to 45 ps once the 5% on each unshared clock branch counts, so the payload's
+# hold buffers go in here, where 7% of the area has room for them. The byte
+# count reaches some registers at once and others through the offset adder, and
+# only the short paths get them here, while the long ones keep their setup.
 set_input_delay {*}$core -max 340 [get_ports {pld_data* pld_bytes*}]
-set_input_delay {*}$core -min 20 [get_ports {pld_data* pld_bytes*}]
+set_input_delay {*}$core -min -25 [get_ports pld_data*]
+set_input_delay {*}$core -min -30 [get_ports pld_bytes*]
 
 # rate-buffer write port, to the SRAMs in the top
 set_output_delay {*}$core -max 250 [get_ports {wr_en wr_addr* wr_data*}]

@@ -34,7 +34,8 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # functional ports, with their functional budgets
 set_input_delay {*}$scan -max 340 [get_ports {pld_data* pld_bytes*}]
-set_input_delay {*}$scan -min 20 [get_ports {pld_data* pld_bytes*}]
+set_input_delay {*}$scan -min -25 [get_ports pld_data*]
+set_input_delay {*}$scan -min -30 [get_ports pld_bytes*]
 set_output_delay {*}$scan -max 250 [get_ports {wr_en wr_addr* wr_data* rd_en rd_addr*}]
 set_output_delay {*}$scan -min -30 [get_ports {wr_en wr_addr* wr_data* rd_en rd_addr*}]
 set_output_delay {*}$scan -max 250 [get_ports {wr_ptr* lock ev_lock_loss ev_overflow ev_idle_deleted rd_ptr* ev_sec* ev_ded* ev_underrun ev_idle_inserted}]
