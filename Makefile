@@ -260,7 +260,7 @@ final-top: route-top
 	  $(top_closing_env) $(PNR) flow/lib/finish.tcl)
 
 # The SRAMs have no layout in the kit and stay empty cells, as black boxes.
-gds-top: final-top
+gds-top: final-top gds-port
 	@$(call stage,dmp_top,gds, \
 	  $(TOP)/final.def $(PORT)/final.gds $(PORT)/views/dmp_port.lef flow/lib/gds_merge.py, \
 	  $(TOP)/final.gds, \

@@ -731,17 +731,37 @@ on M6 in the south strip with SLVT buffers about every 100 um. It taps off
 balanced branches to the eight partitions, the eight SRAM rows and the west
 end. SLVT reaches the clock tree only through the tree builder's buffer list.
 
+The trunk splits in balanced halves down to one tap at the foot of the channel
+west of each partition, so every tap lies the same wire and buffers from the
+pin. The strip's registers hang on the taps, through trees that the tree
+builder grows, and the trees behind clock gates are grown first, so that the
+trees above them count their delay. The partition's clock pin and the SRAM
+write ports hang two trunk buffers above the tap, so that the partition's
+registers, after its own tree, meet the strip's registers. The trunk is mostly
+wire, and its delay changes by only a quarter from FF to SS, while cells change
+by more than twice. Relations between the trunk and logic in a clock path (the
+divider, the test muxes) therefore shift between corners.
+
 The SRAM ports are clocked about 80 ps (at FF) before the registers that feed
 them. This covers the SRAM's 50 ps hold requirement with setup slack the
-write path can afford, and stays inside the 120 ps skew across levels. The
-read ports are placed early on their tx_clk tree in the same way.
+write path can afford. Because the lead is about 120 ps at SS on its own, the
+skew across levels is held over the registers of both levels at SS, and over
+registers and SRAM ports at FF, where the lead is specified. The read ports
+are placed early on their tx_clk tree in the same way.
 
 cfg_clk comes from a divider register with asynchronous reset, followed by a
 ``dmp_clkmux`` that selects ``scan_clk`` in test mode. The SDC creates the
 generated clock on the mux output, not on the divider register. The divider is
 clocked from a tap of the core_clk tree chosen so that cfg_clk arrives at its
 registers together with core_clk at the west-end registers they exchange data
-with. Each core_clk and tx_clk tree starts at a ``dmp_clkmux`` as well.
+with. Since the divider's register and mux slow more than the trunk, cfg_clk
+comes about 150 ps earlier against core_clk at FF than at SS, and the register
+bus from cfg_clk to core_clk takes hold buffers for the difference. Each
+core_clk and tx_clk tree starts at a ``dmp_clkmux`` as well.
+
+In shift mode the core_clk trees take ``scan_clk`` at their root, and the
+tx_clk and cfg_clk muxes take it from a second trunk of the same build, with
+leads of their own chosen so that the trees meet.
 
 Each tx_clk tree starts at its south pin and reaches the partition's
 ``tx_clk`` pin and the nine read ports. Our insertion and skew script measures

@@ -2,6 +2,9 @@
 include = "signoff/dmp_top.limits.toml"
 design = "designs/dmp_top.json"
 
+# The timing audit of the functional slow corner ran out of its hour at the top.
+patience = 3
+
 # timing views of the partition, one for each corner (an early run may point elsewhere)
 [vars]
 port_views = "build/dmp_port/views"
@@ -19,7 +22,8 @@ sdc = ["constraints/dmp_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/dmp_top/shift.sdc"]
 
-# shift mode keeps the functional budgets, on scan_clk
+# shift mode keeps the functional budgets, on scan_clk, but for the outputs' hold,
+# which nothing captures while the chains shift
 [[timing.port]]
 name = ["pld*"]
 modes = ["shift"]
@@ -28,18 +32,18 @@ input_ns = [0.0, 0.260]
 [[timing.port]]
 name = ["cli*"]
 modes = ["shift"]
-output_ns = [0.0, 0.500]
+output_ns = [0.300, 0.500]
 
 [[timing.port]]
 name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.680]
-output_ns = [0.0, 0.680]
+output_ns = [0.300, 0.680]
 
 [[timing.port]]
 name = ["irq", "cfg_phase"]
 modes = ["shift"]
-output_ns = [0.0, 0.680]
+output_ns = [0.300, 0.680]
 
 # scan chains, a quarter of the scan_clk period
 [[timing.port]]

@@ -6,45 +6,57 @@
 # middle of the block and splits there into balanced halves down to one tap per
 # partition, at the foot of the channel west of it. The tree builder then grows
 # each tap's tree over the strip's registers, and the first tap's tree reaches
-# the west end too. The partition's clock pin and its SRAMs' write ports hang on
-# the trunk buffer above the tap, so the SRAMs are clocked earlier than the
+# the west end too. The partition's clock pin and its SRAMs' write ports hang
+# higher on the trunk than the tap, so the SRAMs are clocked earlier than the
 # partition's registers by about the partition's insertion delay. Each tx_clk
 # tree starts at its south pin.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer_spacing 110.0
-# Trunk wires twice as wide and as far apart as the default take 35 ps off the
-# way to the furthest tap.
-set clock_trunk_width 0.064
+# Trunk wires twice as wide and as far apart as the default took 35 ps off the
+# way to the furthest tap, and four times as wide another 25 ps.
+set clock_trunk_width 0.128
 set clock_wire_layer M5
 set clock_max_skew 40
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set case_slew_margin 25
 
 # heights of the two trunks in the strip below the SRAMs (um)
 set core_trunk_y 12.0
 set scan_trunk_y 8.0
 
 # cfg_clk comes a clock-to-output, an inverter, the test mux and its own tree
-# after the divider's clock, about 200 ps at SS, so the divider hangs on the
-# trunk's third buffer and takes a run of its own back west. Its registers then
-# land among the west end's core_clk registers.
-set divider_depth 3
+# after the divider's clock, so the divider hangs on a trunk buffer of its own
+# depth and takes a run back west, and its registers land among the west end's
+# core_clk registers. The trunk is mostly wire and slows by a quarter from FF
+# to SS, while the divider and the mux take more than twice as long, so cfg_clk
+# leads core_clk by about 150 ps more at FF than at SS. On the second buffer
+# the register bus from cfg_clk to core_clk took 230 ps of hold buffers at FF
+# and then missed setup at SS by 200 ps, and on the third by 55 ps. Deeper
+# nodes lie further west, so the way to the divider grows no longer below the
+# fourth, and a few buffers at its end take it the rest of the way.
+set divider_depth 4
+set divider_lead 2
 
 # The strips' registers hang this many buffers below their taps, and the
-# partitions' pins one trunk buffer above. With the registers right on the taps
-# the payload ports missed hold by 37 ps at SS and 54 ps at FF on 4,100 pins,
-# since their budget has no minimum delay against the top's mean register and
-# the 5% on each 500 ps tree gets no common-path credit through the reference
-# register. With two buffers the byte counts, whose path inside the partition
-# is 55 ps longer than the data's, missed setup at SS by 19 ps after routing.
-set register_lead 1
+# partitions' clock pins and the SRAM write ports this many trunk buffers above
+# them. The payload's budget counts from the top's mean register, whose tree
+# and the partitions' own trees must then meet: with the pins one buffer above
+# and the registers one below, the top's registers came 100 ps after the
+# partitions' at SS, the payload missed setup, and the top's share up to the
+# partitions' pins was 400 ps, over its 380 ps.
+set register_lead 0
+set partition_lead 2
 
-# In shift mode the tx_clk trees, shallower than the strips' core_clk trees and
-# without the lead above, would run 100 ps ahead of them, and every crossing in
-# the rate buffers would need hold buffers, so their muxes take scan_clk behind
-# a lead of their own.
-set scan_lead 4
+# In shift mode the core_clk trees take scan_clk at the root, and the tx_clk
+# and cfg_clk muxes take it from the scan trunk's taps behind these many
+# buffers, so that the trees meet and the crossings between them need no hold
+# buffers. With four buffers ahead of the tx_clk muxes and none ahead of
+# cfg_clk's, the tx_clk registers came 90 ps after the core_clk registers at FF
+# and the cfg_clk registers 65 ps before them.
+set scan_lead 0
+set cfg_scan_lead 4
 
 source flow/lib/rate_buffer.tcl
 source flow/lib/clock_trunk.tcl
@@ -144,13 +156,20 @@ for {set n 0} {$n < $partition_count} {incr n} {
 }
 set core_taps [trunk_split core_clk_trunk $core_root [inst_x $core_mux] $core_trunk_y $taps]
 set tap_depth [tcl::mathfunc::max {*}[lmap node $trunk_nodes { lindex $node 2 }]]
-set tap_parents {}
-dict for {tap net} $core_taps {
+proc driver_input_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set tap_parents $tap [[[$iterm getInst] findITerm A] getNet]
+      return [[[$iterm getInst] findITerm A] getNet]
     }
   }
+  error "clock trunk: [$net getName] has no driver"
+}
+set tap_parents {}
+dict for {tap net} $core_taps {
+  for {set k 0} {$k < $partition_lead} {incr k} {
+    set net [driver_input_net $net]
+  }
+  dict set tap_parents $tap $net
 }
 
 # The registers' lead below each tap, and the west end on the first partition's
@@ -174,6 +193,9 @@ set divider_node [trunk_node $west_x $divider_depth]
 set divider_node_x [lindex [lsearch -inline -index 0 $trunk_nodes $divider_node] 1]
 set divider_net [lindex [trunk_run divider_clock $divider_node $divider_node_x [inst_x $divider] $core_trunk_y \
   $divider_depth] 0]
+for {set k 1} {$k <= $divider_lead} {incr k} {
+  set divider_net [trunk_buffer divider_clock_lead_$k $divider_net [inst_x $divider] $core_trunk_y]
+}
 move_loads [list [$divider findITerm CLK]] $divider_net
 set trunk_nets [concat [list $core_root] [lmap node $trunk_nodes { lindex $node 0 }]]
 
@@ -192,9 +214,6 @@ for {set n 0} {$n < $partition_count} {incr n} {
 set scan_root [trunk_buffer scan_clk_root $scan_net [inst_x $core_mux] [inst_y $core_mux]]
 set scan_taps [trunk_split scan_clk_trunk $scan_root [inst_x $core_mux] $scan_trunk_y $taps]
 
-# cfg_clk's mux takes scan_clk from the first partition's tap, as the west end's
-# core_clk registers do.
-dict set scan_taps cfg [dict get $scan_taps tx0]
 for {set n 0} {$n < $partition_count} {incr n} {
   set net [dict get $scan_taps tx$n]
   for {set k 1} {$k <= $scan_lead} {incr k} {
@@ -202,8 +221,13 @@ for {set n 0} {$n < $partition_count} {incr n} {
   }
   move_loads [list [$tx_mux($n) findITerm B1]] $net
 }
-move_loads [list [$cfg_mux findITerm B1]] [dict get $scan_taps cfg]
-dict unset scan_taps cfg
+# cfg_clk's mux takes scan_clk from the first partition's tap, as the west
+# end's core_clk registers do.
+set net [dict get $scan_taps tx0]
+for {set k 1} {$k <= $cfg_scan_lead} {incr k} {
+  set net [trunk_buffer scan_clk_cfg_lead_$k $net [inst_x $cfg_mux] $scan_trunk_y]
+}
+move_loads [list [$cfg_mux findITerm B1]] $net
 move_loads [list [$core_mux findITerm B1]] $scan_net
 
 # Placement buffered scan_clk as a plain signal, since the functional mode has
@@ -250,16 +274,22 @@ foreach net $runs {
 # trees below the taps
 # Each net behind a clock gate is listed too, since the builder grows trees only
 # on the nets that it is given.
+# The gated trees are built first, so that the trees above them count their
+# insertion delay. Built in one pass, the registers behind the gates came 60 to
+# 80 ps after the others.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 set tree_nets [lmap net [dict values $core_taps] { $net getName }]
 lappend tree_nets [[[$cfg_mux findITerm Y] getNet] getName]
 for {set n 0} {$n < $partition_count} {incr n} {
   lappend tree_nets [[[$tx_mux($n) findITerm Y] getNet] getName]
 }
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 
@@ -286,7 +316,12 @@ for {set n 0} {$n < $partition_count} {incr n} {
     $sram_clock_buffer
 }
 set_net_routing -layers $partition_branch_layer [get_nets $branch_nets]
-set_dont_touch [get_cells {sram_write_clock_* sram_read_clock_* partition_clock_* core_clk_*_lead_* scan_clk_*_lead_*}]
+set_dont_touch [get_cells {sram_write_clock_* sram_read_clock_* partition_clock_* core_clk_*_lead_* scan_clk_*_lead_* divider_clock_lead_*}]
 
 detailed_placement
 set_dont_use [concat $clock_buffers $clock_root_buffer]
+
+# The scan enable and test mode nets moved with the muxes and the tree's
+# buffers, and after routing 170 of their pins broke the slew limit at
+# sign-off, so they are buffered again with room for the routes.
+repair_design -case_ports -slew_margin $case_slew_margin

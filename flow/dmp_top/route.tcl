@@ -23,8 +23,13 @@ stage_report global_route
 # repair_design took 5,100 wires as long and added 62,000 buffers, which the
 # router could not place, and setup repair then ran for 40 minutes after its
 # last row on the scan links between partitions without an end.
+# The delay cells replace two or three plain hold buffers each. Freed for the
+# whole stage, setup repair put them on the test mode and scan enable trees as
+# well, whose pins then slewed up to 1 ns at sign-off.
 global_route -start_incremental
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -86,14 +86,18 @@ proc region_at {x} {
 
 # flops by region and tree
 # A synchronizer's first stage stays out of the chains, so that it drives its
-# second stage alone. Its scan input stays tied low.
+# second stage alone. Its scan input takes its data input, so that it needs no
+# tie cell and shifts what it samples anyway. The database keeps the brackets
+# of a bus bit escaped in the name.
 set groups [dict create]
 set left_out 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[regexp {_sync\.stage1(\[[0-9]+\])?\$} [$inst getName]]} {
+  if {[regexp {_sync\.stage1(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect [[$inst findITerm D] getNet]
     incr left_out
     continue
   }
@@ -208,6 +212,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr lockup_count $latches
   incr flop_count $length
   puts $report [format "%-5d %-24s %6d %8d  %s" $chain "u_port$last_port/scan_out\[$chain\]" $length $latches [join $trees ,]]
+}
+# every scan input now takes a chain or its own data input
+set tie_net [$block findNet scan_tie_low]
+if {$tie_net ne "NULL"} {
+  if {[llength [$tie_net getITerms]] != 1} {
+    error "scan stitch: [expr {[llength [$tie_net getITerms]] - 1}] scan inputs are still tied low"
+  }
+  odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+  odb::dbNet_destroy $tie_net
 }
 global_connect
 

@@ -8,13 +8,14 @@
 # trunk at a chosen depth.
 set trunk_nodes {}
 
-# one buffer of the trunk at x, y (um); returns its output net
+# one buffer of the trunk at x, y (um); returns its output net, which takes a
+# name of its own, since a netlist holds nets and cells under one name space
 proc trunk_buffer {name input_net x y} {
   global trunk_master
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] $name]
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]

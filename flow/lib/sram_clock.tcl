@@ -28,7 +28,7 @@ proc sram_clock_buffer {name input_net master x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $input_net
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_out]
   $out setSigType CLOCK
   [$buffer findITerm Y] connect $out
   $buffer setLocation $x $y
