@@ -20,8 +20,9 @@ model-test:
 signoff-lock:
 	$(SIGNOFF) lock
 
-# with mutants, since the bench passes; four cores each, because the flow runs beside them
-FUNCTION_CHECKS := lock,design,bench,mutants
+# with coverage and mutants, since the bench passes; four cores each, because the
+# flow runs beside them
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-function: $(SRAM_POWER_VIEW)
 	$(SIGNOFF) run signoff/dmp_port.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dmp_port
@@ -73,11 +74,11 @@ check-xprop-netlist:
 	$(XPROP_NETLIST_SIM) $(XPROP_GATES) $(XPROP_ARGS)
 	$(XPROP_NETLIST_SIM) $(XPROP_GATES) +stop_tx_clk=3 $(XPROP_ARGS)
 
-# the flow as far as each level goes at this landing
-ci-flow: gds-port views-port final-picture-port place-top picture-top
+# the flow of both levels to GDS, with the top's supply bumps and pictures
+ci-flow: gds-port views-port final-picture-port picture-top gds-top power-top final-picture-top
 
 # each routed level: no negative slack and no router violation that signoff/pending does not list
-ROUTED_LEVELS := dmp_port
+ROUTED_LEVELS := dmp_port dmp_top
 
 check-routed:
 	python3 scripts/check_routed.py $(ROUTED_LEVELS) --build $(BUILD)

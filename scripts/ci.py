@@ -27,7 +27,9 @@ LAYOUT_STEPS = [
     ("cell mix, hold buffers and utilization", "check-cells", "check_cells"),
     ("routed slack and router violations", "check-routed", None),
     ("scan shift through every partition chain", "scan-test-port", "check_scan"),
+    ("scan shift through every top chain", "scan-test-top", "check_scan"),
     ("equivalence of the last netlists", "equivalence", "equivalence"),
+    ("flat timing and clock figures", "check-flat-timing", "check_flat_timing"),
 ]
 
 

@@ -1,5 +1,7 @@
 # Top level dmp_top
-include = "signoff/dmp_top.limits.toml"
+# the supply bumps of doc/integration.rst, one source point set a bump, as the
+# flow's power step writes them (rebuilt below compares the two)
+include = ["signoff/dmp_top.limits.toml", "signoff/dmp_top_power_sources.toml"]
 design = "designs/dmp_top.json"
 
 # The timing audit of the functional slow corner ran out of its hour at the top.
@@ -117,3 +119,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps and stitches the scan flops after placement"
+
+# supply bumps
+[[rebuilt]]
+built = "build/dmp_top/power_sources.toml"
+committed = "signoff/dmp_top_power_sources.toml"
