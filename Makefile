@@ -50,7 +50,7 @@ TOP_VIEWS := $(TOP)/views/dmp_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/vi
   synth-port floorplan-port scan-port place-port picture-port \
   cts-port route-port final-port gds-port views-port final-picture-port scan-test-port \
   synth-top floorplan-top scan-top place-top picture-top \
-  cts-top route-top final-top gds-top power-top final-picture-top
+  cts-top route-top final-top views-top gds-top power-top final-picture-top
 
 flow: place picture
 
@@ -104,11 +104,11 @@ place-port: scan-port
 	@$(call stage,dmp_port,place, \
 	  $(PORT)/scan.odb $(call sdc_file,dmp_port) $(PLACE_LIB) flow/lib/scan_stitch.tcl flow/dmp_port/setup.tcl \
 	  flow/dmp_port/place.tcl, \
-	  $(PORT)/placed.odb $(PORT)/placed.def $(PORT)/views/dmp_port.lef, \
+	  $(PORT)/placed.odb $(PORT)/placed.def $(PORT)/views/placed/dmp_port.lef, \
 	  $(call layout_env,dmp_port,,) $(PNR) flow/lib/place.tcl)
 	@$(foreach corner,$(VIEW_CORNERS),$(call stage,dmp_port,views_$(corner), \
 	  $(PORT)/placed.odb $(call sdc_file,dmp_port) $(FLOW_LIB) flow/lib/views.tcl, \
-	  $(PORT)/views/dmp_port_$(corner).lib, \
+	  $(PORT)/views/placed/dmp_port_$(corner).lib, \
 	  $(call view_env,dmp_port,$(corner),,) $(PNR) flow/lib/views.tcl) &&) true
 
 picture-port: place-port
@@ -140,11 +140,11 @@ route-port: cts-port
 	  $(PORT)/routed.odb, \
 	  $(call closing_env,dmp_port,,) $(PNR) flow/lib/route.tcl)
 
-# The placement stage writes an abstract under the same name, so this stage also
-# follows the placement's stamp and writes the routed one again after it.
+# The placement stage writes its views under views/placed, and this stage and
+# views-port the routed ones under views, which the top reads.
 final-port: route-port
 	@$(call stage,dmp_port,finish, \
-	  $(PORT)/routed.odb $(PORT)/place.sha256 $(PORT_CLOSING) flow/lib/finish.tcl, \
+	  $(PORT)/routed.odb $(PORT_CLOSING) flow/lib/finish.tcl, \
 	  $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef $(PORT)/views/dmp_port.lef, \
 	  $(call closing_env,dmp_port,,) $(PNR) flow/lib/finish.tcl)
 
@@ -157,8 +157,7 @@ gds-port: final-port
 
 views-port: final-port
 	@$(foreach corner,$(VIEW_CORNERS),$(call stage,dmp_port,final_views_$(corner), \
-	  $(PORT)/final.odb $(PORT)/final.spef $(PORT)/views_$(corner).sha256 $(call sdc_file,dmp_port) \
-	  $(FLOW_LIB) flow/lib/final_views.tcl, \
+	  $(PORT)/final.odb $(PORT)/final.spef $(call sdc_file,dmp_port) $(FLOW_LIB) flow/lib/final_views.tcl, \
 	  $(PORT)/views/dmp_port_$(corner).lib, \
 	  $(call view_env,dmp_port,$(corner),,) $(PNR) flow/lib/final_views.tcl) &&) true
 
@@ -193,7 +192,7 @@ synth-top:
 	  $(TOP)/synth.v, \
 	  $(call synth_env,dmp_top,$(SRAM_LIB),dmp_port) $(SYNTH))
 
-floorplan-top: synth-top place-port
+floorplan-top: synth-top views-port
 	@$(call stage,dmp_top,floorplan, \
 	  $(TOP)/synth.v $(call sdc_file,dmp_top) $(PORT_VIEWS) $(FLOORPLAN_LIB) flow/dmp_top/setup.tcl flow/dmp_top/floorplan.tcl, \
 	  $(TOP)/floorplan.odb $(TOP)/floorplan.def, \
@@ -211,12 +210,12 @@ place-top: scan-top
 	@$(call stage,dmp_top,place, \
 	  $(TOP)/scan.odb $(call sdc_file,dmp_top) $(PORT_VIEWS) $(PLACE_LIB) flow/dmp_top/setup.tcl flow/dmp_top/place.tcl \
 	  flow/dmp_top/regions.tcl flow/dmp_top/scan_stitch.tcl, \
-	  $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/views/dmp_top.lef, \
+	  $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/views/placed/dmp_top.lef, \
 	  $(call layout_env,dmp_top,$(SRAM_LIB) $(PORT)/views/dmp_port_SS.lib,$(SRAM_LEF) $(PORT)/views/dmp_port.lef) \
 	  $(PNR) flow/lib/place.tcl)
 	@$(foreach corner,$(VIEW_CORNERS),$(call stage,dmp_top,views_$(corner), \
 	  $(TOP)/placed.odb $(call sdc_file,dmp_top) $(PORT_VIEWS) $(FLOW_LIB) flow/lib/views.tcl, \
-	  $(TOP)/views/dmp_top_$(corner).lib, \
+	  $(TOP)/views/placed/dmp_top_$(corner).lib, \
 	  $(call view_env,dmp_top,$(corner),$(SRAM_LIB) $(PORT)/views/dmp_port_$(corner).lib,$(SRAM_LEF) $(PORT)/views/dmp_port.lef) \
 	  $(PNR) flow/lib/views.tcl) &&) true
 
@@ -251,13 +250,19 @@ route-top: cts-top
 	  $(TOP)/routed.odb, \
 	  $(top_closing_env) $(PNR) flow/lib/route.tcl)
 
-# The placement stage writes an abstract under the same name, so this stage also
-# follows the placement's stamp.
 final-top: route-top
 	@$(call stage,dmp_top,finish, \
-	  $(TOP)/routed.odb $(TOP)/place.sha256 $(TOP_CLOSING) flow/lib/finish.tcl, \
+	  $(TOP)/routed.odb $(TOP_CLOSING) flow/lib/finish.tcl, \
 	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/dmp_top.lef, \
 	  $(top_closing_env) $(PNR) flow/lib/finish.tcl)
+
+# timing views of the routed top, one corner a session, for the chip
+views-top: final-top
+	@$(foreach corner,$(VIEW_CORNERS),$(call stage,dmp_top,final_views_$(corner), \
+	  $(TOP)/final.odb $(TOP)/final.spef $(call sdc_file,dmp_top) $(PORT_VIEWS) $(FLOW_LIB) flow/lib/final_views.tcl, \
+	  $(TOP)/views/dmp_top_$(corner).lib, \
+	  $(call view_env,dmp_top,$(corner),$(SRAM_LIB) $(PORT)/views/dmp_port_$(corner).lib,$(SRAM_LEF) $(PORT)/views/dmp_port.lef) \
+	  $(PNR) flow/lib/final_views.tcl) &&) true
 
 # The SRAMs have no layout in the kit and stay empty cells, as black boxes.
 gds-top: final-top gds-port

@@ -9,7 +9,7 @@ SIGNOFF := signoff
 SRAM_POWER_VIEW := $(BUILD)/views/fakeregfile_64x64_nopower.lib
 
 $(SRAM_POWER_VIEW): scripts/sram_power_view.py
-	python3 scripts/sram_power_view.py $@
+	python3 scripts/sram_power_view.py $@ --kit-view $(SRAM_LIB)
 
 # reference model: block lock from all 257 offsets, ECC and transcoding self-test
 model-test:
@@ -75,7 +75,7 @@ check-xprop-netlist:
 	$(XPROP_NETLIST_SIM) $(XPROP_GATES) +stop_tx_clk=3 $(XPROP_ARGS)
 
 # the flow of both levels to GDS, with the top's supply bumps and pictures
-ci-flow: gds-port views-port final-picture-port picture-top gds-top power-top final-picture-top
+ci-flow: gds-port views-port final-picture-port picture-top gds-top views-top power-top final-picture-top
 
 # each routed level: no negative slack and no router violation that signoff/pending does not list
 ROUTED_LEVELS := dmp_port dmp_top

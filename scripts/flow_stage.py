@@ -3,7 +3,8 @@
 
 The stamp holds a sha256 of the command and of every input file, so a stage
 that is touched but not changed is not run again, and a changed input that
-kept its date still is.
+kept its date still is. It also holds the sha256 of each output as written, so
+a stage runs again when another stage or a hand has changed one of them.
 """
 
 import argparse
@@ -65,9 +66,12 @@ def main():
 
     if os.path.isfile(args.stamp) and all(os.path.isfile(path) for path in args.outputs):
         with open(args.stamp) as stream:
-            if stream.readline().strip() == total:
-                print(f"{args.name}: up to date")
-                return 0
+            stamp = stream.read().splitlines()
+        written = dict(reversed(line[len("output "):].split("  ", 1)) for line in stamp
+                       if line.startswith("output "))
+        if stamp[:1] == [total] and all(written.get(path) == file_digest(path) for path in args.outputs):
+            print(f"{args.name}: up to date")
+            return 0
 
     for path in [args.stamp, args.log] + args.outputs:
         os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
@@ -95,8 +99,9 @@ def main():
         print(f"{args.name}: did not write {' '.join(absent)}, see {args.log}", file=sys.stderr)
         return 1
 
+    outputs = "".join(f"output {file_digest(path)}  {path}\n" for path in args.outputs)
     with open(args.stamp, "w") as stream:
-        stream.write(total + "\n" + record)
+        stream.write(total + "\n" + record + outputs)
     print(f"{args.name}: done")
     return 0
 

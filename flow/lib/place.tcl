@@ -16,5 +16,5 @@ write_db $results/placed.odb
 write_def $results/placed.def
 
 # abstract for the level above
-file mkdir $results/views
-write_abstract_lef -bloat_occupied_layers $results/views/$design.lef
+file mkdir $results/views/placed
+write_abstract_lef -bloat_occupied_layers $results/views/placed/$design.lef

@@ -15,4 +15,5 @@ set ::views_without_drivers 1
 source flow/lib/constraints.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_$corner $results/views/${design}_$corner.lib
+file mkdir $results/views/placed
+write_timing_model -library_name ${design}_$corner $results/views/placed/${design}_$corner.lib
