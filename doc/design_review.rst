@@ -155,8 +155,9 @@ testbench. The lock sweep is the reference model's test in
        a start or a data block is bad, and a data run over 1600 blocks is
        bad.
      - ``+test=lock``: all-idle hunts from 66 and 62 and through 69 to 66
-       from 128. The lock sweep, which fails with any of the three rules
-       switched off.
+       from 128, frames of 1,600 and 1,601 data blocks starting on every block
+       of a candidate, and frames cut short by error blocks at full bus. The
+       lock sweep, which fails with any of the three rules switched off.
    * - S2
      - Reading on through a marker gap moved four words with no output slot,
        losing 32 blocks of a packet per gap, and kept the fill from rising.
@@ -177,7 +178,9 @@ testbench. The lock sweep is the reference model's test in
      - ``+test=overflow``: Remote Fault streams with tx_clk at -100 ppm and
        the payload at +20 ppm, and gaps that need deletion, reach the client
        as Remote Fault alone, with no overflow. Drops at a full buffer on
-       packet traffic.
+       packet traffic. ``+test=ppm``: gaps that start with ordered sets, with
+       the insertion point checked in every word. ``+test=burst``: an ordered
+       set of zero data behind a T0 is never deleted.
    * - S4
      - Deleting on the present fill during a full-bus burst removed idles that
        the client needed once the burst paused, and the buffer ran empty
@@ -189,7 +192,9 @@ testbench. The lock sweep is the reference model's test in
        give FILL_LOW 5 and FILL_HIGH 10.
      - ``+test=burst``: a burst of idles with a 1,518-byte packet across the
        pause, on ports held at either threshold, with no underrun or
-       overflow. ``+test=workload``: bursts with no overflow.
+       overflow, every idle deleted while the credit covers it, and no Local
+       Fault word counted as an insertion over an underrun.
+       ``+test=workload``: bursts with no overflow.
    * - S5
      - A tx-side reset zeroed the core side's copy of a Gray event count but
        not the count, so the next comparison counted 37 old errors again and

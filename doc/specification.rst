@@ -428,7 +428,8 @@ window. A passing input burst raises the fill for less than a window, so the
 idles that the client needs once the burst is over are kept.
 
 The read side inserts while ``rd_fill`` is below ``FILL_LOW`` and the stream
-is between packets (after a terminate, idle or ordered set, before a start).
+is between packets (after a terminate, error block, idle or ordered set, before
+a start). An error block ends a packet here, as it does at the writer.
 It inserts a word of eight blocks at a time at the first block boundary
 between packets, so the blocks ahead of that boundary go out first and the
 rest of the word follows the inserted ones. Words stay aligned to the client

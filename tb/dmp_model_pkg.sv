@@ -378,6 +378,10 @@ package dmp_model_pkg;
     int min_gap_bytes  = 12;
     int extra_gap_bytes = 40;
     int os_percent     = 3;
+    int abort_percent  = 0;
+
+    // D1 to D3 of the ordered sets in the gaps, Remote Fault unless a test sets it
+    logic [23:0] os_data = 24'h02_00_00;
 
     int packets_started;
     int blocks_made;
@@ -424,7 +428,11 @@ package dmp_model_pkg;
         queue.push_back(make_data(random.word64()));
       tail = length % 8;
       tail_data = random.word64();
-      queue.push_back(make_term(tail, tail_data[55:0]));
+      // an aborted packet ends in an error block in place of its terminate
+      if (abort_percent > 0 && random.chance(abort_percent))
+        queue.push_back(make_error());
+      else
+        queue.push_back(make_term(tail, tail_data[55:0]));
 
       // Inter-packet gap in bytes, counting the terminate and the idles after it
       gap = min_gap_bytes;
@@ -435,7 +443,7 @@ package dmp_model_pkg;
       os_blocks = 0;
       if (mode == TRAFFIC_MIXED && random.chance(os_percent))
         os_blocks = random.range(1, 2);
-      os_block = make_remote_fault();
+      os_block = make_os(os_data);
       for (int i = 0; i < os_blocks; i++)
         queue.push_back(os_block);
       for (int i = os_blocks; i < gap_blocks; i++)
@@ -464,6 +472,9 @@ package dmp_model_pkg;
 
     local block66_t queue [$];
     local int faults_queued;
+
+    // The block before the head of the queue. An ordered set may be deleted only as a copy
+    // of the block right before it in the stimulus, not of one before an idle.
     local block66_t previous_sent;
     local block66_t previous_received;
     local bit in_packet;
@@ -528,6 +539,7 @@ package dmp_model_pkg;
       b = queue.pop_front();
       if (is_local_fault(b))
         faults_queued--;
+      previous_sent = b;
       return b;
     endfunction
 
@@ -540,8 +552,6 @@ package dmp_model_pkg;
     local function void take(block66_t b);
       block_kind_t kind;
       kind = block_kind(b);
-      if (kind != KIND_IDLE)
-        previous_sent = b;
       if (kind == KIND_START)
         resync_on_ordered_set = 0;
       in_packet = (kind == KIND_START || kind == KIND_DATA);
@@ -631,9 +641,11 @@ package dmp_model_pkg;
         return;
       end
 
+      // The read side takes an error block as the end of a packet, so idles may follow it
       if (kind == KIND_ERROR && replace_allowed && queue.size() > 0) begin
         replaced++;
         void'(pop_head());
+        in_packet = 0;
         return;
       end
 

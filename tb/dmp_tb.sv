@@ -409,6 +409,7 @@ module dmp_tb;
   longint words_received [PORTS];
   longint lf_blocks [PORTS];
   longint error_blocks [PORTS];
+  longint idle_blocks [PORTS];
   longint first_data_core [PORTS];
   int     low_run [PORTS];
   int     stream_faults [PORTS];
@@ -421,10 +422,13 @@ module dmp_tb;
 
   // Where the client stream stands for the block order check. A Local Fault or error block
   // that may have cut a packet leaves it open whether data can follow.
-  typedef enum {ORDER_ANY, ORDER_OUTSIDE, ORDER_INSIDE, ORDER_FAULT_OUTSIDE, ORDER_FAULT_INSIDE} order_t;
+  typedef enum {ORDER_ANY, ORDER_OUTSIDE, ORDER_INSIDE, ORDER_FAULT_OUTSIDE, ORDER_FAULT_INSIDE, ORDER_ERROR} order_t;
 
   order_t order_state [PORTS];
   bit     errors_expected [PORTS];
+
+  // most ordered sets that the traffic puts behind a terminate
+  localparam int TERMINATE_OS_RUN = 2;
 
   bit     figure_request [PORTS];
   bit     figure_open [PORTS];
@@ -469,8 +473,9 @@ module dmp_tb;
   // Data may only continue a packet and a start may not cut into one, whatever the port
   // drops, inserts or replaces. After Local Fault inside a packet an error block must come
   // before any data. An error block inside a packet ends it, unless errors may stand for
-  // blocks (double errors), so a port that drops input resumes at a start, idle or
-  // ordered set.
+  // blocks (double errors, bad candidates), so a port that drops input resumes at a start,
+  // idle or ordered set. Where errors stand for blocks, the rest of the packet may follow
+  // behind inserted idles, since the read side takes an error block as a packet's end.
   function automatic void check_order(int n, block66_t b);
     block_kind_t kind;
     order_t state;
@@ -498,16 +503,48 @@ module dmp_tb;
       KIND_IDLE, KIND_OS: begin
         if (state == ORDER_INSIDE)
           stream_fault(n, $sformatf("%s inside a packet", block_text(b)));
-        order_state[n] = ORDER_OUTSIDE;
+        order_state[n] = (state == ORDER_ERROR) ? ORDER_ERROR : ORDER_OUTSIDE;
       end
       KIND_ERROR: begin
-        order_state[n] = (state == ORDER_INSIDE && !errors_expected[n]) ? ORDER_OUTSIDE : ORDER_ANY;
+        if (errors_expected[n])
+          order_state[n] = ORDER_ERROR;
+        else
+          order_state[n] = (state == ORDER_INSIDE) ? ORDER_OUTSIDE : ORDER_ANY;
       end
       default: begin
         stream_fault(n, $sformatf("illegal block %017h", b));
         order_state[n] = ORDER_ANY;
       end
     endcase
+  endfunction
+
+  // Insertion goes in at the first block boundary between packets, which follows the
+  // terminate, and repeats an ordered set only where one was the last block before it. So
+  // inside one word a terminate is followed by no more ordered sets than the traffic puts
+  // behind it.
+  function automatic void check_word(int n, logic [CLI_BITS-1:0] data);
+    int run;
+    bit after_terminate;
+
+    run = 0;
+    after_terminate = 0;
+    for (int k = 0; k < CLI_BLOCKS; k++) begin
+      case (block_kind(data[66 * k +: 66]))
+        KIND_TERM: begin
+          after_terminate = 1;
+          run = 0;
+        end
+        KIND_OS: begin
+          if (after_terminate)
+            run++;
+          if (run == TERMINATE_OS_RUN + 1)
+            stream_fault(n, $sformatf("ordered sets repeated behind a terminate at block %0d of a word", k));
+        end
+        default: begin
+          after_terminate = 0;
+        end
+      endcase
+    end
   endfunction
 
   function automatic void receive_block(int n, block66_t b);
@@ -522,6 +559,8 @@ module dmp_tb;
       figure_blocks[n]++;
     if (block_kind(b) == KIND_ERROR)
       error_blocks[n]++;
+    if (block_kind(b) == KIND_IDLE)
+      idle_blocks[n]++;
     if (local_fault) begin
       lf_blocks[n]++;
     end else if (first_data_core[n] < 0) begin
@@ -602,6 +641,8 @@ module dmp_tb;
     words_received[n]++;
     if (n == trace_port && core_cycles >= trace_from && core_cycles <= trace_to)
       trace_word(n, data);
+    if (feed[n])
+      check_word(n, data);
     for (int k = 0; k < CLI_BLOCKS; k++)
       receive_block(n, data[66 * k +: 66]);
   endfunction
@@ -1301,13 +1342,15 @@ module dmp_tb;
     // often. The fill then stays where reads wait for words, and the read pipeline runs
     // with holes in it while idles go in. Short packets with long gaps keep underruns
     // rare, but where one comes no block may go missing without Local Fault or an error
-    // block, and the ports settle again afterwards.
+    // block, and the ports settle again afterwards. Every gap starts with ordered sets,
+    // which insertion must repeat only where they were the last block before it.
     for (int n = 0; n < PORTS; n += 2) begin
       relax(n);
       payload_ppm[n] = SLOW_PAYLOAD_PPM;
       update_rate(n);
       traffic[n].max_length = 128;
       traffic[n].extra_gap_bytes = 160;
+      traffic[n].os_percent = 100;
     end
     for (int low = 4; low >= 3; low--) begin
       for (int n = 0; n < PORTS; n += 2)
@@ -1320,6 +1363,7 @@ module dmp_tb;
       update_rate(n);
       traffic[n].max_length = packet_max;
       traffic[n].extra_gap_bytes = 40;
+      traffic[n].os_percent = 3;
     end
     wait_in_step(8'b0101_0101, 4000);
     for (int n = 0; n < PORTS; n += 2) begin
@@ -1337,7 +1381,7 @@ module dmp_tb;
   // after a block boundary, which is also the number of slips it needs, since a slip moves
   // the cut one bit earlier. The hunt from 128 passes the aliases 69 to 66, 64, 62, 59, 58
   // and 5, and traffic from 256 is the longest hunt. Locked ports then keep their lock
-  // through a few bad candidates.
+  // through a few bad candidates, the longest data runs and frames cut short.
   task automatic test_lock();
     int starts [PORTS] = '{128, 66, 62, 0, 256, 193, 100, 1};
     logic [31:0] value;
@@ -1372,6 +1416,8 @@ module dmp_tb;
       port_write(n, EVENTS, 32'h1F);
     bad_candidates_while_locked();
     wait_in_step('1, 4000);
+    long_frames();
+    aborted_frames();
 
     // Junk bits on ports 0, 4 and 5 move the block boundary 240, 244 and 245 bits later,
     // which the hunt reaches 17, 13 and 12 slips earlier, so lock must be lost and found again
@@ -2200,12 +2246,67 @@ module dmp_tb;
       note($sformatf("port %0d: burst from fill %0d, %0d of its blocks deleted", n, burst_fill[n], burst_deleted[n]));
       expect_events(n, 5'h0, 5'h07, "after a burst and a long packet");
     end
+    delete_every_idle();
     finish_run();
   endtask
+
+  // With FILL_HIGH at 0 the credit of a window is eight times its lowest fill, more than the
+  // idles and repeated ordered sets of traffic with short gaps, and a payload 8% fast keeps
+  // the fill over FILL_LOW. Once the new credit holds, after two whole windows and the
+  // buffer's delay, every idle must be deleted and none inserted. The gaps start with an
+  // ordered set whose data is all zero, like the body of the T0 block before it, so only the
+  // second one of a gap is a repeat.
+  task automatic delete_every_idle();
+    real marker_share [PORTS];
+
+    for (int n = 0; n < PORTS; n++) begin
+      marker_share[n] = payload_marker_share[n];
+      payload_marker_share[n] = CLIENT_MARKER_SHARE;
+      traffic[n].mode = TRAFFIC_MIXED;
+      traffic[n].fixed_length = 256;
+      traffic[n].extra_gap_bytes = 24;
+      traffic[n].os_percent = 100;
+      traffic[n].os_data = 24'h0;
+      payload_ppm[n] = FAST_PAYLOAD_PPM;
+      update_rate(n);
+      port_write(n, THRESH, {17'h0, 7'd0, 1'b0, 7'(FILL_LOW_RESET)});
+    end
+    core_wait(CREDIT_SETTLE_CYCLES);
+    for (int n = 0; n < PORTS; n++)
+      idle_blocks[n] = 0;
+    core_wait(ALL_DELETED_CYCLES);
+    for (int n = 0; n < PORTS; n++) begin
+      note($sformatf("port %0d: %0d idles at the client while the credit exceeds them, %0d ordered sets deleted",
+                     n, idle_blocks[n], scoreboard[n].os_deleted));
+      if (idle_blocks[n] != 0)
+        fail($sformatf("port %0d: %0d idles reached the client while the credit covered every one", n, idle_blocks[n]));
+    end
+
+    // The usual thresholds take the fill back down
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, THRESH, THRESH_RESET);
+      payload_ppm[n] = (n < 4) ? 20 : -20;
+      payload_marker_share[n] = marker_share[n];
+      update_rate(n);
+      traffic[n].fixed_length = 0;
+      traffic[n].extra_gap_bytes = 40;
+      traffic[n].os_percent = 3;
+      traffic[n].os_data = 24'h02_00_00;
+    end
+    core_wait(600);
+    for (int n = 0; n < PORTS; n++)
+      expect_events(n, 5'h0, 5'h07, "after every idle was deleted");
+  endtask
+
+  localparam int FAST_PAYLOAD_PPM     = 80000;
+  localparam int CREDIT_SETTLE_CYCLES = 700;
+  localparam int ALL_DELETED_CYCLES   = 600;
 
   // Long packets, then the payload stops for 150 cycles, so each buffer runs empty inside
   // a packet. A short full-bus burst brings the fill back.
   task automatic underrun_inside_packets(bit [PORTS-1:0] ports);
+    logic [31:0] value;
+
     for (int n = 0; n < PORTS; n++) begin
       if (!ports[n])
         continue;
@@ -2218,6 +2319,7 @@ module dmp_tb;
         continue;
       port_write(n, EVENTS, 32'h1F);
       port_write(n, CNT_FLOW, 32'h0);
+      port_write(n, CNT_IDLE, 32'h0);
       relax(n);
     end
     @(posedge core_clk);
@@ -2238,6 +2340,16 @@ module dmp_tb;
       drive_credit[n] = 0.0;
       traffic[n].fixed_length = 0;
       traffic[n].mode = TRAFFIC_MIXED;
+    end
+
+    // The Local Fault words of an underrun are no insertions, and the refilled buffer needs none
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_read(n, CNT_IDLE, value);
+      note($sformatf("port %0d: %0d words inserted over the underrun", n, value[31:16]));
+      if (value[31:16] > UNDERRUN_INSERTIONS)
+        fail($sformatf("port %0d: %0d words inserted over an underrun", n, value[31:16]));
     end
     wait_in_step(ports, 4000);
     for (int n = 0; n < PORTS; n++) begin
@@ -2289,7 +2401,82 @@ module dmp_tb;
     end
   endtask
 
+  // A frame of 12,800 bytes holds the longest data run that is good, 1600 blocks, and one
+  // of 12,808 bytes a run of 1601, so the candidate with its last data block is bad and
+  // leaves as four error blocks while the lock holds. Each long frame is followed by a
+  // short one that makes the pair 4k + 1 blocks long, so the starts of four frames of each
+  // length fall on every block of a candidate.
+  task automatic long_frames();
+    int first [PORTS];
+    int bad_frames;
+
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, CNT_LOCK, 32'h0);
+      expect_errors(n, 1);
+      error_blocks[n] = 0;
+      traffic[n].mode = TRAFFIC_BACK_TO_BACK;
+    end
+
+    // Each length is set once the frame before has been made
+    bad_frames = 0;
+    for (int i = 0; i <= $size(LONG_FRAME_BYTES); i++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        first[n] = traffic[n].packets_started;
+        if (i < $size(LONG_FRAME_BYTES)) begin
+          traffic[n].fixed_length = LONG_FRAME_BYTES[i];
+        end else begin
+          traffic[n].fixed_length = 0;
+          traffic[n].mode = TRAFFIC_MIXED;
+        end
+      end
+      if (i < $size(LONG_FRAME_BYTES) && LONG_FRAME_BYTES[i] / 8 > MAX_DATA_RUN)
+        bad_frames++;
+      for (int n = 0; n < PORTS; n++)
+        while (traffic[n].packets_started == first[n])
+          core_wait(1);
+    end
+    core_wait(300);
+
+    for (int n = 0; n < PORTS; n++) begin
+      expect_errors(n, 0);
+      if (error_blocks[n] != 4 * bad_frames)
+        fail($sformatf("port %0d: %0d error blocks for %0d frames with a data run of 1601 blocks, four each expected",
+                       n, error_blocks[n], bad_frames));
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "no lock loss for the long frames");
+    end
+  endtask
+
+  localparam int LONG_FRAME_BYTES [16] = '{12808, 80, 12808, 80, 12808, 80, 12808, 80,
+                                            12800, 88, 12800, 88, 12800, 88, 12800, 88};
+
+  // Frames cut short by an error block in place of their terminate. The payload runs at the
+  // full bus for a while, so most cycles cut two candidates and the second one's checks are
+  // used too. A data block followed by an error block breaks no lock rule, so every block
+  // must reach the client unchanged.
+  task automatic aborted_frames();
+    for (int n = 0; n < PORTS; n++) begin
+      traffic[n].abort_percent = 100;
+      traffic[n].max_length = 128;
+    end
+    @(posedge core_clk);
+    for (int n = 0; n < PORTS; n++)
+      drive_mode[n] = DRIVE_FULL;
+    repeat (ABORT_BURST_CYCLES)
+      @(posedge core_clk);
+    for (int n = 0; n < PORTS; n++) begin
+      drive_mode[n] = DRIVE_RATE;
+      traffic[n].abort_percent = 0;
+      traffic[n].max_length = packet_max;
+    end
+    core_wait(600);
+    for (int n = 0; n < PORTS; n++)
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "no lock loss for the aborted frames");
+  endtask
+
+  localparam int ABORT_BURST_CYCLES = 60;
+
   localparam int PAUSE_CYCLES  = 150;
+  localparam int UNDERRUN_INSERTIONS = 8;
   localparam int REFILL_CYCLES = 20;
   localparam logic [511:0] FLIP_MASK = {8{64'h1}};
 
@@ -2353,6 +2540,7 @@ module dmp_tb;
       words_received[n] = 0;
       lf_blocks[n] = 0;
       error_blocks[n] = 0;
+      idle_blocks[n] = 0;
       first_data_core[n] = -1;
       gaps_seen[n] = 0;
       gap_phase_known[n] = 0;
