@@ -50,7 +50,7 @@ TOP_VIEWS := $(TOP)/views/dmp_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/vi
   synth-port floorplan-port scan-port place-port picture-port \
   cts-port route-port final-port gds-port views-port final-picture-port scan-test-port \
   synth-top floorplan-top scan-top place-top picture-top \
-  cts-top route-top final-top views-top gds-top power-top final-picture-top
+  cts-top route-top eco-top final-top views-top gds-top power-top final-picture-top
 
 flow: place picture
 
@@ -250,11 +250,18 @@ route-top: cts-top
 	  $(TOP)/routed.odb, \
 	  $(top_closing_env) $(PNR) flow/lib/route.tcl)
 
-final-top: route-top
+# the last setup misses, by threshold swaps on the routed database
+eco-top: route-top
+	@$(call stage,dmp_top,eco, \
+	  $(TOP)/routed.odb $(TOP_CLOSING) flow/lib/route_eco.tcl, \
+	  $(TOP)/eco.odb, \
+	  $(top_closing_env) $(PNR) flow/lib/route_eco.tcl)
+
+final-top: eco-top
 	@$(call stage,dmp_top,finish, \
-	  $(TOP)/routed.odb $(TOP_CLOSING) flow/lib/finish.tcl, \
+	  $(TOP)/eco.odb $(TOP_CLOSING) flow/lib/finish.tcl, \
 	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/dmp_top.lef, \
-	  $(top_closing_env) $(PNR) flow/lib/finish.tcl)
+	  $(top_closing_env) FINISH_DB=$(TOP)/eco.odb $(PNR) flow/lib/finish.tcl)
 
 # timing views of the routed top, one corner a session, for the chip
 views-top: final-top

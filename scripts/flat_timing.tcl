@@ -201,6 +201,18 @@ if {![dict size $rows]} {
   judge "timing $mode $corner" 0 "no constrained path group"
 }
 
+# the worst paths of each side, for the run records
+set paths_file $work/${mode}_${corner}_paths.rpt
+with_output_to_variable text {
+  foreach side {max min} {
+    report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -fields {fanout}
+  }
+}
+set stream [open $paths_file w]
+puts $stream $text
+close $stream
+puts "worst paths in $paths_file"
+
 if {$mode eq "func"} {
   source scripts/clock_report.tcl
 }

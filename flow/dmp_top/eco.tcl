@@ -9,3 +9,6 @@ set setup_margin 20
 
 # kit delay cells, which hold repair alone may use
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# setup slack that the threshold swaps on the routed database aim for (ps)
+set eco_setup_margin 5

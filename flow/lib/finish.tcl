@@ -5,7 +5,8 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 source flow/lib/platform.tcl
-read_db $results/routed.odb
+# the routed database, or the one that an ECO stage made of it
+read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$results/routed.odb"}]
 
 source flow/$design/setup.tcl
 source flow/lib/scenes.tcl
