@@ -1185,3 +1185,10 @@ No port accepts a transfer while the logic behind it is in reset.
        ``FILL_LOW``
      - As for ``rst_n``. Local Fault until the flush ends, then idles until
        the fill reaches ``FILL_LOW``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``e0cc4ab``. The layouts, sign-off runs and
+figures of both levels rest on it. From then on, every RTL change names in its
+commit the report, review finding or failing test that asks for it.

@@ -113,6 +113,21 @@ scheme = "qualified"
 from = ["u_rbuf*u_cfg_cross*held_*"]
 reason = "configuration held on core_clk until the tx side has taken it on its synchronized toggle"
 
+# scan links in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_port0.scan_in*"]
+modes = ["func"]
+reason = "the scan inputs enter chain k of the first partition, in whichever tree that chain starts; they carry data only in shift mode, where scan_clk drives every tree, and with scan_en at 0 no scan input reaches a register (equivalence check)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out*"]
+to = ["u_port*.scan_in*"]
+modes = ["func"]
+reason = "chain k passes from one partition to the next through a lockup latch, from one clock tree into another; the link carries data only in shift mode, where scan_clk drives every tree, and with scan_en at 0 no scan input reaches a register (equivalence check)"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -124,3 +139,20 @@ reason = "the flow swaps and stitches the scan flops after placement"
 [[rebuilt]]
 built = "build/dmp_top/power_sources.toml"
 committed = "signoff/dmp_top_power_sources.toml"
+
+# lockup latches that the scan stitching adds
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ends every partition chain and sits at each change of clock tree along a top chain"
+
+# the register port answers every access with OKAY and takes 32-bit words
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[*]", "s_axi_rresp[*]"]
+reason = "every access to the register map is answered with OKAY (Pollux-DMP interface, section Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words, so the two lowest byte-address bits select nothing"
