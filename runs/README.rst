@@ -13,12 +13,19 @@ Run                       Level     Stage       WNS     TNS      Hold    Overflo
 `dmp_port_route`_         dmp_port  signed off  +43.6   0        +3.5    0         0     7,466
 CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a       n/a   n/a
 `dmp_top_route`_          dmp_top   routed      -26.9   -1,442   -1.3    100       0     7,161
+`dmp_top_clock`_          dmp_top   routed ECO  -5.2    -28      +4.9    143       0     6,583
+`signoff_dmp_port`_       dmp_port  sign-off    +47.4   0        -1.5    0         0     7,684
+`signoff_dmp_top`_        dmp_top   sign-off    -20.5   -2,645   +4.1    143       0     6,583
 ========================  ========  ==========  ======  =======  ======  ========  ====  ==========
 
 The equivalence of each level's last netlist with its RTL is recorded in
-`equivalence`_.
+`equivalence`_, and CI proves it again on every run. The sign-off runs' figures
+are in ``signoff.csv``, written by the command's ``--record``.
 
 .. _place_first: place_first.rst
 .. _dmp_port_route: dmp_port_route.rst
 .. _equivalence: equivalence.rst
 .. _dmp_top_route: dmp_top_route.rst
+.. _dmp_top_clock: dmp_top_clock.rst
+.. _signoff_dmp_port: signoff_dmp_port.rst
+.. _signoff_dmp_top: signoff_dmp_top.rst

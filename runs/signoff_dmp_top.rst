@@ -1,0 +1,73 @@
+dmp_top: whole sign-off run
+===========================
+
+The sign-off command ran every check on the top at commit ``d875648``
+(``signoff run signoff/dmp_top.toml -j 8 --record``), on the layout that
+``make ci-flow`` built from the flow of ``b8b5801`` and on the partition's whole
+run of ``signoff_dmp_port``. The picture is in ``dmp_top_clock``.
+
+Results
+-------
+
+RUN_STATE
+
+====================================  ==================================================
+Check                                 Result
+====================================  ==================================================
+rebuilt (supply bumps), size          pass
+design, bench, coverage, mutants      pass (mutants 30 of 30, 16 of 20)
+gatesim, equiv, rtl                   pass
+placement, macros, grid, routing      pass
+lvs                                   pass (SRAMs as black boxes, taken by their pins)
+parasitics, corners, power            pass (each partition at its own run's 39.95 mW)
+structure                             failed at the run, passes since (see below)
+crossings                             failed at the run, passes since (see below)
+slack                                 setup at func SS -20.5 ps, 441 of 26,288 endpoints
+electrical                            slew over 320 ps on 15 pins at SS (test-mode tree)
+ir                                    4.10% on VDD, 3.69% on VSS, limit 2.5%
+RUN_REST
+====================================  ==================================================
+
+Hold is met in every mode and corner; the worst is +4.1 ps (shift, FF), and
++10.3 ps in the functional mode at FF.
+
+Structure and crossings failed for want of configuration entries: the top's
+lockup latches, its constant OKAY responses and the two unread byte-address
+bits had no ``[[allow]]``, and the scan links between the partitions and from
+the scan inputs had no ``[[crossing]]`` in functional mode. The pending row on
+the reset crossing was stale. With those entries (commit ``6ef5c55``) a run of
+the two checks alone passes::
+
+  PASS  structure    7 of 7 items passed, 69 s
+  PASS  crossings    10 of 10 items passed, 142 s
+
+Setup
+-----
+
+The sign-off command times the top by the partition's Liberty views. It takes
+``u_regs.req_valid`` at the west end (655 ps late at SS) as the payload's
+reference register, and the byte counts into ``u_port5`` miss by 20.5 ps, where
+the flow's own report, with both corners in one session, missed by 5.2 ps::
+
+  fail setup/func/SS: -0.020486 ns (at least 0), pld5_bytes[6] to u_port5/pld_bytes[6];
+       441 of 26288 endpoints miss, by 2.645 ns in all
+
+The trunk buffers that carry the partitions' clock pins and the SRAM write
+drivers (``core_clk_trunkw_2``, ``core_clk_trunke_2``) drive ten loads and 80 fF
+each, and the next stage takes 72 to 84 ps. Lighter loads on those nodes would
+bring the strips' registers, and the reference register with them, earlier.
+
+Slew and drop
+-------------
+
+The 15 pins over the slew limit hang on ``net9465``, a test-mode net that setup
+repair rebuffered with a BUFx2 across the strip to ``u_clkrst.u_tx_mux6``
+(523 ps at SS). The drop is worst inside the partitions, between the bump rows
+(28.7 mV at ``u_port4``, x 518 um, y 96 um), where the partitions' own 40 mW
+each flows through their M6 grid; the flow's own analysis, which leaves the
+partitions' current out, read 2.3%.
+
+Not checked
+-----------
+
+RUN_NOT_CHECKED
