@@ -9,7 +9,10 @@ run of ``signoff_dmp_port``. The picture is in ``dmp_top_clock``.
 Results
 -------
 
-RUN_STATE
+The run's checks below had ended when this record was written. DRC and the
+timing audits (sdc, clocks, constrained, exceptions) at SS were still running
+after 75 minutes, the audits on one thread each under ``patience = 3``; CI's
+early checks pass those four audits on the placed top.
 
 ====================================  ==================================================
 Check                                 Result
@@ -25,7 +28,9 @@ crossings                             failed at the run, passes since (see below
 slack                                 setup at func SS -20.5 ps, 441 of 26,288 endpoints
 electrical                            slew over 320 ps on 15 pins at SS (test-mode tree)
 ir                                    4.10% on VDD, 3.69% on VSS, limit 2.5%
-RUN_REST
+drc                                   still running at this record
+sdc, clocks, constrained, exceptions  still running at this record
+levels, goals, record                 judged at the end of the run
 ====================================  ==================================================
 
 Hold is met in every mode and corner; the worst is +4.1 ps (shift, FF), and
@@ -70,4 +75,7 @@ partitions' current out, read 2.3%.
 Not checked
 -----------
 
-RUN_NOT_CHECKED
+The SRAMs have a typical timing view only, so their paths at SS and FF are
+estimates under a 10% derate, and their power is the specification's 2 mW each.
+The partitions are timed by their Liberty views; flat timing of both levels is
+in ``dmp_top_clock``.
