@@ -9,10 +9,10 @@ run of ``signoff_dmp_port``. The picture is in ``dmp_top_clock``.
 Results
 -------
 
-The run's checks below had ended when this record was written. DRC and the
-timing audits (sdc, clocks, constrained, exceptions) at SS were still running
-after 75 minutes, the audits on one thread each under ``patience = 3``; CI's
-early checks pass those four audits on the placed top.
+The run's checks below had ended when this record was written. The timing
+audits (sdc, clocks, constrained, exceptions) at SS were still running after
+100 minutes, on one thread each under ``patience = 3``; CI's early checks pass
+those four audits on the placed top.
 
 ====================================  ==================================================
 Check                                 Result
@@ -28,10 +28,17 @@ crossings                             failed at the run, passes since (see below
 slack                                 setup at func SS -20.5 ps, 441 of 26,288 endpoints
 electrical                            slew over 320 ps on 15 pins at SS (test-mode tree)
 ir                                    4.10% on VDD, 3.69% on VSS, limit 2.5%
-drc                                   still running at this record
+drc                                   pass
 sdc, clocks, constrained, exceptions  still running at this record
 levels, goals, record                 judged at the end of the run
 ====================================  ==================================================
+
+The deck ran on a sample of the die's windows, as the command does at this
+size::
+
+  PASS  drc          3 of 3 items passed, 4942 s
+          note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+          note: 234479 markers lie in 15 rules that stock blocks break too, and are not judged
 
 Hold is met in every mode and corner; the worst is +4.1 ps (shift, FF), and
 +10.3 ps in the functional mode at FF.
