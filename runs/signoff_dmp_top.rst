@@ -3,16 +3,28 @@ dmp_top: whole sign-off run
 
 The sign-off command ran every check on the top at commit ``d875648``
 (``signoff run signoff/dmp_top.toml -j 8 --record``), on the layout that
-``make ci-flow`` built from the flow of ``b8b5801`` and on the partition's whole
-run of ``signoff_dmp_port``. The picture is in ``dmp_top_clock``.
+``make ci-flow`` built from the flow of ``b8b5801`` and on the partition's first
+whole run of ``signoff_dmp_port``. The picture is in ``dmp_top_clock``. Its
+figures are in ``runs/signoff.csv`` (power 499.7 mW, of which 465.8 mW in the
+partitions and SRAMs; 55,887 placed cells of 6,582 um2).
 
 Results
 -------
 
-The run's checks below had ended when this record was written. The timing
-audits (sdc, clocks, constrained, exceptions) at SS were still running after
-100 minutes, on one thread each under ``patience = 3``; CI's early checks pass
-those four audits on the placed top.
+The run took 104 minutes and ended ``SIGNOFF FAIL``: 23 checks passed, and
+structure, crossings, ir, slack, electrical and levels failed. Structure and
+crossings pass since (below), and the other four are listed in
+``signoff/pending``, so the next whole run reads OPEN. The timing audits ran
+about 100 minutes on one thread each, under ``patience = 3``::
+
+  PASS  clocks       34 of 34 items passed, 6202 s
+  PASS  exceptions   3 of 3 items passed, 6203 s
+  PASS  constrained  19 of 19 items passed, 6204 s
+  PASS  sdc          28 of 28 items passed, 6227 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail dmp_port: build/signoff/dmp_port/report.json says FAIL
+  SIGNOFF FAIL dmp_top (not signed off): 23 passed; failed: structure, crossings,
+          ir, slack, electrical, levels
 
 ====================================  ==================================================
 Check                                 Result
@@ -28,9 +40,10 @@ crossings                             failed at the run, passes since (see below
 slack                                 setup at func SS -20.5 ps, 441 of 26,288 endpoints
 electrical                            slew over 320 ps on 15 pins at SS (test-mode tree)
 ir                                    4.10% on VDD, 3.69% on VSS, limit 2.5%
-drc                                   pass
-sdc, clocks, constrained, exceptions  still running at this record
-levels, goals, record                 judged at the end of the run
+drc                                   pass (sampled windows, see below)
+sdc, clocks, constrained, exceptions  pass
+goals                                 pass (1.99 and 8 blocks a cycle)
+levels                                the partition's run said FAIL (one hold item)
 ====================================  ==================================================
 
 The deck ran on a sample of the die's windows, as the command does at this
