@@ -24,8 +24,14 @@ A single payload bit misses hold in shift mode at FF by 1.5 ps::
 
 The flow's own report gives that mode and corner +7.4 ps with 12 ps of hold
 margin kept in hand, and +3.5 ps with 6 ps in an earlier pass, where sign-off
-read -2.7 ps. The item is now listed in ``signoff/pending``, so the next run
-reads OPEN. The cause of the 6 to 9 ps between the two was not found.
+read -2.7 ps. The cause of the 6 to 9 ps between the two was not found. With
+the item listed in ``signoff/pending``, a second whole run on the same layout at
+commit ``198e97e`` (70 minutes, beside the top's run) read::
+
+  OPEN  slack        29 of 30 items passed, 632 s
+  SIGNOFF OPEN dmp_port (not signed off): 24 passed; open: slack
+
+Its figures, the same as the first run's, are in ``runs/signoff.csv``.
 
 The lock check reads N/A in this run, because the run was made from a copy of
 the repository that has no lock folder beside it. CI compares the lock on every
