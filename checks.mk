@@ -1,6 +1,6 @@
 # Checks of the project's own and the continuous-integration sequence
 
-.PHONY: ci ci-flow check-routed model-test unit-test check-cells check-xprop check-xprop-netlist check-flat-timing \
+.PHONY: ci ci-flow check-routed check-shift-capture model-test unit-test check-cells check-xprop check-xprop-netlist check-flat-timing \
   signoff-lock signoff-function signoff-early
 
 SIGNOFF := signoff
@@ -45,6 +45,26 @@ check-cells:
 	exit $$status
 
 # flat timing and clock latency and skew, both modes at SS, TT and FF
+# proof of the shift mode's false path from the payload inputs (see the shift SDCs)
+# on both levels' final netlists, and the same walk seen failing on bad inputs: the
+# partition with one payload flop's scan enable taken off scan_en, and the top
+# without the cover of the partitions' own walk
+SHIFT_CAPTURE = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES= ADDITIONAL_LIBS= SCAN_ENABLE=scan_en
+SHIFT_CAPTURE_PORT = $(SHIFT_CAPTURE) ADDITIONAL_LEFS= RESULTS_DIR=$(PORT) CAPTURE_FROM="pld_data* pld_bytes*"
+SHIFT_CAPTURE_TOP = $(SHIFT_CAPTURE) ADDITIONAL_LEFS="$(SRAM_LEF) $(PORT)/views/dmp_port.lef" \
+  RESULTS_DIR=$(TOP) CAPTURE_FROM="pld*"
+check-shift-capture:
+	$(SHIFT_CAPTURE_PORT) $(TIMER) scripts/shift_capture.tcl
+	$(SHIFT_CAPTURE_TOP) CAPTURE_BLOCK_PINS="pld_*" $(TIMER) scripts/shift_capture.tcl
+	@for case in port top; do \
+	  if [ $$case = port ]; then out=$$($(SHIFT_CAPTURE_PORT) CAPTURE_MUTANT=1 $(TIMER) scripts/shift_capture.tcl 2>&1); \
+	  else out=$$($(SHIFT_CAPTURE_TOP) $(TIMER) scripts/shift_capture.tcl 2>&1); fi; status=$$?; \
+	  echo "$$out" | grep "shift capture:" | head -4; \
+	  if [ $$status -eq 0 ] || ! echo "$$out" | grep -q "shift capture: FAIL"; then \
+	    echo "check-shift-capture: the bad input ($$case) was not caught"; exit 1; fi; \
+	done
+	@echo "check-shift-capture: both levels pass, and both bad inputs fail"
+
 check-flat-timing:
 	python3 scripts/check_flat_timing.py --run "$(TIMER)" --build $(BUILD)
 

@@ -721,6 +721,15 @@ the SDC defines only ``scan_clk``. In the partition's SDC the clocks are
 ``shift``. ``test_mode`` changes only while the clocks are stopped, so the
 clock muxes are static.
 
+In ``shift`` every scan flop takes its scan input and every clock gate is open,
+so the payload inputs (``pld*``) are captured nowhere, and both levels' shift
+SDCs make their paths false. That exception inside ``scan_clk`` rests on a walk
+of each level's final netlist (``scripts/shift_capture.tcl``, run in CI), which
+shows that the payload reaches only scan flops' data inputs and clock gates'
+enables whose scan enables follow ``scan_en``, and at the top only the
+partitions' payload pins. The payload keeps its functional budgets in the
+shift SDCs.
+
 Clock structure
 ---------------
 

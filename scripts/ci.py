@@ -28,6 +28,7 @@ LAYOUT_STEPS = [
     ("routed slack and router violations", "check-routed", None),
     ("scan shift through every partition chain", "scan-test-port", "check_scan"),
     ("scan shift through every top chain", "scan-test-top", "check_scan"),
+    ("shift-mode payload false path", "check-shift-capture", None),
     ("equivalence of the last netlists", "equivalence", "equivalence"),
     ("flat timing and clock figures", "check-flat-timing", "check_flat_timing"),
 ]

@@ -36,6 +36,11 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 set_input_delay {*}$scan -max 340 [get_ports {pld_data* pld_bytes*}]
 set_input_delay {*}$scan -min -25 [get_ports pld_data*]
 set_input_delay {*}$scan -min -30 [get_ports pld_bytes*]
+# The payload is captured nowhere in this mode: it reaches only scan flops' data
+# inputs and clock gates' enables, whose scan and test enables scan_en holds at 1.
+# The false path inside scan_clk rests on scripts/shift_capture.tcl, which proves
+# that on the final netlist (make check-shift-capture).
+set_false_path -from [get_ports {pld_data* pld_bytes*}]
 set_output_delay {*}$scan -max 250 [get_ports {wr_en wr_addr* wr_data* rd_en rd_addr*}]
 set_output_delay {*}$scan -min -30 [get_ports {wr_en wr_addr* wr_data* rd_en rd_addr*}]
 set_output_delay {*}$scan -max 250 [get_ports {wr_ptr* lock ev_lock_loss ev_overflow ev_idle_deleted rd_ptr* ev_sec* ev_ded* ev_underrun ev_idle_inserted}]

@@ -36,6 +36,12 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 # by 300 ps in this mode. Their setup bound stays.
 set_input_delay {*}$scan -max 260 [get_ports {pld*_data* pld*_bytes*}]
 set_input_delay {*}$scan -min 0 [get_ports {pld*_data* pld*_bytes*}]
+# The payload goes straight to the partitions' payload pins, and inside them only
+# to scan flops' data inputs and clock gates' enables, which scan_en at 1 masks:
+# it is captured nowhere in this mode. The false path inside scan_clk rests on
+# scripts/shift_capture.tcl, run on both levels' final netlists
+# (make check-shift-capture).
+set_false_path -from [get_ports {pld*_data* pld*_bytes*}]
 set_output_delay {*}$scan -max 500 [get_ports {cli*_data* cli*_valid}]
 set_output_delay {*}$scan -min 300 [get_ports {cli*_data* cli*_valid}]
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
