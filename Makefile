@@ -240,13 +240,13 @@ top_closing_env = env DESIGN_NAME=dmp_top PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_D
 cts-top: place-top
 	@$(call stage,dmp_top,cts, \
 	  $(TOP)/placed.odb $(TOP_CLOSING) flow/lib/cts.tcl flow/dmp_top/clock.tcl flow/lib/clock_trunk.tcl \
-	  flow/lib/sram_clock.tcl flow/lib/rate_buffer.tcl, \
+	  flow/lib/sram_clock.tcl flow/lib/rate_buffer.tcl flow/lib/case_slew.tcl, \
 	  $(TOP)/cts.odb, \
 	  $(top_closing_env) $(PNR) flow/lib/cts.tcl)
 
 route-top: cts-top
 	@$(call stage,dmp_top,route, \
-	  $(TOP)/cts.odb $(TOP_CLOSING) flow/lib/route.tcl flow/dmp_top/route.tcl, \
+	  $(TOP)/cts.odb $(TOP_CLOSING) flow/lib/route.tcl flow/dmp_top/route.tcl flow/lib/case_slew.tcl, \
 	  $(TOP)/routed.odb, \
 	  $(top_closing_env) $(PNR) flow/lib/route.tcl)
 

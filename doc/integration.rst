@@ -33,10 +33,12 @@ straps free.
 Power
 -----
 
-VDD and VSS enter on the M9 straps, which run north to south 43.2 um apart for
-each rail. The block assumes bumps in rows 50 um apart along every strap, with
-16 um pads, and the sign-off configuration of the top names these points as its
-supply sources. The 3% static drop is shared out as 2.5% in the top and 0.5% in
+VDD and VSS enter on the M9 straps, which run north to south 21.6 um apart for
+each rail. The block assumes bumps on every other strap of each rail, 43.2 um
+apart, in rows 50 um apart along the strap, with 16 um pads, and the sign-off
+configuration of the top names these points as its supply sources. The straps
+between the bumped ones, and M8 straps 1.8 um wide every 10.8 um, spread the
+current over the partitions. The 3% static drop is shared out as 2.5% in the top and 0.5% in
 the partition, because the two drops add. Each SRAM is counted at 2 mW, and the
 nine SRAMs under each partition make about 4 W/mm2 in the south strip, which is
 why the strip has its own M5 and M6 straps.

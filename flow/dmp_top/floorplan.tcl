@@ -137,8 +137,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 2.88 -offset 0.732
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.352 -pitch 3.84 -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.368 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 43.2 -offset 8.0
+# The partitions' 40 mW each flows from the bumps over this mesh, whose metal is
+# no thicker than M6 (about 0.4 ohm a square); with M8 at 21.6 um and M9 at
+# 43.2 um, the drop at sign-off was 4.1% between the bump rows inside the
+# partitions. M9 now runs at half the bump pitch, with bumps on every other
+# strap, and M8 at half its pitch and 1.8 um wide (the deck allows 2 um).
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch [expr {$bump_strap_pitch / 2}] -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -27,6 +27,13 @@ stage_report global_route
 # whole stage, setup repair put them on the test mode and scan enable trees as
 # well, whose pins then slewed up to 1 ns at sign-off.
 global_route -start_incremental
+# The test-control trees, which case analysis hides from the timer, are judged
+# on the global routes, whose detours round the partitions the placement
+# estimate missed: a BUFx2 on the test mode tree slewed 454 ps there.
+source flow/lib/case_slew.tcl
+lift_case_controls
+upsize_case_slew
+restore_case_controls
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells

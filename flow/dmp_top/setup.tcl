@@ -32,14 +32,19 @@ set side_pin_layer M4
 # power grid
 set supply_pin_layer M9
 set partition_grid_halo 0.5
-# Supply bumps stand on every M9 strap of each rail, 43.2 um apart along the
-# block, in rows 50 um apart; each pad covers 16 um of its strap, with the
+# Supply bumps stand on the M9 straps of each rail 43.2 um apart along the
+# block (the mesh has a strap between each two), in rows 50 um apart; each pad covers 16 um of its strap, with the
 # supply entering at four points along it. The drop is judged at the typical
 # corner's supply.
 set bump_pitch 50.0
+set bump_strap_pitch 43.2
 set bump_pad 16.0
 set bump_points 4
 set supply_voltage 0.7
+
+# test controls and the value that each mode's SDC holds them at, for the slew
+# repair of their trees (flow/lib/case_slew.tcl)
+set case_controls {func {test_mode 0 scan_en 0} shift {test_mode 1 scan_en 1}}
 
 # routing
 set signal_layers M2-M7

@@ -21,6 +21,13 @@ stage_report tree
 # repair
 repair_design -case_ports
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {[info exists case_controls]} {
+  source flow/lib/case_slew.tcl
+  lift_case_controls
+  repair_design -case_ports
+  upsize_case_slew
+  restore_case_controls
+}
 detailed_placement
 check_placement
 

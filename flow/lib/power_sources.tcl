@@ -1,7 +1,8 @@
 # Supply bumps of a level on its top straps, and the static drop they give
 
-# A bump stands on every top strap of each rail, in rows bump_pitch apart about
-# the middle of the core. The pad covers bump_pad of the strap, and the supply
+# A bump stands on every top strap of each rail, or on those bump_strap_pitch
+# apart where the level sets it, in rows bump_pitch apart about the middle of
+# the core. The pad covers bump_pad of the strap, and the supply
 # enters at bump_points points spread along it, since the top metal is thin
 # enough that one point a bump overstates the drop near it. The points go to
 # sign-off as [power] sources and to the flow's own drop analysis.
@@ -46,6 +47,14 @@ foreach net_name {VDD VSS} {
   set straps [lsort -real -unique $straps]
   if {![llength $straps]} {
     error "power sources: $net_name has no straps on $supply_pin_layer"
+  }
+  # bumps on the straps of the bump grid only, from the rail's first strap on
+  if {[info exists bump_strap_pitch]} {
+    set first [lindex $straps 0]
+    set straps [lmap x $straps {
+      set steps [expr {($x - $first) / $bump_strap_pitch}]
+      expr {abs($steps - round($steps)) < 1e-3 ? $x : [continue]}
+    }]
   }
   foreach x $straps {
     foreach y $rows {
