@@ -12,3 +12,8 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 # setup slack that the threshold swaps on the routed database aim for (ps)
 set eco_setup_margin 5
+
+# On the routed database the late paths' cells may also take SLVT: the register
+# bus and the rate buffers' fill counts missed setup at sign-off by up to 9 ps,
+# where LVT alone left the repair nothing to gain.
+set eco_fast_flavours {SL}

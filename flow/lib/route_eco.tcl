@@ -1,6 +1,7 @@
 # Threshold swaps on the routed database of one level
 # Cells on the late paths take the faster flavour of the same footprint, so no
-# wire moves and the routing stays as it is. SLVT stays with the clock tree.
+# wire moves and the routing stays as it is. SLVT stays with the clock tree
+# unless the level frees it for these swaps (eco_fast_flavours).
 
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
@@ -60,6 +61,12 @@ set_dont_use $apart
 # between cells of one footprint as a swap, such as a hold cell for a buffer or
 # BUFx4f for BUFx5, whose pins lie apart, so those cells are held as they are.
 set_dont_use {*_ASAP7_75t_R BUFx4f_*}
+if {[info exists eco_fast_flavours]} {
+  foreach flavour $eco_fast_flavours {
+    unset_dont_use "*_ASAP7_75t_$flavour"
+  }
+  set_dont_use {BUFx4f_*}
+}
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match {HB*} [[$inst getMaster] getName]] || [string match {BUFx4f_*} [[$inst getMaster] getName]]
