@@ -16,10 +16,16 @@ CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a    
 `dmp_top_clock`_          dmp_top   routed ECO  -5.2    -28      +4.9    143       0     6,583
 `signoff_dmp_port`_       dmp_port  sign-off    +47.4   0        -1.5    0         0     7,684
 `signoff_dmp_top`_        dmp_top   sign-off    -20.5   -2,645   +4.1    143       0     6,583
+`dmp_top_closure`_        dmp_top   routed ECO  -15.8   -155     +8.5    159       0     6,592
+`signoff_dmp_port`_       dmp_port  sign-off    +49.5   0        +5.6    0         0     7,688
+`signoff_dmp_top`_        dmp_top   sign-off    -13.3   -113     +8.6    159       0     6,592
 ========================  ========  ==========  ======  =======  ======  ========  ====  ==========
 
-The equivalence of each level's last netlist with its RTL is recorded in
-`equivalence`_, and CI proves it again on every run. The sign-off runs' figures
+The first two sign-off rows are the earlier whole runs (partition at
+``198e97e``, top at ``d875648``); their records were replaced by those of the
+later runs, at ``8bd5057`` and ``a8ded5e``. The equivalence of each level's
+last netlist with its RTL is recorded in `equivalence`_, and CI proves it
+again on every run. The sign-off runs' figures
 are in ``signoff.csv``, written by the command's ``--record``.
 
 .. _place_first: place_first.rst
@@ -29,3 +35,4 @@ are in ``signoff.csv``, written by the command's ``--record``.
 .. _dmp_top_clock: dmp_top_clock.rst
 .. _signoff_dmp_port: signoff_dmp_port.rst
 .. _signoff_dmp_top: signoff_dmp_top.rst
+.. _dmp_top_closure: dmp_top_closure.rst

@@ -8,7 +8,7 @@ and then ``make scan-test-port``, 8 threads each, in about five minutes in all.
 The synthesized netlist had 10,758 flops (7,890 on ``core_clk``, 2,868 on
 ``tx_clk``) and the die is the floorplan's 99.36 by 103.68 um.
 
-.. image:: ../doc/images/dmp_port_final.png
+.. image:: ../doc/images/dmp_port_final_first_route.png
    :width: 400
 
 Flow

@@ -6,7 +6,7 @@ signed off in ``signoff_dmp_top``. Each ran ``make ci-flow`` on 8 threads from t
 partition's synthesis to the top's GDS, and flat timing through
 ``scripts/check_flat_timing.py``.
 
-.. image:: ../doc/images/dmp_top_final.png
+.. image:: ../doc/images/dmp_top_final_b8b5801.png
    :width: 100%
 
 The routed top, drawn from its final DEF by the flow's picture step

@@ -7,7 +7,7 @@ the partition's routed views and GDS of the same pass. Everything ran through
 ``make gds-top power-top final-picture-top`` on 8 threads, and flat timing
 through ``scripts/check_flat_timing.py`` with the placer as the timer.
 
-.. image:: ../doc/images/dmp_top_final.png
+.. image:: ../doc/images/dmp_top_final_first_route.png
    :width: 100%
 
 The routed top, drawn from its final DEF by the flow's picture step

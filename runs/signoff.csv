@@ -16,16 +16,16 @@ dmp_port,timed_endpoints,44775
 dmp_port,wire_length_um,334661
 dmp_top,bench_blocks_per_client_cycle,8
 dmp_top,bench_blocks_per_core_cycle,1.99
-dmp_top,cell_area_um2,6582.48
+dmp_top,cell_area_um2,6591.85
 dmp_top,core_area_um2,135013
 dmp_top,die_area_um2,137273
-dmp_top,excepted_endpoints,16684
-dmp_top,exceptions,17
-dmp_top,hold_slack_ns,0.004117
+dmp_top,excepted_endpoints,20836
+dmp_top,exceptions,18
+dmp_top,hold_slack_ns,0.008566
 dmp_top,max_delays_ns,2.67797
 dmp_top,period_ns,0.67797
-dmp_top,power_mw,499.721
-dmp_top,setup_slack_ns,-0.020486
+dmp_top,power_mw,499.941
+dmp_top,setup_slack_ns,-0.013292
 dmp_top,synth_cells,19411
-dmp_top,timed_endpoints,61174
-dmp_top,wire_length_um,917820
+dmp_top,timed_endpoints,57022
+dmp_top,wire_length_um,917852

@@ -10,7 +10,7 @@ as at ``5894507``). Its figures are in ``runs/signoff.csv``.
    :width: 60%
 
 The routed partition, drawn from its final DEF by the flow's picture step
-(``flow/lib/picture.tcl``, 700 pixels wide).
+(``flow/lib/picture.tcl``, 1,600 pixels wide, scaled to 700).
 
 Verdict
 -------
