@@ -33,11 +33,14 @@ set side_pin_layer M4
 set supply_pin_layer M9
 set partition_grid_halo 0.5
 # Supply bumps stand on the M9 straps of each rail 43.2 um apart along the
-# block (the mesh has a strap between each two), in rows 50 um apart; each pad covers 16 um of its strap, with the
-# supply entering at four points along it. The drop is judged at the typical
-# corner's supply.
+# block (the mesh has a strap between each two), in rows 50 um apart, and in
+# staggered rows midway between those on the straps in between, so that each
+# rail has a bump every 21.6 by 25 um. Each pad covers 16 um of its strap, with
+# the supply entering at four points along it. The drop is judged at the
+# typical corner's supply.
 set bump_pitch 50.0
 set bump_strap_pitch 43.2
+set bump_stagger 1
 set bump_pad 16.0
 set bump_points 4
 set supply_voltage 0.7
