@@ -734,8 +734,13 @@ Clock structure
 ---------------
 
 core_clk enters at the west and must reach the east end within 640 ps of
-insertion delay at the slow corner. Of this, at most 380 ps belongs to the
-top's trunk and branches and at most 240 ps to the tree inside the partition.
+insertion delay at the slow corner. Of this, at most 440 ps belongs to the
+top's trunk and branches and at most 200 ps to the tree inside the partition.
+The first split was 380 and 240 ps. The built trees took 414 ps in the top and
+155 ps in the partition at SS, because the trunk crosses 800 um of wire that
+the tree builder cannot shorten, while the partition's tree spans only 100 um
+and fans out from one pin. We therefore moved 40 ps from the partition to the
+top, and kept the 640 ps in total.
 The top owns no horizontal layer over the partitions, so a scripted trunk runs
 on M6 in the south strip with SLVT buffers about every 100 um. It taps off
 balanced branches to the eight partitions, the eight SRAM rows and the west
@@ -752,12 +757,16 @@ wire, and its delay changes by only a quarter from FF to SS, while cells change
 by more than twice. Relations between the trunk and logic in a clock path (the
 divider, the test muxes) therefore shift between corners.
 
-The SRAM ports are clocked about 80 ps (at FF) before the registers that feed
-them. This covers the SRAM's 50 ps hold requirement with setup slack the
-write path can afford. Because the lead is about 120 ps at SS on its own, the
-skew across levels is held over the registers of both levels at SS, and over
-registers and SRAM ports at FF, where the lead is specified. The read ports
-are placed early on their tx_clk tree in the same way.
+The SRAM write ports form a group of clock pins with a designed lead over the
+registers that feed them. They hang on the trunk's taps two buffers above the
+partitions' clock pins, so they lead the partitions' registers by about the
+partition's own tree and those two buffers. The lead is 135 ps at FF with a
+tolerance of 35 ps over the 72 SRAMs, counted from the mean clock arrival at
+the registers that drive each SRAM's write address, data and enable. It covers
+the SRAM's 50 ps hold requirement with setup slack that the write path can
+afford. The skew across levels (120 ps) is held over the registers of both
+levels at SS and FF, and the group's lead on its own at FF. The read ports are
+placed early on their tx_clk tree in the same way.
 
 cfg_clk comes from a divider register with asynchronous reset, followed by a
 ``dmp_clkmux`` that selects ``scan_clk`` in test mode. The SDC creates the

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--sdc-dir", help="the top's stand-alone SDC of each mode, in place of constraints/dmp_top")
     args = parser.parse_args()
 
     work = os.path.join(args.build, "flat")
@@ -34,7 +35,14 @@ def main():
     command = shlex.split(args.run) + [SCRIPT]
     base = dict(os.environ, FLAT_BUILD=args.build)
     base.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    if args.sdc_dir:
+        for mode in args.modes:
+            if not os.path.isfile(os.path.join(args.sdc_dir, f"{mode}.sdc")):
+                print(f"FAIL  constraints: missing {os.path.join(args.sdc_dir, mode + '.sdc')}")
+                return 1
+        base["FLAT_SDC_DIR"] = args.sdc_dir
     passed, failed = 0, 0
+    clock_rows = []
 
     # placed levels get a netlist and a placement estimate first
     routed = all(os.path.isfile(os.path.join(args.build, level, "final.v")) for level in LEVELS)
@@ -61,7 +69,17 @@ def main():
             started = False
             verdicts = 0
             session_failed = 0
+            in_table = False
             for line in lines:
+                if line.startswith("clock ") and "registers" in line:
+                    in_table = True
+                    header = line
+                    continue
+                if in_table:
+                    if not line.strip():
+                        in_table = False
+                    else:
+                        clock_rows.append((line.split()[0], corner, line))
                 started = started or line.startswith("flat timing of")
                 if line.startswith(("[ERROR", "[WARNING STA")) or (started and not TOOL_LINE.match(line)
                                                                    and not line.startswith("[WARNING")):
@@ -78,6 +96,17 @@ def main():
                       f"after {verdicts} verdicts, see {log}")
                 failed += 1
             print()
+
+    # the clock figures of every corner in one table
+    if clock_rows:
+        print("clock figures at every corner (ps)")
+        print(f"{'corner':7}" + header)
+        for clock in sorted({row[0] for row in clock_rows}):
+            for corner in args.corners:
+                for name, row_corner, line in clock_rows:
+                    if name == clock and row_corner == corner:
+                        print(f"{corner:7}" + line)
+        print()
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -2,15 +2,16 @@
 
 # targets (ps)
 set insertion_limits {core_clk 640 cfg_clk 760 tx_clk 640}
-set top_share_limit 380
-set partition_share_limit 240
+set top_share_limit 440
+set partition_share_limit 200
 set partition_skew_limit 60
 set level_skew_limit 120
+set sram_lead {core_clk {135 35}}
 
-# The figures are held at the slow corner and reported at the others. The SRAM
-# ports are clocked early on purpose, by about 80 ps at FF, which is about 120 ps
-# at SS by itself, so the skew across levels is held over the registers at SS and
-# over registers and SRAM ports at FF, where the early clock is specified.
+# The figures are held at the slow corner and reported at the others. The skew
+# across levels is held over the registers at SS and FF. The SRAM write ports
+# are clocked early on purpose, as a group with a designed lead over the
+# registers that feed them, which is held at FF (sram_lead: lead and tolerance).
 set judged [expr {$corner eq "SS"}]
 
 # sinks
@@ -55,6 +56,31 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == 
   set arrival [clock_arrival $pin]
   if {[llength $arrival]} {
     dict lappend sram_latency [lindex $arrival 0] [lindex $arrival 1]
+  }
+}
+
+# lead of each SRAM's write clock over the mean arrival at the registers that
+# drive its write address, data and enable
+set sram_leads {}
+foreach sram [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *] {
+  set clock_pin [get_pins -quiet [get_full_name $sram]/wclk]
+  set port [clock_arrival $clock_pin]
+  if {![llength $port]} {
+    continue
+  }
+  set inputs [get_pins -quiet -of_objects $sram -filter "direction == input && name != wclk && name != rclk"]
+  set sources {}
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      set arrival [clock_arrival $pin]
+      if {[llength $arrival] && [lindex $arrival 0] eq [lindex $port 0]} {
+        lappend sources [lindex $arrival 1]
+      }
+    }
+  }
+  if {[llength $sources]} {
+    set mean [expr {[tcl::mathop::+ {*}$sources] / double([llength $sources])}]
+    dict lappend sram_leads [lindex $port 0] [expr {$mean - [lindex $port 1]}]
   }
 }
 
@@ -142,14 +168,38 @@ dict for {clock record} $figures {
     [expr {$top_share eq "" ? "-" : [format %.1f [dict get $record inside]]}]]
 }
 puts ""
+dict for {clock leads} $sram_leads {
+  lassign [spread $leads] least most
+  puts [format "SRAM write clock lead %s: %.1f to %.1f ps over %d SRAMs at %s" $clock $least $most \
+    [llength $leads] $corner]
+}
+# what the leads buy: the SRAM inputs' worst hold and setup
+set sram_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *] \
+  -filter "direction == input && name != wclk && name != rclk"]
+foreach side {min max} {
+  set worst [find_timing_paths -path_delay $side -to $sram_inputs -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst]} {
+    puts [format "SRAM inputs, worst %s slack at %s: %.1f ps at %s" [expr {$side eq "min" ? "hold" : "setup"}] \
+      $corner [get_property [lindex $worst 0] slack] [get_full_name [get_property [lindex $worst 0] endpoint]]]
+  }
+}
 if {$corner eq "FF"} {
   dict for {clock record} $figures {
-    if {[llength [dict get $record srams]]} {
-      lassign [spread [concat [dict get $record times] [dict get $record srams]]] - - level_width
-      judge "skew across levels with SRAM ports $clock" [expr {$level_width <= $level_skew_limit}] \
-        [format "%.1f ps over %d registers and %d SRAM ports at FF, target %d ps" $level_width \
-        [llength [dict get $record times]] [llength [dict get $record srams]] $level_skew_limit]
+    lassign [spread [dict get $record times]] least most
+    judge "skew across levels $clock at FF" [expr {$most - $least <= $level_skew_limit}] \
+      [format "%.1f ps over %d registers, target %d ps" [expr {$most - $least}] \
+      [llength [dict get $record times]] $level_skew_limit]
+  }
+  dict for {clock target} $sram_lead {
+    lassign $target lead tolerance
+    if {![dict exists $sram_leads $clock]} {
+      judge "SRAM write clock lead $clock" 0 "no SRAM write port found on $clock"
+      continue
     }
+    lassign [spread [dict get $sram_leads $clock]] least most
+    judge "SRAM write clock lead $clock" [expr {$least >= $lead - $tolerance && $most <= $lead + $tolerance}] \
+      [format "%.1f to %.1f ps over %d SRAMs at FF, target %d +/- %d ps" $least $most \
+      [llength [dict get $sram_leads $clock]] $lead $tolerance]
   }
   puts ""
 }

@@ -131,7 +131,13 @@ foreach copy $copies {
 # The clocks are propagated once the levels are routed, and ideal before that, so that
 # the port budgets of the SDC follow the tree only when there is one.
 set ::clock_tree_built $routed
+# The stand-alone SDC names the budgets' reference registers as the top's
+# sign-off picks them, without the partitions' registers that only a flat
+# netlist shows.
 set sdc constraints/$top/$mode.sdc
+if {[info exists ::env(FLAT_SDC_DIR)]} {
+  set sdc $::env(FLAT_SDC_DIR)/$mode.sdc
+}
 if {![file exists $sdc]} {
   judge "constraints" 0 "missing $sdc"
   exit 1
