@@ -250,10 +250,11 @@ route-top: cts-top
 	  $(TOP)/routed.odb, \
 	  $(top_closing_env) $(PNR) flow/lib/route.tcl)
 
-# the last setup misses, by threshold swaps on the routed database
+# the last setup misses on the routed database: threshold swaps, and at the top
+# the partitions' clock pins and the payload inputs' delay cells
 eco-top: route-top
 	@$(call stage,dmp_top,eco, \
-	  $(TOP)/routed.odb $(TOP_CLOSING) flow/lib/route_eco.tcl, \
+	  $(TOP)/routed.odb $(TOP_CLOSING) flow/lib/route_eco.tcl flow/lib/port_eco.tcl, \
 	  $(TOP)/eco.odb, \
 	  $(top_closing_env) $(PNR) flow/lib/route_eco.tcl)
 

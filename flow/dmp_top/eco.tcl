@@ -17,3 +17,16 @@ set eco_setup_margin 5
 # bus and the rate buffers' fill counts missed setup at sign-off by up to 9 ps,
 # where LVT alone left the repair nothing to gain.
 set eco_fast_flavours {SL}
+
+# payload inputs whose delay cells the routed layout does not need
+set eco_input_ports {pld*}
+set eco_input_setup_scene func_SS
+set eco_input_hold_scene func_FF
+set eco_input_setup_target 10
+set eco_input_hold_keep 10
+
+# partitions' clock buffers, which may take a slower flavour to meet the latest pin
+set eco_partition_clock_buffers {partition_clock_*}
+
+# delay cells on paths still under this setup slack (ps) may take a faster flavour
+set eco_delay_cell_target 3

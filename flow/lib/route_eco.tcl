@@ -16,7 +16,12 @@ source flow/lib/scenes.tcl
 source flow/$design/eco.tcl
 source flow/lib/stage_report.tcl
 
+# The extraction goes through a SPEF as at the final stage: read straight from
+# the extractor, the clock trunks kept their estimate and the top's register
+# clocks read 40 ps early.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/eco_routed.spef
+read_spef $results/eco_routed.spef
 stage_report routed
 
 # the pins of a master, as layer and box of every shape
@@ -76,6 +81,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_dont_touch [get_cells $held]
 
+# partition clock pins and input delay cells, where the level sets them
+source flow/lib/port_eco.tcl
+if {[info exists eco_partition_clock_buffers]} {
+  balance_partition_clocks $eco_partition_clock_buffers $eco_input_setup_scene
+}
+if {[info exists eco_input_ports]} {
+  relax_input_delay_cells $eco_input_ports
+}
+
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
@@ -99,6 +113,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "threshold swaps: $swapped cells, $restored taken back for their pin shapes"
+if {[info exists eco_delay_cell_target]} {
+  speed_up_delay_cells $eco_input_setup_scene $eco_delay_cell_target $eco_input_hold_keep
+}
 unset_dont_touch [get_cells $held]
 check_wiring
 stage_report eco
