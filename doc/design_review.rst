@@ -7,7 +7,11 @@ Each worked concrete cases through the whole design for one kind of failure:
 ordinary operation, limits, errors and mode changes, and the budgets. Rows R1
 to R13 are their findings. Rows S1 to S6 are the cases of a second review of
 the plan, worked on paper. Each row held for the plan as it was reviewed, and
-its fix is part of the Pollux-DMP specification.
+its fix is part of the Pollux-DMP specification. Rows C1 to C10 are the
+findings of a review of the parts changed at closure (the clock split, the
+SRAM write clocks as a group, the bump pattern and the payload input ECO), by a
+reviewer who saw the requirements and those parts only. Where a row names no
+test or run, it is open.
 
 Testbench runs are named by their ``+test=`` argument of the top-level
 testbench. The lock sweep is the reference model's test in
@@ -214,3 +218,84 @@ testbench. The lock sweep is the reference model's test in
        that tx domain has left reset.
      - ``+test=resets`` with ``tx_clk_3`` stopped through the release of
        ``rst_n``
+   * - C1
+     - The SRAM write-clock lead was specified at FF only, against the mean
+       arrival of the registers that feed each SRAM. At SS it is about twice
+       as long, which the write path's setup pays for, and the earliest
+       feeding register can be closer than the mean.
+     - serious
+     - The lead is held at FF as a group (135 +/- 35 ps) and reported at every
+       corner with the SRAM inputs' worst setup and hold, which sign-off
+       times at SS, TT and FF. A window to the earliest and latest feeding
+       register is not specified yet (open).
+     - Clock report in flat timing (``make check-flat-timing``) at SS, TT and
+       FF; sign-off slack of the top
+   * - C2
+     - The register port is timed on cfg_clk, made inside the block; a master
+       on the other core_clk phase sees its 680 ps budget shifted by a period.
+     - serious
+     - The block drives ``cfg_phase`` on the west edge for that reason
+       (interface, section Register port). The divider's reset and its phase
+       after reset were not reviewed again here (open).
+     -
+   * - C3
+     - VDD and VSS pads 18 um apart with 16 um pads need a bump pitch finer
+       than common micro-bumps, and the gain (2.65% to 2.07% on VDD) came
+       from an own analysis.
+     - serious
+     - The pitch is stated as a requirement on the chip in the integration
+       notes. Whether the chip's bump rules allow it is open, and a heavier
+       M8 and M9 grid with the aligned pattern is the alternative.
+     - Sign-off ir of the top with the committed bump list
+   * - C4
+     - Leaving a flush could take a partly synchronized Gray pointer if the
+       pointer bits and the flush request resolve a cycle apart.
+     - moderate
+     - Not worked through in this round (open).
+     -
+   * - C5
+     - In shift mode the trees meet at one corner only, so chains that cross
+       trees could miss hold at FF.
+     - moderate
+     - A lockup latch sits at every change of clock tree in a chain and at
+       the end of every partition chain (specification, section Scan).
+     - Sign-off hold in shift mode at SS, TT and FF; scan shift simulation
+       through every chain (``make scan-test-port scan-test-top``)
+   * - C6
+     - The payload ECO checked hold at FF only, and its cause, hold repair on
+       estimated clocks, stays in the flow.
+     - moderate
+     - The ECO is a scripted stage of the flow (``flow/lib/port_eco.tcl``)
+       and is rebuilt from a clean checkout. Hold at SS and TT is judged by
+       sign-off and flat timing. The global-route hold repair on estimated
+       clock latencies is left as it is (open).
+     - Sign-off hold at SS, TT and FF; ``make check-flat-timing``
+   * - C7
+     - The first split (380 and 240 ps) did not add up to 640 ps, and the
+       partition clock pins' 39 ps spread came from the trunk, whose wire
+       scales differently from the cells that the ECO slows.
+     - moderate
+     - The split is 440 and 200 ps and takes the whole 640 ps. The spread is
+       balanced on the routed database, not in the trunk script (open).
+     - Clock report at SS, TT and FF in flat timing
+   * - C8
+     - The hold padding on the cfg_clk to core_clk register bus costs about
+       half the setup window at SS.
+     - moderate
+     - Not changed in this round (open); the bus meets setup and hold at
+       sign-off.
+     - Sign-off slack of the top
+   * - C9
+     - The partition's south pins over the SRAM strip, the strip's width and
+       the first partition's clock tap were questioned.
+     - moderate
+     - The floorplan places them by script and the floorplan check holds pin
+       sides, channels and keep-outs; the global router's overflow lies in
+       the SRAM pin channels (open, see the top's closure record).
+     - ``make check-floorplan``
+   * - C10
+     - An event in the first tx_clk cycle after ``rst_n`` is released could be
+       copied rather than counted.
+     - minor
+     - Not worked through in this round (open).
+     -

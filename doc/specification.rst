@@ -739,8 +739,9 @@ top's trunk and branches and at most 200 ps to the tree inside the partition.
 The first split was 380 and 240 ps. The built trees took 414 ps in the top and
 155 ps in the partition at SS, because the trunk crosses 800 um of wire that
 the tree builder cannot shorten, while the partition's tree spans only 100 um
-and fans out from one pin. We therefore moved 40 ps from the partition to the
-top, and kept the 640 ps in total.
+and fans out from one pin. The top now has 440 ps and the partition 200 ps,
+which together take the whole 640 ps (the first split left 20 ps unassigned).
+The top's share ends at the first cells inside the partition's clock pin.
 The top owns no horizontal layer over the partitions, so a scripted trunk runs
 on M6 in the south strip with SLVT buffers about every 100 um. It taps off
 balanced branches to the eight partitions, the eight SRAM rows and the west
@@ -764,7 +765,8 @@ partition's own tree and those two buffers. The lead is 135 ps at FF with a
 tolerance of 35 ps over the 72 SRAMs, counted from the mean clock arrival at
 the registers that drive each SRAM's write address, data and enable. It covers
 the SRAM's 50 ps hold requirement with setup slack that the write path can
-afford. The skew across levels (120 ps) is held over the registers of both
+afford. At SS the lead grows with the cells of the partition's tree, and the
+write path's setup at SS, which sign-off times, bounds it there. The skew across levels (120 ps) is held over the registers of both
 levels at SS and FF, and the group's lead on its own at FF. The read ports are
 placed early on their tx_clk tree in the same way.
 
