@@ -1,21 +1,69 @@
-# Hand-off views of both levels, collected from the last layout of each
+# Hand-off views of both levels, from the last layout of each
 
-.PHONY: handoff
+.PHONY: handoff sdc sdc-port sdc-top check-handoff-sdc view-paths
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := dmp_port dmp_top
+SDC_MODES := func shift
 
-handoff:
-	@for level in $(HANDOFF_LEVELS); do \
-	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  for file in $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/views/$$level.lef \
-	    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$$level/views/$$level\_$(corner).lib) \
-	    constraints/$$level/func.sdc constraints/$$level/shift.sdc; do \
-	    if [ ! -f $$file ]; then echo "handoff: $$file is missing"; exit 1; fi; \
-	    cp $$file $$out/; \
-	  done; \
-	  spef=$$(ls $(BUILD)/$$level/final*.spef 2>/dev/null); \
-	  if [ -z "$$spef" ]; then echo "handoff: no parasitics for $$level"; exit 1; fi; \
-	  cp $$spef $$out/; \
-	  echo "handoff: $$level in $$out"; \
-	done
+# stand-alone SDC of each mode, resolved on the routed level at SS, TT and FF
+resolve_env = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD)/$(1) \
+  SDC_FILE=$(call sdc_file,$(1)) SDC_DIR=$(SDC_DIR) \
+  LIB_FILES="$(LAYOUT_LIBS) $(2)" \
+  TYPICAL_LIB_FILES="$(call cell_libs,$(LAYOUT_VT),TT) $(3)" \
+  FAST_LIB_FILES="$(call cell_libs,$(LAYOUT_VT),FF) $(4)" \
+  ADDITIONAL_LIBS="$(5)" ADDITIONAL_LEFS="$(6)"
+
+PORT_SDC := $(foreach mode,$(SDC_MODES),$(PORT)/sdc/$(mode).sdc)
+TOP_SDC := $(foreach mode,$(SDC_MODES),$(TOP)/sdc/$(mode).sdc)
+RESOLVE_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+  $(foreach mode,$(SDC_MODES),constraints/$(1)/$(mode).sdc) scripts/resolve_sdc.tcl flow/lib/platform.tcl
+
+sdc: sdc-port sdc-top
+
+sdc-port: $(PORT_SDC)
+
+sdc-top: $(TOP_SDC)
+
+$(PORT_SDC) &: $(call RESOLVE_INPUTS,dmp_port)
+	@mkdir -p $(PORT)/sdc
+	@echo "sdc-port: resolving, log in $(PORT)/sdc/resolve.log"
+	@$(call resolve_env,dmp_port,,,,,) $(PNR) scripts/resolve_sdc.tcl > $(PORT)/sdc/resolve.log 2>&1 \
+	  || { tail -20 $(PORT)/sdc/resolve.log; rm -f $(PORT_SDC); exit 1; }
+	@grep -a '^resolve_sdc:' $(PORT)/sdc/resolve.log
+
+$(TOP_SDC) &: $(call RESOLVE_INPUTS,dmp_top) $(PORT_VIEWS)
+	@mkdir -p $(TOP)/sdc
+	@echo "sdc-top: resolving, log in $(TOP)/sdc/resolve.log"
+	@$(call resolve_env,dmp_top,$(PORT)/views/dmp_port_SS.lib,$(PORT)/views/dmp_port_TT.lib, \
+	  $(PORT)/views/dmp_port_FF.lib,$(SRAM_LIB),$(SRAM_LEF) $(PORT)/views/dmp_port.lef) \
+	  $(PNR) scripts/resolve_sdc.tcl > $(TOP)/sdc/resolve.log 2>&1 \
+	  || { tail -20 $(TOP)/sdc/resolve.log; rm -f $(TOP_SDC); exit 1; }
+	@grep -a '^resolve_sdc:' $(TOP)/sdc/resolve.log
+
+# The stand-alone SDCs are read and timed by OpenSTA, as a chip team would, with the
+# helper's folder barred. HANDOFF_SDC_ARGS=--wrong-pin checks a copy of the top's
+# functional SDC with one wrong pin name, which must fail.
+STANDALONE_TIMER = sta -no_init -no_splash -threads 2 -exit
+HANDOFF_SDC_ARGS ?=
+
+check-handoff-sdc: sdc
+	SDC_DIR=$(SDC_DIR) python3 scripts/check_handoff_sdc.py --run "$(STANDALONE_TIMER)" --build $(BUILD) \
+	  $(HANDOFF_SDC_ARGS)
+
+# a few port paths of the routed top through its Liberty view, against flat timing of
+# both netlists at SS and FF (build/view_paths)
+VIEW_PATHS = env FLOW_HOME=$(FLOW_HOME) FLAT_BUILD=$(BUILD) $(TIMER) scripts/view_paths.tcl
+
+view-paths:
+	@mkdir -p $(BUILD)/view_paths
+	@for timing in view flat; do for corner in SS FF; do \
+	  log=$(BUILD)/view_paths/$${timing}_$${corner}.log; \
+	  VIEW_PATHS_TIMING=$$timing VIEW_PATHS_CORNER=$$corner $(VIEW_PATHS) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done
+	@VIEW_PATHS_TIMING=compare $(VIEW_PATHS)
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the stand-alone SDCs of both
+# levels, with a manifest. The layout's views are taken as the flow left them, and a
+# missing one, or one that another database wrote, stops the hand-off.
+handoff: sdc
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --corners $(VIEW_CORNERS) --modes $(SDC_MODES)

@@ -56,7 +56,8 @@ Clocks
    * - core_clk
      - pin ``core_clk``, west
      - 677.97 ps
-     - at most 640 ps (380 in the top, 240 in the partition)
+     - at most 640 ps, shared between the top and the partition as the
+       specification's clock structure gives
    * - cfg_clk
      - core_clk divided by two inside the block
      - 1355.93 ps
@@ -75,6 +76,37 @@ core_clk and to each other. A tx clock may start after ``rst_n`` is released;
 that port then holds its write side in flush and counts no events until its
 clock runs. The chip's clock tree should balance core_clk to the block's pin
 against the block's internal insertion delay, which the Liberty view carries.
+
+Insertion delay at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the clock arrival at the registers, counted from the block's
+clock pin, as the flat timing of both routed netlists reports it
+(``make check-flat-timing``, clock report in ``build/flat/func_<corner>.log``)
+for the layout that the hand-off manifest names. Each register's arrival is
+taken midway between its early and late arrival, so the 5% derate is left out.
+cfg_clk counts from the ``core_clk`` pin through the divider.
+
+==============  ======================  ===========  =============  =============  =============
+Pin             Sinks                   Count        SS (ps)        TT (ps)        FF (ps)
+==============  ======================  ===========  =============  =============  =============
+``core_clk``    core_clk registers      67,626       544.9 - 605.5  434.1 - 490.2  372.2 - 430.3
+``core_clk``    SRAM write ports        72           from 377.1     from 301.3     from 261.6
+``core_clk``    cfg_clk registers       186          629.6 - 632.9  482.1 - 485.3  402.4 - 405.9
+``tx_clk_<n>``  tx_clk_n registers      2,994 each   139.6 - 239.1  100.2 - 175.0  79.5 - 140.4
+==============  ======================  ===========  =============  =============  =============
+
+core_clk reaches its latest register at 605.5 ps at SS, within its 640 ps.
+The SRAM write ports are clocked early on purpose, to give the partitions'
+write data its hold at FF. The tx figures span all eight ports, which differ by
+less than 9 ps.
+
+The port budgets count from the mean arrival at the top's own registers, which
+is what the chip's tree should balance against. For core_clk it is 585.6,
+473.0 and 414.1 ps at SS, TT and FF, for cfg_clk 631.4, 484.0 and 404.6 ps,
+and for the eight tx clocks between 202.3 and 231.7 ps at SS (148.7 to 169.2
+at TT, 120.0 to 135.4 at FF). These means come from the resolution of the
+hand-off SDC (``build/dmp_top/sdc/resolve.log``), described below.
 
 Register port
 -------------
@@ -100,8 +132,75 @@ Ports                       Clock        Budget outside the block
                                          four cfg_clk cycles
 ==========================  ===========  ======================================
 
-Budgets count from the mean clock arrival at the block's registers, so the
-chip's constraints for these paths are the block's SDC delays as written.
+Budgets count from the mean clock arrival at the top's own registers, so the
+chip's constraints for these paths are the block's SDC delays as written. The
+partitions' registers do not count, since the top sees the partitions through
+their views.
+
+Clock references in the hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the project's own SDC each budget gets its clock reference from the
+sign-off command's helper: ``[at_mean_arrival core_clk]`` returns
+``-clock core_clk -reference_pin PIN``, where PIN is the register clock pin
+whose arrival lies nearest the mean arrival of the level's registers at every
+corner loaded. The chip's tools do not have the helper, so the SDC that leaves
+the block names the pin. ``make sdc-top`` (and ``make sdc-port`` for the
+partition) loads the level's final database with its SPEF as three scenes of
+each mode at SS, TT and FF, the top with the partition's view of each corner,
+reads the project's SDC, records the helper's answer for every clock, and
+writes ``build/<level>/sdc/<mode>.sdc``. In it each call reads, for example::
+
+  set core [list -clock core_clk -reference_pin [get_pins {u_csr7.east_req_data[0]$_DFF_P_/CLK}]]
+
+A call inside the loop over the tx ports gets a table of the eight pins, looked
+up by the clock's name. The ``source`` of the helper is gone, and the first line
+names the layout that the pins were taken from, with its checksum.
+
+The pins follow the built clock tree. Another tree, or another placement of
+the registers, moves the mean, so the SDC is resolved again from every new
+final database, and a hand-off SDC goes with exactly the layout that its first
+line names. For the layout in the hand-off manifest the references are:
+
+========  =====  ========  ===================================================================  ============
+Level     Mode   Clock     Reference pin                                                        Off the mean
+========  =====  ========  ===================================================================  ============
+dmp_top   func   core_clk  ``u_csr7.east_req_data[0]$_DFF_P_/CLK``                              0.1 ps
+dmp_top   func   cfg_clk   ``u_regs.bus_addr_q[10]$_DFFE_PP_/CLK``                              0.0 ps
+dmp_top   func   tx_clk_0  ``u_rbuf0.codeword[3].u_ded_gray.gray[0]$_DFF_P_/CLK``               4.7 ps
+dmp_top   func   tx_clk_1  ``u_rbuf1.codeword[3].u_ded_gray.gray[3]$_SDFF_PP0_/CLK``            0.9 ps
+dmp_top   func   tx_clk_2  ``u_rbuf2.codeword[1].u_sec_gray.gray[3]$_DFF_P_/CLK``               5.0 ps
+dmp_top   func   tx_clk_3  ``u_rbuf3.codeword[3].u_sec_gray.gray[3]$_DFF_P_/CLK``               4.4 ps
+dmp_top   func   tx_clk_4  ``u_rbuf4.codeword[3].u_ded_gray.gray[3]$_DFF_P_/CLK``               3.2 ps
+dmp_top   func   tx_clk_5  ``u_rbuf5.u_lock_sync.stage2$_DFF_P_/CLK``                           0.5 ps
+dmp_top   func   tx_clk_6  ``u_rbuf6.u_underrun_gray.gray[0]$_DFF_P_/CLK``                      4.2 ps
+dmp_top   func   tx_clk_7  ``u_rbuf7.codeword[0].u_ded_gray.gray[3]$_DFF_P_/CLK``               3.4 ps
+dmp_top   shift  scan_clk  ``u_rbuf1.codeword[2].u_ded_receiver.u_sync.stage2[0]$_DFF_P_/CLK``  0.7 ps
+dmp_port  func   core_clk  ``u_wr_pack.place_blocks[380]$_DFF_P_/CLK``                          0.0 ps
+dmp_port  func   tx_clk    ``u_ecc_dec.check_data[446]$_DFF_P_/CLK``                            0.0 ps
+dmp_port  shift  scan_clk  ``u_ecc_enc.wr_addr[0]$_DFFE_PP_/CLK``                               7.2 ps
+========  =====  ========  ===================================================================  ============
+
+"Off the mean" is the largest distance from the mean over SS, TT and FF.
+Each tx clock reaches only 126 of the top's registers, so its pin lies a few ps
+off. The helper in a session of one corner would pick that corner's own pin,
+and the budgets then move by that distance at most.
+
+A pin behind a clock gate that case analysis holds open is not taken. In shift
+mode scan_en holds the test enable of every clock gate at 1, and OpenSTA and
+OpenROAD then pass no rising edge through the gate, so they drop every budget
+that counts from a pin behind it, without a message. The resolution takes the
+register nearest the mean among those that no held gate feeds in its place. In
+the partition's shift mode that is ``u_ecc_enc.wr_addr[0]`` for
+``u_ecc_enc.wr_data[68]``, 7.2 ps off the mean at SS in place of 5.1 ps.
+
+``make check-handoff-sdc`` reads each hand-off SDC in OpenSTA with the helper's
+folder barred, and fails on an error or an unknown object. It then times each
+routed level, the top through the partition's views, one corner a session, at
+SS for setup and at FF for hold in both modes, and compares the worst slack of
+every path group with the project's SDC in the same session. They must agree
+within 5 ps, which covers the pin distances above and, in shift mode, the
+helper's own mean in OpenSTA, which leaves out the registers behind held gates.
 
 Scan
 ----
@@ -116,8 +215,41 @@ partition chain and sits at every change of clock tree. Shift runs on
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels from their last layout into
-``build/handoff/dmp_top`` and ``build/handoff/dmp_port``: the GDS, the LEF
-abstract, Liberty at SS, TT and FF, the netlist, the parasitics and the SDC of
-each mode. The SRAM's only timing view is typical, so every figure that rests on
-it, including the SRAM paths in the SS and FF views, is an estimate.
+``make handoff`` takes the views of both levels from their final databases and
+puts them in ``build/handoff/dmp_top`` and ``build/handoff/dmp_port``, with
+``build/handoff/MANIFEST.rst``, which lists each file with its level, corner or
+mode and checksum, the databases it came from, and each level's hold-buffer
+area and SLVT share against their limits. It stops when a view is missing, or
+when the flow's record of the stage that wrote it names another database than
+the present one.
+
+============  ============================================  ==============  =====================================
+View          File                                          Corner or mode  Written by
+============  ============================================  ==============  =====================================
+GDS           ``<level>.gds``                               all             the GDS stage (the merge at the top)
+LEF abstract  ``<level>.lef``                               all             the final stage
+Liberty       ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``  SS, TT, FF      the views stage, one corner a session
+Netlist       ``<level>.v``                                 all             the final stage
+SPEF          ``<level>.spef``                              SS, TT, FF      the extraction of the final stage
+SDC           ``<level>_func.sdc``, ``<level>_shift.sdc``   func, shift     ``make sdc-top``, ``make sdc-port``
+============  ============================================  ==============  =====================================
+
+The kit has one set of extraction rules, so one extraction serves every
+corner, and each level's SPEF is the one file for SS, TT and FF. The top's GDS
+holds the eight partitions, merged from the partition's own GDS. The kit has no
+layout of the SRAM, so the 72 ``fakeregfile_64x64`` instances are empty cells
+of the LEF's name and size, and the chip merges the SRAM's layout into them.
+
+The Liberty views' delay arcs are written without the 5% derate of the block's
+SDC, so that the chip's timer applies its own derate to them as to any cell,
+while their setup and hold constraints already hold the derated paths. The
+register port is related to ``core_clk``, the pin that cfg_clk is divided
+from, so the chip's timer checks its setup against the next core_clk edge. The
+registers behind it capture on every other edge, so the chip should give these
+paths two core_clk cycles for setup (and keep hold on the launch edge), or time
+them from its own cfg-phase clock. On the port paths that ``make view-paths``
+times, the top's views agree with flat timing of both netlists within 1.3 ps
+(``runs/handoff.rst``).
+
+The SRAM's only timing view is typical, so every figure that rests on it,
+including the SRAM paths in the SS and FF views, is an estimate.
