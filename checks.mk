@@ -1,7 +1,7 @@
 # Checks of the project's own and the continuous-integration sequence
 
 .PHONY: ci ci-flow check-routed check-shift-capture model-test unit-test check-cells check-xprop check-xprop-netlist check-flat-timing \
-  signoff-lock signoff-function signoff-early
+  signoff-lock signoff-function signoff-early signoff signoff-run-port signoff-run-top sram-power-view check-drop-sum ir-split
 
 SIGNOFF := signoff
 
@@ -10,6 +10,8 @@ SRAM_POWER_VIEW := $(BUILD)/views/fakeregfile_64x64_nopower.lib
 
 $(SRAM_POWER_VIEW): scripts/sram_power_view.py
 	python3 scripts/sram_power_view.py $@ --kit-view $(SRAM_LIB)
+
+sram-power-view: $(SRAM_POWER_VIEW)
 
 # reference model: block lock from all 257 offsets, ECC and transcoding self-test
 model-test:
@@ -65,8 +67,38 @@ check-shift-capture:
 	done
 	@echo "check-shift-capture: both levels pass, and both bad inputs fail"
 
-check-flat-timing:
-	python3 scripts/check_flat_timing.py --run "$(TIMER)" --build $(BUILD)
+# The top's stand-alone SDC names the same reference registers for the port
+# budgets as the top's sign-off, which sees the partitions through their views.
+check-flat-timing: sdc-top
+	python3 scripts/check_flat_timing.py --run "$(TIMER)" --build $(BUILD) --sdc-dir $(TOP)/sdc
+
+# the top's drop fed at its bumps and along whole layers, with the instance power of
+# its last whole sign-off run (scripts/ir_split.tcl; results in build/ir_split)
+IR_SOLVER ?= openroad -no_init -no_splash -threads 2 -exit
+IR_FEEDS := bumps bumped_M9 M9 M8 M7
+ir-split:
+	@for feed in $(IR_FEEDS); do \
+	  env IR_FEED=$$feed $(IR_SOLVER) scripts/ir_split.tcl > $(BUILD)/ir_split_$$feed.log 2>&1 || exit 1; \
+	  grep -H 'Percentage drop' $(BUILD)/ir_split_$$feed.log; \
+	done
+
+# static drop of both levels' whole sign-off runs, added per rail (3% of the supply)
+check-drop-sum:
+	python3 scripts/check_drop_sum.py --top $(BUILD)/signoff/dmp_top/report.json \
+	  --partition $(BUILD)/signoff/dmp_port/report.json
+
+# whole sign-off runs, recorded in runs/signoff.csv; the top's reads the partition's
+SIGNOFF_CORES ?= 10
+signoff-run-port: $(SRAM_POWER_VIEW)
+	$(SIGNOFF) run signoff/dmp_port.toml -j $(SIGNOFF_CORES) --record
+
+signoff-run-top: $(SRAM_POWER_VIEW)
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(SIGNOFF_CORES) --record
+
+# both levels from the sources to GDS, both sign-off runs and every own check on
+# the final layouts, with one line per level and per check at the end
+signoff:
+	python3 scripts/signoff_all.py --log-dir $(BUILD)/signoff_all
 
 # four-state reset check of the control outputs, with every clock running and with
 # tx_clk_3 stopped (XPROP_ARGS=+skip_reset shows it failing)

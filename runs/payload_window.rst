@@ -85,8 +85,11 @@ The views are written one corner a session from an SDC without driving cells
 transition at the partition's clock pin and at the input, so the 44 to 53 ps
 that the top gives there is looked up, not assumed. The views were not the
 cause, and their error on these paths is under 0.5 ps. The flat check now reads
-the top's stand-alone SDC, whose budgets name the reference registers that the
-top's sign-off picks (``make sdc-top``), so that both judge one budget.
+the top's stand-alone SDC (``make sdc-top``), whose budgets name one reference
+register per clock, picked as the helper does but over SS, TT and FF together,
+from the top's own registers as sign-off sees them. In functional mode that
+moves slack by at most 1.0 ps against sign-off's pick at each corner
+(``runs/handoff.rst``), so both judge one budget.
 
 The setup miss
 --------------
