@@ -34,14 +34,32 @@ Power
 -----
 
 VDD and VSS enter on the M9 straps, which run north to south 21.6 um apart for
-each rail. The block assumes bumps on every other strap of each rail, 43.2 um
-apart, in rows 50 um apart along the strap, with 16 um pads, and the sign-off
-configuration of the top names these points as its supply sources. The straps
-between the bumped ones, and M8 straps 1.8 um wide every 10.8 um, spread the
-current over the partitions. The 3% static drop is shared out as 2.5% in the top and 0.5% in
-the partition, because the two drops add. Each SRAM is counted at 2 mW, and the
-nine SRAMs under each partition make about 4 W/mm2 in the south strip, which is
-why the strip has its own M5 and M6 straps.
+each rail, 1.6 um wide, with the VSS strap 3.6 um west of its VDD strap. The
+block requires bumps in a staggered grid on each rail. VDD bumps stand on every
+other VDD strap (43.2 um apart) in rows 50 um apart about the middle of the
+core, at y = 26.7, 76.7 and 126.7 um, and in rows midway between those
+(y = 51.7 and 101.7 um) on the VDD straps in between. So each rail has a bump
+at the corners and at the centre of every 43.2 by 50 um cell, and the nearest
+bump of the same rail is 33 um away. The VSS grid is the same, moved 21.6 um
+along the row, so that along each row the pads alternate VDD and VSS 18 and
+25.2 um apart. Each pad covers 16 um of its strap. The sign-off configuration
+of the top names four points along each pad as the supply sources, and the
+flow's power step writes that list (``signoff/dmp_top_power_sources.toml``,
+412 VDD and 408 VSS points).
+
+We chose the stagger because the drop at the worst point, a partition's supply
+pins, came mostly from the spreading along M9 between bump rows and from the
+partition's own pins. Bumps in aligned rows 50 um apart left 2.65% on VDD;
+the staggered grid gives 2.08% on VDD and 1.89% on VSS at sign-off. Whether the
+chip's bump rules allow pads 18 um apart is for the chip team to confirm. The
+straps between the bumped ones, and M8 straps 1.8 um wide every 10.8 um,
+spread the current over the partitions.
+
+The 3% static drop is shared out as 2.5% in the top and 0.5% in the partition,
+because the two drops add at the partition's pins: 2.08% and 0.44% on VDD make
+2.51%. Each SRAM is counted at 2 mW, and the nine SRAMs under each partition
+make about 4 W/mm2 in the south strip, which is why the strip has its own M5
+and M6 straps.
 
 Clocks
 ------
