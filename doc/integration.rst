@@ -220,6 +220,19 @@ every path group with the project's SDC in the same session. They must agree
 within 5 ps, which covers the pin distances above and, in shift mode, the
 helper's own mean in OpenSTA, which leaves out the registers behind held gates.
 
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and must stay low for at least four
+cfg_clk periods (eight core_clk cycles) with core_clk running. Every reset synchronizer asserts at once
+when it falls. When it rises, the block releases its domains in order: the
+cfg_clk divider after two core_clk cycles, the cfg_clk domain after four
+cfg_clk cycles, then the core_clk domain, and each tx_clk domain two of its own
+cycles after ``rst_n`` rises, each independently (specification, section
+Resets). A port whose tx_clk is not yet running keeps its tx side held until
+it runs. The chip needs no reset sequencing of its own beyond holding
+``rst_n`` low until core_clk runs.
+
 Scan
 ----
 
@@ -228,7 +241,15 @@ passes through chain k of every partition from west to east, collects the top's
 own flops on the way back and ends at ``scan_out[k]``. A lockup latch ends every
 partition chain and sits at every change of clock tree. Shift runs on
 ``scan_clk`` at 250 MHz with ``test_mode`` and ``scan_en`` at 1, and
-``test_mode`` may change only while the clocks are stopped.
+``test_mode`` may change only while the clocks are stopped. In functional mode
+both are held at 0.
+
+Each partition chain holds 672 or 673 flops (10,758 in a partition), and the
+top adds 311 to 329 of its own to each chain (5,092 in all), so a top chain is
+about 5,700 flops long with 17 lockup latches in the top. The scan shift
+simulation (``make scan-test-port scan-test-top``) shifts through every chain
+of both routed netlists. 512 synchronizer first stages are left out of the
+chains.
 
 Hand-off views
 --------------
