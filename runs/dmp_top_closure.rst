@@ -8,7 +8,7 @@ threads, and each idea was judged by ``signoff run ... --only slack,electrical``
 or ``--only power,ir`` with its own ``--out`` on the rebuilt layout, before any
 whole run.
 
-.. image:: ../doc/images/dmp_top_final.png
+.. image:: ../doc/images/dmp_top_final_a8ded5e.png
    :width: 100%
 
 The routed top, drawn from its final DEF by the flow's picture step

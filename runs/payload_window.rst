@@ -1,6 +1,12 @@
 Payload window at the top-to-partition boundary
 ===============================================
 
+.. image:: ../doc/images/dmp_top_final.png
+   :width: 100%
+
+The top after this round's ECO (routed DEF drawn by ``flow/lib/picture.tcl``
+at 3,000 pixels, scaled to 1,200).
+
 The whole top run at a8ded5e missed setup at SS by 13.3 ps on 58 payload
 endpoints (``pld7_bytes[6]`` worst), timed through the partitions' views, while
 flat timing of both netlists met that setup (+11.4 ps) and missed hold at FF by
