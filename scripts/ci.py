@@ -31,6 +31,8 @@ LAYOUT_STEPS = [
     ("shift-mode payload false path", "check-shift-capture", None),
     ("equivalence of the last netlists", "equivalence", "equivalence"),
     ("flat timing and clock figures", "check-flat-timing", "check_flat_timing"),
+    ("hand-off views of both levels", "handoff", None),
+    ("stand-alone SDC against the project SDC", "check-handoff-sdc", None),
 ]
 
 
