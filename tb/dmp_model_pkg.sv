@@ -379,6 +379,7 @@ package dmp_model_pkg;
     int extra_gap_bytes = 40;
     int os_percent     = 3;
     int abort_percent  = 0;
+    int cut_percent    = 0;
 
     // D1 to D3 of the ordered sets in the gaps, Remote Fault unless a test sets it
     logic [23:0] os_data = 24'h02_00_00;
@@ -426,6 +427,16 @@ package dmp_model_pkg;
 
       for (int i = 0; i < length / 8; i++)
         queue.push_back(make_data(random.word64()));
+
+      // A frame cut short stops after its full data blocks and has no terminate. One or two
+      // idles follow, so the first of them is all that separates it from the next start.
+      if (cut_percent > 0 && random.chance(cut_percent)) begin
+        gap_blocks = random.range(1, 2);
+        for (int i = 0; i < gap_blocks; i++)
+          queue.push_back(make_idle());
+        return;
+      end
+
       tail = length % 8;
       tail_data = random.word64();
       // an aborted packet ends in an error block in place of its terminate

@@ -426,6 +426,7 @@ module dmp_tb;
 
   order_t order_state [PORTS];
   bit     errors_expected [PORTS];
+  bit     cut_frames [PORTS];
 
   // most ordered sets that the traffic puts behind a terminate
   localparam int TERMINATE_OS_RUN = 2;
@@ -501,7 +502,8 @@ module dmp_tb;
         order_state[n] = (kind == KIND_DATA) ? ORDER_INSIDE : ORDER_OUTSIDE;
       end
       KIND_IDLE, KIND_OS: begin
-        if (state == ORDER_INSIDE)
+        // an idle may end a frame that the stimulus cut short
+        if (state == ORDER_INSIDE && !(cut_frames[n] && kind == KIND_IDLE))
           stream_fault(n, $sformatf("%s inside a packet", block_text(b)));
         order_state[n] = (state == ORDER_ERROR) ? ORDER_ERROR : ORDER_OUTSIDE;
       end
@@ -1316,6 +1318,7 @@ module dmp_tb;
   endtask
 
   localparam int SLOW_PAYLOAD_PPM = -50000;
+  localparam int LONG_PACKET_MIN_BYTES = 1000;
 
   // tx_clk at +100 and -100 ppm against the payload at -20 and +20 ppm, then a low
   // threshold under its reset value
@@ -1339,11 +1342,10 @@ module dmp_tb;
 
     // The ports with the faster client then insert at low thresholds of 4 and 3, and their
     // payload runs 5% slow, far slower than the buffer is sized for, so that idles go in
-    // often. The fill then stays where reads wait for words, and the read pipeline runs
-    // with holes in it while idles go in. Short packets with long gaps keep underruns
-    // rare, but where one comes no block may go missing without Local Fault or an error
-    // block, and the ports settle again afterwards. Every gap starts with ordered sets,
-    // which insertion must repeat only where they were the last block before it.
+    // often. The fill then stays where reads wait for words. Short packets with long gaps
+    // keep underruns rare, but where one comes no block may go missing without Local Fault
+    // or an error block, and the ports settle again afterwards. Every gap starts with
+    // ordered sets, which insertion must repeat only where they were the last block before it.
     for (int n = 0; n < PORTS; n += 2) begin
       relax(n);
       payload_ppm[n] = SLOW_PAYLOAD_PPM;
@@ -1357,8 +1359,21 @@ module dmp_tb;
         port_write(n, THRESH, {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'(low)});
       core_wait(tx_periods_in_core_cycles(2.0 * 256.0));
     end
+
+    // Long packets with short gaps at the threshold of 3. Inside a packet the fill drops to 2,
+    // where reads skip a cycle now and then, so the read pipeline has holes in it when the
+    // gap after the packet stops the held word for insertion. Every word that enters the
+    // pipeline while it waits must still reach the client.
+    for (int n = 0; n < PORTS; n += 2) begin
+      traffic[n].min_length = LONG_PACKET_MIN_BYTES;
+      traffic[n].max_length = packet_max;
+      traffic[n].extra_gap_bytes = 40;
+    end
+    core_wait(tx_periods_in_core_cycles(2.0 * 256.0));
+
     for (int n = 0; n < PORTS; n += 2) begin
       port_write(n, THRESH, THRESH_RESET);
+      traffic[n].min_length = 64;
       payload_ppm[n] = -20;
       update_rate(n);
       traffic[n].max_length = packet_max;
@@ -1420,7 +1435,8 @@ module dmp_tb;
     aborted_frames();
 
     // Junk bits on ports 0, 4 and 5 move the block boundary 240, 244 and 245 bits later,
-    // which the hunt reaches 17, 13 and 12 slips earlier, so lock must be lost and found again
+    // which the hunt reaches 17, 13 and 12 slips earlier, so lock must be lost and found again.
+    // Port 0 loses its lock behind a stopped tx_clk.
     if (!$value$plusargs("slip_bits=%d", slip_bits))
       slip_bits = 240;
     if (!$value$plusargs("slip_ports=%h", slip_ports))
@@ -1430,14 +1446,18 @@ module dmp_tb;
         continue;
       port_write(n, CNT_LOCK, 32'h0);
       feed[n] = 0;
-      payload[n].add_junk(slip_bits + n);
+      if (n != HELD_FAULT_PORT)
+        payload[n].add_junk(slip_bits + n);
     end
     relocks_done = 0;
     for (int n = 0; n < PORTS; n++)
       if (slip_ports[n])
         fork
           automatic int p = n;
-          relock_after_slip(p);
+          if (p == HELD_FAULT_PORT)
+            slip_behind_stopped_clock(p);
+          else
+            relock_after_slip(p);
         join_none
     while (relocks_done < $countones(slip_ports))
       core_wait(8);
@@ -1497,6 +1517,59 @@ module dmp_tb;
   int slip_bits;
   bit [PORTS-1:0] slip_ports;
   int relocks_done;
+
+  // Words left in the buffer wait while Local Fault is sent. The port's buffer runs empty in a
+  // run of idles and its tx_clk stops, so the words written next stay in the buffer. FILL_LOW
+  // is 0 meanwhile, so that no insertion holds words back in the read pipeline and the
+  // pipeline is empty too. The slip then takes lock away and the payload stops, which holds
+  // the hunt. Once tx_clk runs again, the tx side sees the lost lock through its synchronizer
+  // before it sees the new words, which pass a synchronizer and two registers, so it sends
+  // Local Fault with every word still in the buffer. STATUS.FILL must hold from then on.
+  task automatic slip_behind_stopped_clock(int n);
+    logic [31:0] value;
+    logic [6:0] fill;
+    longint faults;
+
+    port_write(n, THRESH, {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'd0});
+    traffic[n].mode = TRAFFIC_IDLE;
+    core_wait(300);
+    drive_mode[n] = DRIVE_OFF;
+    core_wait(PAUSE_CYCLES);
+    tx_running[n] = 0;
+    core_wait(20);
+    traffic[n].mode = TRAFFIC_MIXED;
+    drive_mode[n] = DRIVE_RATE;
+    drive_credit[n] = 0.0;
+    core_wait(STOPPED_WRITE_CYCLES);
+    payload[n].add_junk(slip_bits + n);
+    core_wait(SLIP_LOSS_CYCLES);
+    drive_mode[n] = DRIVE_OFF;
+
+    port_read(n, STATUS, value);
+    fill = value[14:8];
+    if (value[0] || fill == 0)
+      fail($sformatf("port %0d: STATUS 0x%08h after the slip, lost lock and words in the buffer expected", n, value));
+    faults = lf_blocks[n];
+    tx_running[n] = 1;
+    core_wait(200);
+    port_read(n, STATUS, value);
+    if (lf_blocks[n] == faults)
+      fail($sformatf("port %0d: no Local Fault once tx_clk ran again without lock", n));
+    if (value[0] || value[14:8] != fill)
+      fail($sformatf("port %0d: STATUS 0x%08h while the port sends Local Fault, the fill was %0d when tx_clk stopped",
+                     n, value, fill));
+    else
+      note($sformatf("port %0d: %0d words held in the buffer through Local Fault", n, fill));
+
+    port_write(n, THRESH, THRESH_RESET);
+    drive_mode[n] = DRIVE_RATE;
+    drive_credit[n] = 0.0;
+    relock_after_slip(n);
+  endtask
+
+  localparam int HELD_FAULT_PORT      = 0;
+  localparam int STOPPED_WRITE_CYCLES = 30;
+  localparam int SLIP_LOSS_CYCLES     = 70;
 
   task automatic relock_after_slip(int n);
     logic [31:0] value;
@@ -1885,6 +1958,7 @@ module dmp_tb;
         fail($sformatf("port %0d: %0d overflows and %0d underruns, none expected", n, value[15:0], value[31:16]));
     end
     underrun_inside_packets(OVERFLOW_PORTS);
+    underrun_at_cut_frames(OVERFLOW_PORTS);
     for (int n = 2; n <= 3; n++)
       if (!remote_fault_seen[n])
         fail($sformatf("port %0d: the Remote Fault stream never reached the client", n));
@@ -2247,6 +2321,7 @@ module dmp_tb;
       expect_events(n, 5'h0, 5'h07, "after a burst and a long packet");
     end
     delete_every_idle();
+    keep_idles_behind_cut_frames();
     finish_run();
   endtask
 
@@ -2301,6 +2376,47 @@ module dmp_tb;
   localparam int FAST_PAYLOAD_PPM     = 80000;
   localparam int CREDIT_SETTLE_CYCLES = 700;
   localparam int ALL_DELETED_CYCLES   = 600;
+
+  // Frames cut short, with no terminate and one or two idles behind each. The first idle is
+  // all that ends such a frame, and deleting it would put the next start right behind the
+  // frame's last block, which the order check rejects. So deletion may take only the second
+  // idle. FILL_HIGH at 0 gives every window credit, so the second idles do go.
+  task automatic keep_idles_behind_cut_frames();
+    logic [31:0] value;
+
+    for (int n = 0; n < PORTS; n++) begin
+      cut_frames[n] = 1;
+      traffic[n].cut_percent = 100;
+      traffic[n].min_length = 1;
+      traffic[n].max_length = CUT_FRAME_MAX_BYTES;
+      port_write(n, THRESH, {17'h0, 7'd0, 1'b0, 7'(FILL_LOW_RESET)});
+    end
+    core_wait(CREDIT_SETTLE_CYCLES);
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, CNT_IDLE, 32'h0);
+    core_wait(CUT_FRAME_CYCLES);
+    for (int n = 0; n < PORTS; n++) begin
+      port_read(n, CNT_IDLE, value);
+      note($sformatf("port %0d: deletions in %0d core cycles behind frames cut short", n, value[15:0]));
+      if (value[15:0] == 0)
+        fail($sformatf("port %0d: no second idle deleted behind frames cut short, although FILL_HIGH is 0", n));
+    end
+
+    for (int n = 0; n < PORTS; n++) begin
+      traffic[n].cut_percent = 0;
+      traffic[n].min_length = 64;
+      traffic[n].max_length = packet_max;
+      port_write(n, THRESH, THRESH_RESET);
+    end
+    core_wait(600);
+    for (int n = 0; n < PORTS; n++) begin
+      cut_frames[n] = 0;
+      expect_events(n, 5'h0, 5'h07, "after frames cut short");
+    end
+  endtask
+
+  localparam int CUT_FRAME_MAX_BYTES = 24;
+  localparam int CUT_FRAME_CYCLES    = 600;
 
   // Long packets, then the payload stops for 150 cycles, so each buffer runs empty inside
   // a packet. A short full-bus burst brings the fill back.
@@ -2475,6 +2591,84 @@ module dmp_tb;
 
   localparam int ABORT_BURST_CYCLES = 60;
 
+  // Frames of a start block alone, cut short with one or two idles behind each, so a buffer
+  // that runs empty inside a frame resumes with an idle. No data resumes after such an
+  // underrun, and no error block may follow its Local Fault. FILL_LOW is 0, because insertion
+  // would otherwise stop the read side at the first gap and the buffer would never run empty
+  // inside a frame. The payload pauses until every port has had an underrun.
+  task automatic underrun_at_cut_frames(bit [PORTS-1:0] ports);
+    logic [31:0] value;
+    bit [PORTS-1:0] waiting;
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      relax(n);
+      cut_frames[n] = 1;
+      traffic[n].cut_percent = 100;
+      traffic[n].fixed_length = START_ONLY_BYTES;
+      port_write(n, THRESH, {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'd0});
+    end
+    core_wait(600);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_write(n, CNT_FLOW, 32'h0);
+      error_blocks[n] = 0;
+    end
+
+    waiting = ports;
+    for (int pause = 1; pause <= CUT_PAUSES && waiting != 0; pause++) begin
+      @(posedge core_clk);
+      for (int n = 0; n < PORTS; n++)
+        if (ports[n])
+          drive_mode[n] = DRIVE_OFF;
+      repeat (PAUSE_CYCLES)
+        @(posedge core_clk);
+      for (int n = 0; n < PORTS; n++)
+        if (ports[n])
+          drive_mode[n] = DRIVE_FULL;
+      repeat (REFILL_CYCLES)
+        @(posedge core_clk);
+      for (int n = 0; n < PORTS; n++) begin
+        if (!ports[n])
+          continue;
+        drive_mode[n] = DRIVE_RATE;
+        drive_credit[n] = 0.0;
+      end
+      core_wait(300);
+      for (int n = 0; n < PORTS; n++) begin
+        if (!waiting[n])
+          continue;
+        port_read(n, CNT_FLOW, value);
+        if (value[31:16] != 0) begin
+          note($sformatf("port %0d: first underrun in a cut frame at pause %0d", n, pause));
+          waiting[n] = 0;
+        end
+      end
+    end
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      if (waiting[n])
+        fail($sformatf("port %0d: no underrun in %0d pauses of a stream of cut frames", n, CUT_PAUSES));
+      if (error_blocks[n] != 0)
+        fail($sformatf("port %0d: %0d error blocks at the client, though no data resumed after any underrun", n, error_blocks[n]));
+      traffic[n].cut_percent = 0;
+      traffic[n].fixed_length = 0;
+      port_write(n, THRESH, THRESH_RESET);
+    end
+    core_wait(600);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        cut_frames[n] = 0;
+    wait_in_step(ports, 4000);
+  endtask
+
+  localparam int START_ONLY_BYTES = 4;
+  localparam int CUT_PAUSES       = 10;
+
   localparam int PAUSE_CYCLES  = 150;
   localparam int UNDERRUN_INSERTIONS = 8;
   localparam int REFILL_CYCLES = 20;
@@ -2530,6 +2724,7 @@ module dmp_tb;
       reset_in_run[n] = 0;
       order_state[n] = ORDER_ANY;
       errors_expected[n] = 0;
+      cut_frames[n] = 0;
       only_idle[n] = 0;
       only_remote_fault[n] = 0;
       remote_fault_seen[n] = 0;
