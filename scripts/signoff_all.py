@@ -33,6 +33,7 @@ CHECK_STEPS = [
     ("four-state reset check", "check-xprop"),
     ("shift-mode payload false path", "check-shift-capture"),
     ("routed slack and router violations", "check-routed"),
+    ("stand-alone SDC against the project SDC", "check-handoff-sdc"),
 ]
 VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)\b")
 
