@@ -160,6 +160,86 @@ ports. Without a mutant all nine runs passed at both levels. Top 92 failed
 ``overflow`` on six ports and port 92 failed ``lock``, with the lines quoted
 above. Top 99 and 103 passed every run.
 
+Each port reset alone
+---------------------
+
+``resets`` used to reset the core sides of all eight ports together and then
+all their tx sides, so a soft reset that also reached a neighbour went
+unseen. It now goes on to reset each port alone, in turn, while all eight
+carry traffic. Before that round every port gets one single and one double
+error, so that its ECC_COUNT reads 0x0001_0001 and its ECC_SEC and ECC_DED
+flags are set, which no soft reset may change. The register map has no reset
+of a port's station besides the core_clk domain's, which the run's ``rst_n``
+step already covers. Every expected value below comes from the Pollux-DMP
+interface.
+
+The write that ends a reset goes out together with a read, which the register
+bus carries right behind it, so the read is the first access to reach the
+port after the reset. The next access, back to back, is a write whose effect
+can be seen outside the station. For port n the round is:
+
+=====================================  ==============================================================
+Step                                   Checked
+=====================================  ==============================================================
+CTRL = 0x1, held for 40 core cycles    STATUS reads 0x0000_0006, and every client word is Local Fault with ``cli<n>_valid`` high
+CTRL = 0x0 with a read of STATUS       LOCK and FILL read 0
+IRQ_EN = 0x18 with a read of IRQ_EN    IRQ_EN reads 0x18, and IRQ_PORTS gains bit n
+Registers of port n                    CTRL, MARKER, THRESH, IRQ_EN, ECC_COUNT and CNT_LOCK keep their values, LOCK_LOSS and OVERFLOW are not counted, and CNT_IDLE does not go down
+CTRL = 0x2, held for 40 core cycles    STATUS reads 0x0000_0007, and ``cli<n>_valid`` stays low
+CTRL = 0x0 with a read of STATUS       LOCK reads 1
+MARKER PERIOD = 320 with its read      MARKER reads back, and the first period at the client after the reset is 320 cycles long
+Registers of port n                    as after the core side
+Every port, once port n is in step     Port n locked and out of flush. On the other seven no Local Fault, no stream mismatch, no missing marker gap, lock, no flush, EVENTS 0x18, CNT_LOCK and CNT_FLOW 0 and ECC_COUNT unchanged. IRQ_PORTS and ``irq`` as enabled.
+=====================================  ==============================================================
+
+The flush bits are not checked in the first read after a release. The
+Pollux-DMP interface gives only a bound for the register bus, so whether the
+flush handshake has ended when the read arrives is not specified. They must
+read 0 within 20 polls after it.
+
+Underruns of the reset port are reported and not checked. With all-ones
+registers at the start, port 7 counted one, and in an earlier build of these
+steps port 2 did. The trace of port 2 shows it in the first packet after the
+port locked again behind its core-side reset, after 19 words of idles::
+
+  TRACE port 2 core 14718 tx 7796: idle idle idle start data data data data
+  TRACE port 2 core 14720 tx 7797: data data data data data data data data
+  TRACE port 2 core 14721 tx 7798: data data data data data data data data
+  TRACE port 2 core 14723 tx 7799: LF LF LF LF LF LF LF LF
+  TRACE port 2 core 14725 tx 7800: error data data data data data data data
+
+The longer run also moved the phase of the ``rst_n`` step, and the access
+that the step cuts short then hung. cfg_clk stops while ``rst_n`` is low, so
+the testbench's AXI master saw no edge while its abort was set, carried on
+after the reset without its read address and timed out::
+
+  ERROR 24243529 core cycle 35759: AXI access timed out (write 1 to 0x008, read 1 of 0x60c)
+
+The master now counts resets and ends every transfer that a reset began
+after.
+
+=================================  ==============================  ==============================
+Run (``tests/bench/run.sh``)       Before                          After
+=================================  ==============================  ==============================
+``resets``, zero start             pass, 1.5 s, 8,659 core cycles  pass, 9.0 s, 38,141 core cycles
+``resets``, ``--random``           pass                            pass, 6.8 s, 38,141 core cycles
+``resets``, all ones               pass                            pass, 8.1 s, 38,317 core cycles
+all nine runs, zero start          pass, 20.5 s                    pass, 27.1 s
+=================================  ==============================  ==============================
+
+All ones is ``+verilator+rand+reset+1``, given to the bench that ``run.sh``
+built. The cpu times vary by a second or so with the load on the machine.
+
+To show that the new steps catch a reset that reaches a neighbour, we built a
+scratch copy of the RTL in ``/var/cache/pollux/resets_scratch``, in which
+port 5's CTRL.CORE_RST also drives ``ctrl_core_reset`` of ``u_rbuf6``, so it
+resets port 6's core side too. The resets of all ports together pass on it,
+since they reset port 6 anyway. The round of port 5 fails::
+
+  MODEL: port6: mismatch 1 after 97425 blocks: received ordered set 0000000000400012d, expected data 01f4f0e562e2b5396
+  ERROR 16394615 core cycle 24182: port 6: the client stream differs from the stimulus
+  ERROR 18506547 core cycle 27297: port 6: 5648 Local Fault blocks after the resets of port 5
+
 Open items
 ----------
 
@@ -171,4 +251,8 @@ Open items
   both.
 * Top 99 and 103 stay survivors in the sign-off's report, because its proof
   does not finish at the top within its time limit.
+* The documents do not say whether the first packet after a port locks
+  again behind a reset may run its buffer empty. The specification's section
+  Underrun allows one underrun only for a lock loss that empties the buffer
+  before ``rd_lock`` falls, and should state this case too.
 * We did not rerun the whole mutant check, nor the gate-level runs.

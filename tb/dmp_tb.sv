@@ -746,6 +746,7 @@ module dmp_tb;
   int axi_ticket_next;
   int axi_ticket_serving;
   bit axi_abort;
+  int axi_resets;
   bit axi_write_open;
   bit axi_read_open;
   bit axi_random_ready;
@@ -778,6 +779,7 @@ module dmp_tb;
     int read_latency;
     int read_limit;
     int ticket;
+    int resets;
 
     // Callers are served in the order they came, so no polling thread starves another
     ticket = axi_ticket_next;
@@ -789,10 +791,14 @@ module dmp_tb;
     completed = 0;
     read_data = 'x;
 
+    // cfg_clk stops while rst_n is low, so a transfer can miss axi_abort altogether. Every
+    // reset that began after the transfer started ends it.
+    resets = axi_resets;
+
     // A call made on a drive point goes out at once, so accesses can follow back to back
     if (cfg_drive_time != $realtime || axi_abort)
       @(cfg_drive);
-    if (axi_abort) begin
+    if (axi_abort || axi_resets != resets) begin
       axi_busy = 0;
       return;
     end
@@ -823,7 +829,7 @@ module dmp_tb;
 
     while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
       @(cfg_sample);
-      if (axi_abort)
+      if (axi_abort || axi_resets != resets)
         break;
       aw_handshake = s_axi_awvalid && s_axi_awready;
       w_handshake = s_axi_wvalid && s_axi_wready;
@@ -846,7 +852,7 @@ module dmp_tb;
         fail($sformatf("read of 0x%03h answered %0d", read_address, response));
 
       @(cfg_drive);
-      if (axi_abort)
+      if (axi_abort || axi_resets != resets)
         break;
       if (aw_handshake) begin
         aw_done = 1;
@@ -998,6 +1004,7 @@ module dmp_tb;
 
   task automatic apply_reset(int cycles);
     axi_abort = 1;
+    axi_resets++;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
@@ -1047,8 +1054,12 @@ module dmp_tb;
     return int'(tx_cycles_wanted * TX_NOMINAL_PS / core_period_ps) + 16;
   endfunction
 
+  function automatic logic [31:0] marker_value(int n);
+    return {4'h0, 4'(marker_gap[n]), 7'h0, 17'(marker_period[n])};
+  endfunction
+
   task automatic program_markers(int n);
-    port_write(n, MARKER, {4'h0, 4'(marker_gap[n]), 7'h0, 17'(marker_period[n])});
+    port_write(n, MARKER, marker_value(n));
   endtask
 
   task automatic wait_flush_done(int n, int limit);
@@ -1613,7 +1624,7 @@ module dmp_tb;
     logic [31:0] value;
     logic [31:0] ecc_before [PORTS];
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     packet_max = 600;
     for (int n = 0; n < PORTS; n++)
       set_markers(n, 256, 4, 1);
@@ -1676,6 +1687,17 @@ module dmp_tb;
     for (int n = 0; n < PORTS; n++)
       expect_events(n, 5'h0, 5'h1B, "after resets of each side");
     reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(no ECC interrupt from the resets)");
+
+    // Each port alone, with the other seven held to their stimulus
+    mark_every_port();
+    for (int n = 0; n < PORTS; n++)
+      reset_one_port(n);
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, IRQ_EN, 32'h0);
+      port_write(n, EVENTS, 32'h1F);
+    end
+    reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(flags and enables cleared)");
+    check_irq(0, "with every flag and enable cleared");
 
     // rst_n in mid-traffic, during an access, then an access in the first cycle out of reset
     port_write(2, THRESH, 32'h0000_1109);
@@ -1742,6 +1764,155 @@ module dmp_tb;
     port_check(0, CTRL, 32'h0, 32'h3, "after the reset");
     for (int n = 0; n < PORTS; n++)
       drive_nonzero[n] = 0;
+  endtask
+
+  localparam logic [31:0] ECC_MARKED   = 32'h0001_0001;
+  localparam logic [31:0] ECC_FLAGS    = 32'h18;
+  localparam int          RESET_PERIOD = 320;
+
+  logic [31:0]    idle_count [PORTS];
+  longint         faults_before [PORTS];
+  bit [PORTS-1:0] irq_ports_expected;
+
+  // One single and one double error on every port, so that every count and flag that a soft
+  // reset must keep holds something
+  task automatic mark_every_port();
+    for (int n = 0; n < PORTS; n++) begin
+      port_write(n, IRQ_EN, 32'h0);
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CNT_FLOW, 32'h0);
+      port_write(n, ECC_COUNT, 32'h0);
+      expect_errors(n, 1);
+      port_write(n, ECC_INJECT, 32'h100);
+      port_write(n, ECC_INJECT, 32'h200);
+    end
+    core_wait(300);
+    for (int n = 0; n < PORTS; n++) begin
+      expect_errors(n, 0);
+      port_check(n, ECC_COUNT, ECC_MARKED, 32'hFFFF_FFFF, "one single and one double injected");
+      port_check(n, EVENTS, ECC_FLAGS, 32'h1F, "one single and one double injected");
+    end
+    irq_ports_expected = '0;
+    reg_check(REG_IRQ_PORTS, 32'h0, 32'hFF, "(ECC flags set, no enables)");
+  endtask
+
+  // The core side and then the tx side of port n in mid-traffic. Each release goes out with a
+  // read of STATUS, which the register bus carries right behind it, and the next access writes
+  // a register whose effect can be seen outside the station. The port's interrupt is enabled
+  // after the core side, and MARKER gets a longer period after the tx side, which the tx side
+  // must take as it leaves reset, so that the first period after the reset is already the new one.
+  task automatic reset_one_port(int n);
+    logic [31:0] value;
+    longint words;
+    longint faults;
+    int gaps;
+    longint deadline;
+    longint released;
+    longint core_back;
+
+    port_read(n, CNT_IDLE, idle_count[n]);
+    foreach (faults_before[m])
+      faults_before[m] = lf_blocks[m];
+    relax(n);
+    drive_nonzero[n] = 1;
+
+    // Core side
+    port_write(n, CTRL, 32'h1);
+    core_wait(40);
+    words = words_received[n];
+    faults = lf_blocks[n];
+    port_check(n, STATUS, 32'h6, 32'hFFFF_FFFF, "in its core-side reset");
+    if (words_received[n] == words || lf_blocks[n] - faults != CLI_BLOCKS * (words_received[n] - words))
+      fail($sformatf("port %0d: %0d Local Fault blocks in %0d client words during its core-side reset",
+                     n, lf_blocks[n] - faults, words_received[n] - words));
+
+    reg_write_read(port_reg(n, CTRL), 32'h0, port_reg(n, STATUS), value);
+    released = core_cycles;
+    if ((value & 32'h7F01) != 32'h0)
+      fail($sformatf("port %0d: STATUS 0x%08h right after its core-side reset, no lock and no fill expected", n, value));
+    reg_write_read(port_reg(n, IRQ_EN), ECC_FLAGS, port_reg(n, IRQ_EN), value);
+    if (value !== ECC_FLAGS)
+      fail($sformatf("port %0d: IRQ_EN read 0x%08h beside its write of 0x%08h after the core-side reset", n, value, ECC_FLAGS));
+    irq_ports_expected[n] = 1;
+    check_kept(n, "after its core-side reset");
+    wait_flush_done(n, 20);
+    wait_in_step(PORTS'(1) << n, 8000);
+    core_back = core_cycles - released;
+
+    // Tx side
+    relax(n);
+    port_write(n, CTRL, 32'h2);
+    core_wait(40);
+    valid_low_expected[n] = 1;
+    port_check(n, STATUS, 32'h7, 32'hFFFF_FFFF, "in its tx-side reset");
+    valid_low_expected[n] = 0;
+
+    gaps = gaps_seen[n];
+    reg_write_read(port_reg(n, CTRL), 32'h0, port_reg(n, STATUS), value);
+    released = core_cycles;
+    if (!value[0])
+      fail($sformatf("port %0d: STATUS 0x%08h right after its tx-side reset, lock expected", n, value));
+    set_markers(n, RESET_PERIOD, marker_gap[n], 1);
+    reg_write_read(port_reg(n, MARKER), marker_value(n), port_reg(n, MARKER), value);
+    if (value !== marker_value(n))
+      fail($sformatf("port %0d: MARKER read 0x%08h beside its write of 0x%08h after the tx-side reset", n, value, marker_value(n)));
+    check_kept(n, "after its tx-side reset");
+    wait_flush_done(n, 20);
+    wait_in_step(PORTS'(1) << n, 8000);
+
+    deadline = core_cycles + tx_periods_in_core_cycles(2.0 * RESET_PERIOD);
+    while (gaps_seen[n] == gaps && core_cycles < deadline)
+      core_wait(16);
+    if (gaps_seen[n] == gaps)
+      fail($sformatf("port %0d: no marker gap within two periods of its tx-side reset", n));
+    note($sformatf("port %0d: in step %0d core cycles after its core-side reset ended, and its first gap of period %0d %0d core cycles after its tx-side reset ended",
+                   n, core_back, RESET_PERIOD, core_cycles - released));
+    drive_nonzero[n] = 0;
+    check_ports(n);
+  endtask
+
+  // Soft resets keep every register of the station, and neither a reset nor its flush counts
+  // a lock loss or an overflow
+  task automatic check_kept(int n, string when);
+    logic [31:0] value;
+    port_check(n, CTRL, 32'h0, 32'hFFFF_FFFF, when);
+    port_check(n, MARKER, marker_value(n), 32'hFFFF_FFFF, when);
+    port_check(n, THRESH, THRESH_RESET, 32'hFFFF_FFFF, when);
+    port_check(n, IRQ_EN, irq_ports_expected[n] ? ECC_FLAGS : 32'h0, 32'hFFFF_FFFF, when);
+    port_check(n, EVENTS, ECC_FLAGS, 32'h1B, when);
+    port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, when);
+    port_check(n, CNT_FLOW, 32'h0, 32'hFFFF, when);
+    port_check(n, ECC_COUNT, ECC_MARKED, 32'hFFFF_FFFF, when);
+    port_read(n, CNT_IDLE, value);
+    if (value[31:16] < idle_count[n][31:16] || value[15:0] < idle_count[n][15:0])
+      fail($sformatf("port %0d: CNT_IDLE 0x%08h %s, it read 0x%08h before", n, value, when, idle_count[n]));
+  endtask
+
+  // Port n locked again, and the other ports as they were. The first packet after port n
+  // locks again can run its buffer empty, so its underruns are only reported, and we clear
+  // them for the rounds that follow.
+  task automatic check_ports(int n);
+    string when;
+    logic [31:0] value;
+    for (int m = 0; m < PORTS; m++) begin
+      when = (m == n) ? "after its own resets" : $sformatf("after the resets of port %0d", n);
+      if (m != n && lf_blocks[m] != faults_before[m])
+        fail($sformatf("port %0d: %0d Local Fault blocks %s", m, lf_blocks[m] - faults_before[m], when));
+      if (low_run[m] > marker_gap[m])
+        fail($sformatf("port %0d: cli_valid low for %0d cycles %s", m, low_run[m], when));
+      port_check(m, STATUS, 32'h1, 32'h7, when);
+      port_check(m, EVENTS, ECC_FLAGS, (m == n) ? 32'h1B : 32'h1F, when);
+      port_check(m, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, when);
+      port_check(m, CNT_FLOW, 32'h0, (m == n) ? 32'hFFFF : 32'hFFFF_FFFF, when);
+      port_check(m, ECC_COUNT, ECC_MARKED, 32'hFFFF_FFFF, when);
+    end
+    port_read(n, CNT_FLOW, value);
+    if (value[31:16] != 0)
+      note($sformatf("port %0d: %0d underruns in its round of resets", n, value[31:16]));
+    port_write(n, EVENTS, 32'h4);
+    port_write(n, CNT_FLOW, 32'h0);
+    reg_check(REG_IRQ_PORTS, 32'(irq_ports_expected), 32'hFF, $sformatf("(IRQ_PORTS after the resets of port %0d)", n));
+    check_irq(|irq_ports_expected, $sformatf("after the resets of port %0d", n));
   endtask
 
   // Two codewords of a word, chosen so that the ports between them use every codeword
