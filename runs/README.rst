@@ -21,6 +21,8 @@ CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a    
 `signoff_dmp_top`_        dmp_top   sign-off    -13.3   -113     +8.6    159       0     6,592
 `payload_window`_         dmp_top   routed ECO  +1.6    0        +8.5    159       0     6,593
 `payload_window`_         dmp_top   sign-off    +4.1    0        +8.6    159       0     6,593
+`signoff_all`_            dmp_port  sign-off    +49.5   0        +5.6    0         0     7,688
+`signoff_all`_            dmp_top   sign-off    +4.1    0        +8.6    159       0     6,593
 ========================  ========  ==========  ======  =======  ======  ========  ====  ==========
 
 The first two sign-off rows are the earlier whole runs (partition at
@@ -28,8 +30,9 @@ The first two sign-off rows are the earlier whole runs (partition at
 later runs, at ``8bd5057`` and ``a8ded5e``. The equivalence of each level's
 last netlist with its RTL is recorded in `equivalence`_, and CI proves it
 again on every run. The sign-off runs' figures
-are in ``signoff.csv``, written by the command's ``--record``. The second
-``payload_window`` row is the sign-off command's partial run (``--only
+are in ``signoff.csv``, written by the command's ``--record``. The two
+``signoff_all`` rows are the whole runs of the clean-clone ``make signoff`` at
+``d467e89``, both SIGNOFF PASS. The second ``payload_window`` row is the sign-off command's partial run (``--only
 slack,electrical``) on the rebuilt top at ``b3b96ba``; its drop is in
 `dmp_top_closure_2`_, the hand-off checks in `handoff`_ and the bench's new
 tests in `mutant_tests`_.
@@ -46,3 +49,4 @@ tests in `mutant_tests`_.
 .. _dmp_top_closure_2: dmp_top_closure_2.rst
 .. _handoff: handoff.rst
 .. _mutant_tests: mutant_tests.rst
+.. _signoff_all: signoff_all.rst

@@ -16,7 +16,7 @@ dmp_port,timed_endpoints,44775
 dmp_port,wire_length_um,334661
 dmp_top,bench_blocks_per_client_cycle,8
 dmp_top,bench_blocks_per_core_cycle,1.99
-dmp_top,cell_area_um2,6591.85
+dmp_top,cell_area_um2,6593.48
 dmp_top,core_area_um2,135013
 dmp_top,die_area_um2,137273
 dmp_top,excepted_endpoints,20836
@@ -24,8 +24,8 @@ dmp_top,exceptions,18
 dmp_top,hold_slack_ns,0.008566
 dmp_top,max_delays_ns,2.67797
 dmp_top,period_ns,0.67797
-dmp_top,power_mw,499.941
-dmp_top,setup_slack_ns,-0.013292
+dmp_top,power_mw,499.861
+dmp_top,setup_slack_ns,0.004098
 dmp_top,synth_cells,19411
 dmp_top,timed_endpoints,57022
 dmp_top,wire_length_um,917852
