@@ -13,7 +13,9 @@ only the bench, the scripts that run the steps and the records, and
 ``make signoff`` ran from the start there: every flow stage was up to date
 by content, and the sign-off runs and own checks read ``d467e89``. The bench
 commit ``2eb581f`` (each port reset alone) came after this run and is not in
-it.
+it; with it, the sign-off command's bench and coverage checks pass at both
+levels (``--only bench,coverage`` at ``80fb5c7``: 13 of 13 and 20 of 20 bench
+items, 3 of 3 coverage items each).
 
 Verdicts
 --------
