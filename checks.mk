@@ -1,7 +1,7 @@
 # Checks of the project's own and the continuous-integration sequence
 
-.PHONY: ci ci-flow check-routed check-shift-capture model-test unit-test check-cells check-xprop check-xprop-netlist check-flat-timing \
-  signoff-lock signoff-function signoff-early signoff signoff-run-port signoff-run-top sram-power-view check-drop-sum ir-split
+.PHONY: ci ci-flow check-routed check-shift-capture model-test unit-test check-cells check-cfg-phase check-cdc check-underrun check-four-state-bench check-xprop check-xprop-netlist check-flat-timing \
+  signoff-lock signoff-function signoff-early signoff release signoff-run-port signoff-run-top sram-power-view check-drop-sum ir-split
 
 SIGNOFF := signoff
 
@@ -88,22 +88,53 @@ check-drop-sum:
 	  --partition $(BUILD)/signoff/dmp_port/report.json
 
 # whole sign-off runs, recorded in runs/signoff.csv; the top's reads the partition's
+# (SIGNOFF_FLAGS=--release applies the release bars, which compare the figures
+# with the record instead of writing it)
 SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?= --record
 signoff-run-port: $(SRAM_POWER_VIEW)
-	$(SIGNOFF) run signoff/dmp_port.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/dmp_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-run-top: $(SRAM_POWER_VIEW)
-	$(SIGNOFF) run signoff/dmp_top.toml -j $(SIGNOFF_CORES) --record
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # both levels from the sources to GDS, both sign-off runs and every own check on
 # the final layouts, with one line per level and per check at the end
 signoff:
 	python3 scripts/signoff_all.py --log-dir $(BUILD)/signoff_all
 
+# the same with the release bars in both sign-off runs
+release:
+	python3 scripts/signoff_all.py --log-dir $(BUILD)/release --release
+
 # four-state reset check of the control outputs, with every clock running and with
 # tx_clk_3 stopped (XPROP_ARGS=+skip_reset shows it failing)
 XPROP_RTL = $(call rtl_files,dmp_top) tests/unit/kit_cell_models.sv tb/macros/fakeregfile_64x64.sv \
   tests/xprop/xprop_tb.sv
+
+# rate-buffer crossings with synchronizer bits that resolve a cycle late, and the
+# faults that the crossing checks catch
+check-cdc:
+	tests/cdc/run.sh
+	tests/cdc/faults.sh
+
+# Local Fault and underrun events only where the read side had no word to read,
+# with the starts that showed a port's restart missing words
+check-underrun:
+	UNDERRUN_THREADS=4 tests/underrun/run.sh
+
+# every run of the top-level testbench with registers starting at X
+FOUR_STATE_BENCH_FILES = $(call rtl_files,dmp_top) tests/unit/kit_cell_models.sv tb/macros/fakeregfile_64x64.sv \
+  tb/dmp_model_pkg.sv tb/dmp_tb.sv
+
+check-four-state-bench:
+	FOUR_STATE_BENCH_SIM="$(FOUR_STATE_BENCH_SIM)" python3 scripts/four_state_bench.py \
+	  --log-dir $(BUILD)/four_state_bench $(FOUR_STATE_BENCH_FILES)
+
+# cfg_clk divider and cfg_phase across rst_n offsets, with the faults that each
+# check catches
+check-cfg-phase:
+	CFG_PHASE_SIM="$(CFG_PHASE_SIM)" tests/cfg_phase/run.sh
 
 check-xprop:
 	$(XPROP_SIM) $(XPROP_RTL) $(XPROP_ARGS)

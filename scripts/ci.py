@@ -19,6 +19,10 @@ SOURCE_STEPS = [
     ("reference model", "model-test", None),
     ("sign-off function checks and mutants", "signoff-function", None),
     ("four-state reset check", "check-xprop", "check_xprop"),
+    ("cfg_clk divider and phase across reset offsets", "check-cfg-phase", None),
+    ("testbench runs in four states", "check-four-state-bench", "check_four_state_bench"),
+    ("rate-buffer crossings with late synchronizer bits", "check-cdc", None),
+    ("Local Fault only on an empty buffer", "check-underrun", "check_underrun"),
 ]
 LAYOUT_STEPS = [
     ("flow at full size", "ci-flow", None),
@@ -89,8 +93,9 @@ def main():
         thread.join()
 
     failed = results.count("FAIL")
-    passed = len(results) - failed
-    print(f"{passed} passed, {failed} failed")
+    known_count = results.count("KNOWN")
+    passed = len(results) - failed - known_count
+    print(f"{passed} passed, {known_count} known (listed in signoff/pending), {failed} failed")
     return 0 if failed == 0 else 1
 
 

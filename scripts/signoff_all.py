@@ -6,6 +6,9 @@ partition is signed off before the top, whose run reads the partition's figures;
 then every own check runs on the final layouts. The run ends with one line per
 level and per check. Only SIGNOFF PASS at both levels and a pass of every check
 close the run.
+
+With --release, both sign-off runs apply the release bars, under which an open
+item fails.
 """
 
 import argparse
@@ -38,9 +41,9 @@ CHECK_STEPS = [
 VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)\b")
 
 
-def run(target, log_dir):
-    arguments = target.split()
-    log_path = log_dir / f"{arguments[-1]}.log"
+def run(target, log_dir, extra=()):
+    log_path = log_dir / f"{target.split()[-1]}.log"
+    arguments = target.split() + list(extra)
     start = time.time()
     with open(log_path, "w") as log:
         code = subprocess.run(["make", *arguments], stdout=log, stderr=subprocess.STDOUT).returncode
@@ -50,7 +53,9 @@ def run(target, log_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--log-dir", default="build/signoff_all")
+    parser.add_argument("--release", action="store_true", help="apply the release bars in both sign-off runs")
     args = parser.parse_args()
+    signoff_extra = ["SIGNOFF_FLAGS=--release"] if args.release else []
     log_dir = pathlib.Path(args.log_dir)
     log_dir.mkdir(parents=True, exist_ok=True)
 
@@ -65,7 +70,7 @@ def main():
             return 1
 
     for level, target in SIGNOFF_STEPS:
-        code, minutes, log_path = run(target, log_dir)
+        code, minutes, log_path = run(target, log_dir, signoff_extra)
         verdicts = [VERDICT.match(line) for line in log_path.read_text(errors="replace").splitlines()]
         verdicts = [match.group(1) for match in verdicts if match]
         verdict = verdicts[-1] if verdicts else "NONE"
@@ -86,7 +91,8 @@ def main():
     print("\nsummary")
     for line in lines:
         print(line)
-    print(f"signoff: {len(lines) - failed} of {len(lines)} passed" + ("" if failed else ", both levels signed off"))
+    closed = ", both levels released" if args.release else ", both levels signed off"
+    print(f"signoff: {len(lines) - failed} of {len(lines)} passed" + ("" if failed else closed))
     return 1 if failed else 0
 
 

@@ -1888,9 +1888,10 @@ module dmp_tb;
       fail($sformatf("port %0d: CNT_IDLE 0x%08h %s, it read 0x%08h before", n, value, when, idle_count[n]));
   endtask
 
-  // Port n locked again, and the other ports as they were. The first packet after port n
-  // locks again can run its buffer empty, so its underruns are only reported, and we clear
-  // them for the rounds that follow.
+  // Port n locked again, and the other ports as they were. In the first packet after port n
+  // locks again the read side can send Local Fault while words wait, because a marker gap
+  // stops its reads with a hole in the read pipeline (make check-underrun fails on it), so
+  // its underruns are only reported, and we clear them for the rounds that follow.
   task automatic check_ports(int n);
     string when;
     logic [31:0] value;
@@ -2593,6 +2594,7 @@ module dmp_tb;
   // a packet. A short full-bus burst brings the fill back.
   task automatic underrun_inside_packets(bit [PORTS-1:0] ports);
     logic [31:0] value;
+    int first_packet [PORTS];
 
     for (int n = 0; n < PORTS; n++) begin
       if (!ports[n])
@@ -2609,7 +2611,20 @@ module dmp_tb;
       port_write(n, CNT_IDLE, 32'h0);
       relax(n);
     end
-    @(posedge core_clk);
+
+    // Each port goes on into one long frame, and the payload stops well inside the frame of
+    // the last port to start one. A stop close to a terminate leaves the next start in the
+    // buffer at a fill under FILL_LOW, and the read side then inserts instead of running empty.
+    for (int n = 0; n < PORTS; n++) begin
+      first_packet[n] = traffic[n].packets_started;
+      if (ports[n])
+        traffic[n].fixed_length = STOP_FRAME_BYTES;
+    end
+    for (int n = 0; n < PORTS; n++)
+      while (ports[n] && traffic[n].packets_started == first_packet[n])
+        @(posedge core_clk);
+    repeat (STOP_AFTER_START_CYCLES)
+      @(posedge core_clk);
     for (int n = 0; n < PORTS; n++)
       if (ports[n])
         drive_mode[n] = DRIVE_OFF;
@@ -2838,9 +2853,11 @@ module dmp_tb;
   endtask
 
   localparam int START_ONLY_BYTES = 4;
-  localparam int CUT_PAUSES       = 10;
+  localparam int CUT_PAUSES       = 20;
 
   localparam int PAUSE_CYCLES  = 150;
+  localparam int STOP_FRAME_BYTES        = 9600;
+  localparam int STOP_AFTER_START_CYCLES = 60;
   localparam int UNDERRUN_INSERTIONS = 8;
   localparam int REFILL_CYCLES = 20;
   localparam logic [511:0] FLIP_MASK = {8{64'h1}};
