@@ -37,6 +37,12 @@ TIMER             = $(PNR_TOOL) -threads 2 -no_splash -exit
 XPROP_SIM         = $(SIMULATOR) sim --threads 2 --build-threads 2 --top xprop_tb --seed 1
 XPROP_NETLIST_SIM = $(XPROP_SIM) -nospecify
 
+# the top-level testbench in four states: the run's plusargs and the files follow
+FOUR_STATE_BENCH_SIM = $(SIMULATOR) sim --threads 2 --build-threads 2 --top dmp_tb --timescale 1ns/1ps --seed 1
+
+# the cfg_clk divider and phase bench: the seed and the files follow
+CFG_PHASE_SIM     = $(SIMULATOR) sim --threads 1 --build-threads 1 --top cfg_phase_tb --seed
+
 # equivalence: the netlist of a layout database, synthesis again for its inner
 # stages, a reference from the RTL without the scan outputs, and the check;
 # {names} are filled in by scripts/equivalence.py
