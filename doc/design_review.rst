@@ -215,7 +215,10 @@ testbench. The lock sweep is the reference model's test in
      - serious
      - A flag set by the asynchronously asserted tx reset synchronizer keeps
        the core side in flush and the event receivers from counting until
-       that tx domain has left reset.
+       that tx domain has left reset. The partition's copy of the tx reset
+       passes two registers without a reset, which keep their power-up value
+       while tx_clk is stopped, so false events can still be counted then
+       (``runs/power_up_counts.rst``, open).
      - ``+test=resets`` with ``tx_clk_3`` stopped through the release of
        ``rst_n``
    * - C1
@@ -235,9 +238,19 @@ testbench. The lock sweep is the reference model's test in
        on the other core_clk phase sees its 680 ps budget shifted by a period.
      - serious
      - The block drives ``cfg_phase`` on the west edge for that reason
-       (interface, section Register port). The divider's reset and its phase
-       after reset were not reviewed again here (open).
-     -
+       (interface, section Register port). The divider is cleared at once by
+       ``rst_n`` and released two core_clk edges after the release is taken,
+       so cfg_clk can come back on either core_clk edge. The master must
+       find the phase again after every reset, which the interface document
+       now states. The cut high phase when ``rst_n`` falls reaches only
+       registers that are in reset.
+     - ``make check-cfg-phase``: ``rst_n`` falls and rises at 67 offsets in
+       the core_clk period, 8,979 resets, with the release order, the
+       cfg_clk pulse widths, the ``cfg_phase`` relation and a master that
+       relocks after each reset. Each check is seen failing on a fault
+       (clock-gate divider, ungated ``cfg_phase``, divider released from
+       ``rst_n`` directly, core domain first, a master that locks late or
+       once).
    * - C3
      - VDD and VSS pads 18 um apart with 16 um pads need a bump pitch finer
        than common micro-bumps, and the gain (2.65% to 2.07% on VDD) came
@@ -251,8 +264,17 @@ testbench. The lock sweep is the reference model's test in
      - Leaving a flush could take a partly synchronized Gray pointer if the
        pointer bits and the flush request resolve a cycle apart.
      - moderate
-     - Not worked through in this round (open).
-     -
+     - Not a fault of the RTL. The requester zeroes its Gray register in the
+       edge in which it drops its request, and the acknowledger keeps
+       flushing, with its fill held at 0, for three cycles after it sees the
+       request fall, so a pointer that arrives a cycle after the request is
+       in place two cycles before the fill first uses it.
+     - ``make check-cdc``: every synchronizer bit that changed may resolve a
+       cycle late, with checks bound into every rate buffer that the fill is
+       computed from a pointer the far side held and that a flush exit sees
+       a zero pointer; the directed flush bench reaches the window in 210
+       exits, and an acknowledger that leaves flush as the request falls is
+       caught there (``runs/cdc_jitter.rst``)
    * - C5
      - In shift mode the trees meet at one corner only, so chains that cross
        trees could miss hold at FF.
@@ -297,5 +319,13 @@ testbench. The lock sweep is the reference model's test in
      - An event in the first tx_clk cycle after ``rst_n`` is released could be
        copied rather than counted.
      - minor
-     - Not worked through in this round (open).
-     -
+     - The receiver does copy an event raised in the first tx_clk cycle after
+       its tx reset ends, at some phases. No real event can come that early:
+       the tx side stays in flush until its eleventh cycle, and no event is
+       raised in flush. The same window holds a real fault of release 1.0,
+       which can take the power-up state of a port's tx registers as events
+       when its tx_clk starts after ``rst_n`` (``runs/power_up_counts.rst``,
+       open).
+     - ``make check-cdc`` (directed event bench, every tx cycle 1 to 24 after
+       the reset at 16 phases); ``make check-four-state-bench`` fails on the
+       power-up fault and is listed in ``signoff/pending``

@@ -132,7 +132,9 @@ Register port
 The AXI4-Lite slave runs on the block's own cfg_clk. The master must run on a
 clock derived from the same core_clk at half its rate, and it finds the phase
 from ``cfg_phase``, which toggles on every cfg_clk edge after reset (the
-interface document gives the rule). The ready and valid outputs and ``irq`` are
+interface document gives the rule). cfg_clk can come back on either core_clk
+edge after a reset, so the master must find the phase again after every
+reset. The ready and valid outputs and ``irq`` are
 low from the moment ``rst_n`` falls until the core_clk domain behind the
 register bus has left reset.
 
@@ -292,3 +294,36 @@ times, the top's views agree with flat timing of both netlists within 1.3 ps
 
 The SRAM's only timing view is typical, so every figure that rests on it,
 including the SRAM paths in the SS and FF views, is an estimate.
+
+Known errors of release 1.0
+---------------------------
+
+Two departures of the RTL from the specification were found after the
+release. Neither is fixed in 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Error
+     - Effect
+     - What the chip can do
+   * - A port whose tx_clk starts after ``rst_n`` rises can take its tx
+       registers' power-up state as events (``runs/power_up_counts.rst``)
+     - A few false SEC, DED, underrun or insertion counts on that port,
+       ``irq`` if their enables are set, and in rare cases one or two random
+       words on ``cli<n>_data`` with ``cli<n>_valid`` as the clock starts
+     - Keep every tx_clk running while ``rst_n`` is low, or have software
+       clear the port's EVENTS and counters once its tx_clk runs, before it
+       sets IRQ_EN
+   * - A marker gap that meets a hole in the read pipeline gives Local Fault
+       and an underrun count while the buffer holds words, after a port
+       restarts or at a low fill (``runs/relock_underrun.rst``)
+     - A packet cut by up to three words and closed with an error block, so
+       the client drops it, and one underrun count
+     - Have software disregard one underrun count after a reset of a port;
+       at a low fill a true underrun is near in any case
+
+The measures in the last column follow from the causes in the two records
+and were not run in a testbench.
+

@@ -279,7 +279,16 @@ register with at least one strobe set clears the whole register.
 cfg_clk cycle after. A master on core_clk therefore sees it change every two
 core cycles, right after each rising edge of our cfg_clk, and takes the core
 edge before each change as a cfg_clk edge. The master must see ``cfg_phase``
-toggle before its first access.
+toggle before its first access after every reset, because cfg_clk can start
+again on either core_clk edge, depending on where ``rst_n`` rises against
+core_clk. The fall of ``cfg_phase`` when ``rst_n`` falls is asynchronous and
+does not mark a cfg_clk edge. The first toggle comes ten core_clk cycles after
+the first core_clk edge that takes the release, two cycles before any ready
+output can rise.
+
+When ``rst_n`` falls while cfg_clk is high, the divider is cleared at once
+and the high phase of cfg_clk ends early. No register is clocked on the
+falling edge of cfg_clk, and every cfg_clk register is in reset by then.
 
 While the cfg_clk domain is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are forced

@@ -417,11 +417,13 @@ of the window it sets the credit for the next one to that lowest fill less
 lowest fill is at or below ``FILL_HIGH``. During a window an idle block (type
 0x1E, all characters Idle), or an ordered set identical to the block before it
 in the received stream, is deleted while credit remains, and each deletion
-uses one block of it. Credit left at the end of a window is lost. The first
-window starts when the core side leaves reset or flush, with no credit. A run
-of identical ordered sets keeps its first one. For example, a window whose
-lowest fill was 13 with ``FILL_HIGH`` at 10 allows 24 deletions in the next
-window.
+uses one block of it. An idle block that directly follows a start or data
+block ends a frame that was cut short upstream, and is never deleted, so that
+the client sees where that frame ended. Credit left at the end of a window is
+lost. The first window starts when the core side leaves reset or flush, with
+no credit. A run of identical ordered sets keeps its first one. For example, a
+window whose lowest fill was 13 with ``FILL_HIGH`` at 10 allows 24 deletions
+in the next window.
 
 Deletion thus removes only the excess that stood in the buffer for a whole
 window. A passing input burst raises the fill for less than a window, so the
@@ -590,14 +592,16 @@ inside the burst stops 4 reads, which makes 50.6.
      - 64.6
      - -2.7 / -6.7
 
-The buffer holds a 100-cycle burst from either floor with more than three
-words to spare. A marker gap inside the burst takes four of them, so a burst
-that meets a gap is held up to 98 cycles, and a longer one ends in an overflow
-episode. We accept this, because one threshold lower would take the word that
-covers the payload's lag. Thresholds of 8 and 16 would not do. With 8 the
-testbench's burst has under one word to spare even without a gap, and with 16
-a burst that arrives while deletion holds the floor reaches the stop level
-without any gap.
+The table leaves out two terms that the testbench's burst run measured. The
+lowest ``wr_fill`` of a window is held at ``FILL_HIGH``, but its usual value
+lies one to two words above, and the stop rule also counts about two words
+that are decided and not yet written. With them a 100-cycle burst from
+``FILL_HIGH`` reaches the stop level with no word to spare, and one that meets
+a marker gap ends in an overflow episode. A threshold one word lower would
+take the word that covers the payload's lag, and thresholds of 8 and 16 would
+do worse (with 16 a burst that arrives while deletion holds the floor reaches
+the stop level without any gap). Whether to win the margin back, with the
+buffer's two spare words or a shorter burst allowance, is open.
 
 The window of 256 core cycles is longer than a burst and its return (100 plus
 88 cycles) and the write side's view delay (6 cycles). Every window that
@@ -1059,9 +1063,11 @@ high outside the gaps, while ``rd_lock`` is 0, while ``rd_flush`` is 1 and
 while its buffer is empty inside a packet, as ITU-T G.709 asks of an Ethernet
 demapper. The read pipeline stops while Local Fault is sent, so words left in
 the buffer wait. When the fault ends, a packet that it cut is closed with an
-error block, and the read side inserts between packets until the fill reaches
-``FILL_LOW``. The write side starts again after lock with a start, idle or
-ordered-set block.
+error block in place of the first block after the fault, if that block is a
+data or terminate block. If it is a start, idle or ordered set, the packet was
+already cut short before the buffer and no error block is sent. The read side
+then inserts between packets until the fill reaches ``FILL_LOW``. The write
+side starts again after lock with a start, idle or ordered-set block.
 
 Underrun
 --------
@@ -1070,8 +1076,9 @@ When the buffer is empty inside a packet (after a start, before its
 terminate) while ``rd_lock`` is 1 and the port is not in a flush, the read
 side sends Local Fault ordered sets in place of the missing words and raises
 ``ev_underrun`` once for the episode. When data resumes the packet is closed
-with an error block, so the client discards it. A lock loss that empties the
-buffer before ``rd_lock`` falls can count one underrun.
+with an error block, so the client discards it. As for Local Fault, a stream
+that resumes with a start, idle or ordered set gets no error block. A lock
+loss that empties the buffer before ``rd_lock`` falls can count one underrun.
 
 Double error
 ------------

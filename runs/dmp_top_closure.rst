@@ -1,5 +1,5 @@
 dmp_top: shift-mode payload, test-control slew, supply mesh and SLVT swaps
-=========================================================================
+==========================================================================
 
 These runs took both levels from the state of ``dmp_top_clock`` (layout of
 ``b8b5801``) to the state of commit ``a8ded5e``, which the whole sign-off runs in

@@ -1,0 +1,95 @@
+Rate-buffer crossings with late synchronizer bits
+=================================================
+
+In silicon the bits of a synchronized bus do not all arrive in the same
+cycle, while our RTL synchronizer moves them together. ``make check-cdc``
+(``tests/cdc/``) swaps in a model of ``dmp_sync`` in which each bit that
+changed less than 670 ps before the edge may resolve one cycle late, drawn at
+random per bit and per change, and binds checks into every ``dmp_rbuf``: the
+pointer each side computes its fill from is one the far side held, a flush
+exit sees a zero pointer, no word is read that was not written and none is
+overwritten unread, and every event raised is counted once. Review rows C4
+and C10 asked about the flush exit and about an event in the first tx_clk
+cycle after a reset. The figures below are from the runs that wrote these
+checks, with the RTL frozen at ``e0cc4ab`` (2 threads).
+
+Results
+-------
+
+The testbench's resets, workload, ppm, overflow, ecc, lock and markers runs
+and the two directed benches passed for jitter seeds 1 to 5, 45 of 45 runs in
+840 s with the build.
+
+==========================================  ===============  ===========  =========================
+Run                                         Fills checked    Words read   Flush exits (zero late)
+==========================================  ===============  ===========  =========================
+resets, seeds 1 to 5                        2,063,821        634,553      170 (0)
+workload, ppm, overflow, ecc, lock,         302,240 to       83,177 to    3 each (0)
+markers, each over seeds 1 to 5             774,130          251,632
+flush bench (resets of 1 to 16 cycles)      163,264          48,282       1,230 (210)
+==========================================  ===============  ===========  =========================
+
+The top-level bench never makes the zero pointer arrive after the falling
+request; the flush bench does, 210 times, each by one cycle, and the fill
+was right every time.
+
+Faults, each in a copy of the RTL (``tests/cdc/faults.sh``):
+
+===========================================  ==========================================
+Fault                                        Result
+===========================================  ==========================================
+acknowledger leaves flush as it sees the     flush bench fails in all five seeds with
+request fall                                 late bits, and passes without them
+acknowledge not held after the request       flush bench passes (one held cycle covers
+                                             a late bit); the top bench's resets run
+                                             fails with an idle inside a packet
+receivers copy for 40 cycles after a tx      event bench fails: events not counted
+reset
+no hold of the receivers                     resets with a random start fails: 9 SEC
+                                             events counted, none raised
+===========================================  ==========================================
+
+C4 and C10
+----------
+
+C4 is not a fault of the RTL. The request falls only on ``request &&
+far_ack``, and ``far_ack`` is part of the requester's far-flushing term, which
+zeroes its Gray register in the same edge; the acknowledger's ``ack`` stays
+three cycles after it sees the request fall and keeps its fill at 0. A
+pointer bit that resolves a cycle late is therefore in place two cycles
+before the fill uses it.
+
+C10 is real only in ``dmp_rbuf`` alone: with the core side running, an event
+in the first tx cycle after the reset is copied, not counted, at 3 to 6 of 16
+phases, and every event from the second cycle on is counted. In the port no
+event comes that early. Insertion and underrun events need the read side out
+of flush, and SEC and DED come only from words read, while the tx side stays
+in flush until its eleventh cycle. The earliest event after a tx reset in the
+top bench came 12 tx cycles after it.
+
+The same window holds a real fault, found here and recorded in
+``runs/power_up_counts.rst``: a port whose tx_clk starts after ``rst_n``
+can take its tx registers' power-up state as events.
+
+What this does not cover
+------------------------
+
+- Only bits that changed within one core period of the edge resolve late. A
+  late bit of the older of two pointer steps within one tx cycle would show a
+  pointer two steps old, which the crossings' maximum delay of one core period
+  rules out; with every changed bit eligible the workload run fails that way.
+- The burst run is left out of the default set. Without any late bit, port 2's
+  burst peaks at 57 words against the stop level's 57.9, where the
+  specification's section Full-bus burst gave more than three words to spare;
+  one late read-pointer bit then makes it an overflow episode. The cause is
+  in the specification's table (``runs/overflow_burst.rst``).
+- With a random start and late bits (Verilator seed 1, jitter seeds 1 and 2)
+  the resets run fails on port 1: an error block is followed by 16 inserted
+  idles inside the codeword that carries an injected double error, while the
+  crossing checks stay quiet. Not analysed (open).
+- The testbench's overflow run failed at bench seed 6 with the RTL as it is
+  (no jitter model), so these runs keep bench seed 1 and vary the jitter
+  seed. That was a fault of the bench, mended since
+  (``runs/overflow_burst.rst``).
+- Why the top bench's resets run fails with the acknowledge not held, while
+  no crossing check fires, was not found.

@@ -1,0 +1,89 @@
+Overflow run seeds and the full-bus burst's margin
+==================================================
+
+Two points that the crossing runs left open (``runs/cdc_jitter.rst``): the
+testbench's overflow run failed at bench seed 6 with the RTL as it is, and
+the burst run took port 2 to within a word of the overflow stop level, where
+the specification's section Full-bus burst counts on more than three. Both
+were traced with the bench in ``tests/relock/`` and the scripts in
+``tests/fill_trace/``, on the RTL of release 1.0.
+
+Overflow run: a fault of the bench
+----------------------------------
+
+The run's first phase stops the payload of every port on the same cycle and
+expects each to run its buffer empty inside a packet, count one underrun and
+send Local Fault. With 1518-byte frames the stop can fall a few words after a
+terminate. The next packet's start then waits in the buffer at a fill under
+``FILL_LOW``, the read side inserts idles between the packets as the
+specification asks, and no underrun is due. Port 1 at seed 6 (payload stopped
+at core cycle 4447)::
+
+  TX 4473: rd_fill 3 seen 4 low 5 | rd_en 1 rd_ptr 108 | inpkt 1 take 1 ins 0 | inside 00111111   terminate at block 6
+  TX 4475: rd_fill 2 seen 3 low 5 | rd_en 0 rd_ptr 108 | split 1 inpkt 0 ins 1 | inside 11111110   idle, then the next start
+  CORE 4540: bytes 0 | wr_ptr 110 wr_fill 2                                                       two words held through the pause
+
+Over seeds 1 to 20, 11 of 120 port runs (six ports a run) failed this way (seeds 6, 7, 8, 10,
+11, 12, 13, 19 and 20), each with the read side inserting 74 to 78 words and
+no underrun, and seeds 21 to 60 gave 13 more. Every port that passed sent
+Local Fault 42 to 44 cycles after the stop, inside a packet.
+
+Since ``96007fa`` the run switches every port to one 9,600-byte frame, waits
+until each has started it and 60 cycles more, and then stops the payload.
+With that, seeds 6, 7, 8, 10, 11 and 12 pass, seeds 1 to 60 no longer show
+this failure, and all nine runs pass at the default seed.
+
+The run's cut-frame phase needs a pause to end the last written word on a
+start block, which comes about 42% of the time, so ten misses in a row ("no
+underrun in 10 pauses") came at seeds 17, 28 and 58 with the change and at
+seed 47 without it. Since ``cd9eb67`` the phase gets up to 20 pauses and
+stops at the first underrun of every port; overflow seeds 1 to 60 and all
+nine runs pass. The same phase also shows the known error of
+``runs/relock_underrun.rst`` (Local Fault held by a marker gap while words
+wait), which the bench allows there.
+
+Burst run: the specification's table is short
+---------------------------------------------
+
+At seed 1, port 2's burst (core cycles 2077 to 2176) took the write side's
+stop figure, the content plus what is decided and not yet written plus the
+reads not yet seen, to 62 at core cycle 2185, which is the stop level itself.
+No word was dropped only because none was ready then. Against the table's
+row for a burst from ``FILL_HIGH``:
+
+================================================  ======  ========  =====
+Term                                              Table   Measured  Extra
+================================================  ======  ========  =====
+Content when the burst starts                     8.0     9.2       +1.2
+Stop figure less content at the start             3.1     4.7       +1.6
+Gain over the burst                               46.6    48.1      +1.5
+Reads lost to a marker gap, insertion, pipeline   0       0         0
+Stop figure at the peak                           57.7    62        +4.3
+================================================  ======  ========  =====
+
+- The deletion credit holds the lowest ``wr_fill`` of a window at
+  ``FILL_HIGH``, and word quantization and the payload's jitter keep its
+  usual value one to two words above that. A burst can start at any time, so
+  the table's floor needs that swing as a term, as the Low threshold table
+  has one.
+- The stop rule counts the words already decided and not yet in ``wr_ptr``
+  (2.1 here), which the table's 3.1 leaves out. The specification's section
+  Delays gives three cycles from the write decision to ``wr_ptr``, where
+  ``dmp_wr_pack`` has a lag of four (``WRITE_LAG``).
+- Of the gain, 0.47 words are the bench's: the payload drive cycle before the
+  burst met its 64-byte clamp, and the payload ended 3,021 bytes ahead of its
+  mean line, against the specification's 2,997. About half a word is the
+  packer's leftover and the rest rounding.
+
+The other seven ports agree: stop figure 13.1 to 13.9 before the burst on the
+ports held by deletion (table 11.1) and 11.6 to 11.8 on those held by
+insertion (table 10.6), with peaks of 58 to 61. So about 2.8 of the 4.3 words
+are the table's, up to 0.5 the bench's, and the RTL behaves as specified
+apart from the lag that the Delays section states as three cycles. A
+100-cycle burst from either floor has no word to spare, and one that meets a
+marker gap ends in an overflow episode.
+
+Neither the specification's table nor the design was changed. Getting the
+margin back is a decision for the design (the two spare words of the buffer,
+or a shorter burst allowance); the table should be rebuilt in terms of the
+stop figure. Only seed 1 of the burst run was traced.
