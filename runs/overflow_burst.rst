@@ -28,19 +28,51 @@ Over seeds 1 to 20, 11 of 120 port runs (six ports a run) failed this way (seeds
 no underrun, and seeds 21 to 60 gave 13 more. Every port that passed sent
 Local Fault 42 to 44 cycles after the stop, inside a packet.
 
-Since ``96007fa`` the run switches every port to one 9,600-byte frame, waits
+The run now switches every port to one 9,600-byte frame, waits
 until each has started it and 60 cycles more, and then stops the payload.
 With that, seeds 6, 7, 8, 10, 11 and 12 pass, seeds 1 to 60 no longer show
 this failure, and all nine runs pass at the default seed.
 
-The run's cut-frame phase needs a pause to end the last written word on a
-start block, which comes about 42% of the time, so ten misses in a row ("no
-underrun in 10 pauses") came at seeds 17, 28 and 58 with the change and at
-seed 47 without it. Since ``cd9eb67`` the phase gets up to 20 pauses and
-stops at the first underrun of every port; overflow seeds 1 to 60 and all
-nine runs pass. The same phase also shows the known error of
-``runs/relock_underrun.rst`` (Local Fault held by a marker gap while words
-wait), which the bench allows there.
+Cut-frame phase: built to have its underrun
+-------------------------------------------
+
+The run's cut-frame phase needs a pause to end the last word written before
+the stop on a start block. It used to draw one or two idles behind each start
+and count on chance: misses came in ten pauses at seeds 17, 28 and 58, and
+with up to 20 pauses ``make check-cdc`` still failed at late-bit seed 4,
+where port 1 had no underrun in 20 pauses and port 7 first at pause 12. A
+trace of that port (the bench of ``tests/fill_trace/`` with the late-bit
+synchronizer and a probe of the block kinds at the write packer) showed the
+last written word ending on an idle at all 20 stops, while 40% of all
+transcoded groups begin with a start. The write side ends its words at a
+fixed place in the block stream between deletions, and the phase ran at
+``FILL_HIGH`` 10, where deletions of the second idle behind a start can move
+that place between pauses. With ``FILL_HIGH`` at 63 and the same traffic port
+1 had its underrun at pause 7, so the deletions are not the whole cause; why
+the stops kept missing the starts was not followed further.
+
+The phase now puts exactly one idle behind each start, at ``FILL_HIGH`` 63,
+so nothing is deleted and the starts stand on every other block of the
+written stream: either every word ends on a start or none does. A pause
+without an underrun puts one idle more behind the next frame, 100 cycles
+before the next stop, which moves the starts by one block, so every port
+has its underrun at the first or the second pause; the phase allows four.
+Over overflow runs at bench seeds 1 to 60 (plain synchronizer) and late-bit
+seeds 1 to 30 (bench seed 1), every port had its underrun at pause 1 or 2.
+With the extra idle taken out of a copy of the bench, ports 4, 5 and 7 at
+bench seed 1 fail with "no underrun in 4 pauses", as the construction says.
+
+The late-bit seeds 7, 14, 24, 25 and 26 fail earlier in the same run, before
+this phase, on port 5: "the client stream differs from the stimulus" at core
+cycle 1251 (seeds 7 and 25) and "11 to 15 overflows and 1 underruns, at least
+one overflow and no underrun expected" at core cycle 3197 (seeds 14, 24 and
+26). The original bench fails the same way at seeds 7 and 14. ``make
+check-cdc`` runs late-bit seeds 1 to 5 and does not reach them; they are not
+analysed (open).
+
+The same phase also shows the known error of ``runs/relock_underrun.rst``
+(Local Fault held by a marker gap while words wait), which the bench allows
+there.
 
 Burst run: the specification's table is short
 ---------------------------------------------

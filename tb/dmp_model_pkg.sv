@@ -381,6 +381,11 @@ package dmp_model_pkg;
     int abort_percent  = 0;
     int cut_percent    = 0;
 
+    // Idles behind a frame cut short: 0 draws one or two, else that many. cut_shift adds that
+    // many idles once, behind the next frame cut short.
+    int cut_idles      = 0;
+    int cut_shift      = 0;
+
     // D1 to D3 of the ordered sets in the gaps, Remote Fault unless a test sets it
     logic [23:0] os_data = 24'h02_00_00;
 
@@ -432,6 +437,10 @@ package dmp_model_pkg;
       // idles follow, so the first of them is all that separates it from the next start.
       if (cut_percent > 0 && random.chance(cut_percent)) begin
         gap_blocks = random.range(1, 2);
+        if (cut_idles > 0)
+          gap_blocks = cut_idles;
+        gap_blocks += cut_shift;
+        cut_shift = 0;
         for (int i = 0; i < gap_blocks; i++)
           queue.push_back(make_idle());
         return;

@@ -2777,14 +2777,22 @@ module dmp_tb;
 
   localparam int ABORT_BURST_CYCLES = 60;
 
-  // Frames of a start block alone, cut short with one or two idles behind each, so a buffer
-  // that runs empty inside a frame resumes with an idle. No data resumes after such an
-  // underrun, and no error block may follow its Local Fault. FILL_LOW is 0, because insertion
-  // would otherwise stop the read side at the first gap and the buffer would never run empty
-  // inside a frame. The payload pauses until every port has had an underrun.
+  // Frames of a start block alone, each cut short by one idle, so a buffer that runs empty
+  // inside a frame resumes with an idle. No data resumes after such an underrun, and no error
+  // block may follow its Local Fault. FILL_LOW is 0, because insertion would otherwise stop
+  // the read side at the first gap and the buffer would never run empty inside a frame.
+  //
+  // The buffer runs empty inside a frame only where the last word written before the payload
+  // stops ends on a start block. Between deletions the write side ends its words at a fixed
+  // place in the block stream, and with one idle behind every start the starts stand on every
+  // other block, so either every word ends on a start or none does. FILL_HIGH is 63 here, so
+  // that nothing is deleted, and a pause without an underrun puts one idle more behind the
+  // next frame, which moves the starts by one block. Every port thus has its underrun at the
+  // first or the second pause; the pauses after those are margin.
   task automatic underrun_at_cut_frames(bit [PORTS-1:0] ports);
     logic [31:0] value;
     bit [PORTS-1:0] waiting;
+    bit shifted;
 
     for (int n = 0; n < PORTS; n++) begin
       if (!ports[n])
@@ -2793,7 +2801,8 @@ module dmp_tb;
       cut_frames[n] = 1;
       traffic[n].cut_percent = 100;
       traffic[n].fixed_length = START_ONLY_BYTES;
-      port_write(n, THRESH, {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'd0});
+      traffic[n].cut_idles = 1;
+      port_write(n, THRESH, {17'h0, 7'(CUT_FILL_HIGH), 1'b0, 7'd0});
     end
     core_wait(600);
     for (int n = 0; n < PORTS; n++) begin
@@ -2823,6 +2832,7 @@ module dmp_tb;
         drive_credit[n] = 0.0;
       end
       core_wait(300);
+      shifted = 0;
       for (int n = 0; n < PORTS; n++) begin
         if (!waiting[n])
           continue;
@@ -2830,8 +2840,14 @@ module dmp_tb;
         if (value[31:16] != 0) begin
           note($sformatf("port %0d: first underrun in a cut frame at pause %0d", n, pause));
           waiting[n] = 0;
+        end else begin
+          traffic[n].cut_shift = 1;
+          shifted = 1;
         end
       end
+      // the idle more reaches the buffer well before the next stop
+      if (shifted)
+        core_wait(SHIFT_CYCLES);
     end
 
     for (int n = 0; n < PORTS; n++) begin
@@ -2843,6 +2859,8 @@ module dmp_tb;
         fail($sformatf("port %0d: %0d error blocks at the client, though no data resumed after any underrun", n, error_blocks[n]));
       traffic[n].cut_percent = 0;
       traffic[n].fixed_length = 0;
+      traffic[n].cut_idles = 0;
+      traffic[n].cut_shift = 0;
       port_write(n, THRESH, THRESH_RESET);
     end
     core_wait(600);
@@ -2853,7 +2871,9 @@ module dmp_tb;
   endtask
 
   localparam int START_ONLY_BYTES = 4;
-  localparam int CUT_PAUSES       = 20;
+  localparam int CUT_PAUSES       = 4;
+  localparam int CUT_FILL_HIGH    = 63;
+  localparam int SHIFT_CYCLES     = 100;
 
   localparam int PAUSE_CYCLES  = 150;
   localparam int STOP_FRAME_BYTES        = 9600;
