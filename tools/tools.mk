@@ -40,6 +40,9 @@ XPROP_NETLIST_SIM = $(XPROP_SIM) -nospecify
 # the top-level testbench in four states: the run's plusargs and the files follow
 FOUR_STATE_BENCH_SIM = $(SIMULATOR) sim --threads 2 --build-threads 2 --top dmp_tb --timescale 1ns/1ps --seed 1
 
+# the write side's unit bench: the seed and the files follow
+WRITE_SIDE_SIM    = $(SIMULATOR) sim --threads 1 --build-threads 2 --top pack_tb --timescale 1ps/1ps --seed
+
 # the cfg_clk divider and phase bench: the seed and the files follow
 CFG_PHASE_SIM     = $(SIMULATOR) sim --threads 1 --build-threads 1 --top cfg_phase_tb --seed
 
