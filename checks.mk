@@ -1,6 +1,6 @@
 # Checks of the project's own and the continuous-integration sequence
 
-.PHONY: ci ci-flow check-routed check-shift-capture model-test unit-test check-cells check-cfg-phase check-cdc check-underrun check-four-state-bench check-xprop check-xprop-netlist check-flat-timing \
+.PHONY: ci ci-flow check-routed check-shift-capture model-test unit-test check-cells check-cfg-phase check-cdc check-underrun check-write-side check-four-state-bench check-xprop check-xprop-netlist check-flat-timing \
   signoff-lock signoff-function signoff-early signoff release signoff-run-port signoff-run-top sram-power-view check-drop-sum ir-split
 
 SIGNOFF := signoff
@@ -122,6 +122,29 @@ check-cdc:
 # with the starts that showed a port's restart missing words
 check-underrun:
 	UNDERRUN_THREADS=4 tests/underrun/run.sh
+
+# unit bench of the write side at ten seeds, with an error block behind every overflow drop
+WRITE_SIDE_FILES = rtl/dmp_pkg.sv rtl/dmp_block_kind.sv rtl/dmp_icg.sv rtl/dmp_wr_pack.sv rtl/dmp_ecc_enc.sv \
+  rtl/dmp_ecc_check.sv tests/unit/kit_cell_models.sv tests/unit/port_bench_pkg.sv tests/unit/pack_tb.sv
+WRITE_SIDE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+
+check-write-side:
+	@mkdir -p $(BUILD)/write_side
+	@failed=0; \
+	for seed in $(WRITE_SIDE_SEEDS); do \
+	  log=$(BUILD)/write_side/seed$$seed.log; \
+	  $(WRITE_SIDE_SIM) $$seed $(WRITE_SIDE_FILES) +seed=$$seed > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'pack_tb: FAIL' $$log; then \
+	    echo "seed $$seed  pass"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "seed $$seed  FAIL (exit $$status, log $$log)"; \
+	    grep -m 2 'pack_tb: FAIL\|watchdog' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "write side: $$failed of $(words $(WRITE_SIDE_SEEDS)) seeds failed"; \
+	[ $$failed -eq 0 ]
 
 # every run of the top-level testbench with registers starting at X
 FOUR_STATE_BENCH_FILES = $(call rtl_files,dmp_top) tests/unit/kit_cell_models.sv tb/macros/fakeregfile_64x64.sv \

@@ -23,6 +23,7 @@ SOURCE_STEPS = [
     ("testbench runs in four states", "check-four-state-bench", "check_four_state_bench"),
     ("rate-buffer crossings with late synchronizer bits", "check-cdc", None),
     ("Local Fault only on an empty buffer", "check-underrun", "check_underrun"),
+    ("write side's unit bench", "check-write-side", "check_write_side"),
 ]
 LAYOUT_STEPS = [
     ("flow at full size", "ci-flow", None),

@@ -223,9 +223,11 @@ module pack_tb;
   // Written stream checker
   // Each drop (overflow, lost lock, flush) comes with the first cycle whose blocks may
   // resume the stream. The written stream is cut at the first block that does not follow
-  // from the blocks before that cycle, continues with an error block if the cut fell inside
-  // a packet, and then with the first start, idle or ordered set sent from that cycle on.
+  // from the blocks before that cycle, continues with an error block if the drop was an
+  // overflow or the cut fell inside a packet, and then with the first start, idle or ordered
+  // set sent from that cycle on.
   int queue_bounds [$];
+  bit bound_overflow [$];
   bit written_in_packet = 1'b0;
   bit awaiting_resume = 1'b0;
 
@@ -263,8 +265,11 @@ module pack_tb;
     if (!resumes(b))
       fail($sformatf("stream resumed with a %s block", kind(b).name()));
     bound = queue_bounds.pop_front();
-    while (queue_bounds.size() > 0 && queue_bounds[0] <= cycle - 5)
+    void'(bound_overflow.pop_front());
+    while (queue_bounds.size() > 0 && queue_bounds[0] <= cycle - 5) begin
       bound = queue_bounds.pop_front();
+      void'(bound_overflow.pop_front());
+    end
     index = find_from(b, bound);
     if (index < 0) begin
       fail("resumed with a block that was never sent");
@@ -291,9 +296,10 @@ module pack_tb;
     end
 
     if (queue_bounds.size() > 0 && cycle >= queue_bounds[0] + 5) begin
-      if (written_in_packet) begin
+      if (written_in_packet || bound_overflow[0]) begin
         if (kind(b) != ERROR) begin
-          fail("drop inside a packet not closed with an error block");
+          fail(written_in_packet ? "drop inside a packet not closed with an error block"
+                                 : "overflow drop outside a packet not closed with an error block");
           resume(b);
         end else begin
           error_blocks_seen++;
@@ -342,6 +348,7 @@ module pack_tb;
       if (ev_overflow) begin
         overflows++;
         queue_bounds.push_back(cycle - 2);
+        bound_overflow.push_back(1'b1);
       end
       if (ev_idle_deleted)
         deleted_events++;
@@ -381,6 +388,7 @@ module pack_tb;
     end
     xc_locked = 1'b1;
     queue_bounds.push_back(cycle);
+    bound_overflow.push_back(1'b0);
     forget_context();
   endtask
 
@@ -528,6 +536,7 @@ module pack_tb;
       wr_flush = 1'b0;
       written_in_packet = 1'b0;
       queue_bounds.push_back(cycle);
+      bound_overflow.push_back(1'b0);
       forget_context();
     end
     send_cycles(1000);
