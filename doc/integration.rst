@@ -298,8 +298,8 @@ including the SRAM paths in the SS and FF views, is an estimate.
 Known errors of release 1.0
 ---------------------------
 
-Two departures of the RTL from the specification were found after the
-release. Neither is fixed in 1.0.
+The RTL of release 1.0 departs from the specification in three ways, each
+shown by a test that fails on it. None is fixed in 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +323,13 @@ release. Neither is fixed in 1.0.
        the client drops it, and one underrun count
      - Have software disregard one underrun count after a reset of a port;
        at a low fill a true underrun is near in any case
+   * - An overflow drop that starts outside a packet ends without an error
+       block (``runs/overflow_burst.rst``)
+     - Whole packets dropped by an overflow are missing at the client with
+       no error block to mark the place; the overflow count still rises
+     - Keep the payload within the limits of the specification's section
+       Payload at the port, so that no overflow comes, and treat any
+       overflow count as lost packets
 
 The measures in the last column follow from the causes in the two records
 and were not run in a testbench.

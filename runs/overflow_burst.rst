@@ -62,13 +62,59 @@ seeds 1 to 30 (bench seed 1), every port had its underrun at pause 1 or 2.
 With the extra idle taken out of a copy of the bench, ports 4, 5 and 7 at
 bench seed 1 fail with "no underrun in 4 pauses", as the construction says.
 
-The late-bit seeds 7, 14, 24, 25 and 26 fail earlier in the same run, before
-this phase, on port 5: "the client stream differs from the stimulus" at core
-cycle 1251 (seeds 7 and 25) and "11 to 15 overflows and 1 underruns, at least
-one overflow and no underrun expected" at core cycle 3197 (seeds 14, 24 and
-26). The original bench fails the same way at seeds 7 and 14. ``make
-check-cdc`` runs late-bit seeds 1 to 5 and does not reach them; they are not
-analysed (open).
+Overflow run at other late-bit seeds
+------------------------------------
+
+Late-bit seeds 7, 14, 24, 25 and 26 (bench seed 1) fail earlier in the same
+run, before the cut-frame phase, on port 5. ``make check-cdc`` runs late-bit
+seeds 1 to 5 and does not reach them. Both failures were traced with a probe
+of the written words bound into ``dmp_port``, and neither needs late bits:
+those only move the start and end of an overflow episode.
+
+At seeds 7 and 25 the run stops with "the client stream differs from the
+stimulus" at core cycle 1251. The last word written before the overflow ends
+on two ordered sets behind a terminate, the drop then takes a whole packet,
+and the stream resumes with idles and a start and no error block::
+
+  PACK 1129: dropping 0 overflow 1 close 0
+  WR   1130: ptr 61 | data data data data data terminate os os
+  XC   1133: data data data terminate idle idle idle idle      (dropped)
+  WR   1138: ptr 62 | idle idle idle idle idle start data data
+
+The specification (section Overflow) asks for an error block as the first
+block after every drop, and ``dmp_wr_pack`` writes one only when the written
+stream stands inside a packet (``close = count_found && written_in_packet``).
+This is a third error of release 1.0. Plain bench seed 76 shows it on port 1
+without late bits. The write side's unit bench now checks the rule, and
+``make check-write-side`` fails at seeds 5 and 9 of ten ("overflow drop
+outside a packet not closed with an error block"); it is listed in
+``signoff/pending``. A change that keeps an owed error block from the
+overflow until the drop ends passes that bench at seeds 1 to 40 and the
+overflow run at late-bit seeds 7 and 25, in simulation only. The RTL of 1.0
+is not changed.
+
+At seeds 14, 24 and 26 the run fails with "14 overflows and 1 underruns, at
+least one overflow and no underrun expected" at core cycle 3197. An overflow
+at core cycle 1153 opens a drop inside a packet just as the payload pauses,
+and the drop lasts until the next start after the pause, about 100 core
+cycles without a write. The read side meanwhile drains the buffer to the last
+word before the cut, which ends inside the packet, so it sends Local Fault
+and counts an underrun before the drop's error block arrives::
+
+  TX 1265 tx 669: rd_fill 2 seen 2 | rd_en 0 rd_ptr 74 pipe 1111 | inpkt 1
+  TX 1274 tx 674: held 0 hfault 1
+  client tx 675: LF LF LF LF LF LF LF LF       (ev_underrun at core cycle 1276)
+  client tx 676: error idle idle idle idle idle idle idle
+
+That is an underrun as the specification defines it (section Underrun), and
+the bench's "no underrun" is stricter than the specification. A bench that
+allows one underrun per overflow port, only inside a packet that the
+overflow cut, passes late-bit seeds 1 to 30 with the RTL change above; it is
+not applied, because no whole sign-off run has read it (open).
+
+The workload run fails on port 2 at late-bit seeds 11, 15, 26 and 27
+("EVENTS 0x02 after the bursts") with the RTL as it is. That is probably the
+burst margin of the next section, and was not analysed.
 
 The same phase also shows the known error of ``runs/relock_underrun.rst``
 (Local Fault held by a marker gap while words wait), which the bench allows
