@@ -23,6 +23,8 @@ CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a    
 `payload_window`_         dmp_top   sign-off    +4.1    0        +8.6    159       0     6,593
 `signoff_all`_            dmp_port  sign-off    +49.5   0        +5.6    0         0     7,688
 `signoff_all`_            dmp_top   sign-off    +4.1    0        +8.6    159       0     6,593
+`release_1_0`_            dmp_port  release     +49.5   0        +5.6    0         0     7,688
+`release_1_0`_            dmp_top   release     +4.1    0        +8.6    159       0     6,593
 ========================  ========  ==========  ======  =======  ======  ========  ====  ==========
 
 The first two sign-off rows are the earlier whole runs (partition at
@@ -35,7 +37,12 @@ are in ``signoff.csv``, written by the command's ``--record``. The two
 ``d467e89``, both SIGNOFF PASS. The second ``payload_window`` row is the sign-off command's partial run (``--only
 slack,electrical``) on the rebuilt top at ``b3b96ba``; its drop is in
 `dmp_top_closure_2`_, the hand-off checks in `handoff`_ and the bench's new
-tests in `mutant_tests`_.
+tests in `mutant_tests`_. The cfg_clk divider's bench across ``rst_n``
+offsets is in `cfg_phase`_. The two ``release_1_0`` rows are the whole runs
+with the release bars of the clean-clone ``make release`` at ``da4ebe2``, both
+SIGNOFF PASS. The crossing runs with late synchronizer bits are in
+`cdc_jitter`_, and the three errors of release 1.0 in `power_up_counts`_,
+`relock_underrun`_ and `overflow_burst`_.
 
 .. _place_first: place_first.rst
 .. _dmp_port_route: dmp_port_route.rst
@@ -50,3 +57,9 @@ tests in `mutant_tests`_.
 .. _handoff: handoff.rst
 .. _mutant_tests: mutant_tests.rst
 .. _signoff_all: signoff_all.rst
+.. _cfg_phase: cfg_phase.rst
+.. _release_1_0: release_1_0.rst
+.. _cdc_jitter: cdc_jitter.rst
+.. _power_up_counts: power_up_counts.rst
+.. _relock_underrun: relock_underrun.rst
+.. _overflow_burst: overflow_burst.rst
