@@ -84,9 +84,35 @@ What this does not cover
   one late read-pointer bit then makes it an overflow episode. The cause is
   in the specification's table (``runs/overflow_burst.rst``).
 - With a random start and late bits (Verilator seed 1, jitter seeds 1 and 2)
-  the resets run fails on port 1: an error block is followed by 16 inserted
+  the resets run failed on port 1: an error block was followed by 16 inserted
   idles inside the codeword that carries an injected double error, while the
-  crossing checks stay quiet. Not analysed (open).
+  crossing checks stayed quiet. The fault was the bench's. The double error
+  hit the codeword [terminate, idle], and the read side, taking that word at
+  a fill of 4 under ``FILL_LOW`` 5, split it behind the first error block and
+  inserted 16 idles before the second, which the specification allows (an
+  error block ends a packet, and insertion goes at the first boundary between
+  packets). The stream checker popped one stimulus block for each error
+  block and matched idles greedily, so it charged the second error block to
+  the next start::
+
+    received error   | queue: terminate idle idle idle start   (error takes the terminate)
+    received idle x3 | takes the queued idles, one of them the block the second error replaced
+    received error   | queue: start                            (error takes the start)
+    MODEL: mismatch: received start 355540000074155e1, expected data 2cb7d404d0dfa4f76
+
+  The same fault shows without late bits or a random start at bench seed 4,
+  where the write side had deleted the idles behind a terminate and the
+  codeword was [terminate, start]. The checker now counts error blocks and,
+  when the stream goes on, skips up to the next matching block, allowing as
+  many blocks that cannot be deleted as there were error blocks. With it the
+  random-start resets run passes at Verilator seeds 1 to 10 with late-bit
+  seeds 1 to 5, except Verilator seed 4, which fails on the power-up error of
+  ``runs/power_up_counts.rst``; the plain resets run passes at bench seeds 1
+  to 19 and the ecc run at bench seeds 1 to 18. A copy of ``dmp_ecc_dec``
+  that puts an idle in place of the second error block still fails the
+  changed checker. A double error whose second block passes unchanged is
+  still missed by the resets run; only the ecc run's replacement count
+  catches it.
 - The testbench's overflow run failed at bench seed 6 with the RTL as it is
   (no jitter model), so these runs keep bench seed 1 and vary the jitter
   seed. That was a fault of the bench, mended since

@@ -504,6 +504,7 @@ package dmp_model_pkg;
     local bit fault_allowed;
     local bit cut_allowed;
     local bit replace_allowed;
+    local int replace_pending;
 
     // Blocks before the first start are lost in the hunt, so we begin out of step
     function new(string name = "stream");
@@ -603,6 +604,18 @@ package dmp_model_pkg;
       resync = 1;
       resync_after_error = after_error;
       in_packet = 0;
+      replace_pending = 0;
+    endfunction
+
+    // Blocks ahead of index that the stream may leave out: idles and repeated ordered sets
+    local function int kept_before(int index);
+      int count;
+      count = 0;
+      for (int i = 0; i < index; i++)
+        if (!(block_kind(queue[i]) == KIND_IDLE
+              || (block_kind(queue[i]) == KIND_OS && queue[i] == ((i == 0) ? previous_sent : queue[i - 1]))))
+          count++;
+      return count;
     endfunction
 
     function void received(block66_t b);
@@ -650,6 +663,23 @@ package dmp_model_pkg;
         return;
       end
 
+      // The error blocks since the last stream block stand for as many blocks of the stimulus.
+      // The read side may insert idles right behind the first of them (an error block ends a
+      // packet), and idles taken from the queue on the way may have been among the blocks they
+      // replaced, so they are matched when the stream goes on: the blocks skipped up to this one
+      // may hold no more blocks that cannot be deleted than there were error blocks.
+      if (replace_pending > 0 && kind != KIND_ERROR) begin
+        int index;
+        index = find(b);
+        if (index >= 0 && kept_before(index) <= replace_pending) begin
+          drop_deleted(index);
+          take(pop_head());
+          replace_pending = 0;
+          return;
+        end
+        replace_pending = 0;
+      end
+
       if (queue.size() > 0 && queue[0] == b) begin
         take(pop_head());
         return;
@@ -664,7 +694,7 @@ package dmp_model_pkg;
       // The read side takes an error block as the end of a packet, so idles may follow it
       if (kind == KIND_ERROR && replace_allowed && queue.size() > 0) begin
         replaced++;
-        void'(pop_head());
+        replace_pending++;
         in_packet = 0;
         return;
       end
