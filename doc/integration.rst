@@ -116,8 +116,9 @@ Pin             Sinks                   Count        SS (ps)        TT (ps)     
 
 core_clk reaches its latest register at 605.5 ps at SS, within its 640 ps.
 The SRAM write ports are clocked early on purpose, to give the partitions'
-write data its hold at FF. The tx figures span all eight ports, which differ by
-less than 9 ps.
+write data its hold at FF, and the partitions' SRAM-port budgets are derived
+from their designed lead (specification, section Clock structure). The tx
+figures span all eight ports, which differ by less than 9 ps.
 
 The port budgets count from the mean arrival at the top's own registers, which
 is what the chip's tree should balance against. For core_clk it is 585.6,

@@ -765,14 +765,19 @@ divider, the test muxes) therefore shift between corners.
 The SRAM write ports form a group of clock pins with a designed lead over the
 registers that feed them. They hang on the trunk's taps two buffers above the
 partitions' clock pins, so they lead the partitions' registers by about the
-partition's own tree and those two buffers. The lead is 135 ps at FF with a
-tolerance of 35 ps over the 72 SRAMs, counted from the mean clock arrival at
-the registers that drive each SRAM's write address, data and enable. It covers
-the SRAM's 50 ps hold requirement with setup slack that the write path can
-afford. At SS the lead grows with the cells of the partition's tree, and the
-write path's setup at SS, which sign-off times, bounds it there. The skew across levels (120 ps) is held over the registers of both
-levels at SS and FF, and the group's lead on its own at FF. The read ports are
-placed early on their tx_clk tree in the same way.
+partition's own tree and those two buffers. The lead is counted from the mean
+clock arrival at the registers that drive each SRAM's write address, data and
+enable. The lead is 135 ps at FF and 250 ps at SS, with a tolerance of 35 ps
+at FF and 40 ps at SS over the 72 SRAMs. Its mean grows from FF to SS with the
+cells of the partition's tree, while its spread over the SRAMs comes mostly
+from wire and grows little. The built trees gave 108.4 to 167.3 ps at FF and
+217.2 to 284.3 ps at SS. The lead covers the SRAM's 50 ps hold requirement,
+and the partition's SRAM-port budgets take the longest lead at SS for setup
+and the shortest at FF for hold. The skew across levels (120 ps) is held over
+the registers of both levels at SS and FF, and the group's lead on its own at
+FF. At SS the write path's setup, which sign-off times, bounds the lead. The
+read ports are placed early on their tx_clk tree in the same way and have the
+same designed lead.
 
 cfg_clk comes from a divider register with asynchronous reset, followed by a
 ``dmp_clkmux`` that selects ``scan_clk`` in test mode. The SDC creates the
@@ -971,7 +976,11 @@ Partition port budgets
 
 The partition's budgets are taken relative to the mean clock arrival at its
 registers. Each is the top's budget, or the requirement of the SRAM or top
-register at the far end, plus the top's share of the path.
+register at the far end, plus the top's share of the path. The SRAM clocks
+lead by the designed amount of the section Clock structure, 210 to 290 ps at
+SS and 100 to 170 ps at FF. Note that a minimum output delay of D asks for an
+arrival no earlier than -D after the clock edge, so an SRAM input whose hold
+ends before the partition's edge gets a positive minimum.
 
 .. list-table::
    :header-rows: 1
@@ -1008,15 +1017,17 @@ register at the far end, plus the top's share of the path.
        credit for hold.
    * - ``wr_en``, ``wr_addr``, ``wr_data``
      - core
-     - output 250 ps
-     - output -30 ps
+     - output 460 ps
+     - output 50 ps
      - SRAM setup 50 ps plus 120 ps of wire and buffers to the SRAM pins plus
-       the 80 ps early SRAM clock. For hold, the 50 ps SRAM hold less the
-       80 ps early clock.
+       the longest lead at SS (290 ps). For hold, the SRAM's 50 ps hold
+       counts from its clock, which leads by at least 100 ps at FF, so the
+       data may reach the pin 50 ps before the partition's edge. No credit
+       for the top's wire.
    * - ``rd_en``, ``rd_addr``
      - tx
-     - output 250 ps
-     - output -30 ps
+     - output 460 ps
+     - output 50 ps
      - As for the write port
    * - ``wr_ptr``, ``lock``, core events
      - core
@@ -1031,11 +1042,11 @@ register at the far end, plus the top's share of the path.
      - As for the core outputs
    * - ``rd_data``
      - tx
-     - input 330 ps
-     - input 150 ps
-     - SRAM clock-to-output 218 ps at typical plus 10% (240 ps), 170 ps of
-       wire, less the 80 ps early clock. For hold 218 ps less 10% (196 ps),
-       34 ps of wire, less 80 ps.
+     - input 200 ps
+     - input 60 ps
+     - SRAM clock-to-output 218 ps at typical plus 10% (240 ps) and 170 ps of
+       wire, less the shortest lead at SS (210 ps). For hold 218 ps less 10%
+       (196 ps) and 34 ps of wire, less the longest lead at FF (170 ps).
    * - ``wr_fill``, ``wr_flush``, core ``cfg_*``, ``core_rst_n``
      - core
      - input 200 ps
@@ -1049,6 +1060,8 @@ register at the far end, plus the top's share of the path.
      - As for the core inputs
 
 The SRAM figures rest on the kit's typical-only timing view and are estimates.
+The write outputs leave the partition 198 ps at SS from its mean register to
+the pin, after the 20 ps of core_clk uncertainty.
 The top's own budgets are listed in the Pollux-DMP interface and held by the
 sign-off limits of the top.
 

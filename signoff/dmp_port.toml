@@ -28,19 +28,19 @@ input_ns = [-0.030, 0.340]
 name = ["cli_data*", "cli_valid"]
 output_ns = [0.0, 0.580]
 
-# The SRAM pins need 50 ps of hold, and their clock runs about 80 ps ahead of ours.
+# The SRAM clocks run ahead of ours by design, so the minimum is positive.
 [[timing.port]]
 name = ["wr_en", "wr_addr*", "wr_data*", "rd_en", "rd_addr*"]
-output_ns = [-0.030, 0.250]
+output_ns = [0.050, 0.460]
 
 [[timing.port]]
 name = ["wr_ptr*", "lock", "ev_*", "rd_ptr*"]
 output_ns = [0.0, 0.250]
 
-# SRAM clock-to-output of 218 ps on its typical view
+# SRAM clock-to-output of 218 ps on its typical view, from a clock ahead of ours
 [[timing.port]]
 name = ["rd_data*"]
-input_ns = [0.150, 0.330]
+input_ns = [0.060, 0.200]
 
 [[timing.port]]
 name = ["wr_fill*", "wr_flush", "cfg_*", "core_rst_n", "rd_fill*", "rd_flush", "rd_lock", "tx_rst_n"]

@@ -44,8 +44,11 @@ set_input_delay {*}$core -min -25 [get_ports pld_data*]
 set_input_delay {*}$core -min -30 [get_ports pld_bytes*]
 
 # rate-buffer write port, to the SRAMs in the top
-set_output_delay {*}$core -max 250 [get_ports {wr_en wr_addr* wr_data*}]
-set_output_delay {*}$core -min -30 [get_ports {wr_en wr_addr* wr_data*}]
+# The SRAM clocks lead our registers by design, so setup counts the longest lead at SS
+# and hold the shortest at FF. The minimum is positive, since the SRAM's hold allows an
+# arrival 50 ps before our edge.
+set_output_delay {*}$core -max 460 [get_ports {wr_en wr_addr* wr_data*}]
+set_output_delay {*}$core -min 50 [get_ports {wr_en wr_addr* wr_data*}]
 
 # write pointer, lock and core_clk events
 set_output_delay {*}$core -max 250 [get_ports {wr_ptr* lock ev_lock_loss ev_overflow ev_idle_deleted}]
@@ -56,10 +59,11 @@ set_input_delay {*}$core -max 200 [get_ports {wr_fill* wr_flush cfg_fill_high* c
 set_input_delay {*}$core -min 20 [get_ports {wr_fill* wr_flush cfg_fill_high* cfg_inject_single cfg_inject_double cfg_inject_codewords* core_rst_n}]
 
 # rate-buffer read port
-set_output_delay {*}$tx -max 250 [get_ports {rd_en rd_addr*}]
-set_output_delay {*}$tx -min -30 [get_ports {rd_en rd_addr*}]
-set_input_delay {*}$tx -max 330 [get_ports rd_data*]
-set_input_delay {*}$tx -min 150 [get_ports rd_data*]
+# The read ports lead in the same way, which brings the read data earlier.
+set_output_delay {*}$tx -max 460 [get_ports {rd_en rd_addr*}]
+set_output_delay {*}$tx -min 50 [get_ports {rd_en rd_addr*}]
+set_input_delay {*}$tx -max 200 [get_ports rd_data*]
+set_input_delay {*}$tx -min 60 [get_ports rd_data*]
 
 # read pointer and tx_clk events
 set_output_delay {*}$tx -max 250 [get_ports {rd_ptr* ev_sec* ev_ded* ev_underrun ev_idle_inserted}]
