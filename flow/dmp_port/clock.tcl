@@ -7,9 +7,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 
-# skew within the partition, and its share of the 640 ps core_clk insertion delay (ps)
+# skew within the partition (ps)
 set clock_max_skew 60
-set clock_insertion_budget 240
 
 # The platform prices clock wires at 51 ohm/um; the tree is routed on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer

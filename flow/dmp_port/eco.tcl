@@ -5,7 +5,6 @@
 # than the flow's own report (-2.7 ps with 6 in hand), so the partition keeps
 # that much in hand.
 set hold_margin 12
-set hold_buffer_area_limit 0.07
 
 # setup slack kept for the routes to come (ps)
 set setup_margin 5

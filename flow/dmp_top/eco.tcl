@@ -2,7 +2,6 @@
 
 # The trees are estimated at placement and routed later, so hold keeps a few ps in hand.
 set hold_margin 3
-set hold_buffer_area_limit 0.07
 
 # setup slack kept for the routes to come (ps)
 set setup_margin 20
