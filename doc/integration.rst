@@ -148,7 +148,8 @@ Ports                       Clock        Budget outside the block
 ``pld<n>_*``                core_clk     input 260 ps
 ``cli<n>_*``                tx_clk_n     output 500 ps
 ``s_axi_*``                 cfg_clk      680 ps in and out
-``irq``, ``cfg_phase``      cfg_clk      output 680 ps
+``irq``                     cfg_clk      output 680 ps
+``cfg_phase``               cfg_clk      route 280 ps to a core_clk register
 ``rst_n``                   none         asynchronous, held low for at least
                                          four cfg_clk cycles
 ==========================  ===========  ======================================
@@ -157,6 +158,18 @@ Budgets count from the mean clock arrival at the top's own registers, so the
 chip's constraints for these paths are the block's SDC delays as written. The
 partitions' registers do not count, since the top sees the partitions through
 their views.
+
+``cfg_phase`` must reach the master's core_clk register within one core_clk
+period (677.97 ps) of our cfg_clk edge, less that register's setup, or the
+master takes the wrong core edge for cfg_clk. The block takes 320 ps of the
+period, which its own SDC writes as an output delay of 1,035.93 ps on cfg_clk,
+and the chip's route takes 280 ps. The chip therefore times this route with
+the block's 320 ps as an input delay on core_clk, not with the block's delay
+as written. That leaves 78 ps for the setup of the master's register (56 ps at most for the kit's RVT flops at SS) and for its clock's
+uncertainty. The route counts from the mean cfg_clk arrival at the top's
+registers, so a master clock that arrives earlier takes the difference from
+the route. The block's own core_clk registers arrive 45.8 ps earlier than its
+cfg_clk registers on the mean at SS.
 
 Clock references in the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -210,8 +210,10 @@ clock. ``<n>`` is the port number 0 to 7.
      - out
      - 1
      - ``cfg_clk``
-     - out 0 to 680 ps
-     - Phase of cfg_clk for the AXI master
+     - out 0 to 1,035.93 ps
+     - Phase of cfg_clk for the AXI master. The block takes 320 ps of the
+       core_clk period and the chip's route to the master's core_clk
+       register at most 280 ps.
 
 cfg_clk is core_clk divided by two inside the block. The AXI master runs on a
 cfg_clk of its own, derived from the same core_clk, and uses ``cfg_phase`` to

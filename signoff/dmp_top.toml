@@ -43,9 +43,14 @@ input_ns = [0.0, 0.680]
 output_ns = [0.300, 0.680]
 
 [[timing.port]]
-name = ["irq", "cfg_phase"]
+name = ["irq"]
 modes = ["shift"]
 output_ns = [0.300, 0.680]
+
+[[timing.port]]
+name = ["cfg_phase"]
+modes = ["shift"]
+output_ns = [0.300, 1.03593]
 
 # scan chains, a quarter of the scan_clk period
 [[timing.port]]

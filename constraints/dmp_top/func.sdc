@@ -57,11 +57,17 @@ foreach port {0 1 2 3 4 5 6 7} {
 # west register port, interrupt and cfg_clk phase
 set cfg [at_mean_arrival cfg_clk]
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq cfg_phase}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
 set_input_delay {*}$cfg -max 680 $axi_inputs
 set_input_delay {*}$cfg -min 0 $axi_inputs
 set_output_delay {*}$cfg -max 680 $axi_outputs
 set_output_delay {*}$cfg -min 0 $axi_outputs
+
+# The master takes cfg_phase on core_clk at the edge after ours, so the block, the
+# chip's route and the master's setup share one core_clk period. This delay leaves the
+# block 320 ps of the cfg_clk period.
+set_output_delay {*}$cfg -max 1035.93 [get_ports cfg_phase]
+set_output_delay {*}$cfg -min 0 [get_ports cfg_phase]
 
 # asynchronous reset
 # rst_n reaches the clear pins of the reset synchronizers from the west pin to the east

@@ -45,11 +45,13 @@ set_false_path -from [get_ports {pld*_data* pld*_bytes*}]
 set_output_delay {*}$scan -max 500 [get_ports {cli*_data* cli*_valid}]
 set_output_delay {*}$scan -min 300 [get_ports {cli*_data* cli*_valid}]
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq cfg_phase}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
 set_input_delay {*}$scan -max 680 $axi_inputs
 set_input_delay {*}$scan -min 0 $axi_inputs
 set_output_delay {*}$scan -max 680 $axi_outputs
 set_output_delay {*}$scan -min 300 $axi_outputs
+set_output_delay {*}$scan -max 1035.93 [get_ports cfg_phase]
+set_output_delay {*}$scan -min 300 [get_ports cfg_phase]
 
 # asynchronous reset
 # With the synchronizers bypassed, rst_n drives every domain's reset directly. The tester
