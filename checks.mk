@@ -159,6 +159,16 @@ check-four-state-bench:
 check-cfg-phase:
 	CFG_PHASE_SIM="$(CFG_PHASE_SIM)" tests/cfg_phase/run.sh
 
+.PHONY: check-cfg-phase-budget check-sram-port-budgets
+
+# cfg_phase's delay, the chip's route and a core_clk register's setup within one core_clk period
+check-cfg-phase-budget:
+	python3 scripts/check_cfg_phase_budget.py --liberty $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# the partition's SRAM-port delays against those of the designed SRAM clock lead
+check-sram-port-budgets:
+	python3 scripts/check_sram_port_budgets.py --liberty $(SRAM_LIB)
+
 check-xprop:
 	$(XPROP_SIM) $(XPROP_RTL) $(XPROP_ARGS)
 	$(XPROP_SIM) $(XPROP_RTL) +stop_tx_clk=3 $(XPROP_ARGS)
