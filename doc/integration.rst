@@ -168,8 +168,8 @@ the block's 320 ps as an input delay on core_clk, not with the block's delay
 as written. That leaves 78 ps for the setup of the master's register (56 ps at most for the kit's RVT flops at SS) and for its clock's
 uncertainty. The route counts from the mean cfg_clk arrival at the top's
 registers, so a master clock that arrives earlier takes the difference from
-the route. The block's own core_clk registers arrive 45.8 ps earlier than its
-cfg_clk registers on the mean at SS.
+the route. By the means given under Clocks, the block's own core_clk
+registers arrive 45.8 ps before its cfg_clk registers at SS.
 
 Clock references in the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
