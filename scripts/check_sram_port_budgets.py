@@ -37,6 +37,16 @@ def designed_lead(specification):
     return {"FF": (ff - ff_tolerance, ff + ff_tolerance), "SS": (ss - ss_tolerance, ss + ss_tolerance)}
 
 
+def held_lead(report):
+    """Lead and tolerance at FF that the clock report of flat timing holds (ps)."""
+    with open(report) as stream:
+        found = re.findall(r"^set sram_lead \{core_clk \{([0-9.]+) ([0-9.]+)\}\}$", stream.read(), re.M)
+    if len(found) != 1:
+        raise SdcError(f"{report}: expected one sram_lead setting for core_clk, found {len(found)}")
+    lead, tolerance = map(float, found[0])
+    return (lead - tolerance, lead + tolerance)
+
+
 def sram_timing(liberty):
     """Largest setup and hold of the SRAM's inputs and its clock to output (ps)."""
     with open(liberty) as stream:
@@ -61,11 +71,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc", nargs="*", default=["constraints/dmp_port/func.sdc", "constraints/dmp_port/shift.sdc"])
     parser.add_argument("--specification", default="doc/specification.rst")
+    parser.add_argument("--clock-report", default="scripts/clock_report.tcl")
     parser.add_argument("--liberty", default=LIBERTY)
     args = parser.parse_args()
 
     try:
         lead = designed_lead(args.specification)
+        held = held_lead(args.clock_report)
         sram = sram_timing(args.liberty)
         files = [(path, read(path)) for path in args.sdc]
     except (OSError, SdcError) as error:
@@ -86,7 +98,9 @@ def main():
           f"at SS; SRAM setup {sram['setup_rising']:.0f}, hold {sram['hold_rising']:.0f}, "
           f"clock to output {access:.0f} ps")
 
-    failed = 0
+    failed = held != lead["FF"]
+    if failed:
+        print(f"FAIL  flat timing holds the lead at FF to {held[0]:.0f} to {held[1]:.0f} ps ({args.clock_report})")
     for path, sdc in files:
         for kind, names in (("output", OUTPUTS), ("input", INPUTS)):
             for name in names:
