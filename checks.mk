@@ -129,22 +129,8 @@ WRITE_SIDE_FILES = rtl/dmp_pkg.sv rtl/dmp_block_kind.sv rtl/dmp_icg.sv rtl/dmp_w
 WRITE_SIDE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 
 check-write-side:
-	@mkdir -p $(BUILD)/write_side
-	@failed=0; \
-	for seed in $(WRITE_SIDE_SEEDS); do \
-	  log=$(BUILD)/write_side/seed$$seed.log; \
-	  $(WRITE_SIDE_SIM) $$seed $(WRITE_SIDE_FILES) +seed=$$seed > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'pack_tb: FAIL' $$log; then \
-	    echo "seed $$seed  pass"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "seed $$seed  FAIL (exit $$status, log $$log)"; \
-	    grep -m 2 'pack_tb: FAIL\|watchdog' $$log | sed 's/^/  /'; \
-	  fi; \
-	done; \
-	echo "write side: $$failed of $(words $(WRITE_SIDE_SEEDS)) seeds failed"; \
-	[ $$failed -eq 0 ]
+	WRITE_SIDE_SIM="$(WRITE_SIDE_SIM)" python3 scripts/write_side.py --log-dir $(BUILD)/write_side \
+	  --seeds "$(WRITE_SIDE_SEEDS)" $(WRITE_SIDE_FILES)
 
 # every run of the top-level testbench with registers starting at X
 FOUR_STATE_BENCH_FILES = $(call rtl_files,dmp_top) tests/unit/kit_cell_models.sv tb/macros/fakeregfile_64x64.sv \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Top-level testbench with the underrun check bound into every port
 # Usage: tests/underrun/run.sh [--no-build] [RUN[:START] ...], START is zero, ones or a seed
+# Failures are keyed by run, start and port (check_underrun.resets.ones.port7).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -48,13 +49,16 @@ if [ $build_bench -eq 1 ]; then
   echo "build $(( $(date +%s) - start )) s"
   if [ $status -ne 0 ]; then
     grep -m 20 '%Error' "$build/build.log"
-    echo "the bench does not build; see $build/build.log"
+    echo "failure check_underrun: the bench does not build; see $build/build.log"
+    echo "check_underrun: 1 failure by key"
     exit 1
   fi
 fi
 
 # The error limit lets a run go on after the first $error, so that every miss is listed
 failed=0
+keys=0
+judged='UNDERRUN CHECK port [0-9] .*: (Local Fault replaces|ev_underrun asserted)'
 for item in "${cases[@]}"; do
   run=${item%%:*}
   start_from=zero
@@ -72,7 +76,7 @@ for item in "${cases[@]}"; do
   [ -n "$verdict" ] || verdict="no verdict"
   misses=$(grep -c 'UNDERRUN CHECK .*: Local Fault replaces' "$log")
   events=$(grep -c 'UNDERRUN CHECK .*: ev_underrun asserted' "$log")
-  if [ "$verdict" != "BENCH PASS" ] || [ "$misses" -ne 0 ] || [ "$events" -ne 0 ] || grep -qE '^BENCH FAIL$|^%Error|Assertion failed' "$log"; then
+  if [ "$verdict" != "BENCH PASS" ] || [ "$misses" -ne 0 ] || [ "$events" -ne 0 ] || grep -qE '^BENCH FAIL$|%Error|Assertion failed' "$log"; then
     failed=$((failed + 1))
     result=FAIL
   else
@@ -82,6 +86,25 @@ for item in "${cases[@]}"; do
     "$run" "$start_from" "${cpu:-?}" "$verdict" "$misses" "$events" "$result"
   grep -m 4 '%Error.*UNDERRUN CHECK' "$log" | sed 's/^.*UNDERRUN CHECK /  /'
   grep '^UNDERRUN CHECK port' "$log" | sed 's/^UNDERRUN CHECK /  /'
+  [ $result = PASS ] && continue
+
+  # failures by key; anything but the checker's own misses and events is keyed by the check alone
+  case $start_from in
+    zero|ones) key=check_underrun.$run.$start_from ;;
+    *)         key=check_underrun.$run.seed$start_from ;;
+  esac
+  for port in $(grep -E "$judged" "$log" | sed 's/.*UNDERRUN CHECK port \([0-9]\) .*/\1/' | sort -u); do
+    port_misses=$(grep -c "UNDERRUN CHECK port $port .*: Local Fault replaces" "$log")
+    port_events=$(grep -c "UNDERRUN CHECK port $port .*: ev_underrun asserted" "$log")
+    echo "failure $key.port$port: $port_misses false misses, $port_events false events"
+    keys=$((keys + 1))
+  done
+  others=$(grep -E '^BENCH FAIL$|%Error|Assertion failed' "$log" | grep -Evc "$judged")
+  if [ "$verdict" != "BENCH PASS" ] || [ "$others" -ne 0 ]; then
+    echo "failure check_underrun: $run from $start_from, $verdict, $others other errors (log $log)"
+    keys=$((keys + 1))
+  fi
 done
 echo "$failed of ${#cases[@]} runs failed"
+echo "check_underrun: $keys failure$([ $keys -eq 1 ] || echo s) by key"
 [ $failed -eq 0 ]
