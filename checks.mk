@@ -98,12 +98,12 @@ signoff-run-port: $(SRAM_POWER_VIEW)
 signoff-run-top: $(SRAM_POWER_VIEW)
 	$(SIGNOFF) run signoff/dmp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# both levels from the sources to GDS, both sign-off runs and every own check on
-# the final layouts, with one line per level and per check at the end
+# both levels from the sources to GDS, both sign-off runs, then every own check that
+# CI runs and the drop sum, with one line per level and per check at the end
 signoff:
 	python3 scripts/signoff_all.py --log-dir $(BUILD)/signoff_all
 
-# the same with the release bars in both sign-off runs
+# the same with the release bars in both sign-off runs, where a KNOWN check fails too
 release:
 	python3 scripts/signoff_all.py --log-dir $(BUILD)/release --release
 

@@ -3,12 +3,14 @@
 
 Each step is a make target with its own log. The layouts are built first; the
 partition is signed off before the top, whose run reads the partition's figures;
-then every own check runs on the final layouts. The run ends with one line per
-level and per check. Only SIGNOFF PASS at both levels and a pass of every check
-close the run.
+then every own check runs, on the final layouts where it reads them. The run
+ends with one line per level and per check. Only SIGNOFF PASS at both levels
+and a pass of every check close the run. A check whose every failure has its own
+row in signoff/pending (KNOWN) leaves the levels open, as the sign-off command's
+OPEN does, without failing the run.
 
 With --release, both sign-off runs apply the release bars, under which an open
-item fails.
+item fails, and so does a KNOWN check.
 """
 
 import argparse
@@ -17,6 +19,8 @@ import re
 import subprocess
 import sys
 import time
+
+from pending import judge, own_rows
 
 LAYOUT_STEPS = [
     ("layouts of both levels to GDS, ECO stages and views", "-j2 ci-flow"),
@@ -37,6 +41,14 @@ CHECK_STEPS = [
     ("shift-mode payload false path", "check-shift-capture"),
     ("routed slack and router violations", "check-routed"),
     ("stand-alone SDC against the project SDC", "check-handoff-sdc"),
+    ("hand-off views of both levels", "handoff"),
+    ("equivalence of the final netlists", "equivalence"),
+    ("reference model", "model-test"),
+    ("cfg_clk divider and phase across reset offsets", "check-cfg-phase"),
+    ("testbench runs in four states", "check-four-state-bench"),
+    ("rate-buffer crossings with late synchronizer bits", "check-cdc"),
+    ("Local Fault only on an empty buffer", "check-underrun"),
+    ("write side's unit bench", "check-write-side"),
 ]
 VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)\b")
 
@@ -58,6 +70,11 @@ def main():
     signoff_extra = ["SIGNOFF_FLAGS=--release"] if args.release else []
     log_dir = pathlib.Path(args.log_dir)
     log_dir.mkdir(parents=True, exist_ok=True)
+    try:
+        rows = own_rows(pathlib.Path("signoff/pending"))
+    except ValueError as error:
+        print(f"signoff: {error}")
+        return 1
 
     lines = []
     failed = 0
@@ -80,20 +97,32 @@ def main():
         lines.append(line)
         print(line, flush=True)
 
+    known = 0
     for name, target in CHECK_STEPS:
         code, minutes, log_path = run(target, log_dir)
-        verdict = "PASS" if code == 0 else "FAIL"
-        failed += code != 0
+        verdict, notes = judge(target, code, log_path.read_text(errors="replace"), rows)
+        failed += verdict == "FAIL"
+        known += verdict == "KNOWN"
         line = f"{verdict:16} {name} (make {target}, {minutes:.1f} min, log {log_path})"
         lines.append(line)
         print(line, flush=True)
+        for note in notes:
+            print("                 " + note, flush=True)
 
     print("\nsummary")
     for line in lines:
         print(line)
-    closed = ", both levels released" if args.release else ", both levels signed off"
-    print(f"signoff: {len(lines) - failed} of {len(lines)} passed" + ("" if failed else closed))
-    return 1 if failed else 0
+    summary = f"signoff: {len(lines) - failed - known} of {len(lines)} passed"
+    if known:
+        summary += f", {known} KNOWN (listed in signoff/pending)"
+    if failed:
+        print(summary)
+        return 1
+    if known:
+        print(summary + (", which the release bars fail" if args.release else ", so both levels stay open"))
+        return 1 if args.release else 0
+    print(summary + (", both levels released" if args.release else ", both levels signed off"))
+    return 0
 
 
 if __name__ == "__main__":
