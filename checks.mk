@@ -169,7 +169,8 @@ check-xprop-netlist:
 # the flow of both levels to GDS, with the top's supply bumps and pictures
 ci-flow: gds-port views-port final-picture-port picture-top gds-top views-top power-top final-picture-top
 
-# each routed level: no negative slack and no router violation that signoff/pending does not list
+# each routed level: no negative slack, and no router violation on the routed
+# database nor on the final one after the ECO and the fill
 ROUTED_LEVELS := dmp_port dmp_top
 
 check-routed:
