@@ -82,7 +82,8 @@ ir-split:
 	  grep -H 'Percentage drop' $(BUILD)/ir_split_$$feed.log; \
 	done
 
-# static drop of both levels' whole sign-off runs, added per rail (3% of the supply)
+# static drop of both levels' whole sign-off runs in mV, each against its share of
+# the 18.9 mV at 0.63 V and added per rail
 check-drop-sum:
 	python3 scripts/check_drop_sum.py --top $(BUILD)/signoff/dmp_top/report.json \
 	  --partition $(BUILD)/signoff/dmp_port/report.json
