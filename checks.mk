@@ -82,7 +82,8 @@ ir-split:
 	  grep -H 'Percentage drop' $(BUILD)/ir_split_$$feed.log; \
 	done
 
-# static drop of both levels' whole sign-off runs, added per rail (3% of the supply)
+# static drop of both levels' whole sign-off runs in mV, each against its share of
+# the 18.9 mV at 0.63 V and added per rail
 check-drop-sum:
 	python3 scripts/check_drop_sum.py --top $(BUILD)/signoff/dmp_top/report.json \
 	  --partition $(BUILD)/signoff/dmp_port/report.json
@@ -98,12 +99,12 @@ signoff-run-port: $(SRAM_POWER_VIEW)
 signoff-run-top: $(SRAM_POWER_VIEW)
 	$(SIGNOFF) run signoff/dmp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# both levels from the sources to GDS, both sign-off runs and every own check on
-# the final layouts, with one line per level and per check at the end
+# both levels from the sources to GDS, both sign-off runs, then every own check that
+# CI runs and the drop sum, with one line per level and per check at the end
 signoff:
 	python3 scripts/signoff_all.py --log-dir $(BUILD)/signoff_all
 
-# the same with the release bars in both sign-off runs
+# the same with the release bars in both sign-off runs, where a KNOWN check fails too
 release:
 	python3 scripts/signoff_all.py --log-dir $(BUILD)/release --release
 
@@ -129,22 +130,8 @@ WRITE_SIDE_FILES = rtl/dmp_pkg.sv rtl/dmp_block_kind.sv rtl/dmp_icg.sv rtl/dmp_w
 WRITE_SIDE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 
 check-write-side:
-	@mkdir -p $(BUILD)/write_side
-	@failed=0; \
-	for seed in $(WRITE_SIDE_SEEDS); do \
-	  log=$(BUILD)/write_side/seed$$seed.log; \
-	  $(WRITE_SIDE_SIM) $$seed $(WRITE_SIDE_FILES) +seed=$$seed > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'pack_tb: FAIL' $$log; then \
-	    echo "seed $$seed  pass"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "seed $$seed  FAIL (exit $$status, log $$log)"; \
-	    grep -m 2 'pack_tb: FAIL\|watchdog' $$log | sed 's/^/  /'; \
-	  fi; \
-	done; \
-	echo "write side: $$failed of $(words $(WRITE_SIDE_SEEDS)) seeds failed"; \
-	[ $$failed -eq 0 ]
+	WRITE_SIDE_SIM="$(WRITE_SIDE_SIM)" python3 scripts/write_side.py --log-dir $(BUILD)/write_side \
+	  --seeds "$(WRITE_SIDE_SEEDS)" $(WRITE_SIDE_FILES)
 
 # every run of the top-level testbench with registers starting at X
 FOUR_STATE_BENCH_FILES = $(call rtl_files,dmp_top) tests/unit/kit_cell_models.sv tb/macros/fakeregfile_64x64.sv \
@@ -193,7 +180,8 @@ check-xprop-netlist:
 # the flow of both levels to GDS, with the top's supply bumps and pictures
 ci-flow: gds-port views-port final-picture-port picture-top gds-top views-top power-top final-picture-top
 
-# each routed level: no negative slack and no router violation that signoff/pending does not list
+# each routed level: no negative slack, and no router violation on the routed
+# database nor on the final one after the ECO and the fill
 ROUTED_LEVELS := dmp_port dmp_top
 
 check-routed:
