@@ -228,8 +228,9 @@ Payload port
 ``pld<n>_bytes`` - 1. The stream's earliest bit is ``pld<n>_data[0]``, then
 bit 1 and so on, byte 0 before byte 1. A word with ``pld<n>_bytes`` = 0 carries
 nothing. The port has no ready and takes a word every core_clk cycle, except
-while its core side is in reset or in flush, when it ignores the payload. A
-count above 64 is taken as 64.
+while its core side is in reset, when it ignores the payload. No block is
+written while either side of the buffer is in flush. A count above 64 is taken
+as 64.
 
 Client port
 -----------

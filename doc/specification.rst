@@ -1199,8 +1199,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Accepted throughout
      - Accepted throughout
    * - ``pld<n>``
-     - Ignored until the core side is out of reset and out of flush. The first
-       word after that is the first that the gearbox takes.
+     - Ignored until the core side is out of reset. The gearbox takes every
+       word from then on, also in the flush that follows, and no block is
+       written until the flush ends.
      - As for ``rst_n``
      - Taken by the gearbox throughout. Blocks are dropped until the flush
        ends and the next start, idle or ordered set arrives.
