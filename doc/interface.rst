@@ -230,7 +230,7 @@ bit 1 and so on, byte 0 before byte 1. A word with ``pld<n>_bytes`` = 0 carries
 nothing. The port has no ready and takes a word every core_clk cycle, except
 while its core side is in reset, when it ignores the payload. No block is
 written while either side of the buffer is in flush. A count above 64 is taken
-as 64.
+as 64 (above 32 as 32 at ``BLOCK_LANES`` = 1).
 
 Client port
 -----------
