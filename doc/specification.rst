@@ -503,8 +503,8 @@ testbench also follows:
 
 * Its mean is the client rate within 20 ppm. The marker gaps take another
   4/81,920 = 48.8 ppm of the read slots.
-* It runs at most 64 bytes (one full-bus cycle, about one word) behind the
-  line of its mean rate.
+* It runs at most one full-bus cycle (64 bytes, or 32 at ``BLOCK_LANES`` = 1,
+  about one word) behind the line of its mean rate.
 * It runs at most 2,997 bytes ahead of that line, which is a full-bus burst of
   100 core cycles, and is back on the line within 250 core cycles of leaving
   it. A burst of 100 cycles needs 88 cycles without payload to return.
