@@ -176,6 +176,10 @@ A candidate is **bad** when any of these holds:
 * it makes a run of more than 1600 consecutive data blocks, which is longer
   than a 12,800-byte frame
 
+After a bad candidate the order rules take its last block as decoded. With all
+four flag bits 1 its blocks count as data blocks, and an unknown type counts as
+a control block that only an idle, ordered set or terminate may follow.
+
 A candidate that contains at least one control block and is not bad is
 **good**. A candidate of four data blocks (header bit 1) that breaks no rule is
 **neutral**. It neither counts towards lock nor is bad.
