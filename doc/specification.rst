@@ -196,7 +196,8 @@ first candidate at the new offset, whose first 66b block has no predecessor.
 
 While locked, lock is lost after 16 bad candidates within a window of 1024
 candidates. The window restarts every 1024 candidates, and good and neutral
-candidates count as candidates. A bad candidate passed on while locked leaves
+candidates count as candidates. The first window starts with the candidate
+after the one that completes lock. A bad candidate passed on while locked leaves
 as four error blocks. On a loss the port raises the lock-loss event and hunts
 again from the current offset.
 
