@@ -437,6 +437,8 @@ idles that the client needs once the burst is over are kept.
 The read side inserts while ``rd_fill`` is below ``FILL_LOW`` and the stream
 is between packets (after a terminate, error block, idle or ordered set, before
 a start). An error block ends a packet here, as it does at the writer.
+The read side takes a block as inside a packet when the block before it is a
+start or data block.
 It inserts a word of eight blocks at a time at the first block boundary
 between packets, so the blocks ahead of that boundary go out first and the
 rest of the word follows the inserted ones. Words stay aligned to the client
@@ -1077,8 +1079,8 @@ side starts again after lock with a start, idle or ordered-set block.
 Underrun
 --------
 
-When the buffer is empty inside a packet (after a start, before its
-terminate) while ``rd_lock`` is 1 and the port is not in a flush, the read
+When the buffer is empty inside a packet while ``rd_lock`` is 1 and the port
+is not in a flush, the read
 side sends Local Fault ordered sets in place of the missing words and raises
 ``ev_underrun`` once for the episode. When data resumes the packet is closed
 with an error block, so the client discards it. As for Local Fault, a stream
