@@ -438,7 +438,8 @@ The read side inserts while ``rd_fill`` is below ``FILL_LOW`` and the stream
 is between packets (after a terminate, error block, idle or ordered set, before
 a start). An error block ends a packet here, as it does at the writer.
 The read side takes a block as inside a packet when the block before it is a
-start or data block.
+start or data block. A word missing between packets is replaced by inserted
+blocks, whatever ``FILL_LOW`` is.
 It inserts a word of eight blocks at a time at the first block boundary
 between packets, so the blocks ahead of that boundary go out first and the
 rest of the word follows the inserted ones. Words stay aligned to the client
