@@ -555,12 +555,16 @@ takes FILL_LOW through the qualified handshake.
      - 10
      - Deletion in each window of 256 core cycles is limited to the lowest
        ``wr_fill`` of the window before less this value, in words of eight
-       blocks
+       blocks. It must be at least FILL_LOW + 4.5, so that deletion and
+       insertion keep separate floors (Pollux-DMP specification, section High
+       threshold).
    * - 6:0
      - FILL_LOW
      - RW
      - 5
-     - Insertion between packets while ``rd_fill`` is below this value
+     - Insertion between packets while ``rd_fill`` is below this value. At
+       most 62, the highest ``rd_fill`` that the buffer reaches, since above
+       it the read side inserts at every packet boundary.
 
 STATUS
 ------
