@@ -794,8 +794,8 @@ Address base + 0x28.
      - INSERTED
      - RC
      - 0
-     - tx_clk cycles in which a word of idles or repeated ordered sets was
-       inserted
+     - tx_clk cycles whose word carries inserted blocks, so that a word
+       inserted inside a client word counts twice
    * - 15:0
      - DELETED
      - RC
