@@ -532,7 +532,8 @@ handshake.
      - RW
      - 81920
      - Client cycles from one gap start to the next. With GAP above 0, a
-       PERIOD at or below GAP keeps ``cli<n>_valid`` low.
+       PERIOD at or below GAP keeps ``cli<n>_valid`` low from the cycle after
+       the tx side takes it.
 
 THRESH
 ------
