@@ -1216,11 +1216,14 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``cli<n>``
      - ``cli<n>_valid`` low until the tx side leaves reset and through the
        first GAP cycles after, since a period starts with its gap. Valid then
-       rises with Local Fault.
+       rises with Local Fault, GAP + 7 tx_clk cycles after ``rst_n`` rises
+       (11 at the reset GAP of 4).
      - Local Fault with valid high, until lock returns and the fill reaches
        ``FILL_LOW``
-     - As for ``rst_n``. Local Fault until the flush ends, then idles until
-       the fill reaches ``FILL_LOW``.
+     - As for ``rst_n``, with valid rising GAP + 7 tx_clk cycles after
+       CTRL.TX_RST returns to 0. Local Fault until the flush ends, if the
+       flush outlasts the gap, then idles until the fill reaches
+       ``FILL_LOW``.
 
 RTL freeze
 ==========
