@@ -265,7 +265,9 @@ The register bus carries one access at a time, and a waiting write goes
 before a waiting read. An access is issued when it has been accepted and no
 access is ahead of it. A global register answers within 3 cfg_clk cycles of
 the issue. An access to a port page travels along the register bus and is
-answered within 16 cfg_clk cycles of the issue. The cycles are counted from
+answered within 16 cfg_clk cycles of the issue. An unused address below 0x100
+answers as a global register, any other as a port page.
+The cycles are counted from
 the edge at which the access is issued to the edge at which its valid rises. A
 read returns the register as it stands when the read reaches it. The testbench
 holds every access of every run to these bounds, and a read that came with a
