@@ -296,8 +296,10 @@ falling edge of cfg_clk, and every cfg_clk register is in reset by then.
 While the cfg_clk domain is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are forced
 low, at once when ``rst_n`` falls. The ready outputs stay low until the
-core_clk domain, whose register bus sits behind them, has also left reset. A
-request that is waiting then is accepted in the first cycle after.
+core_clk domain, whose register bus sits behind them, has also left reset.
+They rise at most 14 core_clk cycles after the first core_clk edge that takes
+the release. A request that is waiting then is accepted in the first cycle
+after.
 
 Register map
 ============

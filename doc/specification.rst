@@ -1202,8 +1202,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Port tx-side reset
    * - AXI
      - Ready and valid low until the cfg_clk and core_clk domains are both out
-       of reset. A request held from before is accepted in the first cycle
-       after.
+       of reset. The ready outputs rise at most 14 core_clk cycles after the
+       first core_clk edge that takes the release. A request held from before
+       is accepted in the first cycle after.
      - Accepted throughout
      - Accepted throughout
    * - ``pld<n>``
