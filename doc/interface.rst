@@ -482,7 +482,8 @@ Address 0x010.
      - 0
      - Bit n is set while port n has an event flag set whose IRQ_EN bit is
        set. ``irq`` is the OR of these bits and follows a change of a flag or
-       enable within 16 cfg_clk cycles. The testbench times this from the
+       enable within 16 cfg_clk cycles of the edge at which the write that
+       clears or enables is issued. The testbench times this from the
        write that clears a flag.
 
 CTRL
