@@ -780,7 +780,8 @@ codeword 0 when CODEWORDS is 0.
      - 0
      - Bit k selects codeword k. A write that selects none, or whose byte
        lane 0 has no strobe, selects codeword 0. With ``BLOCK_LANES`` = 1 only
-       bits 1 and 0 are used.
+       bits 1 and 0 are used, so a write whose used bits are all 0 selects
+       codeword 0.
 
 CNT_IDLE
 --------
