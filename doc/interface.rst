@@ -839,7 +839,8 @@ resource.
        ``wr_en`` high in that cycle keeps its bits. Requests made before that
        word merge codeword by codeword, and a codeword that both SINGLE and
        DOUBLE select gets a double error. A reset of the port's core side
-       drops a pending injection.
+       drops a pending injection. A request that reaches the port while its
+       core side is in reset is dropped.
    * - CTRL.CORE_RST against traffic
      - From the cycle the reset reaches the port, its payload is ignored and
        the words in its buffer are discarded. Lock drops, and the client gets
