@@ -230,8 +230,9 @@ Payload port
 ``pld<n>_bytes`` - 1. The stream's earliest bit is ``pld<n>_data[0]``, then
 bit 1 and so on, byte 0 before byte 1. A word with ``pld<n>_bytes`` = 0 carries
 nothing. The port has no ready and takes a word every core_clk cycle, except
-while its core side is in reset or in flush, when it ignores the payload. A
-count above 64 is taken as 64.
+while its core side is in reset, when it ignores the payload. No block is
+written while either side of the buffer is in flush. A count above 64 is taken
+as 64 (above 32 as 32 at ``BLOCK_LANES`` = 1).
 
 Client port
 -----------
@@ -266,7 +267,9 @@ The register bus carries one access at a time, and a waiting write goes
 before a waiting read. An access is issued when it has been accepted and no
 access is ahead of it. A global register answers within 3 cfg_clk cycles of
 the issue. An access to a port page travels along the register bus and is
-answered within 16 cfg_clk cycles of the issue. The cycles are counted from
+answered within 16 cfg_clk cycles of the issue. An unused address below 0x100
+answers as a global register, any other as a port page.
+The cycles are counted from
 the edge at which the access is issued to the edge at which its valid rises. A
 read returns the register as it stands when the read reaches it. The testbench
 holds every access of every run to these bounds, and a read that came with a
@@ -295,8 +298,10 @@ falling edge of cfg_clk, and every cfg_clk register is in reset by then.
 While the cfg_clk domain is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are forced
 low, at once when ``rst_n`` falls. The ready outputs stay low until the
-core_clk domain, whose register bus sits behind them, has also left reset. A
-request that is waiting then is accepted in the first cycle after.
+core_clk domain, whose register bus sits behind them, has also left reset.
+They rise at most 14 core_clk cycles after the first core_clk edge that takes
+the release. A request that is waiting then is accepted in the first cycle
+after.
 
 Register map
 ============
@@ -479,7 +484,8 @@ Address 0x010.
      - 0
      - Bit n is set while port n has an event flag set whose IRQ_EN bit is
        set. ``irq`` is the OR of these bits and follows a change of a flag or
-       enable within 16 cfg_clk cycles. The testbench times this from the
+       enable within 16 cfg_clk cycles of the edge at which the write that
+       clears or enables is issued. The testbench times this from the
        write that clears a flag.
 
 CTRL
@@ -533,7 +539,8 @@ handshake.
      - RW
      - 81920
      - Client cycles from one gap start to the next. With GAP above 0, a
-       PERIOD at or below GAP keeps ``cli<n>_valid`` low.
+       PERIOD at or below GAP keeps ``cli<n>_valid`` low from the cycle after
+       the tx side takes it.
 
 THRESH
 ------
@@ -556,12 +563,16 @@ takes FILL_LOW through the qualified handshake.
      - 10
      - Deletion in each window of 256 core cycles is limited to the lowest
        ``wr_fill`` of the window before less this value, in words of eight
-       blocks
+       blocks. It must be at least FILL_LOW + 4.5, so that deletion and
+       insertion keep separate floors (Pollux-DMP specification, section High
+       threshold).
    * - 6:0
      - FILL_LOW
      - RW
      - 5
-     - Insertion between packets while ``rd_fill`` is below this value
+     - Insertion between packets while ``rd_fill`` is below this value. At
+       most 62, the highest ``rd_fill`` that the buffer reaches, since above
+       it the read side inserts at every packet boundary.
 
 STATUS
 ------
@@ -771,7 +782,8 @@ codeword 0 when CODEWORDS is 0.
      - 0
      - Bit k selects codeword k. A write that selects none, or whose byte
        lane 0 has no strobe, selects codeword 0. With ``BLOCK_LANES`` = 1 only
-       bits 1 and 0 are used.
+       bits 1 and 0 are used, so a write whose used bits are all 0 selects
+       codeword 0.
 
 CNT_IDLE
 --------
@@ -791,8 +803,8 @@ Address base + 0x28.
      - INSERTED
      - RC
      - 0
-     - tx_clk cycles in which a word of idles or repeated ordered sets was
-       inserted
+     - tx_clk cycles whose word carries inserted blocks, so that a word
+       inserted inside a client word counts twice
    * - 15:0
      - DELETED
      - RC
@@ -829,7 +841,8 @@ resource.
        ``wr_en`` high in that cycle keeps its bits. Requests made before that
        word merge codeword by codeword, and a codeword that both SINGLE and
        DOUBLE select gets a double error. A reset of the port's core side
-       drops a pending injection.
+       drops a pending injection. A request that reaches the port while its
+       core side is in reset is dropped.
    * - CTRL.CORE_RST against traffic
      - From the cycle the reset reaches the port, its payload is ignored and
        the words in its buffer are discarded. Lock drops, and the client gets
@@ -840,8 +853,8 @@ resource.
        and the buffer is flushed. The core side keeps lock and drops its
        blocks until the flush ends. It then resumes at the next start, idle
        or ordered set. After TX_RST returns to 0 the client sees a marker gap,
-       Local Fault until the flush ends, idles until the fill reaches
-       FILL_LOW, and then traffic.
+       Local Fault until the flush ends, if the flush outlasts the gap, idles
+       until the fill reaches FILL_LOW, and then traffic.
    * - MARKER or THRESH written while traffic flows
      - FILL_HIGH is used by the core side from the cycle after the station's
        register changes. FILL_LOW, PERIOD and GAP reach the tx side through

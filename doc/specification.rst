@@ -176,6 +176,10 @@ A candidate is **bad** when any of these holds:
 * it makes a run of more than 1600 consecutive data blocks, which is longer
   than a 12,800-byte frame
 
+After a bad candidate the order rules take its last block as decoded. With all
+four flag bits 1 its blocks count as data blocks, and an unknown type counts as
+a control block that only an idle, ordered set or terminate may follow.
+
 A candidate that contains at least one control block and is not bad is
 **good**. A candidate of four data blocks (header bit 1) that breaks no rule is
 **neutral**. It neither counts towards lock nor is bad.
@@ -192,7 +196,8 @@ first candidate at the new offset, whose first 66b block has no predecessor.
 
 While locked, lock is lost after 16 bad candidates within a window of 1024
 candidates. The window restarts every 1024 candidates, and good and neutral
-candidates count as candidates. A bad candidate passed on while locked leaves
+candidates count as candidates. The first window starts with the candidate
+after the one that completes lock. A bad candidate passed on while locked leaves
 as four error blocks. On a loss the port raises the lock-loss event and hunts
 again from the current offset.
 
@@ -432,6 +437,9 @@ idles that the client needs once the burst is over are kept.
 The read side inserts while ``rd_fill`` is below ``FILL_LOW`` and the stream
 is between packets (after a terminate, error block, idle or ordered set, before
 a start). An error block ends a packet here, as it does at the writer.
+The read side takes a block as inside a packet when the block before it is a
+start or data block. A word missing between packets is replaced by inserted
+blocks, whatever ``FILL_LOW`` is.
 It inserts a word of eight blocks at a time at the first block boundary
 between packets, so the blocks ahead of that boundary go out first and the
 rest of the word follows the inserted ones. Words stay aligned to the client
@@ -503,8 +511,8 @@ testbench also follows:
 
 * Its mean is the client rate within 20 ppm. The marker gaps take another
   4/81,920 = 48.8 ppm of the read slots.
-* It runs at most 64 bytes (one full-bus cycle, about one word) behind the
-  line of its mean rate.
+* It runs at most one full-bus cycle (64 bytes, or 32 at ``BLOCK_LANES`` = 1,
+  about one word) behind the line of its mean rate.
 * It runs at most 2,997 bytes ahead of that line, which is a full-bus burst of
   100 core cycles, and is back on the line within 250 core cycles of leaving
   it. A burst of 100 cycles needs 88 cycles without payload to return.
@@ -1085,8 +1093,8 @@ side starts again after lock with a start, idle or ordered-set block.
 Underrun
 --------
 
-When the buffer is empty inside a packet (after a start, before its
-terminate) while ``rd_lock`` is 1 and the port is not in a flush, the read
+When the buffer is empty inside a packet while ``rd_lock`` is 1 and the port
+is not in a flush, the read
 side sends Local Fault ordered sets in place of the missing words and raises
 ``ev_underrun`` once for the episode. When data resumes the packet is closed
 with an error block, so the client discards it. As for Local Fault, a stream
@@ -1207,24 +1215,29 @@ No port accepts a transfer while the logic behind it is in reset.
      - Port tx-side reset
    * - AXI
      - Ready and valid low until the cfg_clk and core_clk domains are both out
-       of reset. A request held from before is accepted in the first cycle
-       after.
+       of reset. The ready outputs rise at most 14 core_clk cycles after the
+       first core_clk edge that takes the release. A request held from before
+       is accepted in the first cycle after.
      - Accepted throughout
      - Accepted throughout
    * - ``pld<n>``
-     - Ignored until the core side is out of reset and out of flush. The first
-       word after that is the first that the gearbox takes.
+     - Ignored until the core side is out of reset. The gearbox takes every
+       word from then on, also in the flush that follows, and no block is
+       written until the flush ends.
      - As for ``rst_n``
      - Taken by the gearbox throughout. Blocks are dropped until the flush
        ends and the next start, idle or ordered set arrives.
    * - ``cli<n>``
      - ``cli<n>_valid`` low until the tx side leaves reset and through the
        first GAP cycles after, since a period starts with its gap. Valid then
-       rises with Local Fault.
+       rises with Local Fault, GAP + 7 tx_clk cycles after ``rst_n`` rises
+       (11 at the reset GAP of 4).
      - Local Fault with valid high, until lock returns and the fill reaches
        ``FILL_LOW``
-     - As for ``rst_n``. Local Fault until the flush ends, then idles until
-       the fill reaches ``FILL_LOW``.
+     - As for ``rst_n``, with valid rising GAP + 7 tx_clk cycles after
+       CTRL.TX_RST returns to 0. Local Fault until the flush ends, if the
+       flush outlasts the gap, then idles until the fill reaches
+       ``FILL_LOW``.
 
 RTL freeze
 ==========
