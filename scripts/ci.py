@@ -23,6 +23,8 @@ SOURCE_STEPS = [
     ("sign-off function checks and mutants", "signoff-function"),
     ("four-state reset check", "check-xprop"),
     ("cfg_clk divider and phase across reset offsets", "check-cfg-phase"),
+    ("cfg_phase budget within one core_clk period", "check-cfg-phase-budget"),
+    ("SRAM-port budgets from the designed clock lead", "check-sram-port-budgets"),
     ("testbench runs in four states", "check-four-state-bench"),
     ("rate-buffer crossings with late synchronizer bits", "check-cdc"),
     ("Local Fault only on an empty buffer", "check-underrun"),

@@ -32,6 +32,7 @@ SIGNOFF_STEPS = [
 ]
 CHECK_STEPS = [
     ("flat timing, both modes at SS, TT and FF, with clock insertion and skew", "check-flat-timing"),
+    ("SRAM-port budgets from the designed clock lead", "check-sram-port-budgets"),
     ("static drop of both levels added per rail", "check-drop-sum"),
     ("hold buffers, SLVT share and utilization", "check-cells"),
     ("floorplan, channels and scan targets", "check-floorplan"),
@@ -45,6 +46,7 @@ CHECK_STEPS = [
     ("equivalence of the final netlists", "equivalence"),
     ("reference model", "model-test"),
     ("cfg_clk divider and phase across reset offsets", "check-cfg-phase"),
+    ("cfg_phase budget within one core_clk period", "check-cfg-phase-budget"),
     ("testbench runs in four states", "check-four-state-bench"),
     ("rate-buffer crossings with late synchronizer bits", "check-cdc"),
     ("Local Fault only on an empty buffer", "check-underrun"),
