@@ -164,8 +164,8 @@ and the 64b/66b block order. The 66b sequence runs on across candidates.
 A candidate is **bad** when any of these holds:
 
 * its header bit is 0 and its four flag bits are all 1
-* the type nibble of its first control block is not one of 1, 4, 7, 8, 9, A,
-  B, C, D, E or F
+* the low type nibble of its first control block is not one of E, 8, B, 7,
+  9, A, 4, C, 2, 1 or F
 * a later control block carries an illegal type byte
 * a control block carries an illegal control character
 * a data block follows anything but a start or a data block
@@ -301,36 +301,54 @@ bit at bit 2.
      - Bit 1+j is 1 when block j is a data block and 0 when it is a control
        block. At least one is 0.
    * - 0
-     - 8 to 5
-     - Upper nibble (type bits 7 to 4) of the first control block's type byte
+     - 64c+4 to 5
+     - The 64-bit payloads of blocks 0 to c-1, in order, where block c is the
+       first control block (none when c is 0)
    * - 0
-     - 256 to 9
-     - The four blocks' 64-bit payloads in order j = 0 to 3, with the first
-       control block's type byte left out (56 bits for that block)
+     - 64c+8 to 64c+5
+     - Low nibble (type bits 3 to 0) of block c's type byte
+   * - 0
+     - 64c+64 to 64c+9
+     - The other 56 payload bits of block c (its bits 65 to 10)
+   * - 0
+     - 256 to 64c+65
+     - Blocks c+1 to 3 whole, block j's 64 payload bits at 64j+64 to 64j+1
 
-The upper nibble identifies the type byte uniquely, so the decoder restores
-it. The 400GE type bytes of IEEE 802.3, clause 82, that the port accepts are
-listed below. Control characters are 7 bits wide and start at bit 10 in the
-order C0 to C7. Any other type byte is illegal, including 0x2D, 0x33, 0x55
-and 0x66, which 400GE does not use.
+The transcoding thus drops the upper nibble of the first control block's type
+byte and keeps the low one in place. For example, the candidate D0, D1, S, D3
+has the flags 1, 1, 0, 1 at bits 1 to 4, D0 at bits 68 to 5, D1 at 132 to 69,
+the nibble 0x8 at 136 to 133, the start's 56 bits at 192 to 137 and D3 at 256
+to 193. The decoder takes each block j from one of three fixed places, for j
+below, at or above c, which flags 1 to j+1 select.
+
+The low nibble identifies each 400GE type byte uniquely, so the decoder
+restores the byte from it. The type bytes of IEEE 802.3, clause 82, that the
+port accepts are listed below. Control characters are 7 bits wide and start
+at bit 10 in the order C0 to C7. Any other type byte is illegal, including
+0x2D, 0x33, 0x55 and 0x66, which 400GE does not use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 62
+   :widths: 14 12 24 50
 
    * - Type
+     - Low nibble
      - Block
      - Accepted when
    * - 0x1E
+     - E
      - C0 to C7 (idle or error)
      - Each control character is Idle (0x00) or Error (0x1E)
    * - 0x78
+     - 8
      - S0, D1 to D7 (start)
      - Always
    * - 0x4B
+     - B
      - O0, D1 to D3 (ordered set)
      - Always
    * - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
+     - 7, 9, A, 4, C, 2, 1, F
      - T0 to T7 (terminate after 0 to 7 data bytes)
      - The control characters after the terminate are Idle (0x00)
 

@@ -38,6 +38,21 @@ module dmp_block_check
     endcase
   endfunction
 
+  // the same from the low nibble that the transcoding keeps
+  function automatic int first_terminate_bytes(input logic [3:0] nibble);
+    case (nibble)
+      4'h7:    first_terminate_bytes = 0;
+      4'h9:    first_terminate_bytes = 1;
+      4'hA:    first_terminate_bytes = 2;
+      4'h4:    first_terminate_bytes = 3;
+      4'hC:    first_terminate_bytes = 4;
+      4'h2:    first_terminate_bytes = 5;
+      4'h1:    first_terminate_bytes = 6;
+      4'hF:    first_terminate_bytes = 7;
+      default: first_terminate_bytes = -1;
+    endcase
+  endfunction
+
   // block classes
   logic [BLOCKS-1:0]      is_data;
   logic [BLOCKS-1:0]      is_start;
@@ -61,21 +76,24 @@ module dmp_block_check
         logic        ordered_set;
         logic        terminate;
         int          bytes;
+        logic [3:0]  nibble;
         logic [7:0]  block_type;
         logic [55:0] characters;
         logic        characters_bad;
 
-        // The first control block is known by its upper nibble alone, whose
-        // low three bits count a terminate's data bytes.
+        // The first control block is known by its low type nibble alone, four
+        // bits above where a whole block's type byte would start. Its
+        // characters lie where a whole block's would.
         control    = !raw[0] && !raw[1+j];
+        nibble     = raw[5+64*j +: 4];
         block_type = raw[1+64*j +: 8];
         characters = raw[9+64*j +: 56];
         if (control && !seen_control) begin
-          start       = (raw[8:5] == 4'h7);
-          idle        = (raw[8:5] == 4'h1);
-          ordered_set = (raw[8:5] == 4'h4);
-          terminate   = raw[8];
-          bytes       = int'(raw[7:5]);
+          start       = (nibble == 4'h8);
+          idle        = (nibble == 4'hE);
+          ordered_set = (nibble == 4'hB);
+          terminate   = (first_terminate_bytes(nibble) >= 0);
+          bytes       = first_terminate_bytes(nibble);
         end else begin
           start       = control && (block_type == 8'h78);
           idle        = control && (block_type == 8'h1E);

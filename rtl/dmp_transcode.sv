@@ -1,10 +1,10 @@
 // 256b/257b transcode reversal and block lock
 //
 // Each candidate from dmp_gearbox is decoded into four 66b blocks, with the
-// first control block's type byte restored from its upper nibble. The block
-// check judges the candidate beside the decode and the lock check runs on its
-// verdict. Candidates judged in the locked state then leave on xc_*, and a bad
-// one is replaced by four error blocks.
+// first control block's type byte restored from the low nibble that the
+// transcoding keeps. The block check judges the candidate beside the decode
+// and the lock check runs on its verdict. Candidates judged in the locked state
+// then leave on xc_*, and a bad one is replaced by four error blocks.
 //
 // The lock check asks for a slip in the cycle it meets a bad verdict while
 // hunting, and dmp_gearbox registers the request beside its offset. Verdicts of
@@ -15,7 +15,7 @@
 // 256 * 5 + 4 + 64 = 1348 cycles. Each cycle that judges only neutral
 // candidates at a wrong offset adds one, and an offset where all candidates are
 // data fails only by the data-run limit, after 401 candidates. An idle stream
-// has 13 such offsets, which makes its bound 1348 + 13 * 401 = 6561 cycles.
+// has 15 such offsets, which makes its bound 1348 + 15 * 401 = 7363 cycles.
 module dmp_transcode
   import dmp_pkg::*;
 (
@@ -38,20 +38,20 @@ module dmp_transcode
   // 66b error block: control header, type 0x1E, eight Error characters
   localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
 
-  // type byte from the upper nibble; a nibble unused at 400GE makes the
+  // type byte from its low nibble; a nibble unused at 400GE makes the
   // candidate bad, so its 0x00 never leaves
   function automatic logic [7:0] first_type(input logic [3:0] nibble);
     case (nibble)
-      4'h1:    first_type = 8'h1E;
-      4'h4:    first_type = 8'h4B;
-      4'h7:    first_type = 8'h78;
-      4'h8:    first_type = 8'h87;
+      4'hE:    first_type = 8'h1E;
+      4'hB:    first_type = 8'h4B;
+      4'h8:    first_type = 8'h78;
+      4'h7:    first_type = 8'h87;
       4'h9:    first_type = 8'h99;
       4'hA:    first_type = 8'hAA;
-      4'hB:    first_type = 8'hB4;
+      4'h4:    first_type = 8'hB4;
       4'hC:    first_type = 8'hCC;
-      4'hD:    first_type = 8'hD2;
-      4'hE:    first_type = 8'hE1;
+      4'h2:    first_type = 8'hD2;
+      4'h1:    first_type = 8'hE1;
       4'hF:    first_type = 8'hFF;
       default: first_type = 8'h00;
     endcase
@@ -67,7 +67,10 @@ module dmp_transcode
       logic         all_data;
       logic         seen_control;
 
-      // The padding keeps block 3's unused data-ahead-of-control slice in range.
+      // Blocks ahead of the first control block sit four bits up and the
+      // control block's nibble is in its own type field, so each block
+      // chooses between three fixed slices. The padding keeps block 3's
+      // unused data-ahead-of-control slice in range.
       raw          = {8'h00, block_data[257*lane +: 257]};
       all_data     = raw[0];
       seen_control = 1'b0;
@@ -83,14 +86,14 @@ module dmp_transcode
         ahead = !all_data && !no_control[lane] && !seen_control && raw[1+j];
         first = !all_data && !seen_control && !raw[1+j];
         if (first) begin
-          low = first_type(raw[8:5]);
+          low = first_type(raw[5+64*j +: 4]);
         end else if (ahead) begin
-          low = raw[9+64*j +: 8];
+          low = raw[5+64*j +: 8];
         end else begin
           low = raw[1+64*j +: 8];
         end
         if (ahead) begin
-          high = raw[17+64*j +: 56];
+          high = raw[13+64*j +: 56];
         end else begin
           high = raw[9+64*j +: 56];
         end

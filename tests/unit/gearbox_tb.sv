@@ -8,7 +8,7 @@ module gearbox_tb;
   localparam int MAX_BYTES       = PLD_BITS / 8;
   localparam int RUN_LIMIT       = 1600;
   localparam int ALIGN_BLOCKS    = 48;
-  localparam int IDLE_NEUTRAL    = 13;
+  localparam int IDLE_NEUTRAL    = 15;
 
   localparam logic [65:0] IDLE_BLOCK  = {56'h0, 8'h1E, 2'b01};
   localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
@@ -226,12 +226,12 @@ module gearbox_tb;
     for (int j = 0; j < 4; j++) begin
       bits[1+j] = !blocks[j][0];
     end
-    bits[8:5] = blocks[first][9:6];
-    position  = 9;
+    position = 5;
     for (int j = 0; j < 4; j++) begin
       if (j == first) begin
-        bits[position +: 56] = blocks[j][65:10];
-        position = position + 56;
+        bits[position +: 4]    = blocks[j][5:2];
+        bits[position+4 +: 56] = blocks[j][65:10];
+        position = position + 60;
       end else begin
         bits[position +: 64] = blocks[j][65:2];
         position = position + 64;
