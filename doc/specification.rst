@@ -1136,7 +1136,8 @@ When ``rst_n`` rises the domains are released in this order:
 Each port then completes its flush handshakes in both directions before
 either side leaves flush. A port whose tx_clk is not running keeps its core
 side in flush, with no writes and no events counted, until tx_clk runs and the
-tx reset ends.
+tx reset ends. Its gearbox and transcoder stay in reset meanwhile, so the
+payload is ignored and STATUS reads 0x6.
 
 The cfg_clk domain has no reset of its own besides ``rst_n``. Its place in the
 order ensures that its registers see at least four reset edges of a running
@@ -1150,8 +1151,9 @@ back to 0. The gearbox, transcoder, write packer and encoder are reset, the
 write pointer goes to 0 and the core side raises its flush request. The port's
 register station is not reset, so its registers and counters keep their
 values and stay accessible. Lock drops without a lock-loss event. The tx side
-sends Local Fault, and the words left in the buffer are discarded. After the
-reset and the flush the gearbox hunts from offset 0.
+sends Local Fault, and the words left in the buffer are discarded. The gearbox
+and transcoder stay in reset until the flush that follows has ended, and then
+the gearbox hunts from offset 0.
 
 Port tx side
 ------------
@@ -1159,8 +1161,9 @@ Port tx side
 CTRL.TX_RST, synchronized to tx_clk, holds the port's tx side in reset. The
 decoder and rate adapter are reset, ``cli<n>_valid`` is 0, the read pointer
 goes to 0 and the tx side raises its flush request. The core side keeps its
-lock. It stops writing and drops its blocks while it acknowledges, and resumes
-at the next start, idle or ordered-set block after the flush. The tx-side
+lock, because its gearbox and transcoder run through this flush. It stops
+writing and drops its blocks while it acknowledges, and resumes at the next
+start, idle or ordered-set block after the flush. The tx-side
 copies of FILL_LOW, PERIOD and GAP sit in the top and are reset only by
 ``rst_n``, so they keep the values software wrote.
 
@@ -1197,6 +1200,11 @@ the other's request) its pointer is 0, its fill level is 0 and its
 ``wr_flush`` or ``rd_flush`` is 1. STATUS.CORE_FLUSH and STATUS.TX_FLUSH show
 the two levels. After ``rst_n`` both handshakes run at the same time.
 
+A core-side flush that began with a reset of the core side (``rst_n`` or
+CTRL.CORE_RST) holds the gearbox and transcoder in reset until ``wr_flush``
+falls, even when a tx-side request arrives during it. One that only
+acknowledges the tx side leaves them running.
+
 What the ports accept
 ---------------------
 
@@ -1217,8 +1225,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Accepted throughout
      - Accepted throughout
    * - ``pld<n>``
-     - Ignored until the core side is out of reset and out of flush. The first
-       word after that is the first that the gearbox takes.
+     - Ignored until the core side is out of reset and out of flush, also
+       while a stopped tx_clk holds it in flush. The first word after that is
+       the first that the gearbox takes.
      - As for ``rst_n``
      - Taken by the gearbox throughout. Blocks are dropped until the flush
        ends and the next start, idle or ordered set arrives.

@@ -55,12 +55,29 @@ module dmp_port
   // registered once here and reach the units a cycle later.
   logic core_reset_n;
   logic core_flush;
+  logic restart;
+  logic front_reset_n;
   logic tx_reset_n;
   logic tx_flush;
 
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_rst_n;
     core_flush   <= wr_flush;
+  end
+
+  // gearbox and transcoder reset
+  // They stay in reset through the whole flush that follows a core-side reset, so the
+  // payload of that flush is ignored and no lock is gained behind a stopped tx_clk. A
+  // flush that only the tx side asked for leaves them running.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      restart <= 1'b1;
+    else if (!wr_flush)
+      restart <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    front_reset_n <= core_rst_n && !(restart && wr_flush);
   end
 
   always_ff @(posedge tx_clk) begin
@@ -84,7 +101,7 @@ module dmp_port
 
   dmp_gearbox u_gearbox (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (front_reset_n),
     .scan_en     (scan_en),
     .pld_data    (pld_data),
     .pld_bytes   (pld_bytes),
@@ -96,7 +113,7 @@ module dmp_port
 
   dmp_transcode u_transcode (
     .core_clk     (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (front_reset_n),
     .scan_en      (scan_en),
     .block_data   (block_data),
     .block_valid  (block_valid),
