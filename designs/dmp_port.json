@@ -3,6 +3,7 @@
   "files": [
     "rtl/dmp_pkg.sv",
     "rtl/dmp_icg.sv",
+    "rtl/dmp_rstsync.sv",
     "rtl/dmp_block_kind.sv",
     "rtl/dmp_block_check.sv",
     "rtl/dmp_lock_check.sv",
@@ -44,7 +45,6 @@
     "top": "dmp_tb",
     "files": [
       "rtl/dmp_sync.sv",
-      "rtl/dmp_rstsync.sv",
       "rtl/dmp_clkmux.sv",
       "rtl/dmp_sram.sv",
       "rtl/dmp_saturating_counter.sv",

@@ -1131,7 +1131,10 @@ When ``rst_n`` rises the domains are released in this order:
    write side of each rate buffer), after the cfg_clk domain.
 #. Each tx_clk domain two cycles after ``rst_n`` rises, on its own clock and
    independently of the others. A tx_clk that is not running keeps its tx side
-   held.
+   held. The partition's tx side follows two cycles later, through a
+   register of the rate buffer and a reset synchronizer in the partition. Both
+   assert with the domain's synchronizer, also without a running clock, so the
+   port's tx registers are in reset from the first tx_clk edge on.
 
 Each port then completes its flush handshakes in both directions before
 either side leaves flush. A port whose tx_clk is not running keeps its core
@@ -1158,7 +1161,8 @@ the gearbox hunts from offset 0.
 Port tx side
 ------------
 
-CTRL.TX_RST, synchronized to tx_clk, holds the port's tx side in reset. The
+CTRL.TX_RST, synchronized to tx_clk, holds the port's tx side in reset, and
+reaches the partition by the same path as the reset from ``rst_n``. The
 decoder and rate adapter are reset, ``cli<n>_valid`` is 0, the read pointer
 goes to 0 and the tx side raises its flush request. The core side keeps its
 lock, because its gearbox and transcoder run through this flush. It stops
@@ -1190,10 +1194,12 @@ A side knows that the other is in flush when it sees the other's request or
 acknowledge through its synchronizer, and the core side also while the flag
 of the tx reset synchronizer is set. Until then a flushing side holds its Gray
 register, so the jump to zero is never sampled while the other side uses the
-pointer. The requester's zero pointer and its falling request cross through
-separate synchronizers and can arrive a cycle apart. The three extra cycles
-of the acknowledge make sure that the zero has arrived before the acknowledger
-leaves flush and computes its fill from it.
+pointer. While that flag is set the core side also ignores the tx side's
+acknowledge, which a stopped tx_clk leaves at its power-up value. The
+requester's zero pointer and its falling request cross through separate
+synchronizers and can arrive a cycle apart. The three extra cycles of the
+acknowledge make sure that the zero has arrived before the acknowledger leaves
+flush and computes its fill from it.
 
 While a side is in flush (own reset, own request pending, or acknowledging
 the other's request) its pointer is 0, its fill level is 0 and its

@@ -40,8 +40,8 @@ module dmp_port
   output logic                     ev_underrun,
   output logic                     ev_idle_inserted,
   input  logic                     scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                     test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]              scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]              scan_out
@@ -80,9 +80,21 @@ module dmp_port
     front_reset_n <= core_rst_n && !(restart && wr_flush);
   end
 
+  // The tx reset must hold while tx_clk is stopped, so it passes a reset synchronizer,
+  // which asserts at once and releases on the clock. One stage is enough because the
+  // top releases tx_rst_n on this clock. A second would let the flush of a tx-side reset
+  // end before the first gap, so cli_valid would rise with idles instead of Local Fault.
+  dmp_rstsync #(
+    .STAGES (1)
+  ) u_tx_reset (
+    .clk         (tx_clk),
+    .async_rst_n (tx_rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (tx_reset_n)
+  );
+
   always_ff @(posedge tx_clk) begin
-    tx_reset_n <= tx_rst_n;
-    tx_flush   <= rd_flush;
+    tx_flush <= rd_flush;
   end
 
   // core_clk side

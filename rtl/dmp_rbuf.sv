@@ -79,6 +79,7 @@ module dmp_rbuf
 
   logic       tx_soft_reset;
   logic       tx_reset;
+  logic       tx_release;
   logic       tx_request;
   logic       tx_ack;
   logic       tx_flushing;
@@ -237,13 +238,20 @@ module dmp_rbuf
 
   assign tx_reset = ~tx_rst_n | tx_soft_reset;
 
+  // The register keeps its power-up value while tx_clk is stopped, so the synchronizer's
+  // output masks it. The partition's tx reset then asserts at once with rst_n, also
+  // without a clock, and is released on tx_clk a cycle after the synchronizer.
   always_ff @(posedge tx_clk) begin
-    port_tx_rst_n <= ~tx_reset;
+    tx_release <= ~tx_reset;
   end
+
+  assign port_tx_rst_n = tx_release & tx_rst_n;
 
   // flush handshake, core side
   // The tx side's reset synchronizer is asserted with rst_n even when tx_clk is stopped,
-  // so it stands for a tx request until that clock runs and its reset ends.
+  // so it stands for a tx request until that clock runs and its reset ends. The tx side's
+  // acknowledge is ignored until then, since a stopped tx_clk leaves it at its power-up
+  // value.
   dmp_sync u_tx_live_sync (
     .clk      (core_clk),
     .async_in (tx_rst_n),
@@ -267,7 +275,7 @@ module dmp_rbuf
     .rst_n       (core_rst_local_n),
     .side_reset  (core_reset),
     .far_request (tx_request_sync | ~tx_live),
-    .far_ack     (tx_ack_sync),
+    .far_ack     (tx_ack_sync & tx_live),
     .request     (core_request),
     .ack         (core_ack),
     .flushing    (core_flushing)

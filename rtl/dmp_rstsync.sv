@@ -15,7 +15,7 @@ module dmp_rstsync #(
     if (!async_rst_n)
       stages <= '0;
     else
-      stages <= {stages[STAGES-2:0], 1'b1};
+      stages <= (stages << 1) | STAGES'(1);
   end
 
   // test bypass
