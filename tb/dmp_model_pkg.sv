@@ -48,14 +48,21 @@ package dmp_model_pkg;
     return -1;
   endfunction
 
-  // Full type byte from the upper nibble kept by the transcoder, or 0 for a nibble
-  // that no 400GE block type has
+  // Full type byte from the low nibble (type bits 3 to 0) kept by the transcoder, or 0 for a
+  // nibble that no 400GE block type has
   function automatic logic [7:0] type_from_nibble(logic [3:0] nibble);
     case (nibble)
-      4'h1: return TYPE_IDLE;
-      4'h4: return TYPE_OS;
-      4'h7: return TYPE_START;
-      4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF: return term_type(int'(nibble) - 8);
+      4'hE: return TYPE_IDLE;
+      4'h8: return TYPE_START;
+      4'hB: return TYPE_OS;
+      4'h7: return 8'h87;
+      4'h9: return 8'h99;
+      4'hA: return 8'hAA;
+      4'h4: return 8'hB4;
+      4'hC: return 8'hCC;
+      4'h2: return 8'hD2;
+      4'h1: return 8'hE1;
+      4'hF: return 8'hFF;
       default: return 8'h00;
     endcase
   endfunction
@@ -167,7 +174,11 @@ package dmp_model_pkg;
     return $sformatf("%s %017h", kind_name(block_kind(b)), b);
   endfunction
 
-  // 256b/257b transcoding
+  // 256b/257b transcoding (IEEE 802.3, clause 91.5.2.5)
+  //
+  // With header 0 the flags sit at bits 4 to 1 and the blocks follow from bit 5 in order.
+  // The first control block gives up type bits 7 to 4, so it takes 60 bits: its low type
+  // nibble, then its 56 other payload bits. Data blocks ahead of it keep their place.
 
   function automatic block257_t encode_257(block66_t b0, block66_t b1, block66_t b2, block66_t b3);
     block66_t blocks [4];
@@ -193,19 +204,27 @@ package dmp_model_pkg;
     x[0] = 1'b0;
     for (int j = 0; j < 4; j++)
       x[1 + j] = (blocks[j][1:0] == HEADER_DATA);
-    x[8:5] = blocks[first_control][9:6];
 
-    position = 9;
+    position = 5;
     for (int j = 0; j < 4; j++) begin
       if (j == first_control) begin
-        x[position +: 56] = blocks[j][65:10];
-        position += 56;
+        x[position +: 4] = blocks[j][5:2];
+        x[position + 4 +: 56] = blocks[j][65:10];
+        position += 60;
       end else begin
         x[position +: 64] = blocks[j][65:2];
         position += 64;
       end
     end
     return x;
+  endfunction
+
+  // Bit position of the first control block's type nibble, or -1 when the flags name none
+  function automatic int nibble_position(block257_t x);
+    for (int j = 0; j < 4; j++)
+      if (!x[1 + j])
+        return 5 + 64 * j;
+    return -1;
   endfunction
 
   // ok is 0 where the block cannot be reversed (header 0 with four data flags, or a type
@@ -223,13 +242,15 @@ package dmp_model_pkg;
       for (int j = 0; j < 4; j++)
         blocks[j] = {x[1 + 64 * j +: 64], HEADER_DATA};
     end else begin
-      first_type = type_from_nibble(x[8:5]);
-      if (x[4:1] == 4'hF || first_type == 8'h00) begin
+      position = nibble_position(x);
+      shifted = x >> ((position < 0) ? 0 : position);
+      first_type = type_from_nibble(shifted[3:0]);
+      if (position < 0 || first_type == 8'h00) begin
         ok = 0;
         for (int j = 0; j < 4; j++)
           blocks[j] = make_error();
       end else begin
-        position = 9;
+        position = 5;
         seen_control = 0;
         for (int j = 0; j < 4; j++) begin
           shifted = x >> position;
@@ -237,8 +258,8 @@ package dmp_model_pkg;
             blocks[j] = {shifted[63:0], HEADER_DATA};
             position += 64;
           end else if (!seen_control) begin
-            blocks[j] = {shifted[55:0], first_type, HEADER_CONTROL};
-            position += 56;
+            blocks[j] = {shifted[59:4], first_type, HEADER_CONTROL};
+            position += 60;
             seen_control = 1;
           end else begin
             blocks[j] = {shifted[63:0], HEADER_CONTROL};

@@ -7,10 +7,10 @@ module lock_sweep_tb;
 
   // Stays that the lock time bound for mixed traffic allows: candidates judged at a wrong offset
   // before its bad one, and candidates at the true offset up to the 64th good one
-  parameter int TRAFFIC_STAY = 15;
-  parameter int TRAFFIC_TRUE_STAY = 1104;
+  parameter int TRAFFIC_STAY = 14;
+  parameter int TRAFFIC_TRUE_STAY = 1018;
 
-  localparam int REPORTED [7] = '{58, 59, 62, 64, 66, 128, 192};
+  localparam int REPORTED [8] = '{6, 8, 62, 64, 66, 128, 197, 255};
 
   int passed;
   int failed;
@@ -94,6 +94,67 @@ module lock_sweep_tb;
     end
   endtask
 
+  // The candidate cut offset bits after a boundary of a stream that repeats one block
+  function automatic block257_t rotated(block257_t pattern, int offset);
+    logic [513:0] twice;
+    twice = {pattern, pattern};
+    return twice[offset +: 257];
+  endfunction
+
+  // The four blocks' kinds, or why the candidate does not decode
+  function automatic string kinds_text(block257_t x, output bit legal);
+    block66_t blocks [4];
+    bit ok;
+    string text;
+    decode_257(x, blocks[0], blocks[1], blocks[2], blocks[3], ok);
+    legal = ok;
+    if (!ok)
+      return (x[4:1] == 4'hF) ? "four data flags" : $sformatf("type nibble %0h", x[nibble_position(x) +: 4]);
+    text = "";
+    for (int j = 0; j < 4; j++) begin
+      if (block_kind(blocks[j]) == KIND_ILLEGAL)
+        legal = 0;
+      text = {text, (j > 0) ? ", " : "", kind_name(block_kind(blocks[j]))};
+    end
+    return text;
+  endfunction
+
+  // Every wrong offset of a periodic stream: what its candidate decodes as and how many
+  // candidates are judged there before the first bad one. Offsets whose candidate does not
+  // decode or holds an illegal block are only counted.
+  task automatic alias_table(string label, block257_t pattern);
+    dmp_lock_model #(LOCK_DEPTH) lock;
+    block257_t x;
+    string text;
+    bit legal;
+    int held;
+    int refused;
+    int illegal;
+
+    refused = 0;
+    illegal = 0;
+    for (int offset = 1; offset < 257; offset++) begin
+      x = rotated(pattern, offset);
+      lock = new();
+      held = 0;
+      while (held <= 2 * MAX_DATA_RUN && lock.judge(x) != VERDICT_BAD)
+        held++;
+      text = kinds_text(x, legal);
+      if (held > 2 * MAX_DATA_RUN) begin
+        $display("FAIL %s: offset %0d (%s) is never bad", label, offset, text);
+        failed++;
+      end else if (held > 0 || legal) begin
+        $display("%s offset %0d: %s, %0d candidates before the bad one", label, offset, text, held);
+      end else if (text == "four data flags" || text.substr(0, 3) == "type") begin
+        refused++;
+      end else begin
+        illegal++;
+      end
+    end
+    $display("%s: %0d more wrong offsets bad at the first candidate, %0d with flags or nibble refused and %0d with an illegal block",
+             label, refused + illegal, refused, illegal);
+  endtask
+
   // Real traffic is held to the bound that the longest stays allow
   task automatic sweep(traffic_mode_t mode, string label, block257_t pattern, bit periodic, int traffic_bound);
     int lock_time;
@@ -165,6 +226,7 @@ module lock_sweep_tb;
     $display("L = %0d, worst case from any start %0d candidates on an all-idle stream, %0d on mixed traffic",
              LOCK_DEPTH, worst, traffic_bound);
 
+    alias_table("idle", idle_pattern);
     sweep(TRAFFIC_MIXED, "traffic", idle_pattern, 0, traffic_bound);
     sweep(TRAFFIC_IDLE, "idle", idle_pattern, 1, 0);
     sweep(TRAFFIC_REMOTE_FAULT, "remote fault", fault_pattern, 1, 0);

@@ -138,14 +138,14 @@ module model_tb;
     block257_t expected;
     bit ok;
     int bad;
-    logic [3:0] unused_nibbles [5] = '{4'h0, 4'h2, 4'h3, 4'h5, 4'h6};
+    logic [3:0] unused_nibbles [5] = '{4'h0, 4'h3, 4'h5, 4'h6, 4'hD};
 
     random = new(11);
 
-    // Hand-derived: an all-idle block has ones at 5 (nibble 1) and in the three full type bytes
+    // Hand-derived: an all-idle block has ones at 6 to 8 (nibble E) and in the three full type bytes
     x = encode_257(make_idle(), make_idle(), make_idle(), make_idle());
     expected = '0;
-    expected[5] = 1'b1;
+    expected[8:6] = 3'b111;
     for (int i = 0; i < 4; i++) begin
       expected[66 + i] = 1'b1;
       expected[130 + i] = 1'b1;
@@ -156,10 +156,13 @@ module model_tb;
     x = encode_257(make_data(64'hA), make_data(64'hB), make_data(64'hC), make_data(64'hD));
     expect_true(x == {64'hD, 64'hC, 64'hB, 64'hA, 1'b1}, "all-data 257b block bits");
 
-    // Data, start, data, data: flags 1101, nibble 7, start body after the first payload
-    x = encode_257(make_data(64'h1111), make_start(56'h22), make_data(64'h3333), make_data(64'h4444));
-    expected = {64'h4444, 64'h3333, 56'h22, 64'h1111, 4'h7, 4'b1101, 1'b0};
+    // Data, data, start, data: flags 1, 1, 0, 1, both data payloads ahead of the start's
+    // nibble 8 at bits 136 to 133, and the start's body after it
+    x = encode_257(make_data(64'h1111), make_data(64'h2222), make_start(56'h33), make_data(64'h4444));
+    expected = {64'h4444, 56'h33, 4'h8, 64'h2222, 64'h1111, 4'b1011, 1'b0};
     expect_true(x == expected, "mixed 257b block bits");
+    decode_257(x, decoded[0], decoded[1], decoded[2], decoded[3], ok);
+    expect_true(ok && decoded[2] == make_start(56'h33), "start restored from its nibble at bits 136 to 133");
 
     bad = 0;
     for (int n = 0; n < 4000; n++) begin
@@ -174,7 +177,7 @@ module model_tb;
 
     x = '0;
     x[4:1] = 4'hF;
-    x[8:5] = 4'h1;
+    x[8:5] = 4'hE;
     decode_257(x, decoded[0], decoded[1], decoded[2], decoded[3], ok);
     expect_true(!ok && block_kind(decoded[0]) == KIND_ERROR, "header 0 with four data flags");
     foreach (unused_nibbles[i]) begin
@@ -183,6 +186,14 @@ module model_tb;
       decode_257(x, decoded[0], decoded[1], decoded[2], decoded[3], ok);
       expect_true(!ok, $sformatf("type nibble %0h refused", x[8:5]));
     end
+
+    // The nibble is read where the flags put the first control block, not at bits 8 to 5
+    x = '0;
+    x[4:1] = 4'b0011;
+    x[8:5] = 4'hE;
+    x[136:133] = 4'h0;
+    decode_257(x, decoded[0], decoded[1], decoded[2], decoded[3], ok);
+    expect_true(!ok, "nibble 0 of block 2 refused beside a legal nibble at bits 8 to 5");
   endtask
 
   // Traffic, payload words and lock at the true offset
