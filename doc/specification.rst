@@ -199,11 +199,12 @@ again from the current offset.
 Aliasing on an all-idle stream
 ------------------------------
 
-An all-idle 257b block has ones only at bits 5, 66 to 69, 130 to 133 and 194 to
-197. Bit 5 is the low bit of the type nibble 0x1, and the others are the middle
-bits of the type byte 0x1E of blocks 1 to 3. The stream repeats every 257 bits,
-so a wrong offset sees the same candidate again and again. Worked through the
-rules, such a stream locks only at its true offset.
+An all-idle 257b block has ones only at bits 6 to 8, 66 to 69, 130 to 133 and
+194 to 197. Bits 6 to 8 are the upper three bits of the type nibble 0xE, which
+is all that block 0 keeps of its type byte 0x1E, and the others are the middle
+bits of the whole type bytes 0x1E of blocks 1 to 3. The stream repeats every
+257 bits, so a wrong offset sees the same candidate again and again. Worked
+through the rules, such a stream locks only at its true offset.
 
 .. list-table::
    :header-rows: 1
@@ -213,22 +214,27 @@ rules, such a stream locks only at its true offset.
      - Candidate decodes as
      - Verdict
    * - 64, 128, 192
-     - idle, data, data, data
-     - bad, because a data block follows an idle block
+     - terminate (nibble 0x1, type 0xE1), data, data, data
+     - bad, because a data block follows a terminate
    * - 62
-     - start, start, start, data
+     - terminate, start, start, data
      - bad, because a start follows a start
-   * - 66 (and 5, 67 to 69, 130 to 133, 194 to 197)
+   * - 255
+     - start, start, start, start
+     - bad, because a start follows a start
+   * - 66 (and 6 to 8, 67 to 69, 130 to 133, 194 to 197)
      - four data blocks, since the header bit falls on a one of a type byte
      - neutral, so not counted, and bad at the 401st candidate through the
        data-run rule
-   * - any of the other 243 wrong offsets
-     - illegal flags, nibble, type byte or character, or a broken order
+   * - any of the other 236 wrong offsets
+     - illegal flags or nibble (219 offsets), or an illegal type byte or
+       character (17 offsets)
      - bad at the first candidate
 
 A header-only test would have locked at 64, 128 and 192 (the idle structure
 repeats every 64 bits) and at 66. The lock sweep of the reference model starts
-a hunt at each of the 257 offsets.
+a hunt at each of the 257 offsets and prints this table for the all-idle
+stream.
 
 Lock time
 ---------
@@ -247,10 +253,10 @@ it locks within
 
 The first L is the pipeline from the offset register to the first verdict.
 
-An all-idle stream gives only neutral candidates at 13 wrong offsets, and each
+An all-idle stream gives only neutral candidates at 15 wrong offsets, and each
 of those needs 400 of them before the data-run rule marks the 401st bad. Every
 other wrong offset is bad at its first candidate, and every candidate at the
-true offset is good. So R = 13 x 400 and G = 64, and T = 257 L + 5,520.
+true offset is good. So R = 15 x 400 and G = 64, and T = 257 L + 6,320.
 
 On packet traffic a candidate at a wrong offset takes its header bit from the
 payload, so about half of the first candidates there are neutral. A run of
@@ -259,9 +265,9 @@ always bad, so a wrong offset is left within L + 1 + R_max candidates, where
 R_max is the longest such run. At the true offset the candidates inside a frame
 are neutral, so G grows with the frame length. For the traffic of the testbench
 and the reference model (frames of 64 to 1,518 bytes with random data and
-gaps), the lock sweep measures over all 257 starts a longest run R_max of 15
-candidates and at most G = 1,104. With R at most 256 R_max, such traffic locks
-within T = 257 L + 5,200. A longer run is possible but rare, since each further
+gaps), the lock sweep measures over all 257 starts a longest run R_max of 14
+candidates and at most G = 1,018. With R at most 256 R_max, such traffic locks
+within T = 257 L + 4,858. A longer run is possible but rare, since each further
 neutral candidate halves its chance.
 
 At the full bus the gearbox cuts 1.99 candidates per cycle on average, so R and
@@ -269,8 +275,8 @@ G shrink by about half. At lower input rates a cycle can pass without a
 candidate, and the terms after L stretch accordingly.
 
 L is 4 in the RTL (two gearbox stages, decode and check). The bounds are then
-6,548 cycles (4.44 us) for an all-idle stream, 3,930 cycles (2.66 us) for an
-all-idle stream at the full bus, and 6,228 cycles (4.22 us) for packet
+7,348 cycles (4.98 us) for an all-idle stream, 4,332 cycles (2.94 us) for an
+all-idle stream at the full bus, and 5,886 cycles (3.99 us) for packet
 traffic. The lock run of the testbench holds each port to the bound of its
 stream, measured from the first payload byte to the first block at the client
 that is not Local Fault, with 120 cycles more for the write side to restart and
