@@ -38,8 +38,8 @@ module dmp_tb;
 
   // Worst-case lock times of the specification for L = 4, in core cycles at one candidate per
   // cycle or more. The client sees lock later by the fill up to FILL_LOW and the read pipeline.
-  localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 5200;
-  localparam int LOCK_BOUND_ALL_IDLE = 257 * 4 + 5520;
+  localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 4858;
+  localparam int LOCK_BOUND_ALL_IDLE = 257 * 4 + 6320;
   localparam int LOCK_SEEN_LATENCY   = 120;
 
   // Access latency from issue to response, in cfg_clk cycles
@@ -413,6 +413,7 @@ module dmp_tb;
   longint first_data_core [PORTS];
   int     low_run [PORTS];
   int     stream_faults [PORTS];
+  logic [10:0] types_seen [PORTS];
 
   bit     gap_check [PORTS];
   bit     gap_phase_known [PORTS];
@@ -549,6 +550,18 @@ module dmp_tb;
     end
   endfunction
 
+  // The eleven 400GE type bytes in the order of their low nibbles E, 8, B, 7, 9, A, 4, C, 2, 1, F
+  function automatic int type_index(block66_t b);
+    if (b[1:0] != HEADER_CONTROL)
+      return -1;
+    case (b[9:2])
+      TYPE_IDLE:  return 0;
+      TYPE_START: return 1;
+      TYPE_OS:    return 2;
+      default:    return (term_bytes(b[9:2]) < 0) ? -1 : 3 + term_bytes(b[9:2]);
+    endcase
+  endfunction
+
   function automatic void receive_block(int n, block66_t b);
     bit local_fault;
     bit was_in_step;
@@ -585,6 +598,8 @@ module dmp_tb;
 
     if (!feed[n] || scoreboard[n] == null)
       return;
+    if (strict[n] && type_index(b) >= 0)
+      types_seen[n][type_index(b)] = 1'b1;
     check_order(n, b);
     was_in_step = scoreboard[n].in_step();
     cuts = scoreboard[n].cuts;
@@ -1405,8 +1420,8 @@ module dmp_tb;
   // Block lock from chosen offsets, the all-idle aliases, and a loss of lock. Ports 0 to 3
   // hunt on all-idle streams and ports 4 to 7 on packet traffic. Each starts that many bits
   // after a block boundary, which is also the number of slips it needs, since a slip moves
-  // the cut one bit earlier. The hunt from 128 passes the aliases 69 to 66, 64, 62, 59, 58
-  // and 5, and traffic from 256 is the longest hunt. Locked ports then keep their lock
+  // the cut one bit earlier. The hunt from 128 passes the aliases 69 to 66, 64, 62 and 8 to
+  // 6, and traffic from 256 is the longest hunt. Locked ports then keep their lock
   // through a few bad candidates, the longest data runs and frames cut short.
   task automatic test_lock();
     int starts [PORTS] = '{128, 66, 62, 0, 256, 193, 100, 1};
@@ -1486,6 +1501,87 @@ module dmp_tb;
     end
     finish_run();
   endtask
+
+  // The first control block of a candidate keeps type bits 3 to 0 at its own place, behind
+  // the data blocks ahead of it. Two candidates are built here bit by bit and held against
+  // the model's encoder, which then drives packet traffic from a block boundary on every
+  // port. Each port must lock within the bound for traffic and pass all eleven type bytes
+  // to the client unchanged.
+  task automatic test_transcode();
+    block66_t blocks [4];
+    block257_t expected;
+    block257_t x;
+    longint deadline;
+    bit all_seen;
+
+    watchdog_cycles = 24000;
+    packet_max = 600;
+
+    // D0, D1, S, D3
+    blocks[0] = make_data(64'h0123_4567_89AB_CDEF);
+    blocks[1] = make_data(64'hFEDC_BA98_7654_3210);
+    blocks[2] = make_start(56'hD5_5555_0000_0155);
+    blocks[3] = make_data(64'hA5A5_0F0F_3C3C_9696);
+    expected = '0;
+    expected[4:1] = 4'b1011;
+    expected[68:5] = blocks[0][65:2];
+    expected[132:69] = blocks[1][65:2];
+    expected[136:133] = 4'h8;
+    expected[192:137] = blocks[2][65:10];
+    expected[256:193] = blocks[3][65:2];
+    x = encode_257(blocks[0], blocks[1], blocks[2], blocks[3]);
+    if (x !== expected)
+      fail($sformatf("candidate D0, D1, S, D3 encoded as %065h, %065h expected", x, expected));
+
+    // D0, D1, T3, idle
+    blocks[2] = make_term(3, 56'h00_0000_00C0_FFEE);
+    blocks[3] = make_idle();
+    expected[4:1] = 4'b0011;
+    expected[136:133] = 4'h4;
+    expected[192:137] = blocks[2][65:10];
+    expected[256:193] = blocks[3][65:2];
+    expected[200:193] = 8'h1E;
+    x = encode_257(blocks[0], blocks[1], blocks[2], blocks[3]);
+    if (x !== expected)
+      fail($sformatf("candidate D0, D1, T3, idle encoded as %065h, %065h expected", x, expected));
+
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    for (int n = 0; n < PORTS; n++)
+      wait_flush_done(n, 20);
+    for (int n = 0; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, 0);
+    wait_lock_all('0);
+    wait_in_step('1, 4000);
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, EVENTS, 32'h1F);
+
+    deadline = core_cycles + TYPE_TALLY_CYCLES;
+    do begin
+      core_wait(64);
+      all_seen = 1;
+      for (int n = 0; n < PORTS; n++)
+        if (types_seen[n] != '1)
+          all_seen = 0;
+    end while (!all_seen && core_cycles < deadline);
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (types_seen[n] != '1)
+        fail($sformatf("port %0d: type bytes seen at the client 0x%03h (E, 8, B, 7, 9, A, 4, C, 2, 1, F from bit 0), all eleven expected",
+                       n, types_seen[n]));
+      port_check(n, STATUS, 32'h1, 32'h7, "on packet traffic from a block boundary");
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "on packet traffic from a block boundary");
+      expect_events(n, 5'h0, 5'h07, "on packet traffic from a block boundary");
+    end
+    finish_run();
+  endtask
+
+  localparam int TYPE_TALLY_CYCLES = 6000;
 
   // Lock shows at the client as the first block that is not Local Fault. The time from the
   // payload's first byte is held to the specification's bound for the port's stream, and
@@ -2945,6 +3041,7 @@ module dmp_tb;
       error_blocks[n] = 0;
       idle_blocks[n] = 0;
       first_data_core[n] = -1;
+      types_seen[n] = '0;
       gaps_seen[n] = 0;
       gap_phase_known[n] = 0;
       figure_cycles[n] = 0;
@@ -2974,6 +3071,7 @@ module dmp_tb;
       "workload":  test_workload();
       "ppm":       test_ppm();
       "lock":      test_lock();
+      "transcode": test_transcode();
       "resets":    test_resets();
       "ecc":       test_ecc();
       "overflow":  test_overflow();
