@@ -622,6 +622,9 @@ module dmp_tb;
     data = cli_data[n];
     tx_cycles[n]++;
 
+    if (late_watch[n])
+      watch_late_start(n);
+
     if (valid_low_expected[n] && valid)
       stream_fault(n, "cli_valid high while the tx side is in reset");
     if (valid_low_expected[n])
@@ -662,6 +665,23 @@ module dmp_tb;
       check_word(n, data);
     for (int k = 0; k < CLI_BLOCKS; k++)
       receive_block(n, data[66 * k +: 66]);
+  endfunction
+
+  // From the first edge of a tx_clk that starts late. An X on cli_valid counts as high.
+  bit     late_watch [PORTS];
+  int     late_edges [PORTS];
+  int     late_first_valid [PORTS];
+  longint late_other_blocks [PORTS];
+
+  function automatic void watch_late_start(int n);
+    late_edges[n]++;
+    if (cli_valid[n] === 1'b0)
+      return;
+    if (late_first_valid[n] < 0)
+      late_first_valid[n] = late_edges[n];
+    for (int k = 0; k < CLI_BLOCKS; k++)
+      if (!is_local_fault(cli_data[n][66 * k +: 66]))
+        late_other_blocks[n]++;
   endfunction
 
   // +trace_port=N +trace_from=C +trace_to=C print port N's client words between two core cycles
@@ -1831,6 +1851,250 @@ module dmp_tb;
       expect_events(n, 5'h0, 5'h07, "after the resets");
     finish_run();
   endtask
+
+  // tx_clk stopped through the release of rst_n. Ports 1 to 7 start with their tx_clk
+  // stopped, so their tx registers have never been clocked, and each clock starts 200 to
+  // 2,000 core cycles after rst_n with no payload. The same follows with tx sides stopped
+  // in mid-stream, which keep what their registers held. Ports 4 to 7 then carry a stream
+  // from a block boundary while held, which the gearbox must ignore, and begin again at
+  // another alignment. Last, the flush of CTRL.CORE_RST is held by a stopped tx_clk on
+  // ports 4 to 7 with a stream on their payload, and CTRL.TX_RST is held with the stream
+  // going on, through which the gearbox keeps its lock.
+  task automatic test_late_tx();
+    bit [PORTS-1:0] held;
+    bit [PORTS-1:0] streams;
+
+    watchdog_cycles = 30000;
+    packet_max = 600;
+    held = 8'b1111_1110;
+    streams = 8'b1111_0000;
+    apply_clock_settings();
+
+    // From power-up, port 0 alone running
+    apply_reset(16);
+    wait_cfg_running();
+    start_stream(0, TRAFFIC_MIXED, 0);
+    start_late_clocks(held, '0);
+    wait_in_step(8'h01, 8000);
+
+    // Stopped in mid-stream, then rst_n
+    for (int n = 1; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, 0);
+    wait_in_step('1, 8000);
+    for (int n = 0; n < PORTS; n++)
+      relax(n);
+    for (int n = 1; n < PORTS; n++) begin
+      tx_running[n] = 0;
+      core_wait(3);
+    end
+    for (int n = 1; n < PORTS; n++) begin
+      drive_mode[n] = DRIVE_OFF;
+      feed[n] = 0;
+    end
+    #((core_period_ps * 0.37) * 1ps);
+    apply_reset(16);
+    wait_cfg_running();
+    start_stream(0, TRAFFIC_MIXED, 0);
+    for (int n = 0; n < PORTS; n++)
+      if (streams[n])
+        start_stream(n, TRAFFIC_MIXED, 0);
+    start_late_clocks(held, streams);
+    wait_in_step(8'h01 | streams, 8000);
+    for (int n = 0; n < PORTS; n++)
+      if (streams[n])
+        port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "after the hold of rst_n");
+
+    core_flush_held(streams);
+    tx_flush_streams(streams);
+    finish_run();
+  endtask
+
+  localparam int LATE_START_MIN  = 200;
+  localparam int LATE_START_STEP = 250;
+  localparam int LATE_SETTLE     = 400;
+  localparam int HELD_STREAM     = 3000;
+  localparam int TX_RESET_EDGES  = 2;
+
+  // Starts the stopped clocks of the held ports in turn. Ports without a stream start 200 to
+  // 2,000 core cycles after rst_n with no payload. Ports with one are held 3,000 core cycles
+  // and start as their stream begins again at another alignment.
+  task automatic start_late_clocks(bit [PORTS-1:0] held, bit [PORTS-1:0] streams);
+    longint released;
+    longint start_at [PORTS];
+    int order;
+
+    released = core_cycles;
+    order = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      if (!held[n])
+        continue;
+      if (streams[n])
+        start_at[n] = released + HELD_STREAM;
+      else
+        start_at[n] = released + LATE_START_MIN + LATE_START_STEP * order + bench_random.range(0, 99);
+      order++;
+    end
+
+    late_done = 0;
+    for (int n = 0; n < PORTS; n++)
+      if (held[n])
+        fork
+          automatic int p = n;
+          late_port(p, streams[p], start_at[p]);
+        join_none
+    while (late_done < $countones(held))
+      core_wait(8);
+  endtask
+
+  int late_done;
+
+  task automatic late_port(int n, bit stream, longint start_at);
+    logic [31:0] value;
+    longint next_look;
+
+    next_look = core_cycles + HELD_STREAM / 3;
+    while (core_cycles < start_at) begin
+      core_wait(8);
+      if (core_cycles >= next_look) begin
+        port_check(n, STATUS, 32'h6, 32'h7, "while its tx_clk is stopped");
+        port_check(n, EVENTS, 32'h0, 32'h1F, "while its tx_clk is stopped");
+        next_look += HELD_STREAM / 3;
+      end
+    end
+    port_check(n, STATUS, 32'h6, 32'h7, "while its tx_clk is stopped");
+
+    if (stream)
+      start_stream(n, TRAFFIC_MIXED, 31 * n + 40);
+    late_edges[n] = 0;
+    late_first_valid[n] = -1;
+    late_other_blocks[n] = 0;
+    late_watch[n] = 1;
+    tx_running[n] = 1;
+    core_wait(LATE_SETTLE);
+    late_watch[n] = 0;
+
+    if (late_first_valid[n] >= 0 && late_first_valid[n] <= TX_RESET_EDGES + marker_gap[n])
+      stream_fault(n, $sformatf("cli_valid high at tx_clk edge %0d after the clock started, the tx side leaves reset at %0d and the gap is %0d",
+                                late_first_valid[n], TX_RESET_EDGES, marker_gap[n]));
+    if (late_first_valid[n] < 0)
+      fail($sformatf("port %0d: cli_valid low for %0d tx_clk edges after the clock started", n, late_edges[n]));
+    if (!stream && late_other_blocks[n] > 0)
+      fail($sformatf("port %0d: %0d blocks other than Local Fault with no payload", n, late_other_blocks[n]));
+    if (!stream) begin
+      port_check(n, EVENTS, 32'h0, 32'h1F, "once its late tx_clk runs");
+      port_check(n, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "once its late tx_clk runs");
+      port_check(n, CNT_FLOW, 32'h0, 32'hFFFF_FFFF, "once its late tx_clk runs");
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "once its late tx_clk runs");
+      port_check(n, STATUS, 32'h0, 32'h7, "once its late tx_clk runs, with no payload");
+    end else begin
+      port_read(n, EVENTS, value);
+      if (value[1:0] != 0 || value[4:3] != 0)
+        fail($sformatf("port %0d: EVENTS 0x%02h once its late tx_clk runs, no lock loss, overflow or ECC flag expected", n, value[4:0]));
+    end
+    late_done++;
+  endtask
+
+  // The core side's flush after CTRL.CORE_RST is held by a stopped tx_clk, with a stream from
+  // a block boundary on the payload, which the gearbox must ignore
+  task automatic core_flush_held(bit [PORTS-1:0] ports);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      relax(n);
+      port_write(n, CNT_LOCK, 32'h0);
+      port_write(n, EVENTS, 32'h1F);
+    end
+
+    // The payload stops first, so that the buffer does not fill behind the stopped reads
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        drive_mode[n] = DRIVE_OFF;
+    core_wait(20);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        tx_running[n] = 0;
+    core_wait(20);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        port_write(n, CTRL, 32'h1);
+    core_wait(40);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_write(n, CTRL, 32'h0);
+      start_stream(n, TRAFFIC_MIXED, 0);
+    end
+    for (int look = 0; look < 3; look++) begin
+      core_wait(HELD_STREAM / 3);
+      for (int n = 0; n < PORTS; n++)
+        if (ports[n])
+          port_check(n, STATUS, 32'h2, 32'h3, "in the flush of CTRL.CORE_RST while its tx_clk is stopped");
+    end
+
+    // The read pipeline still holds words of the old stream, which go out before the tx side
+    // sees the flush, so the client is checked again from the new stream on
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      drive_mode[n] = DRIVE_OFF;
+      feed[n] = 0;
+      tx_running[n] = 1;
+    end
+    core_wait(FLUSH_DRAIN);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        start_stream(n, TRAFFIC_MIXED, 23 * n + 90);
+    wait_in_step(ports, 8000);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "after the flush of CTRL.CORE_RST");
+      expect_events(n, 5'h0, 5'h03, "after the flush of CTRL.CORE_RST");
+    end
+  endtask
+
+  // CTRL.TX_RST held with the stream going on. The gearbox must go on taking it, since a
+  // gearbox that stood still would come back at another alignment and lose lock.
+  task automatic tx_flush_streams(bit [PORTS-1:0] ports);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      relax(n);
+      drive_nonzero[n] = 1;
+      port_write(n, CNT_LOCK, 32'h0);
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CTRL, 32'h2);
+    end
+    core_wait(40);
+    for (int n = 0; n < PORTS; n++)
+      valid_low_expected[n] = ports[n];
+    for (int look = 0; look < 3; look++) begin
+      core_wait(TX_FLUSH_HOLD / 3);
+      for (int n = 0; n < PORTS; n++)
+        if (ports[n])
+          port_check(n, STATUS, 32'h5, 32'h5, "in CTRL.TX_RST with the stream going on");
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      valid_low_expected[n] = 0;
+      port_write(n, CTRL, 32'h0);
+    end
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        wait_flush_done(n, 20);
+    wait_in_step(ports, 4000);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      drive_nonzero[n] = 0;
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "after CTRL.TX_RST with the stream going on");
+      port_check(n, STATUS, 32'h1, 32'h7, "after CTRL.TX_RST with the stream going on");
+    end
+  endtask
+
+  localparam int TX_FLUSH_HOLD = 900;
+  localparam int FLUSH_DRAIN   = 200;
 
   // One side of every port in reset through CTRL. The ports go in and out one after another,
   // so each release is followed at once by an access, and payload words carry bytes throughout.
@@ -3042,6 +3306,7 @@ module dmp_tb;
       idle_blocks[n] = 0;
       first_data_core[n] = -1;
       types_seen[n] = '0;
+      late_watch[n] = 0;
       gaps_seen[n] = 0;
       gap_phase_known[n] = 0;
       figure_cycles[n] = 0;
@@ -3059,6 +3324,10 @@ module dmp_tb;
       marker_gap[n] = 4;
       payload_marker_share[n] = CLIENT_MARKER_SHARE;
     end
+    // tx_clk_1 to tx_clk_7 of the late_tx run never run before rst_n
+    if ($test$plusargs("test=late_tx"))
+      for (int n = 1; n < PORTS; n++)
+        tx_running[n] = 0;
     #(1ps);
     bench_random = new(seed);
     for (int n = 0; n < PORTS; n++)
@@ -3072,6 +3341,7 @@ module dmp_tb;
       "ppm":       test_ppm();
       "lock":      test_lock();
       "transcode": test_transcode();
+      "late_tx":   test_late_tx();
       "resets":    test_resets();
       "ecc":       test_ecc();
       "overflow":  test_overflow();
