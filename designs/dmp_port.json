@@ -73,7 +73,9 @@
       "+test=overflow",
       "+test=registers",
       "+test=markers",
-      "+test=burst"
+      "+test=burst",
+      "+test=transcode",
+      "+test=late_tx"
     ]
   },
   "spec": "doc/specification.rst",
