@@ -38,8 +38,8 @@ module dmp_tb;
 
   // Worst-case lock times of the specification for L = 4, in core cycles at one candidate per
   // cycle or more. The client sees lock later by the fill up to FILL_LOW and the read pipeline.
-  localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 5200;
-  localparam int LOCK_BOUND_ALL_IDLE = 257 * 4 + 5520;
+  localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 4858;
+  localparam int LOCK_BOUND_ALL_IDLE = 257 * 4 + 6320;
   localparam int LOCK_SEEN_LATENCY   = 120;
 
   // Access latency from issue to response, in cfg_clk cycles
@@ -413,6 +413,7 @@ module dmp_tb;
   longint first_data_core [PORTS];
   int     low_run [PORTS];
   int     stream_faults [PORTS];
+  logic [10:0] types_seen [PORTS];
 
   bit     gap_check [PORTS];
   bit     gap_phase_known [PORTS];
@@ -549,6 +550,18 @@ module dmp_tb;
     end
   endfunction
 
+  // The eleven 400GE type bytes in the order of their low nibbles E, 8, B, 7, 9, A, 4, C, 2, 1, F
+  function automatic int type_index(block66_t b);
+    if (b[1:0] != HEADER_CONTROL)
+      return -1;
+    case (b[9:2])
+      TYPE_IDLE:  return 0;
+      TYPE_START: return 1;
+      TYPE_OS:    return 2;
+      default:    return (term_bytes(b[9:2]) < 0) ? -1 : 3 + term_bytes(b[9:2]);
+    endcase
+  endfunction
+
   function automatic void receive_block(int n, block66_t b);
     bit local_fault;
     bit was_in_step;
@@ -585,6 +598,8 @@ module dmp_tb;
 
     if (!feed[n] || scoreboard[n] == null)
       return;
+    if (strict[n] && type_index(b) >= 0)
+      types_seen[n][type_index(b)] = 1'b1;
     check_order(n, b);
     was_in_step = scoreboard[n].in_step();
     cuts = scoreboard[n].cuts;
@@ -606,6 +621,9 @@ module dmp_tb;
     valid = cli_valid[n];
     data = cli_data[n];
     tx_cycles[n]++;
+
+    if (late_watch[n])
+      watch_late_start(n);
 
     if (valid_low_expected[n] && valid)
       stream_fault(n, "cli_valid high while the tx side is in reset");
@@ -647,6 +665,23 @@ module dmp_tb;
       check_word(n, data);
     for (int k = 0; k < CLI_BLOCKS; k++)
       receive_block(n, data[66 * k +: 66]);
+  endfunction
+
+  // From the first edge of a tx_clk that starts late. An X on cli_valid counts as high.
+  bit     late_watch [PORTS];
+  int     late_edges [PORTS];
+  int     late_first_valid [PORTS];
+  longint late_other_blocks [PORTS];
+
+  function automatic void watch_late_start(int n);
+    late_edges[n]++;
+    if (cli_valid[n] === 1'b0)
+      return;
+    if (late_first_valid[n] < 0)
+      late_first_valid[n] = late_edges[n];
+    for (int k = 0; k < CLI_BLOCKS; k++)
+      if (!is_local_fault(cli_data[n][66 * k +: 66]))
+        late_other_blocks[n]++;
   endfunction
 
   // +trace_port=N +trace_from=C +trace_to=C print port N's client words between two core cycles
@@ -1405,8 +1440,8 @@ module dmp_tb;
   // Block lock from chosen offsets, the all-idle aliases, and a loss of lock. Ports 0 to 3
   // hunt on all-idle streams and ports 4 to 7 on packet traffic. Each starts that many bits
   // after a block boundary, which is also the number of slips it needs, since a slip moves
-  // the cut one bit earlier. The hunt from 128 passes the aliases 69 to 66, 64, 62, 59, 58
-  // and 5, and traffic from 256 is the longest hunt. Locked ports then keep their lock
+  // the cut one bit earlier. The hunt from 128 passes the aliases 69 to 66, 64, 62 and 8 to
+  // 6, and traffic from 256 is the longest hunt. Locked ports then keep their lock
   // through a few bad candidates, the longest data runs and frames cut short.
   task automatic test_lock();
     int starts [PORTS] = '{128, 66, 62, 0, 256, 193, 100, 1};
@@ -1486,6 +1521,87 @@ module dmp_tb;
     end
     finish_run();
   endtask
+
+  // The first control block of a candidate keeps type bits 3 to 0 at its own place, behind
+  // the data blocks ahead of it. Two candidates are built here bit by bit and held against
+  // the model's encoder, which then drives packet traffic from a block boundary on every
+  // port. Each port must lock within the bound for traffic and pass all eleven type bytes
+  // to the client unchanged.
+  task automatic test_transcode();
+    block66_t blocks [4];
+    block257_t expected;
+    block257_t x;
+    longint deadline;
+    bit all_seen;
+
+    watchdog_cycles = 24000;
+    packet_max = 600;
+
+    // D0, D1, S, D3
+    blocks[0] = make_data(64'h0123_4567_89AB_CDEF);
+    blocks[1] = make_data(64'hFEDC_BA98_7654_3210);
+    blocks[2] = make_start(56'hD5_5555_0000_0155);
+    blocks[3] = make_data(64'hA5A5_0F0F_3C3C_9696);
+    expected = '0;
+    expected[4:1] = 4'b1011;
+    expected[68:5] = blocks[0][65:2];
+    expected[132:69] = blocks[1][65:2];
+    expected[136:133] = 4'h8;
+    expected[192:137] = blocks[2][65:10];
+    expected[256:193] = blocks[3][65:2];
+    x = encode_257(blocks[0], blocks[1], blocks[2], blocks[3]);
+    if (x !== expected)
+      fail($sformatf("candidate D0, D1, S, D3 encoded as %065h, %065h expected", x, expected));
+
+    // D0, D1, T3, idle
+    blocks[2] = make_term(3, 56'h00_0000_00C0_FFEE);
+    blocks[3] = make_idle();
+    expected[4:1] = 4'b0011;
+    expected[136:133] = 4'h4;
+    expected[192:137] = blocks[2][65:10];
+    expected[256:193] = blocks[3][65:2];
+    expected[200:193] = 8'h1E;
+    x = encode_257(blocks[0], blocks[1], blocks[2], blocks[3]);
+    if (x !== expected)
+      fail($sformatf("candidate D0, D1, T3, idle encoded as %065h, %065h expected", x, expected));
+
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_markers(n);
+    for (int n = 0; n < PORTS; n++)
+      wait_flush_done(n, 20);
+    for (int n = 0; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, 0);
+    wait_lock_all('0);
+    wait_in_step('1, 4000);
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, EVENTS, 32'h1F);
+
+    deadline = core_cycles + TYPE_TALLY_CYCLES;
+    do begin
+      core_wait(64);
+      all_seen = 1;
+      for (int n = 0; n < PORTS; n++)
+        if (types_seen[n] != '1)
+          all_seen = 0;
+    end while (!all_seen && core_cycles < deadline);
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (types_seen[n] != '1)
+        fail($sformatf("port %0d: type bytes seen at the client 0x%03h (E, 8, B, 7, 9, A, 4, C, 2, 1, F from bit 0), all eleven expected",
+                       n, types_seen[n]));
+      port_check(n, STATUS, 32'h1, 32'h7, "on packet traffic from a block boundary");
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "on packet traffic from a block boundary");
+      expect_events(n, 5'h0, 5'h07, "on packet traffic from a block boundary");
+    end
+    finish_run();
+  endtask
+
+  localparam int TYPE_TALLY_CYCLES = 6000;
 
   // Lock shows at the client as the first block that is not Local Fault. The time from the
   // payload's first byte is held to the specification's bound for the port's stream, and
@@ -1735,6 +1851,250 @@ module dmp_tb;
       expect_events(n, 5'h0, 5'h07, "after the resets");
     finish_run();
   endtask
+
+  // tx_clk stopped through the release of rst_n. Ports 1 to 7 start with their tx_clk
+  // stopped, so their tx registers have never been clocked, and each clock starts 200 to
+  // 2,000 core cycles after rst_n with no payload. The same follows with tx sides stopped
+  // in mid-stream, which keep what their registers held. Ports 4 to 7 then carry a stream
+  // from a block boundary while held, which the gearbox must ignore, and begin again at
+  // another alignment. Last, the flush of CTRL.CORE_RST is held by a stopped tx_clk on
+  // ports 4 to 7 with a stream on their payload, and CTRL.TX_RST is held with the stream
+  // going on, through which the gearbox keeps its lock.
+  task automatic test_late_tx();
+    bit [PORTS-1:0] held;
+    bit [PORTS-1:0] streams;
+
+    watchdog_cycles = 30000;
+    packet_max = 600;
+    held = 8'b1111_1110;
+    streams = 8'b1111_0000;
+    apply_clock_settings();
+
+    // From power-up, port 0 alone running
+    apply_reset(16);
+    wait_cfg_running();
+    start_stream(0, TRAFFIC_MIXED, 0);
+    start_late_clocks(held, '0);
+    wait_in_step(8'h01, 8000);
+
+    // Stopped in mid-stream, then rst_n
+    for (int n = 1; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, 0);
+    wait_in_step('1, 8000);
+    for (int n = 0; n < PORTS; n++)
+      relax(n);
+    for (int n = 1; n < PORTS; n++) begin
+      tx_running[n] = 0;
+      core_wait(3);
+    end
+    for (int n = 1; n < PORTS; n++) begin
+      drive_mode[n] = DRIVE_OFF;
+      feed[n] = 0;
+    end
+    #((core_period_ps * 0.37) * 1ps);
+    apply_reset(16);
+    wait_cfg_running();
+    start_stream(0, TRAFFIC_MIXED, 0);
+    for (int n = 0; n < PORTS; n++)
+      if (streams[n])
+        start_stream(n, TRAFFIC_MIXED, 0);
+    start_late_clocks(held, streams);
+    wait_in_step(8'h01 | streams, 8000);
+    for (int n = 0; n < PORTS; n++)
+      if (streams[n])
+        port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "after the hold of rst_n");
+
+    core_flush_held(streams);
+    tx_flush_streams(streams);
+    finish_run();
+  endtask
+
+  localparam int LATE_START_MIN  = 200;
+  localparam int LATE_START_STEP = 250;
+  localparam int LATE_SETTLE     = 400;
+  localparam int HELD_STREAM     = 3000;
+  localparam int TX_RESET_EDGES  = 2;
+
+  // Starts the stopped clocks of the held ports in turn. Ports without a stream start 200 to
+  // 2,000 core cycles after rst_n with no payload. Ports with one are held 3,000 core cycles
+  // and start as their stream begins again at another alignment.
+  task automatic start_late_clocks(bit [PORTS-1:0] held, bit [PORTS-1:0] streams);
+    longint released;
+    longint start_at [PORTS];
+    int order;
+
+    released = core_cycles;
+    order = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      if (!held[n])
+        continue;
+      if (streams[n])
+        start_at[n] = released + HELD_STREAM;
+      else
+        start_at[n] = released + LATE_START_MIN + LATE_START_STEP * order + bench_random.range(0, 99);
+      order++;
+    end
+
+    late_done = 0;
+    for (int n = 0; n < PORTS; n++)
+      if (held[n])
+        fork
+          automatic int p = n;
+          late_port(p, streams[p], start_at[p]);
+        join_none
+    while (late_done < $countones(held))
+      core_wait(8);
+  endtask
+
+  int late_done;
+
+  task automatic late_port(int n, bit stream, longint start_at);
+    logic [31:0] value;
+    longint next_look;
+
+    next_look = core_cycles + HELD_STREAM / 3;
+    while (core_cycles < start_at) begin
+      core_wait(8);
+      if (core_cycles >= next_look) begin
+        port_check(n, STATUS, 32'h6, 32'h7, "while its tx_clk is stopped");
+        port_check(n, EVENTS, 32'h0, 32'h1F, "while its tx_clk is stopped");
+        next_look += HELD_STREAM / 3;
+      end
+    end
+    port_check(n, STATUS, 32'h6, 32'h7, "while its tx_clk is stopped");
+
+    if (stream)
+      start_stream(n, TRAFFIC_MIXED, 31 * n + 40);
+    late_edges[n] = 0;
+    late_first_valid[n] = -1;
+    late_other_blocks[n] = 0;
+    late_watch[n] = 1;
+    tx_running[n] = 1;
+    core_wait(LATE_SETTLE);
+    late_watch[n] = 0;
+
+    if (late_first_valid[n] >= 0 && late_first_valid[n] <= TX_RESET_EDGES + marker_gap[n])
+      stream_fault(n, $sformatf("cli_valid high at tx_clk edge %0d after the clock started, the tx side leaves reset at %0d and the gap is %0d",
+                                late_first_valid[n], TX_RESET_EDGES, marker_gap[n]));
+    if (late_first_valid[n] < 0)
+      fail($sformatf("port %0d: cli_valid low for %0d tx_clk edges after the clock started", n, late_edges[n]));
+    if (!stream && late_other_blocks[n] > 0)
+      fail($sformatf("port %0d: %0d blocks other than Local Fault with no payload", n, late_other_blocks[n]));
+    if (!stream) begin
+      port_check(n, EVENTS, 32'h0, 32'h1F, "once its late tx_clk runs");
+      port_check(n, ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "once its late tx_clk runs");
+      port_check(n, CNT_FLOW, 32'h0, 32'hFFFF_FFFF, "once its late tx_clk runs");
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "once its late tx_clk runs");
+      port_check(n, STATUS, 32'h0, 32'h7, "once its late tx_clk runs, with no payload");
+    end else begin
+      port_read(n, EVENTS, value);
+      if (value[1:0] != 0 || value[4:3] != 0)
+        fail($sformatf("port %0d: EVENTS 0x%02h once its late tx_clk runs, no lock loss, overflow or ECC flag expected", n, value[4:0]));
+    end
+    late_done++;
+  endtask
+
+  // The core side's flush after CTRL.CORE_RST is held by a stopped tx_clk, with a stream from
+  // a block boundary on the payload, which the gearbox must ignore
+  task automatic core_flush_held(bit [PORTS-1:0] ports);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      relax(n);
+      port_write(n, CNT_LOCK, 32'h0);
+      port_write(n, EVENTS, 32'h1F);
+    end
+
+    // The payload stops first, so that the buffer does not fill behind the stopped reads
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        drive_mode[n] = DRIVE_OFF;
+    core_wait(20);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        tx_running[n] = 0;
+    core_wait(20);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        port_write(n, CTRL, 32'h1);
+    core_wait(40);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_write(n, CTRL, 32'h0);
+      start_stream(n, TRAFFIC_MIXED, 0);
+    end
+    for (int look = 0; look < 3; look++) begin
+      core_wait(HELD_STREAM / 3);
+      for (int n = 0; n < PORTS; n++)
+        if (ports[n])
+          port_check(n, STATUS, 32'h2, 32'h3, "in the flush of CTRL.CORE_RST while its tx_clk is stopped");
+    end
+
+    // The read pipeline still holds words of the old stream, which go out before the tx side
+    // sees the flush, so the client is checked again from the new stream on
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      drive_mode[n] = DRIVE_OFF;
+      feed[n] = 0;
+      tx_running[n] = 1;
+    end
+    core_wait(FLUSH_DRAIN);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        start_stream(n, TRAFFIC_MIXED, 23 * n + 90);
+    wait_in_step(ports, 8000);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "after the flush of CTRL.CORE_RST");
+      expect_events(n, 5'h0, 5'h03, "after the flush of CTRL.CORE_RST");
+    end
+  endtask
+
+  // CTRL.TX_RST held with the stream going on. The gearbox must go on taking it, since a
+  // gearbox that stood still would come back at another alignment and lose lock.
+  task automatic tx_flush_streams(bit [PORTS-1:0] ports);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      relax(n);
+      drive_nonzero[n] = 1;
+      port_write(n, CNT_LOCK, 32'h0);
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CTRL, 32'h2);
+    end
+    core_wait(40);
+    for (int n = 0; n < PORTS; n++)
+      valid_low_expected[n] = ports[n];
+    for (int look = 0; look < 3; look++) begin
+      core_wait(TX_FLUSH_HOLD / 3);
+      for (int n = 0; n < PORTS; n++)
+        if (ports[n])
+          port_check(n, STATUS, 32'h5, 32'h5, "in CTRL.TX_RST with the stream going on");
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      valid_low_expected[n] = 0;
+      port_write(n, CTRL, 32'h0);
+    end
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        wait_flush_done(n, 20);
+    wait_in_step(ports, 4000);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      drive_nonzero[n] = 0;
+      port_check(n, CNT_LOCK, 32'h0, 32'hFFFF_FFFF, "after CTRL.TX_RST with the stream going on");
+      port_check(n, STATUS, 32'h1, 32'h7, "after CTRL.TX_RST with the stream going on");
+    end
+  endtask
+
+  localparam int TX_FLUSH_HOLD = 900;
+  localparam int FLUSH_DRAIN   = 200;
 
   // One side of every port in reset through CTRL. The ports go in and out one after another,
   // so each release is followed at once by an access, and payload words carry bytes throughout.
@@ -2945,6 +3305,8 @@ module dmp_tb;
       error_blocks[n] = 0;
       idle_blocks[n] = 0;
       first_data_core[n] = -1;
+      types_seen[n] = '0;
+      late_watch[n] = 0;
       gaps_seen[n] = 0;
       gap_phase_known[n] = 0;
       figure_cycles[n] = 0;
@@ -2962,6 +3324,10 @@ module dmp_tb;
       marker_gap[n] = 4;
       payload_marker_share[n] = CLIENT_MARKER_SHARE;
     end
+    // tx_clk_1 to tx_clk_7 of the late_tx run never run before rst_n
+    if ($test$plusargs("test=late_tx"))
+      for (int n = 1; n < PORTS; n++)
+        tx_running[n] = 0;
     #(1ps);
     bench_random = new(seed);
     for (int n = 0; n < PORTS; n++)
@@ -2974,6 +3340,8 @@ module dmp_tb;
       "workload":  test_workload();
       "ppm":       test_ppm();
       "lock":      test_lock();
+      "transcode": test_transcode();
+      "late_tx":   test_late_tx();
       "resets":    test_resets();
       "ecc":       test_ecc();
       "overflow":  test_overflow();
