@@ -1173,9 +1173,9 @@ decoder and rate adapter are reset, ``cli<n>_valid`` is 0, the read pointer
 goes to 0 and the tx side raises its flush request. The core side keeps its
 lock, because its gearbox and transcoder run through this flush. It stops
 writing and drops its blocks while it acknowledges, and resumes at the next
-start, idle or ordered-set block after the flush. The tx-side
-copies of FILL_LOW, PERIOD and GAP sit in the top and are reset only by
-``rst_n``, so they keep the values software wrote.
+start, idle or ordered-set block after the flush. The tx-side copies of
+FILL_LOW, PERIOD and GAP sit in the top and are reset only by ``rst_n``, so
+they keep the values software wrote.
 
 Flush handshake
 ---------------
