@@ -164,8 +164,8 @@ and the 64b/66b block order. The 66b sequence runs on across candidates.
 A candidate is **bad** when any of these holds:
 
 * its header bit is 0 and its four flag bits are all 1
-* the type nibble of its first control block is not one of 1, 4, 7, 8, 9, A,
-  B, C, D, E or F
+* the low type nibble of its first control block is not one of E, 8, B, 7,
+  9, A, 4, C, 2, 1 or F
 * a later control block carries an illegal type byte
 * a control block carries an illegal control character
 * a data block follows anything but a start or a data block
@@ -204,11 +204,12 @@ again from the current offset.
 Aliasing on an all-idle stream
 ------------------------------
 
-An all-idle 257b block has ones only at bits 5, 66 to 69, 130 to 133 and 194 to
-197. Bit 5 is the low bit of the type nibble 0x1, and the others are the middle
-bits of the type byte 0x1E of blocks 1 to 3. The stream repeats every 257 bits,
-so a wrong offset sees the same candidate again and again. Worked through the
-rules, such a stream locks only at its true offset.
+An all-idle 257b block has ones only at bits 6 to 8, 66 to 69, 130 to 133 and
+194 to 197. Bits 6 to 8 are the upper three bits of the type nibble 0xE, which
+is all that block 0 keeps of its type byte 0x1E, and the others are the middle
+bits of the whole type bytes 0x1E of blocks 1 to 3. The stream repeats every
+257 bits, so a wrong offset sees the same candidate again and again. Worked
+through the rules, such a stream locks only at its true offset.
 
 .. list-table::
    :header-rows: 1
@@ -218,22 +219,27 @@ rules, such a stream locks only at its true offset.
      - Candidate decodes as
      - Verdict
    * - 64, 128, 192
-     - idle, data, data, data
-     - bad, because a data block follows an idle block
+     - terminate (nibble 0x1, type 0xE1), data, data, data
+     - bad, because a data block follows a terminate
    * - 62
-     - start, start, start, data
+     - terminate, start, start, data
      - bad, because a start follows a start
-   * - 66 (and 5, 67 to 69, 130 to 133, 194 to 197)
+   * - 255
+     - start, start, start, start
+     - bad, because a start follows a start
+   * - 66 (and 6 to 8, 67 to 69, 130 to 133, 194 to 197)
      - four data blocks, since the header bit falls on a one of a type byte
      - neutral, so not counted, and bad at the 401st candidate through the
        data-run rule
-   * - any of the other 243 wrong offsets
-     - illegal flags, nibble, type byte or character, or a broken order
+   * - any of the other 236 wrong offsets
+     - illegal flags or nibble (219 offsets), or an illegal type byte or
+       character (17 offsets)
      - bad at the first candidate
 
 A header-only test would have locked at 64, 128 and 192 (the idle structure
 repeats every 64 bits) and at 66. The lock sweep of the reference model starts
-a hunt at each of the 257 offsets.
+a hunt at each of the 257 offsets and prints this table for the all-idle
+stream.
 
 Lock time
 ---------
@@ -252,10 +258,10 @@ it locks within
 
 The first L is the pipeline from the offset register to the first verdict.
 
-An all-idle stream gives only neutral candidates at 13 wrong offsets, and each
+An all-idle stream gives only neutral candidates at 15 wrong offsets, and each
 of those needs 400 of them before the data-run rule marks the 401st bad. Every
 other wrong offset is bad at its first candidate, and every candidate at the
-true offset is good. So R = 13 x 400 and G = 64, and T = 257 L + 5,520.
+true offset is good. So R = 15 x 400 and G = 64, and T = 257 L + 6,320.
 
 On packet traffic a candidate at a wrong offset takes its header bit from the
 payload, so about half of the first candidates there are neutral. A run of
@@ -264,9 +270,9 @@ always bad, so a wrong offset is left within L + 1 + R_max candidates, where
 R_max is the longest such run. At the true offset the candidates inside a frame
 are neutral, so G grows with the frame length. For the traffic of the testbench
 and the reference model (frames of 64 to 1,518 bytes with random data and
-gaps), the lock sweep measures over all 257 starts a longest run R_max of 15
-candidates and at most G = 1,104. With R at most 256 R_max, such traffic locks
-within T = 257 L + 5,200. A longer run is possible but rare, since each further
+gaps), the lock sweep measures over all 257 starts a longest run R_max of 14
+candidates and at most G = 1,018. With R at most 256 R_max, such traffic locks
+within T = 257 L + 4,858. A longer run is possible but rare, since each further
 neutral candidate halves its chance.
 
 At the full bus the gearbox cuts 1.99 candidates per cycle on average, so R and
@@ -274,8 +280,8 @@ G shrink by about half. At lower input rates a cycle can pass without a
 candidate, and the terms after L stretch accordingly.
 
 L is 4 in the RTL (two gearbox stages, decode and check). The bounds are then
-6,548 cycles (4.44 us) for an all-idle stream, 3,930 cycles (2.66 us) for an
-all-idle stream at the full bus, and 6,228 cycles (4.22 us) for packet
+7,348 cycles (4.98 us) for an all-idle stream, 4,332 cycles (2.94 us) for an
+all-idle stream at the full bus, and 5,886 cycles (3.99 us) for packet
 traffic. The lock run of the testbench holds each port to the bound of its
 stream, measured from the first payload byte to the first block at the client
 that is not Local Fault, with 120 cycles more for the write side to restart and
@@ -306,36 +312,54 @@ bit at bit 2.
      - Bit 1+j is 1 when block j is a data block and 0 when it is a control
        block. At least one is 0.
    * - 0
-     - 8 to 5
-     - Upper nibble (type bits 7 to 4) of the first control block's type byte
+     - 64c+4 to 5
+     - The 64-bit payloads of blocks 0 to c-1, in order, where block c is the
+       first control block (none when c is 0)
    * - 0
-     - 256 to 9
-     - The four blocks' 64-bit payloads in order j = 0 to 3, with the first
-       control block's type byte left out (56 bits for that block)
+     - 64c+8 to 64c+5
+     - Low nibble (type bits 3 to 0) of block c's type byte
+   * - 0
+     - 64c+64 to 64c+9
+     - The other 56 payload bits of block c (its bits 65 to 10)
+   * - 0
+     - 256 to 64c+65
+     - Blocks c+1 to 3 whole, block j's 64 payload bits at 64j+64 to 64j+1
 
-The upper nibble identifies the type byte uniquely, so the decoder restores
-it. The 400GE type bytes of IEEE 802.3, clause 82, that the port accepts are
-listed below. Control characters are 7 bits wide and start at bit 10 in the
-order C0 to C7. Any other type byte is illegal, including 0x2D, 0x33, 0x55
-and 0x66, which 400GE does not use.
+The transcoding thus drops the upper nibble of the first control block's type
+byte and keeps the low one in place. For example, the candidate D0, D1, S, D3
+has the flags 1, 1, 0, 1 at bits 1 to 4, D0 at bits 68 to 5, D1 at 132 to 69,
+the nibble 0x8 at 136 to 133, the start's 56 bits at 192 to 137 and D3 at 256
+to 193. The decoder takes each block j from one of three fixed places, for j
+below, at or above c, which flags 1 to j+1 select.
+
+The low nibble identifies each 400GE type byte uniquely, so the decoder
+restores the byte from it. The type bytes of IEEE 802.3, clause 82, that the
+port accepts are listed below. Control characters are 7 bits wide and start
+at bit 10 in the order C0 to C7. Any other type byte is illegal, including
+0x2D, 0x33, 0x55 and 0x66, which 400GE does not use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 62
+   :widths: 14 12 24 50
 
    * - Type
+     - Low nibble
      - Block
      - Accepted when
    * - 0x1E
+     - E
      - C0 to C7 (idle or error)
      - Each control character is Idle (0x00) or Error (0x1E)
    * - 0x78
+     - 8
      - S0, D1 to D7 (start)
      - Always
    * - 0x4B
+     - B
      - O0, D1 to D3 (ordered set)
      - Always
    * - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
+     - 7, 9, A, 4, C, 2, 1, F
      - T0 to T7 (terminate after 0 to 7 data bytes)
      - The control characters after the terminate are Idle (0x00)
 
@@ -1134,12 +1158,16 @@ When ``rst_n`` rises the domains are released in this order:
    write side of each rate buffer), after the cfg_clk domain.
 #. Each tx_clk domain two cycles after ``rst_n`` rises, on its own clock and
    independently of the others. A tx_clk that is not running keeps its tx side
-   held.
+   held. The partition's tx side follows two cycles later, through a
+   register of the rate buffer and a reset synchronizer in the partition. Both
+   assert with the domain's synchronizer, also without a running clock, so the
+   port's tx registers are in reset from the first tx_clk edge on.
 
 Each port then completes its flush handshakes in both directions before
 either side leaves flush. A port whose tx_clk is not running keeps its core
 side in flush, with no writes and no events counted, until tx_clk runs and the
-tx reset ends.
+tx reset ends. Its gearbox and transcoder stay in reset meanwhile, so the
+payload is ignored and STATUS reads 0x6.
 
 The cfg_clk domain has no reset of its own besides ``rst_n``. Its place in the
 order ensures that its registers see at least four reset edges of a running
@@ -1153,19 +1181,22 @@ back to 0. The gearbox, transcoder, write packer and encoder are reset, the
 write pointer goes to 0 and the core side raises its flush request. The port's
 register station is not reset, so its registers and counters keep their
 values and stay accessible. Lock drops without a lock-loss event. The tx side
-sends Local Fault, and the words left in the buffer are discarded. After the
-reset and the flush the gearbox hunts from offset 0.
+sends Local Fault, and the words left in the buffer are discarded. The gearbox
+and transcoder stay in reset until the flush that follows has ended, and then
+the gearbox hunts from offset 0.
 
 Port tx side
 ------------
 
-CTRL.TX_RST, synchronized to tx_clk, holds the port's tx side in reset. The
+CTRL.TX_RST, synchronized to tx_clk, holds the port's tx side in reset, and
+reaches the partition by the same path as the reset from ``rst_n``. The
 decoder and rate adapter are reset, ``cli<n>_valid`` is 0, the read pointer
 goes to 0 and the tx side raises its flush request. The core side keeps its
-lock. It stops writing and drops its blocks while it acknowledges, and resumes
-at the next start, idle or ordered-set block after the flush. The tx-side
-copies of FILL_LOW, PERIOD and GAP sit in the top and are reset only by
-``rst_n``, so they keep the values software wrote.
+lock, because its gearbox and transcoder run through this flush. It stops
+writing and drops its blocks while it acknowledges, and resumes at the next
+start, idle or ordered-set block after the flush. The tx-side copies of
+FILL_LOW, PERIOD and GAP sit in the top and are reset only by ``rst_n``, so
+they keep the values software wrote.
 
 Flush handshake
 ---------------
@@ -1190,15 +1221,22 @@ A side knows that the other is in flush when it sees the other's request or
 acknowledge through its synchronizer, and the core side also while the flag
 of the tx reset synchronizer is set. Until then a flushing side holds its Gray
 register, so the jump to zero is never sampled while the other side uses the
-pointer. The requester's zero pointer and its falling request cross through
-separate synchronizers and can arrive a cycle apart. The three extra cycles
-of the acknowledge make sure that the zero has arrived before the acknowledger
-leaves flush and computes its fill from it.
+pointer. While that flag is set the core side also ignores the tx side's
+acknowledge, which a stopped tx_clk leaves at its power-up value. The
+requester's zero pointer and its falling request cross through separate
+synchronizers and can arrive a cycle apart. The three extra cycles of the
+acknowledge make sure that the zero has arrived before the acknowledger leaves
+flush and computes its fill from it.
 
 While a side is in flush (own reset, own request pending, or acknowledging
 the other's request) its pointer is 0, its fill level is 0 and its
 ``wr_flush`` or ``rd_flush`` is 1. STATUS.CORE_FLUSH and STATUS.TX_FLUSH show
 the two levels. After ``rst_n`` both handshakes run at the same time.
+
+A core-side flush that began with a reset of the core side (``rst_n`` or
+CTRL.CORE_RST) holds the gearbox and transcoder in reset until ``wr_flush``
+falls, even when a tx-side request arrives during it. One that only
+acknowledges the tx side leaves them running.
 
 What the ports accept
 ---------------------
@@ -1221,9 +1259,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Accepted throughout
      - Accepted throughout
    * - ``pld<n>``
-     - Ignored until the core side is out of reset. The gearbox takes every
-       word from then on, also in the flush that follows, and no block is
-       written until the flush ends.
+     - Ignored until the core side is out of reset and out of flush, also
+       while a stopped tx_clk holds it in flush. The first word after that is
+       the first that the gearbox takes.
      - As for ``rst_n``
      - Taken by the gearbox throughout. Blocks are dropped until the flush
        ends and the next start, idle or ordered set arrives.

@@ -40,8 +40,8 @@ module dmp_port
   output logic                     ev_underrun,
   output logic                     ev_idle_inserted,
   input  logic                     scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                     test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]              scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]              scan_out
@@ -55,6 +55,8 @@ module dmp_port
   // registered once here and reach the units a cycle later.
   logic core_reset_n;
   logic core_flush;
+  logic restart;
+  logic front_reset_n;
   logic tx_reset_n;
   logic tx_flush;
 
@@ -63,9 +65,36 @@ module dmp_port
     core_flush   <= wr_flush;
   end
 
+  // gearbox and transcoder reset
+  // They stay in reset through the whole flush that follows a core-side reset, so the
+  // payload of that flush is ignored and no lock is gained behind a stopped tx_clk. A
+  // flush that only the tx side asked for leaves them running.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      restart <= 1'b1;
+    else if (!wr_flush)
+      restart <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    front_reset_n <= core_rst_n && !(restart && wr_flush);
+  end
+
+  // The tx reset must hold while tx_clk is stopped, so it passes a reset synchronizer,
+  // which asserts at once and releases on the clock. One stage is enough because the
+  // top releases tx_rst_n on this clock. A second would let the flush of a tx-side reset
+  // end before the first gap, so cli_valid would rise with idles instead of Local Fault.
+  dmp_rstsync #(
+    .STAGES (1)
+  ) u_tx_reset (
+    .clk         (tx_clk),
+    .async_rst_n (tx_rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (tx_reset_n)
+  );
+
   always_ff @(posedge tx_clk) begin
-    tx_reset_n <= tx_rst_n;
-    tx_flush   <= rd_flush;
+    tx_flush <= rd_flush;
   end
 
   // core_clk side
@@ -84,7 +113,7 @@ module dmp_port
 
   dmp_gearbox u_gearbox (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (front_reset_n),
     .scan_en     (scan_en),
     .pld_data    (pld_data),
     .pld_bytes   (pld_bytes),
@@ -96,7 +125,7 @@ module dmp_port
 
   dmp_transcode u_transcode (
     .core_clk     (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (front_reset_n),
     .scan_en      (scan_en),
     .block_data   (block_data),
     .block_valid  (block_valid),
