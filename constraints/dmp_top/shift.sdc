@@ -55,7 +55,9 @@ set_output_delay {*}$scan -min 300 [get_ports cfg_phase]
 
 # asynchronous reset
 # With the synchronizers bypassed, rst_n drives every domain's reset directly. The tester
-# holds it while the chains shift, so it is bounded to half a scan_clk period and has no
-# hold check.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+# changes it only between shifts and holds it while the chains shift, so it is bounded to
+# three quarters of a scan_clk period, which leaves the tester the quarter period that the
+# scan ports have, and has no hold check. It crosses the die to the east partitions and
+# then clears their tx reset stages, whose outputs fan out to the tx registers' resets.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
