@@ -353,7 +353,7 @@ module dmp_wr_pack
 
   logic [PREFIX_BITS-1:0]              residue_count;
   logic                                dropping;
-  logic                                written_in_packet;
+  logic                                close_owed;
   logic [6:0]                          pointer;
   logic [WRITE_LAG:0]                  wrote;
   logic                                full_now;
@@ -383,7 +383,7 @@ module dmp_wr_pack
       keep    = count_found ? count_keep_resumed : '0;
       total   = count_found ? count_total_resumed : '0;
       prefix  = count_prefix_resumed;
-      close   = count_found && written_in_packet;
+      close   = count_found && close_owed;
       deleted = count_found && count_deleted_resumed;
     end else begin
       keep    = count_keep_plain;
@@ -525,10 +525,12 @@ module dmp_wr_pack
     place_pointer      <= pointer + 7'd1;
   end
 
-  // Packet state of the written stream
-  // It is taken from the last block of each word written, a cycle after the decision. The
-  // earliest decision that reads it is two cycles after a write, because a write never
-  // happens while dropping, nor in the cycle before a drop starts.
+  // Error block owed at the end of a drop
+  // Every overflow owes one, and a lock loss owes one when the last word written ended
+  // inside a packet. The packet state is taken from the last block of each word written, a
+  // cycle after the decision. The earliest decision that reads it is two cycles after a
+  // write, because a write never happens while dropping, nor in the cycle before a drop
+  // starts. The overflow wins over the write of the cycle before it.
   logic [LANES-1:0] word_end;
 
   for (genvar i = 0; i < LANES; i++) begin : ending
@@ -537,9 +539,11 @@ module dmp_wr_pack
 
   always_ff @(posedge core_clk) begin
     if (clear)
-      written_in_packet <= 1'b0;
+      close_owed <= 1'b0;
+    else if (overflow)
+      close_owed <= 1'b1;
     else if (place_write)
-      written_in_packet <= |(word_end & place_after);
+      close_owed <= |(word_end & place_after);
   end
 
   // Place blocks
