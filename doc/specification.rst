@@ -446,9 +446,13 @@ for them by holding ``cli<n>_valid`` low for the first GAP cycles of every
 period of PERIOD client cycles (reset values 4 and 81,920), counted from the
 tx side leaving reset. A 400GBASE-R marker group of eight 257b blocks comes
 once per 163,840 257b blocks (IEEE 802.3, clause 119), which is 32 66b blocks
-every 81,920 client cycles. During a gap the read pointer stops and the words
-already in the read pipeline are held, so the fill rises by GAP words and
-drives deletion on the write side.
+every 81,920 client cycles. During a gap the words in the read pipeline are
+held, and reads go on only while one of its four stages is free. A gap
+therefore ends with the pipeline full, so the first packet after it never
+starts behind a hole. In steady state the pipeline is already full, so the read
+pointer stops and the fill rises by GAP words, which drives deletion on the
+write side. A gap that meets a pipeline with free stages raises the fill by
+GAP words less those stages.
 
 Delays
 ------

@@ -1,8 +1,9 @@
 // Read side of the rate buffer: reads words, paces them out to the client and leaves
 // the alignment-marker gaps. The read pipeline (SRAM output and three decoder stages) feeds
 // a held word, which stops in a gap, under Local Fault and while idles are inserted. Words
-// in the pipeline wait behind it and only empty stages fill, and no read is made in a gap
-// or under Local Fault, so the read pointer stops and the fill level rises.
+// in the pipeline wait behind it and only empty stages fill. Reads go on in a gap until the
+// pipeline is full, so a packet never starts behind a hole left before the gap. No read is
+// made under Local Fault.
 // Idles go in eight at a time at the first block boundary between packets of a held word:
 // the blocks before it go out now, then idle words while the fill stays under the low
 // mark, then the rest of the word behind idles. Word alignment is kept, so no shifter is
@@ -264,7 +265,7 @@ module dmp_rate_adapt
 
   // our reads of the last two cycles are not yet in our copy of rd_fill
   assign available = (fill_seen > 7'(rd_en) + 7'(read_last));
-  assign read_next = !in_gap_next && !fault_next && available && (stored_next != 3'd4 || taking_next);
+  assign read_next = !fault_next && available && (stored_next != 3'd4 || taking_next);
 
   always_ff @(posedge tx_clk) begin
     if (clear) begin
