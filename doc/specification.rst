@@ -137,11 +137,13 @@ from the SRAM outputs. The SRAM registers its read data, which it holds while
 The top converts the partition's 7-bit binary ``wr_ptr`` (64 words plus a wrap
 bit) to Gray code in a core_clk register and synchronizes it into tx_clk with
 two stages. The read pointer crosses the other way in the same manner.
-``wr_fill`` is the write pointer less the synchronized read pointer, and
-``rd_fill`` is the synchronized write pointer less the read pointer, each in a
-register on the clock of its side. A word is read only after its write has arrived
-through the Gray pointer, so no word is read in the cycle it is written. The
-overflow rule keeps the writer from overwriting an unread word.
+``wr_fill`` is the write pointer less the synchronized read pointer, in a
+core_clk register. ``rd_fill`` is the synchronized write pointer less the read
+pointer, formed without a register, because every tx_clk stage on that path
+raises the buffer's floor by a word (section Delays). A word is read only after
+its write has arrived through the Gray pointer, so no word is read in the cycle
+it is written. The overflow rule keeps the writer from overwriting an unread
+word.
 
 Decoder and rate adapter
 ------------------------
@@ -468,23 +470,25 @@ late. These delays set the thresholds.
      - Stages
      - Effect at the client rate
    * - Write pointer to ``rd_fill`` as the rate adapter uses it
-     - Gray register (one core cycle), two synchronizer stages (up to two tx
-       cycles), ``rd_fill`` register and the adapter's input register, up to
-       0.68 + 4 x 1.28 = 5.8 ns
-     - 4.5 written words not yet seen by the read side
-   * - Read pointer to ``wr_fill`` as the write packer uses it
-     - Gray register (one tx cycle), two stages (up to two core cycles),
-       ``wr_fill`` register and the packer's input register, up to
+     - Gray register (one core cycle) and two synchronizer stages (up to two
+       tx cycles), up to 0.68 + 2 x 1.28 = 3.2 ns
+     - 2.5 written words not yet seen by the read side
+   * - Read pointer to ``wr_fill``
+     - Gray register (one tx cycle), two stages (up to two core cycles) and the
+       ``wr_fill`` register, up to 1.28 + 3 x 0.68 = 3.3 ns
+     - 2.6 read words not yet in ``wr_fill``
+   * - Read pointer to the stop decision
+     - as to ``wr_fill``, and the packer's registered compare, up to
        1.28 + 4 x 0.68 = 4.0 ns
-     - 3.1 read words not yet seen by the write side
+     - 3.1 read words not yet seen by the stop decision
    * - Read side's reads to ``rd_fill``
-     - ``rd_ptr`` register, ``rd_fill`` register
-     - 2 reads not yet in ``rd_fill``
+     - ``rd_ptr`` register, from which ``rd_fill`` is formed
+     - none
    * - Write side's writes to ``wr_fill``
-     - write decision to ``wr_ptr`` (three cycles), ``wr_fill`` register,
-       input register
-     - writes of the last five cycles not yet in ``wr_fill``, 1.1 of them
-       already in ``wr_ptr``
+     - write decision to ``wr_ptr`` (four cycles: place stage, word register
+       and the encoder's two stages), ``wr_fill`` register
+     - decisions of the last five cycles, 2.1 words of them not yet in
+       ``wr_ptr`` and 0.5 in ``wr_ptr`` only
    * - Read address to ``cli_data``
      - read pipeline, six tx cycles
      - 6 words outside the buffer
@@ -493,11 +497,13 @@ The words in the read pipeline have already left the buffer, so neither fill
 level includes them and the thresholds need not cover them. They add six
 cycles to the latency and are what the adapter holds through a gap.
 
-A given buffer content is therefore seen differently on each side. With reads
-and writes at the client rate, the read side sees ``rd_fill`` as the content
-less 4.5 plus 2, and the write side sees ``wr_fill`` as the content plus 3.1
-less 1.1. For its stop decision the write side adds the writes it still has in
-flight, so the figure it tests is the content plus 3.1.
+Here the content is the write pointer less the read pointer. A given content
+is seen differently on each side. With reads and writes at the client rate,
+the read side sees ``rd_fill`` as the content less 2.5, and the write side sees
+``wr_fill`` as the content plus 2.6 less 0.5. For its stop decision the write
+side adds every decision that ``wr_fill`` does not yet include, so the figure it
+tests is the content plus the 2.1 words not yet in ``wr_ptr`` plus 3.1, about
+the content plus 5.2.
 
 Payload at the port
 -------------------
@@ -527,8 +533,6 @@ what it sees before the packet ends:
 
    * - Term
      - Words
-   * - Reads issued that ``rd_fill`` does not yet include
-     - 2
    * - Payload behind its mean line (64 bytes)
      - 1
    * - Word quantization of the writer, which completes a word every one or two
@@ -538,74 +542,76 @@ what it sees before the packet ends:
    * - One word present to read
      - 1
    * - ``FILL_LOW``
-     - **5**
+     - **3**
 
-The 4.5 words still in the synchronizer are in the buffer but not in
-``rd_fill``, so the buffer holds about 5 less 2 plus 4.5 = 7.5 words when
-insertion stops. The write side sees that floor as ``wr_fill`` = 9.5.
+``rd_fill`` already includes every read issued, so no term covers reads in
+flight. The 2.5 words still in the synchronizer are in the buffer but not in
+``rd_fill``, so the buffer holds about 3 plus 2.5 = 5.5 words when insertion
+stops. The write side sees that floor as ``wr_fill`` = 5.5 + 2.6 - 0.5 = 7.6.
+Between insertions the content stays between the floor and the floor plus a
+word.
 
 High threshold
 --------------
 
 The credit brings the lowest ``wr_fill`` of a window down to ``FILL_HIGH``
-within the next window, which is a buffer content of ``FILL_HIGH`` less 2. To
+within the next window, which is a buffer content of ``FILL_HIGH`` less 2.1. To
 keep insertion and deletion from working on one floor, that content must lie
-above the 7.5 words of the insertion floor, so ``FILL_HIGH`` is at least 9.5,
-which gives **10**.
+above the 5.5 words of the insertion floor, so ``FILL_HIGH`` is at least 7.6,
+which gives **8** and a floor of 5.9 words. Word quantization and the
+payload's jitter keep the usual ``wr_fill`` one to two words above its lowest.
 
-The set point of the buffer is therefore about 8 words, seen as ``rd_fill`` 5
-by the read side and ``wr_fill`` 10 by the write side. The latency from a
-write to the client is about 8 plus 6 = 14 tx cycles and the write pipeline.
+The set point of the buffer is therefore about 6 words, seen as ``rd_fill`` 3
+by the read side and ``wr_fill`` 8 by the write side. The latency from a write
+to the client is about 6 plus 6 = 12 tx cycles and the write pipeline.
 
 Full-bus burst
 --------------
 
 A full-bus burst must not reach the stop level of the overflow rule, where the
-write side's figure (the content plus 3.1) is 62, so the content must stay at
-or below 57.9 words. In 100 core cycles (67.8 ns) the burst writes 99.6 words
-while 53.0 are read at tx_clk less 100 ppm, a gain of 46.6 words. A marker gap
-inside the burst stops 4 reads, which makes 50.6.
+write side's figure is 64, so a word is written only while that figure is 63
+or less. In 100 core cycles (67.8 ns) the burst decides 99.6 words while 53.0
+are read at tx_clk less 100 ppm, a gain of 46.6 words. A marker gap inside the
+burst stops 4 reads more. A burst can start anywhere in the swing above a
+floor, which is a word at the low floor and two at the high one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 24
+   :widths: 52 24 24
 
-   * - Burst of 100 cycles starting at
-     - Floor
-     - Peak
-     - Peak with a gap
-     - Room left, without / with a gap
-   * - the low threshold, ``FILL_LOW`` 5
-     - 7.5
-     - 54.1
-     - 58.1
-     - 3.8 / -0.2
-   * - the high threshold, ``FILL_HIGH`` 10
-     - 8.0
-     - 54.6
-     - 58.6
+   * - Stop figure of a burst of 100 cycles
+     - From the low floor
+     - From the high floor
+   * - Content at the floor
+     - 5.5
+     - 5.9
+   * - Swing above the floor
+     - 1
+     - 2
+   * - Words decided and not yet in ``wr_ptr``
+     - 2.1
+     - 2.1
+   * - Reads not yet seen by the stop decision
+     - 3.1
+     - 3.1
+   * - Figure when the burst starts
+     - 11.7
+     - 13.1
+   * - Gain of the burst
+     - 46.6
+     - 46.6
+   * - Figure at the peak, without / with a gap
+     - 58.3 / 62.3
+     - 59.7 / 63.7
+   * - Room below 63, without / with a gap
+     - 4.7 / 0.7
      - 3.3 / -0.7
-   * - a low threshold of 8
-     - 10.5
-     - 57.1
-     - 61.1
-     - 0.8 / -3.2
-   * - a high threshold of 16
-     - 14.0
-     - 60.6
-     - 64.6
-     - -2.7 / -6.7
 
-The table leaves out two terms that the testbench's burst run measured. The
-lowest ``wr_fill`` of a window is held at ``FILL_HIGH``, but its usual value
-lies one to two words above, and the stop rule also counts about two words
-that are decided and not yet written. With them a 100-cycle burst from
-``FILL_HIGH`` reaches the stop level with no word to spare, and one that meets
-a marker gap ends in an overflow episode. A threshold one word lower would
-take the word that covers the payload's lag, and thresholds of 8 and 16 would
-do worse (with 16 a burst that arrives while deletion holds the floor reaches
-the stop level without any gap). Whether to win the margin back, with the
-buffer's two spare words or a shorter burst allowance, is open.
+Every delay in the table is counted at its longest. A burst from the top of
+the high floor's swing that meets a marker gap can therefore reach the stop
+level by up to 0.7 words, and the port then drops its input as the section
+Overflow describes. A lower ``FILL_HIGH`` would put deletion on the insertion
+floor.
 
 The window of 256 core cycles is longer than a burst and its return (100 plus
 88 cycles) and the write side's view delay (6 cycles). Every window that
@@ -627,12 +633,13 @@ Overflow
 --------
 
 The write side adds to ``wr_fill`` the words it has decided to write that
-``wr_fill`` does not yet include. When a word is ready and that sum is 62 or
-more, the word is not written. Since the writer counts the words in flight, nothing
-overwrites an unread word, and the synchronizer delay of the read pointer only
-makes the fill look higher. The two words below 64 are spare. The port then
-drops its input up to the next start, idle or ordered-set block at which the
-sum is below 62 again, writes an error block as the first block after the drop
+``wr_fill`` does not yet include. When a word is ready and that sum is 64 or
+more, the word is not written. The sum never falls below the content, because
+the writer counts the words in flight and the synchronizer delay of the read
+pointer only makes the fill look higher, so the buffer can fill all 64 words
+and nothing overwrites an unread word. The 7-bit pointers tell a full buffer
+from an empty one. The port then drops its input up to the next start, idle
+or ordered-set block at which the sum is below 64 again, writes an error block as the first block after the drop
 and raises ``ev_overflow`` once for the episode. The error block ends the cut
 packet. Words dropped by a flush are not overflows.
 
@@ -1046,11 +1053,19 @@ register at the far end, plus the top's share of the path.
      - input 20 ps
      - Clock-to-output of the top's register (50 ps) plus 150 ps of wire. At
        least 20 ps at the fast corner.
-   * - ``rd_fill``, ``rd_flush``, ``rd_lock``, tx ``cfg_*``, ``tx_rst_n``
+   * - ``rd_flush``, ``rd_lock``, tx ``cfg_*``, ``tx_rst_n``
      - tx
      - input 200 ps
      - input 20 ps
      - As for the core inputs
+   * - ``rd_fill``
+     - tx
+     - input 600 ps
+     - input 20 ps
+     - Formed in the top without a register from its synchronizer and our
+       ``rd_ptr``. ``rd_ptr`` reaches the strip within 200 ps, the subtract
+       and the flush select take up to 200 ps and the wire back 150 ps, with
+       50 ps to spare. The hold figure is that of the core inputs.
 
 The SRAM figures rest on the kit's typical-only timing view and are estimates.
 The top's own budgets are listed in the Pollux-DMP interface and held by the

@@ -57,29 +57,22 @@ module dmp_rate_adapt
 
   // Inputs
 
-  logic [6:0] fill_seen;
-  logic       lock_seen;
   logic       fault;
   logic       fault_next;
   logic       low;
 
-  // Local Fault for lost lock or flush comes a cycle after lock is registered, so that the
-  // stall a cycle ahead comes from a register too.
-  assign fault_next = !lock_seen || rd_flush;
+  // Lost lock stops the reads in the cycle that rd_lock falls. Words written just before
+  // the loss reach rd_fill through a synchronizer as the lock does, so they wait unread.
+  assign fault_next = !rd_lock || rd_flush;
 
   always_ff @(posedge tx_clk) begin
-    if (!tx_rst_n) begin
-      fill_seen <= '0;
-      lock_seen <= 1'b0;
-      fault     <= 1'b1;
-    end else begin
-      fill_seen <= rd_fill;
-      lock_seen <= rd_lock;
-      fault     <= fault_next;
-    end
+    if (!tx_rst_n)
+      fault <= 1'b1;
+    else
+      fault <= fault_next;
   end
 
-  assign low = (fill_seen < cfg_fill_low);
+  assign low = (rd_fill < cfg_fill_low);
 
   // Marker gaps
   // The gap takes the first G cycles of every period of P cycles. The count runs from 1 to
@@ -248,7 +241,6 @@ module dmp_rate_adapt
   logic       took;
   logic [2:0] stored;
   logic [2:0] stored_next;
-  logic       read_last;
   logic       available;
   logic       read_next;
   logic [6:0] pointer_after;
@@ -263,8 +255,7 @@ module dmp_rate_adapt
 
   assign stored_next = stored + 3'(rd_en) - 3'(took);
 
-  // our reads of the last two cycles are not yet in our copy of rd_fill
-  assign available = (fill_seen > 7'(rd_en) + 7'(read_last));
+  assign available = (rd_fill != '0);
   assign read_next = !fault_next && available && (stored_next != 3'd4 || taking_next);
 
   always_ff @(posedge tx_clk) begin
@@ -290,10 +281,8 @@ module dmp_rate_adapt
       rd_addr       <= '0;
       rd_ptr        <= '0;
       pointer_after <= 7'd1;
-      read_last     <= 1'b0;
     end else begin
-      rd_en     <= read_next;
-      read_last <= rd_en;
+      rd_en <= read_next;
       if (read_next) begin
         rd_addr       <= rd_ptr[5:0];
         rd_ptr        <= pointer_after;

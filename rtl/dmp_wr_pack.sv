@@ -31,7 +31,7 @@ module dmp_wr_pack
   localparam int COUNT_BITS    = $clog2(LANES + 1);
   localparam int SLOTS         = 2 * LANES - 1;
   localparam int POSITION_BITS = $clog2(SLOTS);
-  localparam int FILL_LIMIT    = BUFFER_WORDS - 2;
+  localparam int FILL_LIMIT    = BUFFER_WORDS;
 
   // cycles from a write decision to wr_ptr, through the place stage, the word register
   // and the encoder's two stages
@@ -148,7 +148,6 @@ module dmp_wr_pack
 
   localparam int CREDIT_BITS = $clog2(BUFFER_WORDS * LANES + 1);
 
-  logic [6:0]             fill_seen;
   logic [7:0]             window_count;
   logic [6:0]             window_low;
   logic [6:0]             fill_high;
@@ -162,16 +161,8 @@ module dmp_wr_pack
   logic [LANES-1:0]       credit_allows;
   logic [COUNT_BITS-1:0]  spent;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      fill_seen <= '0;
-    else
-      fill_seen <= wr_fill;
-  end
-
-  // The lowest fill is followed on wr_fill itself, a cycle ahead of fill_seen, so that the
-  // credit at the end of a window comes from registers alone. A window still takes 256
-  // samples, those that fill_seen holds in its cycles.
+  // The lowest fill is followed on wr_fill itself, so that the credit at the end of a
+  // window comes from registers alone.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       window_low <= '0;
@@ -355,7 +346,7 @@ module dmp_wr_pack
   logic                                dropping;
   logic                                close_owed;
   logic [6:0]                          pointer;
-  logic [WRITE_LAG:0]                  wrote;
+  logic [WRITE_LAG-1:0]                wrote;
   logic                                full_now;
   logic                                full_after_write;
   logic [7:0]                          fill_ahead;
@@ -435,12 +426,13 @@ module dmp_wr_pack
   end
 
   // Words in flight
-  // A decision reaches wr_ptr WRITE_LAG cycles later and our copy of wr_fill two more after
-  // that. So the decisions of the last WRITE_LAG + 1 cycles, and the one being made, are
-  // added to a fill one cycle old.
+  // A decision reaches wr_ptr WRITE_LAG cycles later and wr_fill one more after that. So
+  // the decisions of the last WRITE_LAG cycles are added to wr_fill, and the one of the
+  // cycle before the decision through full_after_write. The sum never falls below the
+  // content, so writing while it is under 64 cannot overwrite an unread word.
   always_comb begin
-    fill_ahead = 8'(fill_seen);
-    for (int d = 0; d <= WRITE_LAG; d++)
+    fill_ahead = 8'(wr_fill);
+    for (int d = 0; d < WRITE_LAG; d++)
       fill_ahead = fill_ahead + 8'(wrote[d]);
   end
 
@@ -450,7 +442,7 @@ module dmp_wr_pack
       full_now         <= 1'b0;
       full_after_write <= 1'b0;
     end else begin
-      wrote            <= {wrote[WRITE_LAG-1:0], write};
+      wrote            <= {wrote[WRITE_LAG-2:0], write};
       full_now         <= (fill_ahead >= 8'(FILL_LIMIT));
       full_after_write <= (fill_ahead >= 8'(FILL_LIMIT - 1));
     end

@@ -32,8 +32,8 @@ module dmp_tb;
   localparam logic [31:0] ID_VALUE      = 32'h444D_5001;
   localparam logic [31:0] PARAMS_VALUE  = {8'h00, 8'd64, 4'h0, 4'd8, 4'h0, 4'(BLOCK_LANES)};
   localparam logic [31:0] MARKER_RESET  = {4'h0, 4'd4, 7'h0, 17'd81920};
-  localparam int FILL_LOW_RESET  = 5;
-  localparam int FILL_HIGH_RESET = 10;
+  localparam int FILL_LOW_RESET  = 3;
+  localparam int FILL_HIGH_RESET = 8;
   localparam logic [31:0] THRESH_RESET  = {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'(FILL_LOW_RESET)};
 
   // Worst-case lock times of the specification for L = 4, in core cycles at one candidate per
@@ -2296,7 +2296,11 @@ module dmp_tb;
 
     // Flag clears that sweep across the event they meet. A clear in the event's own cycle
     // must leave the flag set, which can't be told apart from outside, so we check that
-    // each injection counts once and that the sweep saw both outcomes.
+    // each injection counts once and that the sweep saw both outcomes. The sweep's steps
+    // were set for a buffer two words fuller than at the reset thresholds, so port 6 runs
+    // at FILL_LOW 5 and FILL_HIGH 10 for it.
+    port_write(6, THRESH, {17'h0, 7'd10, 1'b0, 7'd5});
+    core_wait(300);
     flags_set = 0;
     flags_clear = 0;
     port_read(6, ECC_COUNT, value);
@@ -2316,6 +2320,7 @@ module dmp_tb;
         fail($sformatf("port 6: SEC count %0d after %0d injections", second[15:0], step + 1));
       port_write(6, EVENTS, 32'h08);
     end
+    port_write(6, THRESH, THRESH_RESET);
     note($sformatf("flag clear sweep: flag set %0d times, clear %0d times", flags_set, flags_clear));
     if (flags_set == 0 || flags_clear == 0)
       fail("the flag clear sweep did not straddle the event");

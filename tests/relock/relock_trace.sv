@@ -167,7 +167,7 @@ bind dmp_port relock_port_trace u_relock (
   .tx_flush      (tx_flush),
   .rd_lock       (rd_lock),
   .rd_fill       (rd_fill),
-  .fill_seen     (u_rate_adapt.fill_seen),
+  .fill_seen     (rd_fill),
   .fill_low      (cfg_fill_low),
   .rd_en         (rd_en),
   .rd_ptr        (rd_ptr),

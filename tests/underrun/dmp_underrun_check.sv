@@ -112,7 +112,7 @@ bind dmp_rate_adapt dmp_underrun_check u_underrun_check (
   .tx_rst_n    (tx_rst_n),
   .rd_flush    (rd_flush),
   .rd_fill     (rd_fill),
-  .fill_seen   (fill_seen),
+  .fill_seen   (rd_fill),
   .available   (available),
   .in_gap_next (in_gap_next),
   .fault_next  (fault_next),

@@ -343,7 +343,7 @@ module pack_tb;
       occupancy = 7'(wr_ptr - rd_ptr);
       if (occupancy > peak_occupancy)
         peak_occupancy = occupancy;
-      if (occupancy > BUFFER_WORDS - 2)
+      if (occupancy > BUFFER_WORDS)
         fail($sformatf("%0d words stored, more than the limit", occupancy));
       if (ev_overflow) begin
         overflows++;
@@ -490,15 +490,15 @@ module pack_tb;
     send_cycles(1000);
     settle();
 
-    // 4. Reader stopped: the buffer fills to exactly 62 words and the input is dropped.
+    // 4. Reader stopped: the buffer fills to exactly 64 words and the input is dropped.
     $display("pack_tb: overflow");
     fill_high = 7'd100;
     reader_on = 1'b0;
     overflows_before = overflows;
     min_count = 4;
     send_cycles(300);
-    if (peak_occupancy != BUFFER_WORDS - 2)
-      fail($sformatf("buffer stopped at %0d words, not %0d", peak_occupancy, BUFFER_WORDS - 2));
+    if (peak_occupancy != BUFFER_WORDS)
+      fail($sformatf("buffer stopped at %0d words, not %0d", peak_occupancy, BUFFER_WORDS));
     if (overflows == overflows_before)
       fail("no overflow event with the reader stopped");
     reader_on = 1'b1;

@@ -106,8 +106,9 @@ module rate_tb;
   always_ff @(posedge tx_clk) begin
     wr_sync[0] <= wr_ptr_reg;
     wr_sync[1] <= wr_sync[0];
-    rd_fill    <= rd_flush ? '0 : wr_sync[1] - rd_ptr;
   end
+
+  assign rd_fill = rd_flush ? '0 : wr_sync[1] - rd_ptr;
 
   // Writer
 
@@ -288,7 +289,6 @@ module rate_tb;
   int gap_start = 0;
   int last_gap_start = -1;
   int gaps = 0;
-  bit rd_en_before = 1'b0;
   int flush_cycles = 0;
   int unlocked_cycles = 0;
 
@@ -311,8 +311,6 @@ module rate_tb;
     end
     if (tx_rst_n && checking) begin
       if (!cli_valid) begin
-        if (rd_en_before)
-          fail("read in a cycle whose output is a marker gap");
         if (gap_run == 0)
           gap_start = cycle;
         gap_run++;
@@ -346,7 +344,9 @@ module rate_tb;
     end
     if (tx_rst_n && u_rate.stored != u_rate.sram_valid + u_rate.read_valid + u_rate.check_valid + u_rate.word_valid)
       fail("word count of the read pipeline is off");
-    rd_en_before = rd_en;
+    // reads go on in a gap only into a free stage of the read pipeline
+    if (tx_rst_n && checking && rd_en && u_rate.in_gap && u_rate.stored == 3'd4)
+      fail("read in a marker gap with the read pipeline full");
     flush_cycles = rd_flush ? flush_cycles + 1 : 0;
     unlocked_cycles = rd_lock ? 0 : unlocked_cycles + 1;
   end
@@ -493,8 +493,8 @@ module rate_tb;
       fail($sformatf("%0d blocks replaced for %0d double errors", replaced, double_errors));
 
     // 6. A writer at a tenth of the rate leaves holes in the read pipeline, which fill
-    //    while a word waits for the low mark but never by a read in a gap. A packet longer
-    //    than the low mark can run dry here.
+    //    while a word waits for the low mark and in the gaps. A packet longer than the low
+    //    mark can run dry here.
     $display("rate_tb: slow writer");
     marker_period    = 17'd40;
     gap_skip         = 1;
@@ -502,12 +502,14 @@ module rate_tb;
     gaps_before      = gaps;
     underrun_allowed = 1'b1;
     tx_cycles(1500);
+    // a packet that runs dry as the writer speeds up shows it a pipeline later
+    write_rate = 0.98 / CLIENT_RATE;
+    tx_cycles(20);
     underrun_allowed = 1'b0;
     if (gaps - gaps_before < 1500 / 40 - 2)
       fail($sformatf("%0d marker gaps in 1500 cycles of a period of 40", gaps - gaps_before));
     marker_period = 17'd300;
     gap_skip      = 1;
-    write_rate    = 0.98 / CLIENT_RATE;
     tx_cycles(300);
 
     // 7. Ordered sets only, as under Remote Fault, from a slow writer: the adapter inserts
