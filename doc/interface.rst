@@ -838,8 +838,8 @@ resource.
        and the buffer is flushed. The core side keeps lock and drops its
        blocks until the flush ends. It then resumes at the next start, idle
        or ordered set. After TX_RST returns to 0 the client sees a marker gap,
-       Local Fault until the flush ends, idles until the fill reaches
-       FILL_LOW, and then traffic.
+       Local Fault until the flush and the settle after it end, and then
+       traffic.
    * - MARKER or THRESH written while traffic flows
      - FILL_HIGH is used by the core side from the cycle after the station's
        register changes. FILL_LOW, PERIOD and GAP reach the tx side through

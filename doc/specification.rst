@@ -275,8 +275,9 @@ L is 4 in the RTL (two gearbox stages, decode and check). The bounds are then
 all-idle stream at the full bus, and 6,228 cycles (4.22 us) for packet
 traffic. The lock run of the testbench holds each port to the bound of its
 stream, measured from the first payload byte to the first block at the client
-that is not Local Fault, with 120 cycles more for the write side to restart and
-the read side to reach ``FILL_LOW``.
+that is not Local Fault, with 650 cycles more for the write side to restart
+(120 cycles), the read side's settle (484 cycles) and the rest of a frame in
+progress at its end (46 cycles, section After a restart).
 
 Transcoding and 66b blocks
 ==========================
@@ -551,6 +552,30 @@ stops. The write side sees that floor as ``wr_fill`` = 5.5 + 2.6 - 0.5 = 7.6.
 Between insertions the content stays between the floor and the floor plus a
 word.
 
+After a restart
+---------------
+
+After a flush, a tx reset or lost lock the buffer starts empty, while the
+payload can stand up to 2,997 bytes (46.8 words) ahead of its mean line. A
+packet that started as soon as ``rd_fill`` reached ``FILL_LOW`` would have
+that lead for its floor and run dry when the payload went back to its line.
+The read side therefore settles first. For S tx cycles from its first read it
+treats every word boundary as between packets, so it passes a word on while
+``rd_fill`` is at or above ``FILL_LOW`` and inserts otherwise. It sends Local
+Fault to the client in place of every word, counts no underrun and no
+insertion, sends no error block and follows the packet state of the words it
+reads.
+
+The payload is back on its line within 250 core cycles (133 tx cycles) of
+leaving it, so a settle of more than 133 cycles contains a moment at which the
+payload is on or behind its line. The insertion at that moment sets the
+buffer's base as in steady state, with the content between the floor and the
+floor plus a word, and the lead goes out as Local Fault. We take
+S = **256** (327.6 ns, 484 core cycles), which leaves 123 cycles of margin.
+After the S cycles the read side goes on sending Local Fault until a word
+starts between packets, and from that word on it passes the stream. With
+frames of up to 1,518 bytes that takes up to 24 words more.
+
 High threshold
 --------------
 
@@ -570,10 +595,12 @@ Full-bus burst
 
 A full-bus burst must not reach the stop level of the overflow rule, where the
 write side's figure is 64, so a word is written only while that figure is 63
-or less. In 100 core cycles (67.8 ns) the burst decides 99.6 words while 53.0
-are read at tx_clk less 100 ppm, a gain of 46.6 words. A marker gap inside the
-burst stops 4 reads more. A burst can start anywhere in the swing above a
-floor, which is a word at the low floor and two at the high one.
+or less. The figure is ``wr_fill`` of the cycle before plus the decisions of
+the five cycles that it does not yet include, 2.6 words at the client rate. In
+100 core cycles (67.8 ns) the burst decides 99.6 words while 53.0 are read at
+tx_clk less 100 ppm, a gain of 46.6 words. A marker gap inside the burst stops
+4 reads more. A burst can start anywhere in the swing above a floor, which is
+a word at the low floor and two at the high one.
 
 .. list-table::
    :header-rows: 1
@@ -582,36 +609,30 @@ floor, which is a word at the low floor and two at the high one.
    * - Stop figure of a burst of 100 cycles
      - From the low floor
      - From the high floor
-   * - Content at the floor
-     - 5.5
-     - 5.9
-   * - Swing above the floor
+   * - Lowest ``wr_fill`` at the floor
+     - 7.6
+     - 8
+   * - Swing above it
      - 1
      - 2
-   * - Words decided and not yet in ``wr_ptr``
-     - 2.1
-     - 2.1
-   * - Reads not yet seen by the stop decision
-     - 3.1
-     - 3.1
+   * - Decisions not yet in ``wr_fill``
+     - 2.6
+     - 2.6
    * - Figure when the burst starts
-     - 11.7
-     - 13.1
-   * - Gain of the burst
-     - 46.6
-     - 46.6
+     - 11.2
+     - 12.6
    * - Figure at the peak, without / with a gap
-     - 58.3 / 62.3
-     - 59.7 / 63.7
+     - 57.8 / 61.8
+     - 59.2 / 63.2
    * - Room below 63, without / with a gap
-     - 4.7 / 0.7
-     - 3.3 / -0.7
+     - 5.2 / 1.2
+     - 3.8 / -0.2
 
-Every delay in the table is counted at its longest. A burst from the top of
-the high floor's swing that meets a marker gap can therefore reach the stop
-level by up to 0.7 words, and the port then drops its input as the section
-Overflow describes. A lower ``FILL_HIGH`` would put deletion on the insertion
-floor.
+The low floor's ``wr_fill`` is counted with the longest delays on both
+pointers. A burst from the top of the high floor's swing that meets a marker
+gap can therefore reach the stop level by up to 0.2 words, and the port then
+drops its input as the section Overflow describes. A lower ``FILL_HIGH``
+would put deletion on the insertion floor.
 
 The window of 256 core cycles is longer than a burst and its return (100 plus
 88 cycles) and the write side's view delay (6 cycles). Every window that
@@ -1084,9 +1105,10 @@ demapper. The read pipeline stops while Local Fault is sent, so words left in
 the buffer wait. When the fault ends, a packet that it cut is closed with an
 error block in place of the first block after the fault, if that block is a
 data or terminate block. If it is a start, idle or ordered set, the packet was
-already cut short before the buffer and no error block is sent. The read side
-then inserts between packets until the fill reaches ``FILL_LOW``. The write
-side starts again after lock with a start, idle or ordered-set block.
+already cut short before the buffer and no error block is sent. After Local
+Fault for lost lock or a flush the read side settles (section After a
+restart) and sends Local Fault until the settle ends. The write side starts
+again after lock with a start, idle or ordered-set block.
 
 Underrun
 --------
@@ -1227,10 +1249,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``cli<n>_valid`` low until the tx side leaves reset and through the
        first GAP cycles after, since a period starts with its gap. Valid then
        rises with Local Fault.
-     - Local Fault with valid high, until lock returns and the fill reaches
-       ``FILL_LOW``
-     - As for ``rst_n``. Local Fault until the flush ends, then idles until
-       the fill reaches ``FILL_LOW``.
+     - Local Fault with valid high, until lock returns and the settle after
+       it ends
+     - As for ``rst_n``. Local Fault until the settle after the flush ends.
 
 RTL freeze
 ==========

@@ -10,6 +10,10 @@
 // needed. Where the last block passed on was an ordered set, its copies go in instead of
 // idles. A missing word inside a packet sends Local Fault, and so do lost lock and flush,
 // and the packet is closed with an error block when data resumes.
+// After lost lock, flush or reset the buffer settles for SETTLE_CYCLES from the first read.
+// Every word boundary then counts as between packets, so insertion sets the buffer's base
+// while the payload is on its line, and the client gets Local Fault. The stream comes back
+// with the first word after that which starts between packets.
 module dmp_rate_adapt
   import dmp_pkg::*;
 (
@@ -38,6 +42,9 @@ module dmp_rate_adapt
 );
 
   localparam int LANES = CLI_BLOCKS;
+
+  // longer than the 133 tx cycles in which the payload returns to its line
+  localparam int SETTLE_CYCLES = 256;
 
   localparam logic [65:0] IDLE_BLOCK  = {56'h0, 8'h1E, 2'b01};
   localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
@@ -127,6 +134,7 @@ module dmp_rate_adapt
   logic             in_packet;
   logic             error_pending;
   logic             underrun;
+  logic             held_settle;
 
   logic             active;
   logic             hold;
@@ -144,6 +152,32 @@ module dmp_rate_adapt
   assign hold    = phase[WAIT] || (phase[FIRST] && held_split);
   assign taking  = active && !hold;
 
+  // Settle after a restart
+
+  logic       settle;
+  logic       settle_started;
+  logic [8:0] settle_count;
+  logic       settle_done;
+  logic       release_word;
+
+  assign settle_done  = (settle_count == 9'(SETTLE_CYCLES));
+  assign release_word = settle && settle_done && taking && word_valid && !in_packet;
+
+  always_ff @(posedge tx_clk) begin
+    if (clear || fault) begin
+      settle         <= 1'b1;
+      settle_started <= 1'b0;
+      settle_count   <= '0;
+    end else begin
+      if (rd_en)
+        settle_started <= 1'b1;
+      if ((settle_started || rd_en) && !settle_done)
+        settle_count <= settle_count + 9'd1;
+      if (release_word)
+        settle <= 1'b0;
+    end
+  end
+
   // Decide on the next word
 
   logic [LANES-1:0] before_split;
@@ -156,15 +190,15 @@ module dmp_rate_adapt
   // after the first block that is neither, and the blocks before it are inside.
   for (genvar k = 0; k < LANES; k++) begin : split
     if (k == 0) begin : first
-      assign before_split[k] = in_packet;
+      assign before_split[k] = in_packet && !settle;
     end else begin : later
-      assign before_split[k] = in_packet && (&word_inside[k-1:0]);
+      assign before_split[k] = in_packet && !settle && (&word_inside[k-1:0]);
     end
   end
 
-  assign any_outside = !in_packet || !(&word_inside[LANES-2:0]);
+  assign any_outside = !in_packet || settle || !(&word_inside[LANES-2:0]);
   assign take_split  = word_valid && low && any_outside;
-  assign take_fault  = !word_valid && in_packet;
+  assign take_fault  = !word_valid && in_packet && !settle;
 
   always_comb begin
     phase_next = phase;
@@ -206,6 +240,7 @@ module dmp_rate_adapt
       phase       <= 3'b001 << FIRST;
       held_valid  <= 1'b0;
       held_fault  <= 1'b0;
+      held_settle <= 1'b1;
       held_split  <= 1'b0;
       held_before <= 1'b0;
       in_packet   <= 1'b0;
@@ -215,6 +250,7 @@ module dmp_rate_adapt
       if (taking) begin
         held_valid  <= word_valid;
         held_fault  <= take_fault;
+        held_settle <= settle && !release_word;
         held_before <= in_packet;
         if (word_valid)
           in_packet <= word_inside[LANES-1];
@@ -368,14 +404,15 @@ module dmp_rate_adapt
   // held in FIRST, since it never splits.
   assign close     = error_pending && phase[FIRST] && held_valid && !held_resume;
   assign starving  = held_fault;
-  assign all_fault = fault || starving;
+  assign all_fault = fault || starving || held_settle;
   assign inserting = (phase[FIRST] && (held_valid ? held_split : !held_fault))
                   || phase[WAIT]
                   || (phase[SECOND] && held_before_split[0]);
 
   // The error block is owed when Local Fault cuts in while the stream is inside a packet.
+  // A settle owes none, because the stream comes back between packets.
   always_ff @(posedge tx_clk) begin
-    if (clear) begin
+    if (clear || held_settle) begin
       error_pending <= 1'b0;
       underrun      <= 1'b0;
     end else if (!in_gap) begin
@@ -419,7 +456,7 @@ module dmp_rate_adapt
     end else begin
       cli_valid        <= !in_gap;
       ev_underrun      <= !in_gap && !fault && starving && !underrun;
-      ev_idle_inserted <= !in_gap && !fault && inserting;
+      ev_idle_inserted <= !in_gap && !fault && !held_settle && inserting;
     end
   end
 

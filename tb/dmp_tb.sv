@@ -37,10 +37,11 @@ module dmp_tb;
   localparam logic [31:0] THRESH_RESET  = {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'(FILL_LOW_RESET)};
 
   // Worst-case lock times of the specification for L = 4, in core cycles at one candidate per
-  // cycle or more. The client sees lock later by the fill up to FILL_LOW and the read pipeline.
+  // cycle or more. The client sees lock later by the write side's restart, the read side's
+  // settle and the rest of a frame in progress at its end.
   localparam int LOCK_BOUND_TRAFFIC  = 257 * 4 + 5200;
   localparam int LOCK_BOUND_ALL_IDLE = 257 * 4 + 5520;
-  localparam int LOCK_SEEN_LATENCY   = 120;
+  localparam int LOCK_SEEN_LATENCY   = 650;
 
   // Access latency from issue to response, in cfg_clk cycles
   localparam int GLOBAL_ANSWER_CYCLES = 3;
@@ -447,8 +448,6 @@ module dmp_tb;
     bit after_reset;
     after_reset = reset_in_run[n];
     reset_in_run[n] = 0;
-    if (figure_open[n] && length == marker_gap[n])
-      figure_gap_cycles[n] += length;
     if (!gap_check[n])
       return;
 
@@ -612,7 +611,11 @@ module dmp_tb;
     if (valid_low_expected[n])
       reset_in_run[n] = 1;
 
-    // The figure window opens and closes on a valid cycle, so every low run inside it is whole
+    // The figure window opens and closes on a valid cycle, so every low run inside it is whole.
+    // A gap that ends here is counted before the window opens or closes, so the gap before
+    // the opening stays out and the one before the closing is left out of the cycles.
+    if (valid && figure_open[n] && low_run[n] > 0 && low_run[n] == marker_gap[n])
+      figure_gap_cycles[n] += low_run[n];
     if (valid) begin
       if (figure_request[n] && !figure_open[n]) begin
         figure_open[n] = 1;

@@ -204,6 +204,10 @@ module rate_tb;
   block_t last_block;
   bit  close_pending = 1'b0;
   bit  checking = 1'b0;
+  int  settle_tail = 0;
+  int  settle_words = 0;
+  bit  settle_release = 1'b0;
+  int  settles = 0;
 
   function automatic void fail(string text);
     failures++;
@@ -222,11 +226,30 @@ module rate_tb;
     if (b == local_fault()) begin
       faults_out++;
       last_ordered_set = 1'b0;
-      if (fault_window == 0 && !(underrun_allowed && stream_in_packet))
+      if (fault_window == 0 && settle_tail == 0 && !(underrun_allowed && stream_in_packet))
         fail("Local Fault where none was allowed");
       if (stream_in_packet)
         close_pending = 1'b1;
       return;
+    end
+
+    // The words read in a settle go out as Local Fault, and the stream comes back with a
+    // word that starts between packets, which needs no error block.
+    if (settle_release) begin
+      settle_release = 1'b0;
+      settles++;
+      repeat (settle_words * CLI_BLOCKS) begin
+        if (expected.size() == 0) begin
+          fail("more words taken in a settle than written");
+          break;
+        end
+        stream_in_packet = inside_after(decoded(expected[0]));
+        void'(expected.pop_front());
+      end
+      settle_words = 0;
+      if (stream_in_packet)
+        fail("the stream came back from a settle inside a packet");
+      close_pending = 1'b0;
     end
 
     // the first stream block after Local Fault inside a packet becomes an error block
@@ -294,6 +317,12 @@ module rate_tb;
 
   always @(negedge tx_clk) begin
     cycle++;
+    // Local Fault goes out up to two cycles after the settle ends
+    settle_tail = u_rate.settle ? 2 : (settle_tail > 0 ? settle_tail - 1 : 0);
+    if (u_rate.took && u_rate.settle && !u_rate.release_word)
+      settle_words++;
+    if (u_rate.release_word)
+      settle_release = 1'b1;
     if (!u_rate.taking)
       stalls++;
     if (fault_window > 0 && rd_lock && !rd_flush)
@@ -331,6 +360,8 @@ module rate_tb;
       if (cli_valid)
         for (int i = 0; i < CLI_BLOCKS; i++)
           take_output(cli_data[66 * i +: 66]);
+      if (settle_tail > 0 && (ev_underrun || ev_idle_inserted))
+        fail("underrun or insertion event in a settle");
       if (ev_underrun)
         underruns++;
       if (ev_idle_inserted)
@@ -383,6 +414,8 @@ module rate_tb;
     rd_flush = 1'b0;
     fault_window = 10;
     write_rate = rate;
+    settle_words = 0;
+    settle_release = 1'b0;
   endtask
 
   int underruns_before;
@@ -416,7 +449,10 @@ module rate_tb;
     tx_cycles(10);
     rd_lock = 1'b1;
     fault_window = 10;
+    wait (!u_rate.settle);
     tx_cycles(20);
+    if (settle_words != 0 || settles == 0)
+      fail("the stream did not come back after the settle");
     faults_before = faults_out;
     tx_cycles(3000);
     if (faults_out != faults_before)
@@ -565,6 +601,29 @@ module rate_tb;
     gap_skip = 1;
     end_flush(0.98 / CLIENT_RATE);
     tx_cycles(1500);
+
+    // 10. Restarts with the writer ahead of its line: a flush ends into a burst at the
+    //     full rate, then the writer pauses until it is back on its line. Long packets
+    //     start on the lead, and the settle must keep them from running dry.
+    $display("rate_tb: restarts with the writer ahead");
+    source.min_packet = 100;
+    source.max_packet = 190;
+    underruns_before = underruns;
+    for (int restart = 0; restart < 10; restart++) begin
+      int burst;
+      burst = source.range(20, 45);
+      start_flush();
+      end_flush(1.9 / CLIENT_RATE);
+      tx_cycles(burst);
+      write_rate = 0.0;
+      tx_cycles(burst);
+      write_rate = 0.99 / CLIENT_RATE;
+      tx_cycles(source.range(600, 900));
+    end
+    if (underruns != underruns_before)
+      fail($sformatf("%0d underruns after restarts with the writer ahead", underruns - underruns_before));
+    source.min_packet = 8;
+    source.max_packet = 60;
 
     $display("rate_tb: %0d words written, %0d blocks out, %0d idles and %0d ordered sets inserted (%0d events), %0d Local Fault, %0d underruns, %0d closed, %0d replaced, %0d gaps, latency %0d..%0d",
              words_written, blocks_out, idles_inserted, copies_inserted, inserted_events, faults_out, underruns, closes, replaced, gaps, latency_min, latency_max);
