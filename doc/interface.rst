@@ -551,14 +551,14 @@ takes FILL_LOW through the qualified handshake.
    * - 14:8
      - FILL_HIGH
      - RW
-     - 8
+     - 9
      - Deletion in each window of 256 core cycles is limited to the lowest
        ``wr_fill`` of the window before less this value, in words of eight
        blocks
    * - 6:0
      - FILL_LOW
      - RW
-     - 3
+     - 4
      - Insertion between packets while ``rd_fill`` is below this value
 
 STATUS
@@ -967,8 +967,7 @@ Partition port budgets. Widths in parentheses are for ``BLOCK_LANES`` = 1.
      - in
      - 7
      - tx
-     - Read-side fill level, 0 to 64, formed from the synchronized write
-       pointer and ``rd_ptr`` of the same cycle without a register
+     - Read-side fill level
    * - ``rd_flush``
      - in
      - 1
