@@ -561,7 +561,7 @@ takes FILL_LOW through the qualified handshake.
    * - 14:8
      - FILL_HIGH
      - RW
-     - 10
+     - 9
      - Deletion in each window of 256 core cycles is limited to the lowest
        ``wr_fill`` of the window before less this value, in words of eight
        blocks. It must be at least FILL_LOW + 4.5, so that deletion and
@@ -570,9 +570,9 @@ takes FILL_LOW through the qualified handshake.
    * - 6:0
      - FILL_LOW
      - RW
-     - 5
+     - 4
      - Insertion between packets while ``rd_fill`` is below this value. At
-       most 62, the highest ``rd_fill`` that the buffer reaches, since above
+       most 64, the highest ``rd_fill`` that the buffer reaches, since above
        it the read side inserts at every packet boundary.
 
 STATUS
@@ -854,8 +854,8 @@ resource.
        and the buffer is flushed. The core side keeps lock and drops its
        blocks until the flush ends. It then resumes at the next start, idle
        or ordered set. After TX_RST returns to 0 the client sees a marker gap,
-       Local Fault until the flush ends, if the flush outlasts the gap, idles
-       until the fill reaches FILL_LOW, and then traffic.
+       Local Fault until the flush and the settle after it end, and then
+       traffic.
    * - MARKER or THRESH written while traffic flows
      - FILL_HIGH is used by the core side from the cycle after the station's
        register changes. FILL_LOW, PERIOD and GAP reach the tx side through

@@ -284,8 +284,9 @@ L is 4 in the RTL (two gearbox stages, decode and check). The bounds are then
 all-idle stream at the full bus, and 5,886 cycles (3.99 us) for packet
 traffic. The lock run of the testbench holds each port to the bound of its
 stream, measured from the first payload byte to the first block at the client
-that is not Local Fault, with 120 cycles more for the write side to restart and
-the read side to reach ``FILL_LOW``.
+that is not Local Fault, with 650 cycles more for the write side to restart
+(120 cycles), the read side's settle (484 cycles) and the rest of a frame in
+progress at its end (46 cycles, section After a restart).
 
 Transcoding and 66b blocks
 ==========================
@@ -478,9 +479,13 @@ for them by holding ``cli<n>_valid`` low for the first GAP cycles of every
 period of PERIOD client cycles (reset values 4 and 81,920), counted from the
 tx side leaving reset. A 400GBASE-R marker group of eight 257b blocks comes
 once per 163,840 257b blocks (IEEE 802.3, clause 119), which is 32 66b blocks
-every 81,920 client cycles. During a gap the read pointer stops and the words
-already in the read pipeline are held, so the fill rises by GAP words and
-drives deletion on the write side.
+every 81,920 client cycles. During a gap the words in the read pipeline are
+held, and reads go on only while one of its four stages is free. A gap
+therefore ends with the pipeline full, so the first packet after it never
+starts behind a hole. In steady state the pipeline is already full, so the read
+pointer stops and the fill rises by GAP words, which drives deletion on the
+write side. A gap that meets a pipeline with free stages raises the fill by
+GAP words less those stages.
 
 Delays
 ------
@@ -497,22 +502,24 @@ late. These delays set the thresholds.
      - Effect at the client rate
    * - Write pointer to ``rd_fill`` as the rate adapter uses it
      - Gray register (one core cycle), two synchronizer stages (up to two tx
-       cycles), ``rd_fill`` register and the adapter's input register, up to
-       0.68 + 4 x 1.28 = 5.8 ns
-     - 4.5 written words not yet seen by the read side
-   * - Read pointer to ``wr_fill`` as the write packer uses it
-     - Gray register (one tx cycle), two stages (up to two core cycles),
-       ``wr_fill`` register and the packer's input register, up to
+       cycles) and the ``rd_fill`` register, up to 0.68 + 3 x 1.28 = 4.5 ns
+     - 3.5 written words not yet seen by the read side
+   * - Read pointer to ``wr_fill``
+     - Gray register (one tx cycle), two stages (up to two core cycles) and the
+       ``wr_fill`` register, up to 1.28 + 3 x 0.68 = 3.3 ns
+     - 2.6 read words not yet in ``wr_fill``
+   * - Read pointer to the stop decision
+     - as to ``wr_fill``, and the packer's registered compare, up to
        1.28 + 4 x 0.68 = 4.0 ns
-     - 3.1 read words not yet seen by the write side
+     - 3.1 read words not yet seen by the stop decision
    * - Read side's reads to ``rd_fill``
      - ``rd_ptr`` register, ``rd_fill`` register
-     - 2 reads not yet in ``rd_fill``
+     - 1 read not yet in ``rd_fill``
    * - Write side's writes to ``wr_fill``
-     - write decision to ``wr_ptr`` (three cycles), ``wr_fill`` register,
-       input register
-     - writes of the last five cycles not yet in ``wr_fill``, 1.1 of them
-       already in ``wr_ptr``
+     - write decision to ``wr_ptr`` (four cycles: place stage, word register
+       and the encoder's two stages), ``wr_fill`` register
+     - decisions of the last five cycles, 2.1 words of them not yet in
+       ``wr_ptr`` and 0.5 in ``wr_ptr`` only
    * - Read address to ``cli_data``
      - read pipeline, six tx cycles
      - 6 words outside the buffer
@@ -521,11 +528,13 @@ The words in the read pipeline have already left the buffer, so neither fill
 level includes them and the thresholds need not cover them. They add six
 cycles to the latency and are what the adapter holds through a gap.
 
-A given buffer content is therefore seen differently on each side. With reads
-and writes at the client rate, the read side sees ``rd_fill`` as the content
-less 4.5 plus 2, and the write side sees ``wr_fill`` as the content plus 3.1
-less 1.1. For its stop decision the write side adds the writes it still has in
-flight, so the figure it tests is the content plus 3.1.
+Here the content is the write pointer less the read pointer. A given content
+is seen differently on each side. With reads and writes at the client rate,
+the read side sees ``rd_fill`` as the content less 3.5 plus 1, and the write side sees
+``wr_fill`` as the content plus 2.6 less 0.5. For its stop decision the write
+side adds every decision that ``wr_fill`` does not yet include, so the figure it
+tests is the content plus the 2.1 words not yet in ``wr_ptr`` plus 3.1, about
+the content plus 5.2.
 
 Payload at the port
 -------------------
@@ -555,8 +564,8 @@ what it sees before the packet ends:
 
    * - Term
      - Words
-   * - Reads issued that ``rd_fill`` does not yet include
-     - 2
+   * - Read issued that ``rd_fill`` does not yet include
+     - 1
    * - Payload behind its mean line (64 bytes)
      - 1
    * - Word quantization of the writer, which completes a word every one or two
@@ -566,74 +575,96 @@ what it sees before the packet ends:
    * - One word present to read
      - 1
    * - ``FILL_LOW``
-     - **5**
+     - **4**
 
-The 4.5 words still in the synchronizer are in the buffer but not in
-``rd_fill``, so the buffer holds about 5 less 2 plus 4.5 = 7.5 words when
-insertion stops. The write side sees that floor as ``wr_fill`` = 9.5.
+The 3.5 words still in the synchronizer and the ``rd_fill`` register are in the
+buffer but not in ``rd_fill``, so the buffer holds about 4 less 1 plus 3.5 =
+6.5 words when insertion stops. The write side sees that floor as ``wr_fill`` =
+6.5 + 2.6 - 0.5 = 8.6.
+Between insertions the content stays between the floor and the floor plus a
+word.
+
+After a restart
+---------------
+
+After a flush, a tx reset or lost lock the buffer starts empty, while the
+payload can stand up to 2,997 bytes (46.8 words) ahead of its mean line. A
+packet that started as soon as ``rd_fill`` reached ``FILL_LOW`` would have
+that lead for its floor and run dry when the payload went back to its line.
+The read side therefore settles first. For S tx cycles from its first read it
+treats every word boundary as between packets, so it passes a word on while
+``rd_fill`` is at or above ``FILL_LOW`` and inserts otherwise. It sends Local
+Fault to the client in place of every word, counts no underrun and no
+insertion, sends no error block and follows the packet state of the words it
+reads.
+
+The payload is back on its line within 250 core cycles (133 tx cycles) of
+leaving it, so a settle of more than 133 cycles contains a moment at which the
+payload is on or behind its line. The insertion at that moment sets the
+buffer's base as in steady state, with the content between the floor and the
+floor plus a word, and the lead goes out as Local Fault. We take
+S = **256** (327.6 ns, 484 core cycles), which leaves 123 cycles of margin.
+After the S cycles the read side goes on sending Local Fault until a word
+starts between packets, and from that word on it passes the stream. With
+frames of up to 1,518 bytes that takes up to 24 words more.
 
 High threshold
 --------------
 
 The credit brings the lowest ``wr_fill`` of a window down to ``FILL_HIGH``
-within the next window, which is a buffer content of ``FILL_HIGH`` less 2. To
+within the next window, which is a buffer content of ``FILL_HIGH`` less 2.1. To
 keep insertion and deletion from working on one floor, that content must lie
-above the 7.5 words of the insertion floor, so ``FILL_HIGH`` is at least 9.5,
-which gives **10**.
+above the 6.5 words of the insertion floor, so ``FILL_HIGH`` is at least 8.6,
+which gives **9** and a floor of 6.9 words. Word quantization and the
+payload's jitter keep the usual ``wr_fill`` one to two words above its lowest.
 
-The set point of the buffer is therefore about 8 words, seen as ``rd_fill`` 5
-by the read side and ``wr_fill`` 10 by the write side. The latency from a
-write to the client is about 8 plus 6 = 14 tx cycles and the write pipeline.
+The set point of the buffer is therefore about 7 words, seen as ``rd_fill`` 4
+by the read side and ``wr_fill`` 9 by the write side. The latency from a write
+to the client is about 7 plus 6 = 13 tx cycles and the write pipeline.
 
 Full-bus burst
 --------------
 
 A full-bus burst must not reach the stop level of the overflow rule, where the
-write side's figure (the content plus 3.1) is 62, so the content must stay at
-or below 57.9 words. In 100 core cycles (67.8 ns) the burst writes 99.6 words
-while 53.0 are read at tx_clk less 100 ppm, a gain of 46.6 words. A marker gap
-inside the burst stops 4 reads, which makes 50.6.
+write side's figure is 64, so a word is written only while that figure is 63
+or less. The figure is ``wr_fill`` of the cycle before plus the decisions of
+the five cycles that it does not yet include, 2.6 words at the client rate. In
+100 core cycles (67.8 ns) the burst decides 99.6 words while 53.0 are read at
+tx_clk less 100 ppm, a gain of 46.6 words. A marker gap inside the burst stops
+4 reads more. A burst can start anywhere in the swing above a floor, which is
+a word at the low floor and two at the high one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 24
+   :widths: 52 24 24
 
-   * - Burst of 100 cycles starting at
-     - Floor
-     - Peak
-     - Peak with a gap
-     - Room left, without / with a gap
-   * - the low threshold, ``FILL_LOW`` 5
-     - 7.5
-     - 54.1
-     - 58.1
-     - 3.8 / -0.2
-   * - the high threshold, ``FILL_HIGH`` 10
-     - 8.0
-     - 54.6
-     - 58.6
-     - 3.3 / -0.7
-   * - a low threshold of 8
-     - 10.5
-     - 57.1
-     - 61.1
-     - 0.8 / -3.2
-   * - a high threshold of 16
-     - 14.0
-     - 60.6
-     - 64.6
-     - -2.7 / -6.7
+   * - Stop figure of a burst of 100 cycles
+     - From the low floor
+     - From the high floor
+   * - Lowest ``wr_fill`` at the floor
+     - 8.6
+     - 9
+   * - Swing above it
+     - 1
+     - 2
+   * - Decisions not yet in ``wr_fill``
+     - 2.6
+     - 2.6
+   * - Figure when the burst starts
+     - 12.2
+     - 13.6
+   * - Figure at the peak, without / with a gap
+     - 58.8 / 62.8
+     - 60.2 / 64.2
+   * - Room below 63, without / with a gap
+     - 4.2 / 0.2
+     - 2.8 / -1.2
 
-The table leaves out two terms that the testbench's burst run measured. The
-lowest ``wr_fill`` of a window is held at ``FILL_HIGH``, but its usual value
-lies one to two words above, and the stop rule also counts about two words
-that are decided and not yet written. With them a 100-cycle burst from
-``FILL_HIGH`` reaches the stop level with no word to spare, and one that meets
-a marker gap ends in an overflow episode. A threshold one word lower would
-take the word that covers the payload's lag, and thresholds of 8 and 16 would
-do worse (with 16 a burst that arrives while deletion holds the floor reaches
-the stop level without any gap). Whether to win the margin back, with the
-buffer's two spare words or a shorter burst allowance, is open.
+The low floor's ``wr_fill`` is counted with the longest delays on both
+pointers. A burst from the top of the high floor's swing that meets a marker
+gap can therefore reach the stop level by up to 1.2 words, and the port then
+drops its input as the section Overflow describes. A lower ``FILL_HIGH``
+would put deletion on the insertion floor.
 
 The window of 256 core cycles is longer than a burst and its return (100 plus
 88 cycles) and the write side's view delay (6 cycles). Every window that
@@ -655,12 +686,13 @@ Overflow
 --------
 
 The write side adds to ``wr_fill`` the words it has decided to write that
-``wr_fill`` does not yet include. When a word is ready and that sum is 62 or
-more, the word is not written. Since the writer counts the words in flight, nothing
-overwrites an unread word, and the synchronizer delay of the read pointer only
-makes the fill look higher. The two words below 64 are spare. The port then
-drops its input up to the next start, idle or ordered-set block at which the
-sum is below 62 again, writes an error block as the first block after the drop
+``wr_fill`` does not yet include. When a word is ready and that sum is 64 or
+more, the word is not written. The sum never falls below the content, because
+the writer counts the words in flight and the synchronizer delay of the read
+pointer only makes the fill look higher, so the buffer can fill all 64 words
+and nothing overwrites an unread word. The 7-bit pointers tell a full buffer
+from an empty one. The port then drops its input up to the next start, idle
+or ordered-set block at which the sum is below 64 again, writes an error block as the first block after the drop
 and raises ``ev_overflow`` once for the episode. The error block ends the cut
 packet. Words dropped by a flush are not overflows.
 
@@ -1110,9 +1142,10 @@ demapper. The read pipeline stops while Local Fault is sent, so words left in
 the buffer wait. When the fault ends, a packet that it cut is closed with an
 error block in place of the first block after the fault, if that block is a
 data or terminate block. If it is a start, idle or ordered set, the packet was
-already cut short before the buffer and no error block is sent. The read side
-then inserts between packets until the fill reaches ``FILL_LOW``. The write
-side starts again after lock with a start, idle or ordered-set block.
+already cut short before the buffer and no error block is sent. After Local
+Fault for lost lock or a flush the read side settles (section After a
+restart) and sends Local Fault until the settle ends. The write side starts
+again after lock with a start, idle or ordered-set block.
 
 Underrun
 --------
@@ -1270,12 +1303,11 @@ No port accepts a transfer while the logic behind it is in reset.
        first GAP cycles after, since a period starts with its gap. Valid then
        rises with Local Fault, GAP + 7 tx_clk cycles after ``rst_n`` rises
        (11 at the reset GAP of 4).
-     - Local Fault with valid high, until lock returns and the fill reaches
-       ``FILL_LOW``
+     - Local Fault with valid high, until lock returns and the settle after
+       it ends
      - As for ``rst_n``, with valid rising GAP + 7 tx_clk cycles after
-       CTRL.TX_RST returns to 0. Local Fault until the flush ends, if the
-       flush outlasts the gap, then idles until the fill reaches
-       ``FILL_LOW``.
+       CTRL.TX_RST returns to 0. Local Fault until the settle after the flush
+       ends.
 
 RTL freeze
 ==========

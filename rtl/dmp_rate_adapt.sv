@@ -1,14 +1,19 @@
 // Read side of the rate buffer: reads words, paces them out to the client and leaves
 // the alignment-marker gaps. The read pipeline (SRAM output and three decoder stages) feeds
 // a held word, which stops in a gap, under Local Fault and while idles are inserted. Words
-// in the pipeline wait behind it and only empty stages fill, and no read is made in a gap
-// or under Local Fault, so the read pointer stops and the fill level rises.
+// in the pipeline wait behind it and only empty stages fill. Reads go on in a gap until the
+// pipeline is full, so a packet never starts behind a hole left before the gap. No read is
+// made under Local Fault.
 // Idles go in eight at a time at the first block boundary between packets of a held word:
 // the blocks before it go out now, then idle words while the fill stays under the low
 // mark, then the rest of the word behind idles. Word alignment is kept, so no shifter is
 // needed. Where the last block passed on was an ordered set, its copies go in instead of
 // idles. A missing word inside a packet sends Local Fault, and so do lost lock and flush,
 // and the packet is closed with an error block when data resumes.
+// After lost lock, flush or reset the buffer settles for SETTLE_CYCLES from the first read.
+// Every word boundary then counts as between packets, so insertion sets the buffer's base
+// while the payload is on its line, and the client gets Local Fault. The stream comes back
+// with the first word after that which starts between packets.
 module dmp_rate_adapt
   import dmp_pkg::*;
 (
@@ -38,6 +43,9 @@ module dmp_rate_adapt
 
   localparam int LANES = CLI_BLOCKS;
 
+  // longer than the 133 tx cycles in which the payload returns to its line
+  localparam int SETTLE_CYCLES = 256;
+
   localparam logic [65:0] IDLE_BLOCK  = {56'h0, 8'h1E, 2'b01};
   localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
   localparam logic [65:0] FAULT_BLOCK = {28'h0, 4'h0, 8'h01, 8'h00, 8'h00, 8'h4B, 2'b01};
@@ -56,29 +64,22 @@ module dmp_rate_adapt
 
   // Inputs
 
-  logic [6:0] fill_seen;
-  logic       lock_seen;
   logic       fault;
   logic       fault_next;
   logic       low;
 
-  // Local Fault for lost lock or flush comes a cycle after lock is registered, so that the
-  // stall a cycle ahead comes from a register too.
-  assign fault_next = !lock_seen || rd_flush;
+  // Lost lock stops the reads in the cycle that rd_lock falls. Words written just before
+  // the loss reach rd_fill through a synchronizer and a register, so they wait unread.
+  assign fault_next = !rd_lock || rd_flush;
 
   always_ff @(posedge tx_clk) begin
-    if (!tx_rst_n) begin
-      fill_seen <= '0;
-      lock_seen <= 1'b0;
-      fault     <= 1'b1;
-    end else begin
-      fill_seen <= rd_fill;
-      lock_seen <= rd_lock;
-      fault     <= fault_next;
-    end
+    if (!tx_rst_n)
+      fault <= 1'b1;
+    else
+      fault <= fault_next;
   end
 
-  assign low = (fill_seen < cfg_fill_low);
+  assign low = (rd_fill < cfg_fill_low);
 
   // Marker gaps
   // The gap takes the first G cycles of every period of P cycles. The count runs from 1 to
@@ -133,6 +134,7 @@ module dmp_rate_adapt
   logic             in_packet;
   logic             error_pending;
   logic             underrun;
+  logic             held_settle;
 
   logic             active;
   logic             hold;
@@ -150,6 +152,32 @@ module dmp_rate_adapt
   assign hold    = phase[WAIT] || (phase[FIRST] && held_split);
   assign taking  = active && !hold;
 
+  // Settle after a restart
+
+  logic       settle;
+  logic       settle_started;
+  logic [8:0] settle_count;
+  logic       settle_done;
+  logic       release_word;
+
+  assign settle_done  = (settle_count == 9'(SETTLE_CYCLES));
+  assign release_word = settle && settle_done && taking && word_valid && !in_packet;
+
+  always_ff @(posedge tx_clk) begin
+    if (clear || fault) begin
+      settle         <= 1'b1;
+      settle_started <= 1'b0;
+      settle_count   <= '0;
+    end else begin
+      if (rd_en)
+        settle_started <= 1'b1;
+      if ((settle_started || rd_en) && !settle_done)
+        settle_count <= settle_count + 9'd1;
+      if (release_word)
+        settle <= 1'b0;
+    end
+  end
+
   // Decide on the next word
 
   logic [LANES-1:0] before_split;
@@ -162,15 +190,15 @@ module dmp_rate_adapt
   // after the first block that is neither, and the blocks before it are inside.
   for (genvar k = 0; k < LANES; k++) begin : split
     if (k == 0) begin : first
-      assign before_split[k] = in_packet;
+      assign before_split[k] = in_packet && !settle;
     end else begin : later
-      assign before_split[k] = in_packet && (&word_inside[k-1:0]);
+      assign before_split[k] = in_packet && !settle && (&word_inside[k-1:0]);
     end
   end
 
-  assign any_outside = !in_packet || !(&word_inside[LANES-2:0]);
+  assign any_outside = !in_packet || settle || !(&word_inside[LANES-2:0]);
   assign take_split  = word_valid && low && any_outside;
-  assign take_fault  = !word_valid && in_packet;
+  assign take_fault  = !word_valid && in_packet && !settle;
 
   always_comb begin
     phase_next = phase;
@@ -212,6 +240,7 @@ module dmp_rate_adapt
       phase       <= 3'b001 << FIRST;
       held_valid  <= 1'b0;
       held_fault  <= 1'b0;
+      held_settle <= 1'b1;
       held_split  <= 1'b0;
       held_before <= 1'b0;
       in_packet   <= 1'b0;
@@ -221,6 +250,7 @@ module dmp_rate_adapt
       if (taking) begin
         held_valid  <= word_valid;
         held_fault  <= take_fault;
+        held_settle <= settle && !release_word;
         held_before <= in_packet;
         if (word_valid)
           in_packet <= word_inside[LANES-1];
@@ -247,7 +277,6 @@ module dmp_rate_adapt
   logic       took;
   logic [2:0] stored;
   logic [2:0] stored_next;
-  logic       read_last;
   logic       available;
   logic       read_next;
   logic [6:0] pointer_after;
@@ -262,9 +291,9 @@ module dmp_rate_adapt
 
   assign stored_next = stored + 3'(rd_en) - 3'(took);
 
-  // our reads of the last two cycles are not yet in our copy of rd_fill
-  assign available = (fill_seen > 7'(rd_en) + 7'(read_last));
-  assign read_next = !in_gap_next && !fault_next && available && (stored_next != 3'd4 || taking_next);
+  // our read of the last cycle is not yet in rd_fill
+  assign available = (rd_fill > 7'(rd_en));
+  assign read_next = !fault_next && available && (stored_next != 3'd4 || taking_next);
 
   always_ff @(posedge tx_clk) begin
     if (clear) begin
@@ -289,10 +318,8 @@ module dmp_rate_adapt
       rd_addr       <= '0;
       rd_ptr        <= '0;
       pointer_after <= 7'd1;
-      read_last     <= 1'b0;
     end else begin
-      rd_en     <= read_next;
-      read_last <= rd_en;
+      rd_en <= read_next;
       if (read_next) begin
         rd_addr       <= rd_ptr[5:0];
         rd_ptr        <= pointer_after;
@@ -378,14 +405,15 @@ module dmp_rate_adapt
   // held in FIRST, since it never splits.
   assign close     = error_pending && phase[FIRST] && held_valid && !held_resume;
   assign starving  = held_fault;
-  assign all_fault = fault || starving;
+  assign all_fault = fault || starving || held_settle;
   assign inserting = (phase[FIRST] && (held_valid ? held_split : !held_fault))
                   || phase[WAIT]
                   || (phase[SECOND] && held_before_split[0]);
 
   // The error block is owed when Local Fault cuts in while the stream is inside a packet.
+  // A settle owes none, because the stream comes back between packets.
   always_ff @(posedge tx_clk) begin
-    if (clear) begin
+    if (clear || held_settle) begin
       error_pending <= 1'b0;
       underrun      <= 1'b0;
     end else if (!in_gap) begin
@@ -429,7 +457,7 @@ module dmp_rate_adapt
     end else begin
       cli_valid        <= !in_gap;
       ev_underrun      <= !in_gap && !fault && starving && !underrun;
-      ev_idle_inserted <= !in_gap && !fault && inserting;
+      ev_idle_inserted <= !in_gap && !fault && !held_settle && inserting;
     end
   end
 
