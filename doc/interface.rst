@@ -561,7 +561,7 @@ takes FILL_LOW through the qualified handshake.
    * - 14:8
      - FILL_HIGH
      - RW
-     - 9
+     - 8
      - Deletion in each window of 256 core cycles is limited to the lowest
        ``wr_fill`` of the window before less this value, in words of eight
        blocks. It must be at least FILL_LOW + 4.5, so that deletion and
@@ -570,7 +570,7 @@ takes FILL_LOW through the qualified handshake.
    * - 6:0
      - FILL_LOW
      - RW
-     - 4
+     - 3
      - Insertion between packets while ``rd_fill`` is below this value. At
        most 64, the highest ``rd_fill`` that the buffer reaches, since above
        it the read side inserts at every packet boundary.
@@ -983,7 +983,8 @@ Partition port budgets. Widths in parentheses are for ``BLOCK_LANES`` = 1.
      - in
      - 7
      - tx
-     - Read-side fill level
+     - Read-side fill level, 0 to 64, formed from the synchronized write
+       pointer and ``rd_ptr`` of the same cycle without a register
    * - ``rd_flush``
      - in
      - 1

@@ -137,11 +137,13 @@ from the SRAM outputs. The SRAM registers its read data, which it holds while
 The top converts the partition's 7-bit binary ``wr_ptr`` (64 words plus a wrap
 bit) to Gray code in a core_clk register and synchronizes it into tx_clk with
 two stages. The read pointer crosses the other way in the same manner.
-``wr_fill`` is the write pointer less the synchronized read pointer, and
-``rd_fill`` is the synchronized write pointer less the read pointer, each in a
-register on the clock of its side. A word is read only after its write has arrived
-through the Gray pointer, so no word is read in the cycle it is written. The
-overflow rule keeps the writer from overwriting an unread word.
+``wr_fill`` is the write pointer less the synchronized read pointer, in a
+core_clk register. ``rd_fill`` is the synchronized write pointer less the read
+pointer, formed without a register, because every tx_clk stage on that path
+raises the buffer's floor by a word (section Delays). A word is read only after
+its write has arrived through the Gray pointer, so no word is read in the cycle
+it is written. The overflow rule keeps the writer from overwriting an unread
+word.
 
 Decoder and rate adapter
 ------------------------
@@ -501,9 +503,9 @@ late. These delays set the thresholds.
      - Stages
      - Effect at the client rate
    * - Write pointer to ``rd_fill`` as the rate adapter uses it
-     - Gray register (one core cycle), two synchronizer stages (up to two tx
-       cycles) and the ``rd_fill`` register, up to 0.68 + 3 x 1.28 = 4.5 ns
-     - 3.5 written words not yet seen by the read side
+     - Gray register (one core cycle) and two synchronizer stages (up to two
+       tx cycles), up to 0.68 + 2 x 1.28 = 3.2 ns
+     - 2.5 written words not yet seen by the read side
    * - Read pointer to ``wr_fill``
      - Gray register (one tx cycle), two stages (up to two core cycles) and the
        ``wr_fill`` register, up to 1.28 + 3 x 0.68 = 3.3 ns
@@ -513,8 +515,8 @@ late. These delays set the thresholds.
        1.28 + 4 x 0.68 = 4.0 ns
      - 3.1 read words not yet seen by the stop decision
    * - Read side's reads to ``rd_fill``
-     - ``rd_ptr`` register, ``rd_fill`` register
-     - 1 read not yet in ``rd_fill``
+     - ``rd_ptr`` register, from which ``rd_fill`` is formed
+     - none
    * - Write side's writes to ``wr_fill``
      - write decision to ``wr_ptr`` (four cycles: place stage, word register
        and the encoder's two stages), ``wr_fill`` register
@@ -530,7 +532,7 @@ cycles to the latency and are what the adapter holds through a gap.
 
 Here the content is the write pointer less the read pointer. A given content
 is seen differently on each side. With reads and writes at the client rate,
-the read side sees ``rd_fill`` as the content less 3.5 plus 1, and the write side sees
+the read side sees ``rd_fill`` as the content less 2.5, and the write side sees
 ``wr_fill`` as the content plus 2.6 less 0.5. For its stop decision the write
 side adds every decision that ``wr_fill`` does not yet include, so the figure it
 tests is the content plus the 2.1 words not yet in ``wr_ptr`` plus 3.1, about
@@ -564,8 +566,6 @@ what it sees before the packet ends:
 
    * - Term
      - Words
-   * - Read issued that ``rd_fill`` does not yet include
-     - 1
    * - Payload behind its mean line (64 bytes)
      - 1
    * - Word quantization of the writer, which completes a word every one or two
@@ -575,12 +575,12 @@ what it sees before the packet ends:
    * - One word present to read
      - 1
    * - ``FILL_LOW``
-     - **4**
+     - **3**
 
-The 3.5 words still in the synchronizer and the ``rd_fill`` register are in the
-buffer but not in ``rd_fill``, so the buffer holds about 4 less 1 plus 3.5 =
-6.5 words when insertion stops. The write side sees that floor as ``wr_fill`` =
-6.5 + 2.6 - 0.5 = 8.6.
+``rd_fill`` already includes every read issued, so no term covers reads in
+flight. The 2.5 words still in the synchronizer are in the buffer but not in
+``rd_fill``, so the buffer holds about 3 plus 2.5 = 5.5 words when insertion
+stops. The write side sees that floor as ``wr_fill`` = 5.5 + 2.6 - 0.5 = 7.6.
 Between insertions the content stays between the floor and the floor plus a
 word.
 
@@ -614,13 +614,13 @@ High threshold
 The credit brings the lowest ``wr_fill`` of a window down to ``FILL_HIGH``
 within the next window, which is a buffer content of ``FILL_HIGH`` less 2.1. To
 keep insertion and deletion from working on one floor, that content must lie
-above the 6.5 words of the insertion floor, so ``FILL_HIGH`` is at least 8.6,
-which gives **9** and a floor of 6.9 words. Word quantization and the
+above the 5.5 words of the insertion floor, so ``FILL_HIGH`` is at least 7.6,
+which gives **8** and a floor of 5.9 words. Word quantization and the
 payload's jitter keep the usual ``wr_fill`` one to two words above its lowest.
 
-The set point of the buffer is therefore about 7 words, seen as ``rd_fill`` 4
-by the read side and ``wr_fill`` 9 by the write side. The latency from a write
-to the client is about 7 plus 6 = 13 tx cycles and the write pipeline.
+The set point of the buffer is therefore about 6 words, seen as ``rd_fill`` 3
+by the read side and ``wr_fill`` 8 by the write side. The latency from a write
+to the client is about 6 plus 6 = 12 tx cycles and the write pipeline.
 
 Full-bus burst
 --------------
@@ -642,8 +642,8 @@ a word at the low floor and two at the high one.
      - From the low floor
      - From the high floor
    * - Lowest ``wr_fill`` at the floor
-     - 8.6
-     - 9
+     - 7.6
+     - 8
    * - Swing above it
      - 1
      - 2
@@ -651,18 +651,18 @@ a word at the low floor and two at the high one.
      - 2.6
      - 2.6
    * - Figure when the burst starts
-     - 12.2
-     - 13.6
+     - 11.2
+     - 12.6
    * - Figure at the peak, without / with a gap
-     - 58.8 / 62.8
-     - 60.2 / 64.2
+     - 57.8 / 61.8
+     - 59.2 / 63.2
    * - Room below 63, without / with a gap
-     - 4.2 / 0.2
-     - 2.8 / -1.2
+     - 5.2 / 1.2
+     - 3.8 / -0.2
 
 The low floor's ``wr_fill`` is counted with the longest delays on both
 pointers. A burst from the top of the high floor's swing that meets a marker
-gap can therefore reach the stop level by up to 1.2 words, and the port then
+gap can therefore reach the stop level by up to 0.2 words, and the port then
 drops its input as the section Overflow describes. A lower ``FILL_HIGH``
 would put deletion on the insertion floor.
 
@@ -1117,11 +1117,19 @@ ends before the partition's edge gets a positive minimum.
      - input 20 ps
      - Clock-to-output of the top's register (50 ps) plus 150 ps of wire. At
        least 20 ps at the fast corner.
-   * - ``rd_fill``, ``rd_flush``, ``rd_lock``, tx ``cfg_*``, ``tx_rst_n``
+   * - ``rd_flush``, ``rd_lock``, tx ``cfg_*``, ``tx_rst_n``
      - tx
      - input 200 ps
      - input 20 ps
      - As for the core inputs
+   * - ``rd_fill``
+     - tx
+     - input 600 ps
+     - input 20 ps
+     - Formed in the top without a register from its synchronizer and our
+       ``rd_ptr``. ``rd_ptr`` reaches the strip within 200 ps, the subtract
+       and the flush select take up to 200 ps and the wire back 150 ps, with
+       50 ps to spare. The hold figure is that of the core inputs.
 
 The SRAM figures rest on the kit's typical-only timing view and are estimates.
 The write outputs leave the partition 198 ps at SS from its mean register to

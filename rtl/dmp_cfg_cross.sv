@@ -20,7 +20,7 @@ module dmp_cfg_cross
 );
 
   // reset values, the same as the port's registers
-  localparam logic [6:0]  FILL_LOW_RESET      = 7'd4;
+  localparam logic [6:0]  FILL_LOW_RESET      = 7'd3;
   localparam logic [16:0] MARKER_PERIOD_RESET = 17'd81920;
   localparam logic [3:0]  MARKER_GAP_RESET    = 4'd4;
 

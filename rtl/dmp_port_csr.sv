@@ -74,8 +74,8 @@ module dmp_port_csr
   // reset values
   localparam logic [16:0] MARKER_PERIOD_RESET = 17'd81920;
   localparam logic [3:0]  MARKER_GAP_RESET    = 4'd4;
-  localparam logic [6:0]  FILL_LOW_RESET      = 7'd4;
-  localparam logic [6:0]  FILL_HIGH_RESET     = 7'd9;
+  localparam logic [6:0]  FILL_LOW_RESET      = 7'd3;
+  localparam logic [6:0]  FILL_HIGH_RESET     = 7'd8;
 
   logic             request_clk;
   logic             response_clk;

@@ -69,7 +69,7 @@ module dmp_rate_adapt
   logic       low;
 
   // Lost lock stops the reads in the cycle that rd_lock falls. Words written just before
-  // the loss reach rd_fill through a synchronizer and a register, so they wait unread.
+  // the loss reach rd_fill through a synchronizer as the lock does, so they wait unread.
   assign fault_next = !rd_lock || rd_flush;
 
   always_ff @(posedge tx_clk) begin
@@ -291,8 +291,7 @@ module dmp_rate_adapt
 
   assign stored_next = stored + 3'(rd_en) - 3'(took);
 
-  // our read of the last cycle is not yet in rd_fill
-  assign available = (rd_fill > 7'(rd_en));
+  assign available = (rd_fill != '0);
   assign read_next = !fault_next && available && (stored_next != 3'd4 || taking_next);
 
   always_ff @(posedge tx_clk) begin

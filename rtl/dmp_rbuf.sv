@@ -1,7 +1,8 @@
 // Rate buffer of one port: nine two-clock SRAMs between the partition's core_clk write
 // side and its tx_clk read side, with every crossing between the two.
-// Each side sees the other's pointer through a Gray register and a synchronizer, and its
-// fill level is a register. A reset of either side flushes both through a four-phase
+// Each side sees the other's pointer through a Gray register and a synchronizer. The
+// core side's fill level is a register, and the tx side's is taken straight from its
+// synchronizer. A reset of either side flushes both through a four-phase
 // handshake. tx_clk events come back as Gray counts, which the port's own resets never
 // touch, and the core side stops counting while the tx side is in reset from rst_n.
 module dmp_rbuf
@@ -348,12 +349,9 @@ module dmp_rbuf
       wr_ptr_seen[i] = ^(wr_gray_sync >> i);
   end
 
-  always_ff @(posedge tx_clk) begin
-    if (tx_flushing)
-      rd_fill <= '0;
-    else
-      rd_fill <= wr_ptr_seen - rd_ptr;
-  end
+  // rd_fill goes to the read side without a register of its own, because each tx_clk
+  // stage here would raise the buffer's floor by a word.
+  assign rd_fill = tx_flushing ? '0 : wr_ptr_seen - rd_ptr;
 
   // read pointer to the core side
   assign tx_far_flushing = core_ack_sync | core_request_sync;

@@ -32,8 +32,8 @@ module dmp_tb;
   localparam logic [31:0] ID_VALUE      = 32'h444D_5001;
   localparam logic [31:0] PARAMS_VALUE  = {8'h00, 8'd64, 4'h0, 4'd8, 4'h0, 4'(BLOCK_LANES)};
   localparam logic [31:0] MARKER_RESET  = {4'h0, 4'd4, 7'h0, 17'd81920};
-  localparam int FILL_LOW_RESET  = 4;
-  localparam int FILL_HIGH_RESET = 9;
+  localparam int FILL_LOW_RESET  = 3;
+  localparam int FILL_HIGH_RESET = 8;
   localparam logic [31:0] THRESH_RESET  = {17'h0, 7'(FILL_HIGH_RESET), 1'b0, 7'(FILL_LOW_RESET)};
 
   // Worst-case lock times of the specification for L = 4, in core cycles at one candidate per

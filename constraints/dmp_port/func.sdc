@@ -69,9 +69,15 @@ set_input_delay {*}$tx -min 60 [get_ports rd_data*]
 set_output_delay {*}$tx -max 250 [get_ports {rd_ptr* ev_sec* ev_ded* ev_underrun ev_idle_inserted}]
 set_output_delay {*}$tx -min 0 [get_ports {rd_ptr* ev_sec* ev_ded* ev_underrun ev_idle_inserted}]
 
-# fill level, flush, lock, tx_clk configuration and reset
-set_input_delay {*}$tx -max 200 [get_ports {rd_fill* rd_flush rd_lock cfg_fill_low* cfg_marker_period* cfg_marker_gap* tx_rst_n}]
-set_input_delay {*}$tx -min 20 [get_ports {rd_fill* rd_flush rd_lock cfg_fill_low* cfg_marker_period* cfg_marker_gap* tx_rst_n}]
+# flush, lock, tx_clk configuration and reset
+set_input_delay {*}$tx -max 200 [get_ports {rd_flush rd_lock cfg_fill_low* cfg_marker_period* cfg_marker_gap* tx_rst_n}]
+set_input_delay {*}$tx -min 20 [get_ports {rd_flush rd_lock cfg_fill_low* cfg_marker_period* cfg_marker_gap* tx_rst_n}]
+
+# fill level
+# The top forms rd_fill from its synchronizer and our rd_ptr without a register, so it
+# arrives after rd_ptr's 250 ps, the subtract and the wire back.
+set_input_delay {*}$tx -max 600 [get_ports rd_fill*]
+set_input_delay {*}$tx -min 20 [get_ports rd_fill*]
 
 # client output
 set_output_delay {*}$tx -max 580 [get_ports {cli_data* cli_valid}]

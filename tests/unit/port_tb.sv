@@ -117,11 +117,11 @@ module port_tb;
     rd_ptr_reg <= rd_flush ? '0 : rd_ptr;
     wr_sync[0] <= wr_ptr_reg;
     wr_sync[1] <= wr_sync[0];
-    rd_fill    <= rd_flush ? '0 : wr_sync[1] - rd_ptr;
     lock_sync  <= {lock_sync[0], lock};
   end
 
   assign rd_lock = lock_sync[1];
+  assign rd_fill = rd_flush ? '0 : wr_sync[1] - rd_ptr;
 
   // Payload
 

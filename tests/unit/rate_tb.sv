@@ -106,8 +106,9 @@ module rate_tb;
   always_ff @(posedge tx_clk) begin
     wr_sync[0] <= wr_ptr_reg;
     wr_sync[1] <= wr_sync[0];
-    rd_fill    <= rd_flush ? '0 : wr_sync[1] - rd_ptr;
   end
+
+  assign rd_fill = rd_flush ? '0 : wr_sync[1] - rd_ptr;
 
   // Writer
 

@@ -394,7 +394,7 @@ module top_tb;
       if (n != 3) begin
         expect_read(port_addr(n, CTRL), 32'h0, $sformatf("port %0d CTRL", n));
         expect_read(port_addr(n, MARKER), 32'h0401_4000, $sformatf("port %0d MARKER", n));
-        expect_read(port_addr(n, THRESH), 32'h0000_0904, $sformatf("port %0d THRESH", n));
+        expect_read(port_addr(n, THRESH), 32'h0000_0803, $sformatf("port %0d THRESH", n));
         expect_read(port_addr(n, STATUS), 32'h0, $sformatf("port %0d STATUS", n));
         expect_read(port_addr(n, EVENTS), 32'h0, $sformatf("port %0d EVENTS", n));
       end
