@@ -73,7 +73,8 @@
       "+test=overflow",
       "+test=registers",
       "+test=markers",
-      "+test=burst"
+      "+test=burst",
+      "+test=overflow_marked"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2882,6 +2882,139 @@ module dmp_tb;
   localparam int REFILL_CYCLES = 20;
   localparam logic [511:0] FLIP_MASK = {8{64'h1}};
 
+  // Overflow drops between packets. Frames of up to eight data blocks with 30 to 80 idles
+  // between them put most drops outside a packet. A PERIOD of 4 with a GAP of 4 holds
+  // cli_valid low, so the reads stop until the buffer is full, and FILL_HIGH at 127 keeps
+  // deletion from making room. Every drop must leave an error block as its first block, so
+  // no frame may go missing at the client without one ahead of it. A drop whose error block
+  // finds no room starts the next episode, and one error block can then close several
+  // episodes, so the client sees at least one and at most one per episode.
+  localparam bit [PORTS-1:0] MARK_PORTS = 8'b0101_0101;
+  localparam int MARK_ROUNDS = 2;
+  localparam logic [31:0] READS_STOPPED = {4'h0, 4'd4, 7'h0, 17'd4};
+
+  bit watch_losses [PORTS];
+  int watched_skips [PORTS];
+  int watched_cuts [PORTS];
+  int unmarked_losses [PORTS];
+
+  // A loss shows as blocks that the scoreboard skips when it finds the next start or ordered
+  // set. Each such skip must come after an error block that the scoreboard took as a cut.
+  function automatic void start_loss_watch(int n);
+    watch_losses[n] = 1;
+    watched_skips[n] = scoreboard[n].skipped;
+    watched_cuts[n] = scoreboard[n].cuts;
+    unmarked_losses[n] = 0;
+  endfunction
+
+  function automatic void watch_loss(int n);
+    if (!watch_losses[n] || scoreboard[n] == null || scoreboard[n].skipped == watched_skips[n])
+      return;
+    if (scoreboard[n].cuts == watched_cuts[n]) begin
+      unmarked_losses[n]++;
+      stream_fault(n, $sformatf("%0d blocks lost with no error block ahead of them", scoreboard[n].skipped - watched_skips[n]));
+    end
+    watched_skips[n] = scoreboard[n].skipped;
+    watched_cuts[n] = scoreboard[n].cuts;
+  endfunction
+
+  // Between the monitor's samples on the falling edge
+  for (genvar g = 0; g < PORTS; g++) begin : loss_watches
+    always @(posedge tx_clk[g])
+      watch_loss(g);
+  end
+
+  task automatic stop_reads(int n, int cycles);
+    port_write(n, MARKER, READS_STOPPED);
+    core_wait(cycles);
+    program_markers(n);
+  endtask
+
+  task automatic test_overflow_marked();
+    logic [31:0] value;
+    logic [31:0] thresh [PORTS];
+    int stopped;
+
+    watchdog_cycles = 30000;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED, MARK_PORTS);
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (!MARK_PORTS[n])
+        continue;
+      port_read(n, THRESH, thresh[n]);
+      port_write(n, THRESH, {thresh[n][31:15], 7'd127, thresh[n][7:0]});
+      traffic[n].min_length = 0;
+      traffic[n].max_length = 71;
+      traffic[n].min_gap_bytes = 248;
+      traffic[n].extra_gap_bytes = 400;
+    end
+    core_wait(600);
+
+    for (int round = 0; round < MARK_ROUNDS; round++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        if (!MARK_PORTS[n])
+          continue;
+        relax(n);
+        expect_gaps(n, 0);
+        port_write(n, EVENTS, 32'h1F);
+        port_write(n, CNT_FLOW, 32'h0);
+        error_blocks[n] = 0;
+        start_loss_watch(n);
+      end
+
+      // The reads of each port stop for 200 to 400 core cycles
+      stopped = 0;
+      for (int n = 0; n < PORTS; n++) begin
+        if (!MARK_PORTS[n])
+          continue;
+        fork
+          automatic int p = n;
+          automatic int cycles = bench_random.range(200, 400);
+          begin
+            stop_reads(p, cycles);
+            stopped++;
+          end
+        join_none
+      end
+      while (stopped < $countones(MARK_PORTS))
+        core_wait(8);
+
+      // FILL_HIGH back at its old value lets deletion take the buffer down, and the last
+      // error blocks leave it
+      core_wait(300);
+      for (int n = 0; n < PORTS; n++)
+        if (MARK_PORTS[n])
+          port_write(n, THRESH, thresh[n]);
+      core_wait(1500);
+
+      for (int n = 0; n < PORTS; n++) begin
+        if (!MARK_PORTS[n])
+          continue;
+        watch_losses[n] = 0;
+        port_read(n, CNT_FLOW, value);
+        note($sformatf("port %0d round %0d: %0d overflow episodes, %0d underruns, %0d error blocks at the client, %0d losses with no error block",
+                       n, round, value[15:0], value[31:16], error_blocks[n], unmarked_losses[n]));
+        if (value[15:0] == 0)
+          fail($sformatf("port %0d: no overflow with the reads stopped", n));
+        if (value[31:16] != 0)
+          fail($sformatf("port %0d: %0d underruns with the reads stopped", n, value[31:16]));
+        if (error_blocks[n] == 0 || error_blocks[n] > value[15:0])
+          fail($sformatf("port %0d: %0d error blocks at the client for %0d overflow drops", n, error_blocks[n], value[15:0]));
+        expect_events(n, 5'h02, 5'h07, "after the reads stopped");
+      end
+      wait_in_step(MARK_PORTS, 4000);
+      for (int n = 0; n < PORTS; n++)
+        if (MARK_PORTS[n])
+          port_write(n, THRESH, {thresh[n][31:15], 7'd127, thresh[n][7:0]});
+      core_wait(300);
+    end
+    finish_run();
+  endtask
+
   // Main
 
   initial begin : main
@@ -2980,6 +3113,7 @@ module dmp_tb;
       "registers": test_registers();
       "markers":   test_markers();
       "burst":     test_burst();
+      "overflow_marked": test_overflow_marked();
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();

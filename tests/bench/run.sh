@@ -17,7 +17,7 @@ fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload ppm lock resets ecc overflow registers markers burst)
+  runs=(workload ppm lock resets ecc overflow registers markers burst overflow_marked)
 fi
 
 # The package goes first; the kit cells come from the unit tests' stand-ins
@@ -56,7 +56,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   total=$(echo "$total + ${cpu:-0}" | bc)
-  printf '%-10s %6s s  %s\n' "$run" "${cpu:-?}" "$verdict"
+  printf '%-15s %6s s  %s\n' "$run" "${cpu:-?}" "$verdict"
   grep '^FIGURE' "$log"
 done
 printf 'all runs %.1f s of cpu, %d failed\n' "$total" "$failed"
