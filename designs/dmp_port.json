@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=markers",
       "+test=burst",
-      "+test=overflow_marked"
+      "+test=overflow_marked",
+      "+test=restart_gap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3015,6 +3015,197 @@ module dmp_tb;
     finish_run();
   endtask
 
+  // Restarts with marker gaps of 3 in a period of 392. tx_clk runs at +100 ppm and the
+  // payload 20 ppm below the client rate, so insertion holds FILL_LOW 5. The first packets
+  // after lock, after rst_n, after CTRL.CORE_RST and after CTRL.TX_RST must pass whole.
+  // The payload stays inside its envelope, so the buffer is never empty inside a packet
+  // and any underrun count fails.
+  localparam int RESTART_PERIOD = 392;
+  localparam int RESTART_GAP = 3;
+  localparam int RESTART_FILL_LOW = 5;
+
+  bit restart_watch [PORTS];
+  bit restart_started [PORTS];
+  bit restart_in_packet [PORTS];
+  bit restart_in_fault [PORTS];
+  int restart_faults [PORTS];
+
+  // Armed by a restart. Local Fault before the first start is the restart's own, and any
+  // later Local Fault inside a packet is a fault of the read side.
+  function automatic void arm_restart_watch(int n);
+    restart_watch[n] = 1;
+    restart_started[n] = 0;
+    restart_in_packet[n] = 0;
+    restart_in_fault[n] = 0;
+  endfunction
+
+  function automatic void disarm_restart_watch(int n);
+    restart_watch[n] = 0;
+  endfunction
+
+  function automatic void watch_restart_word(int n);
+    block66_t b;
+    if (!restart_watch[n] || !bench_started() || !cli_valid[n])
+      return;
+    for (int k = 0; k < CLI_BLOCKS; k++) begin
+      b = cli_data[n][66 * k +: 66];
+      if (is_local_fault(b)) begin
+        if (restart_started[n] && restart_in_packet[n] && !restart_in_fault[n]) begin
+          restart_faults[n]++;
+          stream_fault(n, "Local Fault inside a packet after a restart");
+        end
+        restart_in_fault[n] = 1;
+        continue;
+      end
+      restart_in_fault[n] = 0;
+      if (restart_started[n] && block_kind(b) == KIND_ERROR)
+        stream_fault(n, "error block after a restart, a packet was cut");
+      case (block_kind(b))
+        KIND_START: begin
+          restart_started[n] = 1;
+          restart_in_packet[n] = 1;
+        end
+        KIND_DATA: ;
+        default: restart_in_packet[n] = 0;
+      endcase
+    end
+  endfunction
+
+  for (genvar g = 0; g < PORTS; g++) begin : restart_watches
+    always @(negedge tx_clk[g])
+      watch_restart_word(g);
+  end
+
+  task automatic program_restart_settings(int n);
+    logic [31:0] value;
+    program_markers(n);
+    port_read(n, THRESH, value);
+    port_write(n, THRESH, {value[31:7], 7'(RESTART_FILL_LOW)});
+  endtask
+
+  task automatic check_restart(bit [PORTS-1:0] ports, string when);
+    logic [31:0] value;
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_read(n, CNT_FLOW, value);
+      if (value[31:16] != 0 || restart_faults[n] != 0)
+        note($sformatf("port %0d: %0d underruns and %0d Local Fault episodes inside packets %s",
+                       n, value[31:16], restart_faults[n], when));
+      if (value[31:16] != 0)
+        fail($sformatf("port %0d: %0d underruns %s", n, value[31:16], when));
+      if (restart_faults[n] != 0)
+        fail($sformatf("port %0d: %0d Local Fault episodes inside packets %s", n, restart_faults[n], when));
+      expect_events(n, 5'h0, 5'h07, when);
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CNT_FLOW, 32'h0);
+      restart_faults[n] = 0;
+    end
+  endtask
+
+  // The tx side of port n restarts with its payload held, so that the first word written
+  // after the flush is sent resume_cycles after the write that ends the reset. Idles before
+  // the reset leave a packet boundary at the resume, and the first start follows within a
+  // word. A period starts with its gap as the tx side leaves reset, so resume_cycles moves
+  // the first reads against the next gap.
+  task automatic restart_tx_held(int n, int resume_cycles);
+    traffic[n].mode = TRAFFIC_IDLE;
+    core_wait(300);
+    relax(n);
+    disarm_restart_watch(n);
+    port_write(n, CTRL, 32'h2);
+    drive_mode[n] = DRIVE_OFF;
+    core_wait(40);
+    arm_restart_watch(n);
+    port_write(n, CTRL, 32'h0);
+    core_wait(resume_cycles);
+    traffic[n].mode = TRAFFIC_MIXED;
+    drive_credit[n] = 0.0;
+    drive_mode[n] = DRIVE_RATE;
+  endtask
+
+  // With the payload resumed 702 to 709 core cycles after the release, the first reads meet
+  // the second gap after it. The span takes in the spread of the eight ports' clock phases.
+  localparam int RESUME_FIRST = 702;
+  localparam int RESUME_SPAN = 8;
+  localparam int RESUME_ROUNDS = 4;
+
+  task automatic test_restart_gap();
+    int restarted;
+
+    watchdog_cycles = 80000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++) begin
+      set_markers(n, RESTART_PERIOD, RESTART_GAP, 1);
+      tx_ppm[n] = 100;
+      payload_ppm[n] = -20;
+    end
+    apply_clock_settings();
+
+    // First lock, each port on its own junk so that the locks fall at other gap phases
+    for (int n = 0; n < PORTS; n++)
+      arm_restart_watch(n);
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_restart_settings(n);
+    for (int n = 0; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, 37 * n);
+    wait_in_step('1, 12000);
+    core_wait(600);
+    check_restart('1, "after the first lock");
+
+    // rst_n in mid-traffic
+    for (int n = 0; n < PORTS; n++) begin
+      relax(n);
+      disarm_restart_watch(n);
+    end
+    for (int n = 0; n < PORTS; n++)
+      arm_restart_watch(n);
+    apply_reset(24);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_restart_settings(n);
+    wait_in_step('1, 12000);
+    core_wait(600);
+    check_restart('1, "after rst_n");
+
+    // The core side of every port
+    for (int n = 0; n < PORTS; n++) begin
+      relax(n);
+      disarm_restart_watch(n);
+      port_write(n, CTRL, 32'h1);
+    end
+    core_wait(40);
+    for (int n = 0; n < PORTS; n++) begin
+      arm_restart_watch(n);
+      port_write(n, CTRL, 32'h0);
+    end
+    wait_in_step('1, 12000);
+    core_wait(600);
+    check_restart('1, "after CTRL.CORE_RST");
+
+    // The tx side of every port, each with its own resume time, in rounds
+    for (int round = 0; round < RESUME_ROUNDS; round++) begin
+      restarted = 0;
+      for (int n = 0; n < PORTS; n++)
+        fork
+          automatic int p = n;
+          automatic int resume = RESUME_FIRST + (p + round) % RESUME_SPAN;
+          begin
+            restart_tx_held(p, resume);
+            restarted++;
+          end
+        join_none
+      while (restarted < PORTS)
+        core_wait(8);
+      wait_in_step('1, 4000);
+      core_wait(300);
+      check_restart('1, $sformatf("after CTRL.TX_RST, round %0d", round));
+    end
+    finish_run();
+  endtask
+
   // Main
 
   initial begin : main
@@ -3114,6 +3305,7 @@ module dmp_tb;
       "markers":   test_markers();
       "burst":     test_burst();
       "overflow_marked": test_overflow_marked();
+      "restart_gap": test_restart_gap();
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();
