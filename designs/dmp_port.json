@@ -75,7 +75,8 @@
       "+test=markers",
       "+test=burst",
       "+test=overflow_marked",
-      "+test=restart_gap"
+      "+test=restart_gap",
+      "+test=burst_gap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3206,6 +3206,168 @@ module dmp_tb;
     finish_run();
   endtask
 
+  // Full-bus bursts of 100 cycles that meet a marker gap. On ports 0 to 3 the payload runs
+  // at +20 ppm against tx_clk at -100 ppm, so deletion holds the FILL_HIGH floor, and gaps
+  // come every 2,000 client cycles. On ports 4 to 7 the payload runs at -20 ppm against
+  // +100 ppm, so insertion holds the FILL_LOW floor, and PERIOD is 40,000. Each burst is
+  // placed so that a gap starts between 10 cycles before it and its end, and the payload
+  // then pauses until it is back on its line. No overflow, no underrun and no lost block
+  // are allowed.
+  localparam int GAP_BURSTS = 3;
+  localparam int FAST_GAP_PERIOD = 2000;
+  localparam int SLOW_GAP_PERIOD = 40000;
+  localparam int PHASE_PERIOD = 4000;
+  localparam int PHASE_LEAD = 600;
+  localparam int GAP_OFFSETS [4] = '{-10, 30, 65, 99};
+  localparam int PLACE_SLACK = 6;
+
+  longint gap_seen_core [PORTS];
+  int     gap_seen_count [PORTS];
+  int     valid_low_cycles [PORTS];
+
+  // Client-side gap starts in core cycles, for placing the bursts
+  function automatic void watch_gap_word(int n);
+    if (!bench_started())
+      return;
+    if (!cli_valid[n]) begin
+      if (valid_low_cycles[n] == 0) begin
+        gap_seen_core[n] = core_cycles;
+        gap_seen_count[n]++;
+      end
+      valid_low_cycles[n]++;
+    end else begin
+      valid_low_cycles[n] = 0;
+    end
+  endfunction
+
+  for (genvar g = 0; g < PORTS; g++) begin : gap_watches
+    always @(negedge tx_clk[g])
+      watch_gap_word(g);
+  end
+
+  function automatic real core_per_tx(int n);
+    return tx_period_ps[n] / core_period_ps;
+  endfunction
+
+  // Waits for a gap after the one numbered count
+  task automatic wait_gap_after(int n, int count, int limit);
+    longint deadline;
+    deadline = core_cycles + limit;
+    while (gap_seen_count[n] == count && core_cycles < deadline)
+      @(posedge core_clk);
+    if (gap_seen_count[n] == count)
+      fail($sformatf("port %0d: no marker gap within %0d core cycles", n, limit));
+  endtask
+
+  // A burst of BURST_CYCLES full-bus words starting so that the gap expected at gap_core
+  // starts offset cycles into it. The payload owes nothing when the burst starts, so that
+  // the burst takes it exactly 100 full-bus cycles ahead of its line.
+  task automatic burst_at_gap(int n, longint gap_core, int offset);
+    longint start;
+    int placed;
+    int count;
+
+    start = gap_core - offset;
+    while (core_cycles < start)
+      @(posedge core_clk);
+    count = gap_seen_count[n];
+    if (drive_credit[n] < 0.0)
+      drive_credit[n] = 0.0;
+    full_words[n] = 0;
+    drive_over_count[n] = 1;
+    drive_mode[n] = DRIVE_FULL;
+    repeat (BURST_CYCLES)
+      @(posedge core_clk);
+    drive_mode[n] = DRIVE_RATE;
+    drive_over_count[n] = 0;
+    if (full_words[n] != BURST_CYCLES)
+      fail($sformatf("port %0d: %0d full-bus words in the burst", n, full_words[n]));
+
+    // The placement is judged on the gap as the client sees it
+    if (offset >= 0)
+      wait_gap_after(n, count, 400);
+    placed = int'(gap_seen_core[n] - start);
+    if (placed < offset - PLACE_SLACK || placed > offset + PLACE_SLACK)
+      fail($sformatf("port %0d: the marker gap came %0d core cycles into the burst, %0d was planned", n, placed, offset));
+    note($sformatf("port %0d: burst from core cycle %0d with the marker gap %0d cycles into it", n, start, placed));
+  endtask
+
+  // With PERIOD 40,000 the gaps are placed through MARKER. A PERIOD of 256 starts a gap at
+  // once, since the period counter is past it, and 40,000 is written back at that gap. Before
+  // each burst a PERIOD of PHASE_PERIOD puts the next gap at PHASE_PERIOD client cycles after
+  // the last one, which leaves the buffer time to settle on its floor, and 40,000 is written
+  // back once that gap has begun.
+  task automatic bursts_at_gaps(int n);
+    bit slow;
+    int count;
+    longint gap_core;
+
+    slow = (n >= 4);
+    count = gap_seen_count[n];
+    if (slow)
+      port_write(n, MARKER, {4'h0, 4'd4, 7'h0, 17'd256});
+    wait_gap_after(n, count, slow ? 400 : 2 * tx_periods_in_core_cycles(FAST_GAP_PERIOD));
+    gap_core = gap_seen_core[n];
+    if (slow)
+      program_markers(n);
+
+    for (int burst = 0; burst < GAP_BURSTS; burst++) begin
+      gap_core += longint'(real'(slow ? PHASE_PERIOD : FAST_GAP_PERIOD) * core_per_tx(n));
+      if (slow) begin
+        while (core_cycles < gap_core - PHASE_LEAD)
+          @(posedge core_clk);
+        port_write(n, MARKER, {4'h0, 4'd4, 7'h0, 17'(PHASE_PERIOD)});
+      end
+      burst_at_gap(n, gap_core, GAP_OFFSETS[(n + burst) % 4]);
+      if (slow)
+        program_markers(n);
+    end
+    core_wait(1200);
+  endtask
+
+  task automatic test_burst_gap();
+    logic [31:0] value;
+    int done;
+
+    watchdog_cycles = 40000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++) begin
+      set_markers(n, (n < 4) ? FAST_GAP_PERIOD : SLOW_GAP_PERIOD, 4, 1);
+      tx_ppm[n] = (n < 4) ? -100 : 100;
+      payload_ppm[n] = (n < 4) ? 20 : -20;
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED);
+    port_read(0, THRESH, value);
+    note($sformatf("FILL_LOW %0d and FILL_HIGH %0d out of reset", value[6:0], value[14:8]));
+
+    // The gap checks would take the phase-setting periods for faults
+    for (int n = 4; n < PORTS; n++)
+      expect_gaps(n, 0);
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, CNT_FLOW, 32'h0);
+    done = 0;
+    for (int n = 0; n < PORTS; n++)
+      fork
+        automatic int p = n;
+        begin
+          bursts_at_gaps(p);
+          done++;
+        end
+      join_none
+    while (done < PORTS)
+      core_wait(16);
+
+    for (int n = 0; n < PORTS; n++) begin
+      port_read(n, CNT_FLOW, value);
+      if (value != 0)
+        fail($sformatf("port %0d: %0d overflows and %0d underruns over bursts that meet a marker gap", n, value[15:0], value[31:16]));
+      expect_events(n, 5'h0, 5'h07, "after bursts that meet a marker gap");
+    end
+    finish_run();
+  endtask
+
   // Main
 
   initial begin : main
@@ -3306,6 +3468,7 @@ module dmp_tb;
       "burst":     test_burst();
       "overflow_marked": test_overflow_marked();
       "restart_gap": test_restart_gap();
+      "burst_gap": test_burst_gap();
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();
