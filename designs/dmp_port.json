@@ -76,7 +76,8 @@
       "+test=burst",
       "+test=overflow_marked",
       "+test=restart_gap",
-      "+test=burst_gap"
+      "+test=burst_gap",
+      "+test=restart_lead"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3368,6 +3368,100 @@ module dmp_tb;
     finish_run();
   endtask
 
+  // Tx-side restarts while the payload runs ahead of its line. Frames of 100 to 190 data
+  // blocks come at the client rate within 20 ppm. CTRL.TX_RST is held for 30 to 150 core
+  // cycles, and from the response of the write that ends it the payload runs ahead (a
+  // full-bus burst of 20 to 60 cycles, or with BLOCK_LANES 1 up to 96 bytes in small
+  // steps), then returns to its line. The stream may resume with Local Fault and whole
+  // packets later, but no packet may be cut and no underrun counted.
+  localparam bit [PORTS-1:0] LEAD_PORTS = 8'b0000_1111;
+  localparam int LEAD_RESETS = 6;
+  localparam int LEAD_TX_PPM [4] = '{100, -100, 100, -100};
+  localparam int LEAD_PAYLOAD_PPM [4] = '{-20, 20, 0, -20};
+  localparam int STEP_BYTES = 8;
+  localparam int STEP_LEAD_BYTES = 96;
+
+  // Ahead by a full-bus burst, or with BLOCK_LANES 1 by small steps, where the lead is held
+  // so that the payload is back on its line within 250 core cycles of leaving it
+  task automatic run_ahead(int n);
+    int cycles;
+    if (BLOCK_LANES == 2) begin
+      cycles = bench_random.range(20, 60);
+      @(posedge core_clk);
+      if (drive_credit[n] < 0.0)
+        drive_credit[n] = 0.0;
+      drive_mode[n] = DRIVE_FULL;
+      repeat (cycles)
+        @(posedge core_clk);
+      drive_mode[n] = DRIVE_RATE;
+    end else begin
+      for (int lead = 0; lead < STEP_LEAD_BYTES; lead += STEP_BYTES) begin
+        @(posedge core_clk);
+        drive_credit[n] += real'(STEP_BYTES);
+      end
+      repeat (bench_random.range(100, 220))
+        @(posedge core_clk);
+      drive_credit[n] -= real'(STEP_LEAD_BYTES);
+    end
+  endtask
+
+  task automatic restart_ahead(int n);
+    logic [31:0] value;
+    relax(n);
+    port_write(n, CTRL, 32'h2);
+    core_wait(bench_random.range(30, 150));
+    arm_restart_watch(n);
+    port_write(n, CTRL, 32'h0);
+    run_ahead(n);
+    wait_in_step(PORTS'(1) << n, 6000);
+    core_wait(400);
+    port_read(n, CNT_FLOW, value);
+    if (value[31:16] != 0)
+      fail($sformatf("port %0d: %0d underruns after a tx-side reset with the payload ahead", n, value[31:16]));
+    port_write(n, CNT_FLOW, 32'h0);
+    port_write(n, EVENTS, 32'h1F);
+  endtask
+
+  task automatic test_restart_lead();
+    int done;
+
+    watchdog_cycles = 60000;
+    for (int n = 0; n < PORTS; n++) begin
+      tx_ppm[n] = LEAD_TX_PPM[n % 4];
+      payload_ppm[n] = LEAD_PAYLOAD_PPM[n % 4];
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED, LEAD_PORTS);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!LEAD_PORTS[n])
+        continue;
+      expect_gaps(n, 0);
+      traffic[n].min_length = 800;
+      traffic[n].max_length = 1527;
+      port_write(n, CNT_FLOW, 32'h0);
+    end
+    core_wait(400);
+
+    done = 0;
+    for (int n = 0; n < PORTS; n++)
+      if (LEAD_PORTS[n])
+        fork
+          automatic int p = n;
+          begin
+            for (int reset = 0; reset < LEAD_RESETS; reset++)
+              restart_ahead(p);
+            done++;
+          end
+        join_none
+    while (done < $countones(LEAD_PORTS))
+      core_wait(16);
+    for (int n = 0; n < PORTS; n++)
+      if (LEAD_PORTS[n] && restart_faults[n] != 0)
+        fail($sformatf("port %0d: %0d Local Fault episodes inside packets after tx-side resets", n, restart_faults[n]));
+    finish_run();
+  endtask
+
   // Main
 
   initial begin : main
@@ -3469,6 +3563,7 @@ module dmp_tb;
       "overflow_marked": test_overflow_marked();
       "restart_gap": test_restart_gap();
       "burst_gap": test_burst_gap();
+      "restart_lead": test_restart_lead();
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();

@@ -17,7 +17,7 @@ fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload ppm lock resets ecc overflow registers markers burst overflow_marked restart_gap burst_gap)
+  runs=(workload ppm lock resets ecc overflow registers markers burst overflow_marked restart_gap burst_gap restart_lead)
 fi
 
 # The package goes first; the kit cells come from the unit tests' stand-ins
