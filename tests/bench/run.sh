@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench in Verilator and times each run.
 # Usage: tests/bench/run.sh [--random] [RUN ...]   (default: every run)
+# BENCH_BLOCK_LANES=1 builds for the other BLOCK_LANES in its own build folder.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BENCH_BUILD:-$root/build/bench}
+lanes=${BENCH_BLOCK_LANES:-}
+build=${BENCH_BUILD:-$root/build/bench${lanes:+_lanes$lanes}}
 threads=${BENCH_THREADS:-4}
 period_ns=${BENCH_PERIOD_NS:-0.67797}
 
@@ -21,13 +23,22 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # The package goes first; the kit cells come from the unit tests' stand-ins
-rtl=("$root/rtl/dmp_pkg.sv")
+mkdir -p "$build"
+package="$root/rtl/dmp_pkg.sv"
+if [ -n "$lanes" ]; then
+  package="$build/dmp_pkg.sv"
+  sed "s/parameter int BLOCK_LANES = [0-9]*;/parameter int BLOCK_LANES = $lanes;/" "$root/rtl/dmp_pkg.sv" > "$package"
+  if ! grep -q "parameter int BLOCK_LANES = $lanes;" "$package"; then
+    echo "no BLOCK_LANES parameter to set in rtl/dmp_pkg.sv"
+    exit 1
+  fi
+fi
+rtl=("$package")
 for file in "$root"/rtl/*.sv; do
   [ "$file" = "$root/rtl/dmp_pkg.sv" ] || rtl+=("$file")
 done
 bench=("$root/tests/unit/kit_cell_models.sv" "$root/tb/macros/fakeregfile_64x64.sv" "$root/tb/dmp_model_pkg.sv" "$root/tb/dmp_tb.sv")
 
-mkdir -p "$build"
 rm -f "$build/obj/bench"
 cd "$root"
 start=$(date +%s.%N)
