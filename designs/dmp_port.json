@@ -75,7 +75,11 @@
       "+test=markers",
       "+test=burst",
       "+test=transcode",
-      "+test=late_tx"
+      "+test=late_tx",
+      "+test=overflow_marked",
+      "+test=restart_gap",
+      "+test=burst_gap",
+      "+test=restart_lead"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3250,6 +3250,586 @@ module dmp_tb;
   localparam int REFILL_CYCLES = 20;
   localparam logic [511:0] FLIP_MASK = {8{64'h1}};
 
+  // Overflow drops between packets. Frames of up to eight data blocks with 30 to 80 idles
+  // between them put most drops outside a packet. A PERIOD of 4 with a GAP of 4 holds
+  // cli_valid low, so the reads stop until the buffer is full, and FILL_HIGH at 127 keeps
+  // deletion from making room. Every drop must leave an error block as its first block, so
+  // no frame may go missing at the client without one ahead of it. A drop whose error block
+  // finds no room starts the next episode, and one error block can then close several
+  // episodes, so the client sees at least one and at most one per episode.
+  localparam bit [PORTS-1:0] MARK_PORTS = 8'b0101_0101;
+  localparam int MARK_ROUNDS = 2;
+  localparam logic [31:0] READS_STOPPED = {4'h0, 4'd4, 7'h0, 17'd4};
+
+  bit watch_losses [PORTS];
+  int watched_skips [PORTS];
+  int watched_cuts [PORTS];
+  int unmarked_losses [PORTS];
+
+  // A loss shows as blocks that the scoreboard skips when it finds the next start or ordered
+  // set. Each such skip must come after an error block that the scoreboard took as a cut.
+  function automatic void start_loss_watch(int n);
+    watch_losses[n] = 1;
+    watched_skips[n] = scoreboard[n].skipped;
+    watched_cuts[n] = scoreboard[n].cuts;
+    unmarked_losses[n] = 0;
+  endfunction
+
+  function automatic void watch_loss(int n);
+    if (!watch_losses[n] || scoreboard[n] == null || scoreboard[n].skipped == watched_skips[n])
+      return;
+    if (scoreboard[n].cuts == watched_cuts[n]) begin
+      unmarked_losses[n]++;
+      stream_fault(n, $sformatf("%0d blocks lost with no error block ahead of them", scoreboard[n].skipped - watched_skips[n]));
+    end
+    watched_skips[n] = scoreboard[n].skipped;
+    watched_cuts[n] = scoreboard[n].cuts;
+  endfunction
+
+  // Between the monitor's samples on the falling edge
+  for (genvar g = 0; g < PORTS; g++) begin : loss_watches
+    always @(posedge tx_clk[g])
+      watch_loss(g);
+  end
+
+  task automatic stop_reads(int n, int cycles);
+    port_write(n, MARKER, READS_STOPPED);
+    core_wait(cycles);
+    program_markers(n);
+  endtask
+
+  task automatic test_overflow_marked();
+    logic [31:0] value;
+    logic [31:0] thresh [PORTS];
+    int stopped;
+
+    watchdog_cycles = 30000;
+    for (int n = 0; n < PORTS; n++)
+      set_markers(n, 256, 4, 1);
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED, MARK_PORTS);
+
+    for (int n = 0; n < PORTS; n++) begin
+      if (!MARK_PORTS[n])
+        continue;
+      port_read(n, THRESH, thresh[n]);
+      port_write(n, THRESH, {thresh[n][31:15], 7'd127, thresh[n][7:0]});
+      traffic[n].min_length = 0;
+      traffic[n].max_length = 71;
+      traffic[n].min_gap_bytes = 248;
+      traffic[n].extra_gap_bytes = 400;
+    end
+    core_wait(600);
+
+    for (int round = 0; round < MARK_ROUNDS; round++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        if (!MARK_PORTS[n])
+          continue;
+        relax(n);
+        expect_gaps(n, 0);
+        port_write(n, EVENTS, 32'h1F);
+        port_write(n, CNT_FLOW, 32'h0);
+        error_blocks[n] = 0;
+        start_loss_watch(n);
+      end
+
+      // The reads of each port stop for 200 to 400 core cycles
+      stopped = 0;
+      for (int n = 0; n < PORTS; n++) begin
+        if (!MARK_PORTS[n])
+          continue;
+        fork
+          automatic int p = n;
+          automatic int cycles = bench_random.range(200, 400);
+          begin
+            stop_reads(p, cycles);
+            stopped++;
+          end
+        join_none
+      end
+      while (stopped < $countones(MARK_PORTS))
+        core_wait(8);
+
+      // FILL_HIGH back at its old value lets deletion take the buffer down, and the last
+      // error blocks leave it
+      core_wait(300);
+      for (int n = 0; n < PORTS; n++)
+        if (MARK_PORTS[n])
+          port_write(n, THRESH, thresh[n]);
+      core_wait(1500);
+
+      for (int n = 0; n < PORTS; n++) begin
+        if (!MARK_PORTS[n])
+          continue;
+        watch_losses[n] = 0;
+        port_read(n, CNT_FLOW, value);
+        note($sformatf("port %0d round %0d: %0d overflow episodes, %0d underruns, %0d error blocks at the client, %0d losses with no error block",
+                       n, round, value[15:0], value[31:16], error_blocks[n], unmarked_losses[n]));
+        if (value[15:0] == 0)
+          fail($sformatf("port %0d: no overflow with the reads stopped", n));
+        if (value[31:16] != 0)
+          fail($sformatf("port %0d: %0d underruns with the reads stopped", n, value[31:16]));
+        if (error_blocks[n] == 0 || error_blocks[n] > value[15:0])
+          fail($sformatf("port %0d: %0d error blocks at the client for %0d overflow drops", n, error_blocks[n], value[15:0]));
+        expect_events(n, 5'h02, 5'h07, "after the reads stopped");
+      end
+      wait_in_step(MARK_PORTS, 4000);
+      for (int n = 0; n < PORTS; n++)
+        if (MARK_PORTS[n])
+          port_write(n, THRESH, {thresh[n][31:15], 7'd127, thresh[n][7:0]});
+      core_wait(300);
+    end
+    finish_run();
+  endtask
+
+  // Restarts with marker gaps of 3 in a period of 392. tx_clk runs at +100 ppm and the
+  // payload 20 ppm below the client rate, so insertion holds FILL_LOW 5. The first packets
+  // after lock, after rst_n, after CTRL.CORE_RST and after CTRL.TX_RST must pass whole.
+  // The payload stays inside its envelope, so the buffer is never empty inside a packet
+  // and any underrun count fails.
+  localparam int RESTART_PERIOD = 392;
+  localparam int RESTART_GAP = 3;
+  localparam int RESTART_FILL_LOW = 5;
+
+  bit restart_watch [PORTS];
+  bit restart_started [PORTS];
+  bit restart_in_packet [PORTS];
+  bit restart_in_fault [PORTS];
+  int restart_faults [PORTS];
+
+  // Armed by a restart. Local Fault before the first start is the restart's own, and any
+  // later Local Fault inside a packet is a fault of the read side.
+  function automatic void arm_restart_watch(int n);
+    restart_watch[n] = 1;
+    restart_started[n] = 0;
+    restart_in_packet[n] = 0;
+    restart_in_fault[n] = 0;
+  endfunction
+
+  function automatic void disarm_restart_watch(int n);
+    restart_watch[n] = 0;
+  endfunction
+
+  function automatic void watch_restart_word(int n);
+    block66_t b;
+    if (!restart_watch[n] || !bench_started() || !cli_valid[n])
+      return;
+    for (int k = 0; k < CLI_BLOCKS; k++) begin
+      b = cli_data[n][66 * k +: 66];
+      if (is_local_fault(b)) begin
+        if (restart_started[n] && restart_in_packet[n] && !restart_in_fault[n]) begin
+          restart_faults[n]++;
+          stream_fault(n, "Local Fault inside a packet after a restart");
+        end
+        restart_in_fault[n] = 1;
+        continue;
+      end
+      restart_in_fault[n] = 0;
+      if (restart_started[n] && block_kind(b) == KIND_ERROR)
+        stream_fault(n, "error block after a restart, a packet was cut");
+      case (block_kind(b))
+        KIND_START: begin
+          restart_started[n] = 1;
+          restart_in_packet[n] = 1;
+        end
+        KIND_DATA: ;
+        default: restart_in_packet[n] = 0;
+      endcase
+    end
+  endfunction
+
+  for (genvar g = 0; g < PORTS; g++) begin : restart_watches
+    always @(negedge tx_clk[g])
+      watch_restart_word(g);
+  end
+
+  task automatic program_restart_settings(int n);
+    logic [31:0] value;
+    program_markers(n);
+    port_read(n, THRESH, value);
+    port_write(n, THRESH, {value[31:7], 7'(RESTART_FILL_LOW)});
+  endtask
+
+  task automatic check_restart(bit [PORTS-1:0] ports, string when);
+    logic [31:0] value;
+    for (int n = 0; n < PORTS; n++) begin
+      if (!ports[n])
+        continue;
+      port_read(n, CNT_FLOW, value);
+      if (value[31:16] != 0 || restart_faults[n] != 0)
+        note($sformatf("port %0d: %0d underruns and %0d Local Fault episodes inside packets %s",
+                       n, value[31:16], restart_faults[n], when));
+      if (value[31:16] != 0)
+        fail($sformatf("port %0d: %0d underruns %s", n, value[31:16], when));
+      if (restart_faults[n] != 0)
+        fail($sformatf("port %0d: %0d Local Fault episodes inside packets %s", n, restart_faults[n], when));
+      expect_events(n, 5'h0, 5'h07, when);
+      port_write(n, EVENTS, 32'h1F);
+      port_write(n, CNT_FLOW, 32'h0);
+      restart_faults[n] = 0;
+    end
+  endtask
+
+  // The tx side of port n restarts with its payload held, so that the first word written
+  // after the flush is sent resume_cycles after the write that ends the reset. Idles before
+  // the reset leave a packet boundary at the resume, and the first start follows within a
+  // word. A period starts with its gap as the tx side leaves reset, so resume_cycles moves
+  // the first reads against the next gap.
+  task automatic restart_tx_held(int n, int resume_cycles);
+    traffic[n].mode = TRAFFIC_IDLE;
+    core_wait(300);
+    relax(n);
+    disarm_restart_watch(n);
+    port_write(n, CTRL, 32'h2);
+    drive_mode[n] = DRIVE_OFF;
+    core_wait(40);
+    arm_restart_watch(n);
+    port_write(n, CTRL, 32'h0);
+    core_wait(resume_cycles);
+    traffic[n].mode = TRAFFIC_MIXED;
+    drive_credit[n] = 0.0;
+    drive_mode[n] = DRIVE_RATE;
+  endtask
+
+  // With the payload resumed 702 to 709 core cycles after the release, the first reads meet
+  // the second gap after it. The span takes in the spread of the eight ports' clock phases.
+  localparam int RESUME_FIRST = 702;
+  localparam int RESUME_SPAN = 8;
+  localparam int RESUME_ROUNDS = 4;
+
+  task automatic test_restart_gap();
+    int restarted;
+
+    watchdog_cycles = 80000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++) begin
+      set_markers(n, RESTART_PERIOD, RESTART_GAP, 1);
+      tx_ppm[n] = 100;
+      payload_ppm[n] = -20;
+    end
+    apply_clock_settings();
+
+    // First lock, each port on its own junk so that the locks fall at other gap phases
+    for (int n = 0; n < PORTS; n++)
+      arm_restart_watch(n);
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_restart_settings(n);
+    for (int n = 0; n < PORTS; n++)
+      start_stream(n, TRAFFIC_MIXED, 37 * n);
+    wait_in_step('1, 12000);
+    core_wait(600);
+    check_restart('1, "after the first lock");
+
+    // rst_n in mid-traffic
+    for (int n = 0; n < PORTS; n++) begin
+      relax(n);
+      disarm_restart_watch(n);
+    end
+    for (int n = 0; n < PORTS; n++)
+      arm_restart_watch(n);
+    apply_reset(24);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++)
+      program_restart_settings(n);
+    wait_in_step('1, 12000);
+    core_wait(600);
+    check_restart('1, "after rst_n");
+
+    // The core side of every port
+    for (int n = 0; n < PORTS; n++) begin
+      relax(n);
+      disarm_restart_watch(n);
+      port_write(n, CTRL, 32'h1);
+    end
+    core_wait(40);
+    for (int n = 0; n < PORTS; n++) begin
+      arm_restart_watch(n);
+      port_write(n, CTRL, 32'h0);
+    end
+    wait_in_step('1, 12000);
+    core_wait(600);
+    check_restart('1, "after CTRL.CORE_RST");
+
+    // The tx side of every port, each with its own resume time, in rounds
+    for (int round = 0; round < RESUME_ROUNDS; round++) begin
+      restarted = 0;
+      for (int n = 0; n < PORTS; n++)
+        fork
+          automatic int p = n;
+          automatic int resume = RESUME_FIRST + (p + round) % RESUME_SPAN;
+          begin
+            restart_tx_held(p, resume);
+            restarted++;
+          end
+        join_none
+      while (restarted < PORTS)
+        core_wait(8);
+      wait_in_step('1, 4000);
+      core_wait(300);
+      check_restart('1, $sformatf("after CTRL.TX_RST, round %0d", round));
+    end
+    finish_run();
+  endtask
+
+  // Full-bus bursts of 100 cycles that meet a marker gap. On ports 0 to 3 the payload runs
+  // at +20 ppm against tx_clk at -100 ppm, so deletion holds the FILL_HIGH floor, and gaps
+  // come every 2,000 client cycles. On ports 4 to 7 the payload runs at -20 ppm against
+  // +100 ppm, so insertion holds the FILL_LOW floor, and PERIOD is 40,000. Each burst is
+  // placed so that a gap starts between 10 cycles before it and its end, and the payload
+  // then pauses until it is back on its line. No overflow, no underrun and no lost block
+  // are allowed.
+  localparam int GAP_BURSTS = 3;
+  localparam int FAST_GAP_PERIOD = 2000;
+  localparam int SLOW_GAP_PERIOD = 40000;
+  localparam int PHASE_PERIOD = 4000;
+  localparam int PHASE_LEAD = 600;
+  localparam int GAP_OFFSETS [4] = '{-10, 30, 65, 99};
+  localparam int PLACE_SLACK = 6;
+
+  longint gap_seen_core [PORTS];
+  int     gap_seen_count [PORTS];
+  int     valid_low_cycles [PORTS];
+
+  // Client-side gap starts in core cycles, for placing the bursts
+  function automatic void watch_gap_word(int n);
+    if (!bench_started())
+      return;
+    if (!cli_valid[n]) begin
+      if (valid_low_cycles[n] == 0) begin
+        gap_seen_core[n] = core_cycles;
+        gap_seen_count[n]++;
+      end
+      valid_low_cycles[n]++;
+    end else begin
+      valid_low_cycles[n] = 0;
+    end
+  endfunction
+
+  for (genvar g = 0; g < PORTS; g++) begin : gap_watches
+    always @(negedge tx_clk[g])
+      watch_gap_word(g);
+  end
+
+  function automatic real core_per_tx(int n);
+    return tx_period_ps[n] / core_period_ps;
+  endfunction
+
+  // Waits for a gap after the one numbered count
+  task automatic wait_gap_after(int n, int count, int limit);
+    longint deadline;
+    deadline = core_cycles + limit;
+    while (gap_seen_count[n] == count && core_cycles < deadline)
+      @(posedge core_clk);
+    if (gap_seen_count[n] == count)
+      fail($sformatf("port %0d: no marker gap within %0d core cycles", n, limit));
+  endtask
+
+  // A burst of BURST_CYCLES full-bus words starting so that the gap expected at gap_core
+  // starts offset cycles into it. The payload owes nothing when the burst starts, so that
+  // the burst takes it exactly 100 full-bus cycles ahead of its line.
+  task automatic burst_at_gap(int n, longint gap_core, int offset);
+    longint start;
+    int placed;
+    int count;
+
+    start = gap_core - offset;
+    while (core_cycles < start)
+      @(posedge core_clk);
+    count = gap_seen_count[n];
+    if (drive_credit[n] < 0.0)
+      drive_credit[n] = 0.0;
+    full_words[n] = 0;
+    drive_over_count[n] = 1;
+    drive_mode[n] = DRIVE_FULL;
+    repeat (BURST_CYCLES)
+      @(posedge core_clk);
+    drive_mode[n] = DRIVE_RATE;
+    drive_over_count[n] = 0;
+    if (full_words[n] != BURST_CYCLES)
+      fail($sformatf("port %0d: %0d full-bus words in the burst", n, full_words[n]));
+
+    // The placement is judged on the gap as the client sees it
+    if (offset >= 0)
+      wait_gap_after(n, count, 400);
+    placed = int'(gap_seen_core[n] - start);
+    if (placed < offset - PLACE_SLACK || placed > offset + PLACE_SLACK)
+      fail($sformatf("port %0d: the marker gap came %0d core cycles into the burst, %0d was planned", n, placed, offset));
+    note($sformatf("port %0d: burst from core cycle %0d with the marker gap %0d cycles into it", n, start, placed));
+  endtask
+
+  // With PERIOD 40,000 the gaps are placed through MARKER. A PERIOD of 256 starts a gap at
+  // once, since the period counter is past it, and 40,000 is written back at that gap. Before
+  // each burst a PERIOD of PHASE_PERIOD puts the next gap at PHASE_PERIOD client cycles after
+  // the last one, which leaves the buffer time to settle on its floor, and 40,000 is written
+  // back once that gap has begun.
+  task automatic bursts_at_gaps(int n);
+    bit slow;
+    int count;
+    longint gap_core;
+
+    slow = (n >= 4);
+    count = gap_seen_count[n];
+    if (slow)
+      port_write(n, MARKER, {4'h0, 4'd4, 7'h0, 17'd256});
+    wait_gap_after(n, count, slow ? 400 : 2 * tx_periods_in_core_cycles(FAST_GAP_PERIOD));
+    gap_core = gap_seen_core[n];
+    if (slow)
+      program_markers(n);
+
+    for (int burst = 0; burst < GAP_BURSTS; burst++) begin
+      gap_core += longint'(real'(slow ? PHASE_PERIOD : FAST_GAP_PERIOD) * core_per_tx(n));
+      if (slow) begin
+        while (core_cycles < gap_core - PHASE_LEAD)
+          @(posedge core_clk);
+        port_write(n, MARKER, {4'h0, 4'd4, 7'h0, 17'(PHASE_PERIOD)});
+      end
+      burst_at_gap(n, gap_core, GAP_OFFSETS[(n + burst) % 4]);
+      if (slow)
+        program_markers(n);
+    end
+    core_wait(1200);
+  endtask
+
+  task automatic test_burst_gap();
+    logic [31:0] value;
+    int done;
+
+    watchdog_cycles = 40000;
+    packet_max = 600;
+    for (int n = 0; n < PORTS; n++) begin
+      set_markers(n, (n < 4) ? FAST_GAP_PERIOD : SLOW_GAP_PERIOD, 4, 1);
+      tx_ppm[n] = (n < 4) ? -100 : 100;
+      payload_ppm[n] = (n < 4) ? 20 : -20;
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED);
+    port_read(0, THRESH, value);
+    note($sformatf("FILL_LOW %0d and FILL_HIGH %0d out of reset", value[6:0], value[14:8]));
+
+    // The gap checks would take the phase-setting periods for faults
+    for (int n = 4; n < PORTS; n++)
+      expect_gaps(n, 0);
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, CNT_FLOW, 32'h0);
+    done = 0;
+    for (int n = 0; n < PORTS; n++)
+      fork
+        automatic int p = n;
+        begin
+          bursts_at_gaps(p);
+          done++;
+        end
+      join_none
+    while (done < PORTS)
+      core_wait(16);
+
+    for (int n = 0; n < PORTS; n++) begin
+      port_read(n, CNT_FLOW, value);
+      if (value != 0)
+        fail($sformatf("port %0d: %0d overflows and %0d underruns over bursts that meet a marker gap", n, value[15:0], value[31:16]));
+      expect_events(n, 5'h0, 5'h07, "after bursts that meet a marker gap");
+    end
+    finish_run();
+  endtask
+
+  // Tx-side restarts while the payload runs ahead of its line. Frames of 100 to 190 data
+  // blocks come at the client rate within 20 ppm. CTRL.TX_RST is held for 30 to 150 core
+  // cycles, and from the response of the write that ends it the payload runs ahead (a
+  // full-bus burst of 20 to 60 cycles, or with BLOCK_LANES 1 up to 96 bytes in small
+  // steps), then returns to its line. The stream may resume with Local Fault and whole
+  // packets later, but no packet may be cut and no underrun counted.
+  localparam bit [PORTS-1:0] LEAD_PORTS = 8'b0000_1111;
+  localparam int LEAD_RESETS = 6;
+  localparam int LEAD_TX_PPM [4] = '{100, -100, 100, -100};
+  localparam int LEAD_PAYLOAD_PPM [4] = '{-20, 20, 0, -20};
+  localparam int STEP_BYTES = 8;
+  localparam int STEP_LEAD_BYTES = 96;
+
+  // Ahead by a full-bus burst, or with BLOCK_LANES 1 by small steps, where the lead is held
+  // so that the payload is back on its line within 250 core cycles of leaving it
+  task automatic run_ahead(int n);
+    int cycles;
+    if (BLOCK_LANES == 2) begin
+      cycles = bench_random.range(20, 60);
+      @(posedge core_clk);
+      if (drive_credit[n] < 0.0)
+        drive_credit[n] = 0.0;
+      drive_mode[n] = DRIVE_FULL;
+      repeat (cycles)
+        @(posedge core_clk);
+      drive_mode[n] = DRIVE_RATE;
+    end else begin
+      for (int lead = 0; lead < STEP_LEAD_BYTES; lead += STEP_BYTES) begin
+        @(posedge core_clk);
+        drive_credit[n] += real'(STEP_BYTES);
+      end
+      repeat (bench_random.range(100, 220))
+        @(posedge core_clk);
+      drive_credit[n] -= real'(STEP_LEAD_BYTES);
+    end
+  endtask
+
+  task automatic restart_ahead(int n);
+    logic [31:0] value;
+    relax(n);
+    port_write(n, CTRL, 32'h2);
+    core_wait(bench_random.range(30, 150));
+    arm_restart_watch(n);
+    port_write(n, CTRL, 32'h0);
+    run_ahead(n);
+    wait_in_step(PORTS'(1) << n, 6000);
+    core_wait(400);
+    port_read(n, CNT_FLOW, value);
+    if (value[31:16] != 0)
+      fail($sformatf("port %0d: %0d underruns after a tx-side reset with the payload ahead", n, value[31:16]));
+    port_write(n, CNT_FLOW, 32'h0);
+    port_write(n, EVENTS, 32'h1F);
+  endtask
+
+  task automatic test_restart_lead();
+    int done;
+
+    watchdog_cycles = 60000;
+    for (int n = 0; n < PORTS; n++) begin
+      tx_ppm[n] = LEAD_TX_PPM[n % 4];
+      payload_ppm[n] = LEAD_PAYLOAD_PPM[n % 4];
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    bring_up(TRAFFIC_MIXED, LEAD_PORTS);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!LEAD_PORTS[n])
+        continue;
+      expect_gaps(n, 0);
+      traffic[n].min_length = 800;
+      traffic[n].max_length = 1527;
+      port_write(n, CNT_FLOW, 32'h0);
+    end
+    core_wait(400);
+
+    done = 0;
+    for (int n = 0; n < PORTS; n++)
+      if (LEAD_PORTS[n])
+        fork
+          automatic int p = n;
+          begin
+            for (int reset = 0; reset < LEAD_RESETS; reset++)
+              restart_ahead(p);
+            done++;
+          end
+        join_none
+    while (done < $countones(LEAD_PORTS))
+      core_wait(16);
+    for (int n = 0; n < PORTS; n++)
+      if (LEAD_PORTS[n] && restart_faults[n] != 0)
+        fail($sformatf("port %0d: %0d Local Fault episodes inside packets after tx-side resets", n, restart_faults[n]));
+    finish_run();
+  endtask
+
   // Main
 
   initial begin : main
@@ -3356,6 +3936,10 @@ module dmp_tb;
       "registers": test_registers();
       "markers":   test_markers();
       "burst":     test_burst();
+      "overflow_marked": test_overflow_marked();
+      "restart_gap": test_restart_gap();
+      "burst_gap": test_burst_gap();
+      "restart_lead": test_restart_lead();
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();
