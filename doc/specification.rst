@@ -1055,24 +1055,17 @@ ends before the partition's edge gets a positive minimum.
      - Max
      - Min
      - Derivation
-   * - ``pld_data``
+   * - ``pld_data``, ``pld_bytes``
      - core
      - input 340 ps
-     - input -25 ps
+     - input 0 ps
      - Top input 260 ps plus up to 80 ps through the north buffer row. For
-       hold, the top's input at 0 ps against its own mean register, which at
-       FF leads the partition's registers by up to 45 ps once the 5% on each
-       unshared clock branch counts. The partition holds the payload's hold
-       buffers, since the top's 7% of area has no room for 4,096 of them.
-   * - ``pld_bytes``
-     - core
-     - input 340 ps
-     - input -30 ps
-     - As for ``pld_data`` for setup. The byte count reaches some registers
-       directly and others through the offset adder, so the partition pads
-       its short paths against an input 30 ps before its mean register. Hold
-       buffers in the top would sit ahead of the adder too and cost the long
-       paths' setup.
+       hold, the top's input at 0 ps against its own mean register, which
+       lags the partition's registers at every corner, because the
+       partitions' clock pins hang two trunk buffers above the top's register
+       taps (section Clock structure). In the built trees the lag is 34 ps at
+       FF before on-chip variation, and flat timing holds the payload's hold
+       at FF with neither level padding it.
    * - ``cli_data``, ``cli_valid``
      - tx
      - output 580 ps

@@ -17,12 +17,8 @@ sdc = ["constraints/dmp_port/shift.sdc"]
 
 # port budgets, against the mean clock arrival, in both modes
 [[timing.port]]
-name = ["pld_data*"]
-input_ns = [-0.025, 0.340]
-
-[[timing.port]]
-name = ["pld_bytes*"]
-input_ns = [-0.030, 0.340]
+name = ["pld_data*", "pld_bytes*"]
+input_ns = [0.0, 0.340]
 
 [[timing.port]]
 name = ["cli_data*", "cli_valid"]

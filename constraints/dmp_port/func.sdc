@@ -34,14 +34,12 @@ set core [at_mean_arrival core_clk]
 set tx [at_mean_arrival tx_clk]
 
 # payload from the deframer
-# The top launches the payload at its mean register, which at FF leads ours by
-# up to 45 ps once the 5% on each unshared clock branch counts, so the payload's
-# hold buffers go in here, where 7% of the area has room for them. The byte
-# count reaches some registers at once and others through the offset adder, and
-# only the short paths get them here, while the long ones keep their setup.
+# The top launches the payload at its mean register, which lags ours at every
+# corner because our clock pin hangs two trunk buffers above the top's register
+# taps (34 ps at FF before variation in the built trees), so the payload needs
+# no hold buffers against an input at 0 ps.
 set_input_delay {*}$core -max 340 [get_ports {pld_data* pld_bytes*}]
-set_input_delay {*}$core -min -25 [get_ports pld_data*]
-set_input_delay {*}$core -min -30 [get_ports pld_bytes*]
+set_input_delay {*}$core -min 0 [get_ports {pld_data* pld_bytes*}]
 
 # rate-buffer write port, to the SRAMs in the top
 # The SRAM clocks lead our registers by design, so setup counts the longest lead at SS

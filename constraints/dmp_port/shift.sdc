@@ -34,8 +34,7 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # functional ports, with their functional budgets
 set_input_delay {*}$scan -max 340 [get_ports {pld_data* pld_bytes*}]
-set_input_delay {*}$scan -min -25 [get_ports pld_data*]
-set_input_delay {*}$scan -min -30 [get_ports pld_bytes*]
+set_input_delay {*}$scan -min 0 [get_ports {pld_data* pld_bytes*}]
 # The payload is captured nowhere in this mode: it reaches only scan flops' data
 # inputs and clock gates' enables, whose scan and test enables scan_en holds at 1.
 # The false path inside scan_clk rests on scripts/shift_capture.tcl, which proves

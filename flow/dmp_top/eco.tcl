@@ -10,7 +10,9 @@ set setup_margin 20
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # setup slack that the threshold swaps on the routed database aim for (ps)
-set eco_setup_margin 5
+# Flat timing, one corner at a time as sign-off times, read core_clk paths up to
+# 16 ps worse than this stage's report with both corners loaded.
+set eco_setup_margin 20
 
 # On the routed database the late paths' cells may also take SLVT: the register
 # bus and the rate buffers' fill counts missed setup at sign-off by up to 9 ps,
@@ -21,7 +23,7 @@ set eco_fast_flavours {SL}
 set eco_input_ports {pld*}
 set eco_input_setup_scene func_SS
 set eco_input_hold_scene func_FF
-set eco_input_setup_target 10
+set eco_input_setup_target 30
 set eco_input_hold_keep 10
 
 # partitions' clock buffers, which may take a slower flavour to meet the latest pin
