@@ -906,8 +906,9 @@ Partition port budgets. Widths in parentheses are for ``BLOCK_LANES`` = 1.
      - in
      - 1
      - tx
-     - Synchronous reset of the tx side, active low, from ``rst_n`` or
-       CTRL.TX_RST
+     - Reset of the tx side, active low, from ``rst_n`` or CTRL.TX_RST.
+       It clears the partition's tx reset stage at once, also with tx_clk
+       stopped, and is released on tx_clk
    * - ``pld_data``
      - in
      - 512 (256)
