@@ -1292,7 +1292,9 @@ module dmp_tb;
 
   localparam int BURST_CYCLES = 100;
   localparam int BURST_PACKET_AT = 80;
-  localparam real BURST_RETURN_BYTES = 2900.0;
+  // 45 words, which take a full buffer back near its set point. A word carries 32 payload
+  // bytes per block lane, so the pause halves with BLOCK_LANES 1.
+  localparam real BURST_RETURN_BYTES = 1450.0 * BLOCK_LANES;
 
   int burst_blocks [PORTS];
   int burst_fill [PORTS];
@@ -2844,8 +2846,14 @@ module dmp_tb;
     apply_reset(16);
     bring_up(TRAFFIC_MIXED);
     end_short_gaps();
-    for (int n = 0; n < PORTS; n++)
+
+    // The payload must leave the short gaps' share once they are gone. Kept, it runs 1.6%
+    // below the client rate, and a long packet behind a burst then runs the buffer dry.
+    for (int n = 0; n < PORTS; n++) begin
+      payload_marker_share[n] = CLIENT_MARKER_SHARE;
+      update_rate(n);
       traffic[n].mode = TRAFFIC_IDLE;
+    end
     core_wait(200);
     bursts_done = 0;
     for (int n = 0; n < PORTS; n++)
