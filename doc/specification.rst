@@ -1055,17 +1055,25 @@ ends before the partition's edge gets a positive minimum.
      - Max
      - Min
      - Derivation
-   * - ``pld_data``, ``pld_bytes``
+   * - ``pld_data``
      - core
      - input 340 ps
-     - input 0 ps
+     - input -10 ps
      - Top input 260 ps plus up to 80 ps through the north buffer row. For
-       hold, the top's input at 0 ps against its own mean register, which
-       lags the partition's registers at every corner, because the
-       partitions' clock pins hang two trunk buffers above the top's register
-       taps (section Clock structure). In the built trees the lag is 34 ps at
-       FF before on-chip variation, and flat timing holds the payload's hold
-       at FF with neither level padding it.
+       hold, the top's input at 0 ps against its own mean register. The two
+       levels' trees scale differently with the corner, so that register lags
+       the partition's registers by about 100 ps at SS and leads the
+       gearbox's registers by up to 57 ps at FF in the built trees. The
+       partition pads the short paths, and the top leaves the payload's nets
+       unbuffered, because a hold buffer ahead of the fan-out would also delay
+       the byte count's way to the gearbox's clock gate.
+   * - ``pld_bytes``
+     - core
+     - input 360 ps
+     - input -10 ps
+     - As for ``pld_data``, with 20 ps more for setup, which the top's lag at
+       SS takes beyond its budget on the way to the clock gate. Flat timing
+       holds both ports' setup at SS and hold at FF.
    * - ``cli_data``, ``cli_valid``
      - tx
      - output 580 ps

@@ -17,8 +17,12 @@ sdc = ["constraints/dmp_port/shift.sdc"]
 
 # port budgets, against the mean clock arrival, in both modes
 [[timing.port]]
-name = ["pld_data*", "pld_bytes*"]
-input_ns = [0.0, 0.340]
+name = ["pld_data*"]
+input_ns = [-0.010, 0.340]
+
+[[timing.port]]
+name = ["pld_bytes*"]
+input_ns = [-0.010, 0.360]
 
 [[timing.port]]
 name = ["cli_data*", "cli_valid"]

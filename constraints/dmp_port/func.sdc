@@ -34,12 +34,16 @@ set core [at_mean_arrival core_clk]
 set tx [at_mean_arrival tx_clk]
 
 # payload from the deframer
-# The top launches the payload at its mean register, which lags ours at every
-# corner because our clock pin hangs two trunk buffers above the top's register
-# taps (34 ps at FF before variation in the built trees), so the payload needs
-# no hold buffers against an input at 0 ps.
-set_input_delay {*}$core -max 340 [get_ports {pld_data* pld_bytes*}]
-set_input_delay {*}$core -min 0 [get_ports {pld_data* pld_bytes*}]
+# The top's mean register and ours swap order between the corners: it lags ours
+# by about 100 ps at SS and leads the gearbox's registers by up to 57 ps at FF
+# in the built trees. The top leaves the payload's nets alone, so the hold
+# buffers go in here, on the short paths only, where the byte count's way to
+# the gearbox's clock gate keeps its setup. That way and the byte count's
+# hold-padded short paths have 20 ps less here than the data, because the top's
+# lag at SS took that much more than its budget in flat timing.
+set_input_delay {*}$core -max 340 [get_ports pld_data*]
+set_input_delay {*}$core -max 360 [get_ports pld_bytes*]
+set_input_delay {*}$core -min -10 [get_ports {pld_data* pld_bytes*}]
 
 # rate-buffer write port, to the SRAMs in the top
 # The SRAM clocks lead our registers by design, so setup counts the longest lead at SS

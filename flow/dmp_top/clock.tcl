@@ -325,3 +325,25 @@ set_dont_use [concat $clock_buffers $clock_root_buffer]
 # buffers, and after routing 170 of their pins broke the slew limit at
 # sign-off, so they are buffered again with room for the routes.
 repair_design -case_ports -slew_margin $case_slew_margin
+
+# payload inputs
+# The partitions pad the payload's short paths against its hold (specification,
+# section Partition port budgets). Padded here too, ahead of the fan-out, a
+# byte count's way to the gearbox's clock gate missed setup by 27 ps in flat
+# timing, so hold repair leaves the payload's nets and input buffers alone.
+# The byte counts' input buffers take the fastest flavour of their footprint.
+foreach port [get_ports {pld*_data* pld*_bytes*}] {
+  set port_net [get_nets -of_objects $port]
+  set_dont_touch $port_net
+  foreach load [get_pins -quiet -of_objects $port_net -filter "direction == input"] {
+    set buffer [get_cells -of_objects $load]
+    set master [[sta::sta_to_db_inst $buffer] getMaster]
+    if {[string match pld*_bytes* [get_full_name $port]] && [regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)[RL]$} [$master getName] -> stem]} {
+      [sta::sta_to_db_inst $buffer] swapMaster [[ord::get_db] findMaster ${stem}SL]
+    }
+    set_dont_touch $buffer
+    foreach output [get_pins -of_objects $buffer -filter "direction == output"] {
+      set_dont_touch [get_nets -of_objects $output]
+    }
+  }
+}
