@@ -548,9 +548,9 @@ testbench also follows:
   4/81,920 = 48.8 ppm of the read slots.
 * It runs at most one full-bus cycle (64 bytes, or 32 at ``BLOCK_LANES`` = 1,
   about one word) behind the line of its mean rate.
-* It runs at most 2,997 bytes ahead of that line, which is a full-bus burst of
-  100 core cycles, and is back on the line within 250 core cycles of leaving
-  it. A burst of 100 cycles needs 88 cycles without payload to return.
+* It runs at most 2,997 bytes (1,498 at ``BLOCK_LANES`` = 1) ahead of that
+  line, which is a full-bus burst of 100 core cycles, and is back on the line
+  within 250 core cycles of leaving it. A burst of 100 cycles needs 88 cycles without payload to return.
 
 Low threshold
 -------------
@@ -1321,6 +1321,10 @@ No port accepts a transfer while the logic behind it is in reset.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``e0cc4ab``. The layouts, sign-off runs and
-figures of both levels rest on it. From then on, every RTL change names in its
-commit the report, review finding or failing test that asks for it.
+The RTL was frozen at commit ``e0cc4ab`` for release 1.0. The repairs since
+(the transcoding of IEEE 802.3 clause 91.5.2.5, the tx reset without tx_clk,
+the payload in the flush, the overflow error block, reads in a marker gap, the
+overflow stop and pointer views, and the settle after a restart) each name in
+their commit the failing case that asked for them, and the present layouts,
+sign-off runs and figures of both levels rest on the RTL of ``b247f97``. Every
+further RTL change names its failing case in the same way.
