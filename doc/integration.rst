@@ -313,42 +313,29 @@ times, the top's views agree with flat timing of both netlists within 1.3 ps
 The SRAM's only timing view is typical, so every figure that rests on it,
 including the SRAM paths in the SS and FF views, is an estimate.
 
-Known errors of release 1.0
----------------------------
-
-The RTL of release 1.0 departs from the specification in three ways, each
-shown by a test that fails on it. None is fixed in 1.0.
+Known limits
+------------
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Error
+   * - Limit
      - Effect
      - What the chip can do
-   * - A port whose tx_clk starts after ``rst_n`` rises can take its tx
-       registers' power-up state as events (``runs/power_up_counts.rst``)
-     - A few false SEC, DED, underrun or insertion counts on that port,
-       ``irq`` if their enables are set, and in rare cases one or two random
-       words on ``cli<n>_data`` with ``cli<n>_valid`` as the clock starts
-     - Keep every tx_clk running while ``rst_n`` is low, or have software
-       clear the port's EVENTS and counters once its tx_clk runs, before it
-       sets IRQ_EN
-   * - A marker gap that meets a hole in the read pipeline gives Local Fault
-       and an underrun count while the buffer holds words, after a port
-       restarts or at a low fill (``runs/relock_underrun.rst``)
-     - A packet cut by up to three words and closed with an error block, so
-       the client drops it, and one underrun count
-     - Have software disregard one underrun count after a reset of a port;
-       at a low fill a true underrun is near in any case
-   * - An overflow drop that starts outside a packet ends without an error
-       block (``runs/overflow_burst.rst``)
-     - Whole packets dropped by an overflow are missing at the client with
-       no error block to mark the place; the overflow count still rises
-     - Keep the payload within the limits of the specification's section
-       Payload at the port, so that no overflow comes, and treat any
-       overflow count as lost packets
-
-The measures in the last column follow from the causes in the two records
-and were not run in a testbench.
+   * - A full-bus burst of 100 core cycles that starts at the top of the
+       high floor's swing and meets a marker gap can reach the overflow stop
+       level by up to 0.2 words (specification, section Full-bus burst)
+     - An overflow drop of the rest of the burst's frame, closed by an error
+       block, and an overflow count
+     - Keep full-bus bursts a few cycles under 100, or treat an overflow
+       count as a lost packet
+   * - An overflow drop counts every cycle at which it ends and starts again
+       while the stop figure stays at 64 as a new episode, where the
+       specification's section Overflow counts one
+     - CNT_FLOW.OVERFLOW and EVENTS.OVERFLOW rise many times in one long
+       overflow (66 to 155 counts in the bench's overflow_marked run), and
+       the client sees an error block at each true end of a drop
+     - Read any overflow count as at least one lost packet, not as a count
+       of episodes
 
