@@ -97,16 +97,13 @@
       "+test=lock",
       "+test=resets",
       "+test=ecc",
-      "+test=overflow",
+      "+test=overflow:overflow_marked",
       "+test=registers",
       "+test=markers",
-      "+test=burst",
+      "+test=burst:burst_gap",
       "+test=transcode",
       "+test=late_tx",
-      "+test=overflow_marked",
-      "+test=restart_gap",
-      "+test=burst_gap",
-      "+test=restart_lead"
+      "+test=restart_gap:restart_lead"
     ]
   },
   "spec": "doc/specification.rst",

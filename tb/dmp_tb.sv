@@ -155,6 +155,12 @@ module dmp_tb;
   // Run settings
 
   string       test_name;
+  // A run may chain several tests ("+test=A:B"). Each part ends with finish_run, which
+  // ends the simulation only after the last part.
+  string       part_name;
+  string       parts [$];
+  int          parts_left;
+  int          part_errors;
   int unsigned seed;
   real         core_period_ps;
   real         tx_period_ps [PORTS];
@@ -212,8 +218,12 @@ module dmp_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = CORE_DEFAULT_NS;
     core_period_ps = period_ns * 1000.0;
+    default_rates();
+  endfunction
 
-    // +100 ppm on every tx_clk gives the 1279.87 ps of the constraints
+  // +100 ppm on every tx_clk gives the 1279.87 ps of the constraints
+  function automatic void default_rates();
+    int value;
     for (int n = 0; n < PORTS; n++) begin
       tx_ppm[n] = 100;
       payload_ppm[n] = 0;
@@ -1188,7 +1198,7 @@ module dmp_tb;
 
   task automatic finish_run();
     int total_errors;
-    total_errors = 0;
+    total_errors = part_errors;
     for (int n = 0; n < PORTS; n++) begin
       if (scoreboard[n] == null)
         continue;
@@ -1201,6 +1211,11 @@ module dmp_tb;
              longest_global_answer, longest_port_answer, longest_irq);
     $display("NOTE %0d AXI transfers, %0d core cycles, %0d failures, %0d scoreboard mismatches",
              axi_transfers, core_cycles, failures, total_errors);
+    if (parts_left > 0) begin
+      part_errors = total_errors;
+      $display("NOTE part %s ends, %0d more to run", part_name, parts_left);
+      return;
+    end
     if (failures == 0 && total_errors == 0)
       $display("BENCH PASS");
     else
@@ -1214,7 +1229,7 @@ module dmp_tb;
 
   always @(posedge core_clk) begin
     if (watchdog_cycles > 0 && core_cycles > watchdog_cycles) begin
-      $display("ERROR watchdog: test %s still running after %0d core cycles", test_name, core_cycles);
+      $display("ERROR watchdog: test %s still running after %0d core cycles", part_name, core_cycles);
       $display("BENCH FAIL");
       $finish;
     end
@@ -3838,26 +3853,20 @@ module dmp_tb;
     finish_run();
   endtask
 
-  // Main
+  // "A:B" gives the parts A and B
+  function automatic void split_parts_into(string text, ref string list [$]);
+    int from;
+    list.delete();
+    from = 0;
+    for (int k = 0; k <= text.len(); k++)
+      if (k == text.len() || text[k] == ":") begin
+        list.push_back(text.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
 
-  initial begin : main
-    bench_ready = 0;
-    rst_n = 1;
-    scan_clk = 0;
-    test_mode = 0;
-    scan_en = 0;
-    scan_in = '0;
-    s_axi_awaddr = '0;
-    s_axi_awvalid = 0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_wvalid = 0;
-    s_axi_bready = 0;
-    s_axi_araddr = '0;
-    s_axi_arvalid = 0;
-    s_axi_rready = 0;
-    failures = 0;
-    core_cycles = 0;
+  // Bench state at the start of a test, the same for the first part of a run and the next
+  function automatic void init_run_state(string name);
     axi_busy = 0;
     axi_ticket_next = 0;
     axi_ticket_serving = 0;
@@ -3872,9 +3881,6 @@ module dmp_tb;
     packet_max = 1518;
     cfg_drive_count = 0;
     cfg_drive_time = -1.0;
-    longest_global_answer = 0;
-    longest_port_answer = 0;
-    longest_irq = 0;
     last_write_accepted = 0;
     irq_changed_at = 0;
     for (int n = 0; n < PORTS; n++) begin
@@ -3920,39 +3926,94 @@ module dmp_tb;
       marker_gap[n] = 4;
       payload_marker_share[n] = CLIENT_MARKER_SHARE;
     end
+    for (int n = 0; n < PORTS; n++) begin
+      restart_watch[n] = 0;
+      restart_faults[n] = 0;
+      scoreboard[n] = null;
+      payload[n] = null;
+      traffic[n] = null;
+    end
     // tx_clk_1 to tx_clk_7 of the late_tx run never run before rst_n
-    if ($test$plusargs("test=late_tx"))
+    if (name == "late_tx")
       for (int n = 1; n < PORTS; n++)
         tx_running[n] = 0;
-    #(1ps);
-    bench_random = new(seed);
-    for (int n = 0; n < PORTS; n++)
-      drive_random[n] = new(seed * 7919 + n);
-    apply_clock_settings();
-    bench_ready = 1;
-    $display("NOTE test %s, seed %0d, core_clk %.2f ps", test_name, seed, core_period_ps);
+  endfunction
 
-    case (test_name)
-      "workload":  test_workload();
-      "ppm":       test_ppm();
-      "lock":      test_lock();
-      "transcode": test_transcode();
-      "late_tx":   test_late_tx();
-      "resets":    test_resets();
-      "ecc":       test_ecc();
-      "overflow":  test_overflow();
-      "registers": test_registers();
-      "markers":   test_markers();
-      "burst":     test_burst();
-      "overflow_marked": test_overflow_marked();
-      "restart_gap": test_restart_gap();
-      "burst_gap": test_burst_gap();
-      "restart_lead": test_restart_lead();
-      default: begin
-        fail($sformatf("no test named %s", test_name));
-        finish_run();
+  task automatic run_test(string name);
+  case (name)
+    "workload":  test_workload();
+    "ppm":       test_ppm();
+    "lock":      test_lock();
+    "transcode": test_transcode();
+    "late_tx":   test_late_tx();
+    "resets":    test_resets();
+    "ecc":       test_ecc();
+    "overflow":  test_overflow();
+    "registers": test_registers();
+    "markers":   test_markers();
+    "burst":     test_burst();
+    "overflow_marked": test_overflow_marked();
+    "restart_gap": test_restart_gap();
+    "burst_gap": test_burst_gap();
+    "restart_lead": test_restart_lead();
+    default: begin
+      fail($sformatf("no test named %s", name));
+      finish_run();
+    end
+  endcase
+  endtask
+
+  // Main
+
+  initial begin : main
+    bench_ready = 0;
+    rst_n = 1;
+    scan_clk = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    failures = 0;
+    core_cycles = 0;
+    longest_global_answer = 0;
+    longest_port_answer = 0;
+    longest_irq = 0;
+    part_errors = 0;
+    split_parts_into(test_name, parts);
+    for (int i = 0; i < parts.size(); i++) begin
+      part_name = parts[i];
+      parts_left = parts.size() - 1 - i;
+      if (i > 0) begin
+        // The part before has ended: its streams stop, and the next part starts from the
+        // bench state of a run of its own, with the design in rst_n as its first step
+        for (int n = 0; n < PORTS; n++) begin
+          drive_mode[n] = DRIVE_OFF;
+          feed[n] = 0;
+        end
+        core_wait(64);
+        bench_ready = 0;
       end
-    endcase
+      init_run_state(part_name);
+      if (i > 0)
+        core_cycles = 0;
+      #(1ps);
+      bench_random = new(seed);
+      for (int n = 0; n < PORTS; n++)
+        drive_random[n] = new(seed * 7919 + n);
+      default_rates();
+      apply_clock_settings();
+      bench_ready = 1;
+      $display("NOTE test %s, seed %0d, core_clk %.2f ps", part_name, seed, core_period_ps);
+      run_test(part_name);
+    end
   end
 
 endmodule
