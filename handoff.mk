@@ -5,13 +5,36 @@
 HANDOFF := $(BUILD)/handoff
 SDC_MODES := func shift
 
-# stand-alone SDC of each mode, resolved on the routed level at SS, TT and FF
+# stand-alone SDC of each mode, resolved on the routed level: the registers' arrivals
+# in a session for each of SS, TT and FF side by side, then the choice of pins
 resolve_env = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD)/$(1) \
-  SDC_FILE=$(call sdc_file,$(1)) SDC_DIR=$(SDC_DIR) \
-  LIB_FILES="$(LAYOUT_LIBS) $(2)" \
-  TYPICAL_LIB_FILES="$(call cell_libs,$(LAYOUT_VT),TT) $(3)" \
-  FAST_LIB_FILES="$(call cell_libs,$(LAYOUT_VT),FF) $(4)" \
-  ADDITIONAL_LIBS="$(5)" ADDITIONAL_LEFS="$(6)"
+  SDC_FILE=$(call sdc_file,$(1)) SDC_DIR=$(SDC_DIR) RESOLVE_CORNER=$(2) \
+  LIB_FILES="$(call cell_libs,$(LAYOUT_VT),$(if $(filter choose,$(2)),SS,$(2))) $(3)" \
+  ADDITIONAL_LIBS="$(4)" ADDITIONAL_LEFS="$(5)"
+
+# $(1) level, $(2) its port view at each corner (CORNER stands for the corner), $(3) SRAM
+# view, $(4) LEFs
+define resolve_level
+@mkdir -p $(BUILD)/$(1)/sdc
+@echo "sdc: resolving $(1), logs in $(BUILD)/$(1)/sdc/resolve_*.log"
+@rm -f $(BUILD)/$(1)/sdc/arrivals_*.txt
+@failed=0; pids=; \
+for corner in SS TT FF; do \
+  $(call resolve_env,$(1),$${corner},$(subst CORNER,$${corner},$(2)),$(3),$(4)) \
+    $(PNR) scripts/resolve_sdc.tcl > $(BUILD)/$(1)/sdc/resolve_$${corner}.log 2>&1 & \
+  pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || failed=1; done; \
+for corner in SS TT FF; do \
+  grep -a '^resolve_sdc:' $(BUILD)/$(1)/sdc/resolve_$${corner}.log \
+    || { tail -20 $(BUILD)/$(1)/sdc/resolve_$${corner}.log; failed=1; }; \
+done; \
+[ $$failed -eq 0 ] || { rm -f $(foreach mode,$(SDC_MODES),$(BUILD)/$(1)/sdc/$(mode).sdc); exit 1; }
+@$(call resolve_env,$(1),choose,$(subst CORNER,SS,$(2)),$(3),$(4)) \
+  $(PNR) scripts/resolve_sdc.tcl > $(BUILD)/$(1)/sdc/resolve.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/sdc/resolve.log; rm -f $(foreach mode,$(SDC_MODES),$(BUILD)/$(1)/sdc/$(mode).sdc); exit 1; }
+@grep -a '^resolve_sdc:' $(BUILD)/$(1)/sdc/resolve.log
+endef
 
 PORT_SDC := $(foreach mode,$(SDC_MODES),$(PORT)/sdc/$(mode).sdc)
 TOP_SDC := $(foreach mode,$(SDC_MODES),$(TOP)/sdc/$(mode).sdc)
@@ -25,20 +48,10 @@ sdc-port: $(PORT_SDC)
 sdc-top: $(TOP_SDC)
 
 $(PORT_SDC) &: $(call RESOLVE_INPUTS,dmp_port)
-	@mkdir -p $(PORT)/sdc
-	@echo "sdc-port: resolving, log in $(PORT)/sdc/resolve.log"
-	@$(call resolve_env,dmp_port,,,,,) $(PNR) scripts/resolve_sdc.tcl > $(PORT)/sdc/resolve.log 2>&1 \
-	  || { tail -20 $(PORT)/sdc/resolve.log; rm -f $(PORT_SDC); exit 1; }
-	@grep -a '^resolve_sdc:' $(PORT)/sdc/resolve.log
+	$(call resolve_level,dmp_port,,,)
 
 $(TOP_SDC) &: $(call RESOLVE_INPUTS,dmp_top) $(PORT_VIEWS)
-	@mkdir -p $(TOP)/sdc
-	@echo "sdc-top: resolving, log in $(TOP)/sdc/resolve.log"
-	@$(call resolve_env,dmp_top,$(PORT)/views/dmp_port_SS.lib,$(PORT)/views/dmp_port_TT.lib, \
-	  $(PORT)/views/dmp_port_FF.lib,$(SRAM_LIB),$(SRAM_LEF) $(PORT)/views/dmp_port.lef) \
-	  $(PNR) scripts/resolve_sdc.tcl > $(TOP)/sdc/resolve.log 2>&1 \
-	  || { tail -20 $(TOP)/sdc/resolve.log; rm -f $(TOP_SDC); exit 1; }
-	@grep -a '^resolve_sdc:' $(TOP)/sdc/resolve.log
+	$(call resolve_level,dmp_top,$(PORT)/views/dmp_port_CORNER.lib,$(SRAM_LIB),$(SRAM_LEF) $(PORT)/views/dmp_port.lef)
 
 # The stand-alone SDCs are read and timed by OpenSTA, as a chip team would, with the
 # helper's folder barred. HANDOFF_SDC_ARGS=--wrong-pin checks a copy of the top's

@@ -14,11 +14,21 @@ SCRIPT = "scripts/check_handoff_sdc.tcl"
 SIDES = {"SS": "max", "FF": "min"}
 UNKNOWN_OBJECT = re.compile(r"not found|no such|unknown|matches nothing|matched nothing|cannot find|can't find", re.I)
 MESSAGE = re.compile(r"^(\[)?(Warning|WARNING|Error|ERROR)")
-# The stand-alone SDC's pin is the one nearest the mean over SS, TT and FF together, up to
-# 5 ps from a single corner's mean, while the helper in a one-corner session takes that
-# corner's own. In shift mode the open timers also see no register behind a clock gate held
-# open, which moves their mean by about 3 ps at the top.
-TOLERANCE = 5.0
+# The stand-alone SDC's pin is the one nearest the mean at SS, TT and FF together, while the
+# helper in a one-corner session takes that corner's own. The stand-alone SDC states how far
+# its pin is from each clock's mean ("# reference pin of CLOCK: up to D ps ..."); a group's
+# slacks may differ by that much for its clock (the largest stated for a group that is not a
+# clock), plus an allowance for the two timers: the arrivals come from OpenROAD and the
+# helper's from OpenSTA, whose means differed by up to 1.5 ps (the top in shift mode).
+TIMER_ALLOWANCE = 2.0
+STATED = re.compile(r"^# reference pin of (\S+): up to ([0-9.]+) ps from the mean clock arrival")
+
+
+def stated_distances(path):
+    """Each clock's stated distance of its pin from the mean, in ps."""
+    with open(path) as stream:
+        return {match.group(1): float(match.group(2))
+                for match in map(STATED.match, stream) if match}
 
 
 def session(command, environment, log):
@@ -72,7 +82,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--levels", nargs="+", default=["dmp_port", "dmp_top"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="ps between the two SDCs' worst slacks")
+    parser.add_argument("--allowance", type=float, default=TIMER_ALLOWANCE,
+                        help="ps between the two SDCs' worst slacks beyond the stated distance")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--wrong-pin", action="store_true",
                         help="check a copy of the top's functional SDC with one wrong pin name, which must fail")
@@ -85,6 +96,7 @@ def main():
 
     # sessions: each level, mode and corner, with the project's SDC and the stand-alone one
     runs = []
+    resolved_files = {}
     for level in args.levels:
         work = os.path.join(args.build, level, "sdc", "check")
         os.makedirs(work, exist_ok=True)
@@ -94,6 +106,7 @@ def main():
             if args.wrong_pin and level == "dmp_top" and mode == "func":
                 resolved = wrong_pin_copy(resolved, os.path.join(work, f"{mode}_wrong_pin.sdc"))
                 suffix = "wrong_pin"
+            resolved_files[(level, mode)] = resolved
             for corner in SIDES:
                 for kind, sdc in (("project", f"constraints/{level}/{mode}.sdc"), ("resolved", resolved)):
                     if not os.path.isfile(sdc):
@@ -142,6 +155,11 @@ def main():
                 for line in unknown[:5] + others[:3]:
                     print("      " + line)
 
+                stated = stated_distances(resolved_files[(level, mode)])
+                if not stated:
+                    judge(f"{name} stated distances", False,
+                          f"{resolved_files[(level, mode)]} states no distance of a pin from its clock's mean")
+                    continue
                 groups = sorted({group for (kind, group) in project["slack"] if kind == side} |
                                 {group for (kind, group) in resolved["slack"] if kind == side})
                 label = "setup" if side == "max" else "hold"
@@ -152,9 +170,10 @@ def main():
                         judge(f"{name} {label} {group}", False,
                               f"the group is timed only with the {'project' if theirs is None else 'stand-alone'} SDC")
                         continue
-                    judge(f"{name} {label} {group}", abs(ours - theirs) <= args.tolerance,
+                    tolerance = stated.get(group, max(stated.values())) + args.allowance
+                    judge(f"{name} {label} {group}", abs(ours - theirs) <= tolerance,
                           f"{theirs:.1f} ps stand-alone, {ours:.1f} ps with the helper, "
-                          f"tolerance {args.tolerance:.1f} ps")
+                          f"tolerance {tolerance:.1f} ps")
                 for clock, pin in sorted(project["pins"].items()):
                     print(f"      helper's pin at {corner}: {clock} {pin}")
 

@@ -1,26 +1,33 @@
 # Stand-alone SDC of a routed level, with the port budgets' reference pins written out
+#
+# Two steps. With RESOLVE_CORNER set to SS, TT or FF, a session with that corner's
+# libraries alone writes every register's clock arrival for each clock that the SDC
+# resolves, in sdc/arrivals_CORNER.txt. With several corners loaded in one session, a
+# clock through the test clock muxes took latencies that mixed the corners, which put
+# the pin up to 6 ps from a single corner's mean. With RESOLVE_CORNER=choose, the
+# register nearest the mean at every corner is chosen from those files, and the SDCs
+# are written.
 
 set results $::env(RESULTS_DIR)
 set constraints_dir [file dirname $::env(SDC_FILE)]
 set helper $::env(SDC_DIR)/sdc.tcl
 set layout $results/final.odb
-
-source flow/lib/platform.tcl
-foreach library [concat $::env(TYPICAL_LIB_FILES) $::env(FAST_LIB_FILES)] {
-  read_liberty $library
+set step $::env(RESOLVE_CORNER)
+set corners {SS TT FF}
+if {$step ni [concat $corners choose]} {
+  error "resolve_sdc: RESOLVE_CORNER is $step, not one of $corners or choose"
 }
+
+# LIB_FILES holds the one corner's libraries (SS for the choosing step, which reads
+# no arrival)
+source flow/lib/platform.tcl
 read_db $layout
 
-# scenes of both modes at SS, TT and FF
-# The SRAM has a typical view only, so it serves every corner. The budgets are
-# resolved over the three corners together, as the flow's closing stages do over
-# theirs, so that one pin serves each corner's view.
 set modes {func shift}
+set corner [expr {$step eq "choose" ? "SS" : $step}]
 foreach mode $modes {
   set_mode $mode
-  define_scene ${mode}_SS -mode $mode -liberty [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
-  define_scene ${mode}_TT -mode $mode -liberty [concat $::env(TYPICAL_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-  define_scene ${mode}_FF -mode $mode -liberty [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+  define_scene ${mode}_$corner -mode $mode -liberty [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
 }
 read_spef $results/final.spef
 set ::clock_tree_built 1
@@ -57,11 +64,12 @@ foreach mode $modes {
 trace remove execution source leave record_at_mean_arrival
 
 # pins behind a clock gate held open
-# OpenSTA and OpenROAD pass no rising edge through a clock gate whose enable is held
-# at 1 by case analysis (the scan enable in shift mode), and then drop every budget
-# that counts from a pin behind it without a message. Such a pin gives way to the
-# register nearest the mean at every corner among those that no held gate feeds,
-# which is the helper's own rule over the registers that remain.
+# OpenSTA passes no rising edge through a clock gate whose enable is held at 1 by case
+# analysis (the scan enable in shift mode), and then drops every budget that counts
+# from a pin behind it without a message; the helper in OpenSTA leaves such registers
+# out of its mean, while in this session they keep their arrivals. They are left out
+# here too, so that the mean is the one that OpenSTA's sessions take, and no pin
+# behind such a gate is chosen.
 proc behind_held_gate {pin} {
   foreach cell [get_fanin -to [get_nets -of_objects [get_pins $pin]] -flat -only_cells -trace_arcs enabled] {
     if {[get_full_name $cell] eq "" || ![get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
@@ -76,6 +84,67 @@ proc behind_held_gate {pin} {
   return 0
 }
 
+if {[info commands ::clock_arrival::sinks] eq ""} {
+  error "resolve_sdc: $helper no longer gives the registers' arrivals (::clock_arrival::sinks)"
+}
+file mkdir $results/sdc
+
+# step 1: one corner's arrivals, a line "mode clock pin picoseconds" each
+if {$step ne "choose"} {
+  set out $results/sdc/arrivals_$step.txt
+  set stream [open $out.[pid] w]
+  set count 0
+  foreach mode $modes {
+    set_mode $mode
+    dict for {clock pin} [dict get $resolved $mode] {
+      set scenes [::clock_arrival::sinks $clock]
+      if {![dict exists $scenes ${mode}_$step]} {
+        error "resolve_sdc: $clock in mode $mode has no arrivals in the scene ${mode}_$step"
+      }
+      set held_nets {}
+      set held 0
+      dict for {sink latency} [dict get $scenes ${mode}_$step] {
+        set name [get_full_name $sink]
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        if {![dict exists $held_nets $net]} {
+          dict set held_nets $net [behind_held_gate $name]
+        }
+        if {[dict get $held_nets $net]} {
+          incr held
+          continue
+        }
+        puts $stream [list $mode $clock $name [format %.4f $latency]]
+        incr count
+      }
+      if {$held} {
+        puts "resolve_sdc: $mode $clock: $held registers behind a clock gate held open left out at $step"
+      }
+    }
+  }
+  close $stream
+  file rename -force $out.[pid] $out
+  puts "resolve_sdc: wrote $out, $count arrivals at $step"
+  exit 0
+}
+
+# step 2: the register nearest the mean at every corner
+set sinks {}
+foreach each_corner $corners {
+  set file $results/sdc/arrivals_$each_corner.txt
+  if {![file exists $file]} {
+    error "resolve_sdc: no arrivals at $each_corner ($file)"
+  }
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[llength $line] != 4} {
+      error "resolve_sdc: unreadable line in $file: $line"
+    }
+    lassign $line mode clock pin latency
+    dict set sinks $mode $clock $each_corner $pin $latency
+  }
+  close $stream
+}
+
 # the largest distance of a pin from the mean over the corners, and each corner's
 proc mean_distance {pin sinks means} {
   set largest 0.0
@@ -86,52 +155,59 @@ proc mean_distance {pin sinks means} {
     }
     set distance [expr {abs([dict get $pins $pin] - [dict get $means $corner])}]
     set largest [expr {max($largest, $distance)}]
-    lappend each [format "%s %.1f" [lindex [split $corner _] end] $distance]
+    lappend each [format "%s %.1f" $corner $distance]
   }
   return [list $largest $each]
 }
 
-if {[info commands ::clock_arrival::sinks] eq ""} {
-  error "resolve_sdc: $helper no longer gives the registers' arrivals (::clock_arrival::sinks)"
+proc mean_of {pins} {
+  expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
 }
+
+set stated {}
 foreach mode $modes {
   set_mode $mode
-  dict for {clock pin} [dict get $resolved $mode] {
-    set sinks {}
+  dict for {clock helper_pin} [dict get $resolved $mode] {
+    if {![dict exists $sinks $mode $clock]} {
+      error "resolve_sdc: no arrivals of $clock in mode $mode"
+    }
+    set clock_sinks [dict get $sinks $mode $clock]
     set means {}
-    dict for {corner pins} [::clock_arrival::sinks $clock] {
-      dict set means $corner [::clock_arrival::mean $pins]
-      dict for {sink latency} $pins {
-        dict set sinks $corner [get_full_name $sink] $latency
+    foreach each_corner $corners {
+      if {![dict exists $clock_sinks $each_corner]} {
+        error "resolve_sdc: no arrivals of $clock in mode $mode at $each_corner"
       }
+      dict set means $each_corner [mean_of [dict get $clock_sinks $each_corner]]
     }
-    set note ""
-    if {[behind_held_gate $pin]} {
-      set ranked {}
-      foreach candidate [dict keys [lindex $sinks 1]] {
-        lappend ranked [list [lindex [mean_distance $candidate $sinks $means] 0] $candidate]
-      }
-      set replacement ""
-      foreach entry [lsort -real -index 0 [lsort -index 1 $ranked]] {
-        if {![behind_held_gate [lindex $entry 1]]} {
-          set replacement [lindex $entry 1]
-          break
-        }
-      }
-      if {$replacement eq ""} {
-        error "resolve_sdc: every register of $clock in mode $mode is behind a clock gate held open"
-      }
-      set note [format ", in place of %s (%.1f ps), which a held clock gate feeds" $pin \
-        [lindex [mean_distance $pin $sinks $means] 0]]
-      set pin $replacement
-      dict set resolved $mode $clock $pin
+    set ranked {}
+    foreach candidate [dict keys [dict get $clock_sinks SS]] {
+      lappend ranked [list [lindex [mean_distance $candidate $clock_sinks $means] 0] $candidate]
     }
-    lassign [mean_distance $pin $sinks $means] largest each
-    set mean_list [lmap {corner mean} $means { format "%s %.1f" [lindex [split $corner _] end] $mean }]
+    set pin ""
+    set skipped 0
+    foreach entry [lsort -real -index 0 [lsort -index 1 $ranked]] {
+      if {[lindex $entry 0] == Inf} {
+        break
+      }
+      if {![behind_held_gate [lindex $entry 1]]} {
+        set pin [lindex $entry 1]
+        break
+      }
+      incr skipped
+    }
+    if {$pin eq ""} {
+      error "resolve_sdc: no register of $clock in mode $mode is timed at every corner and free of a clock gate held open"
+    }
+    dict set resolved $mode $clock $pin
+    lassign [mean_distance $pin $clock_sinks $means] largest each
+    dict set stated $mode $clock [format "# reference pin of %s: up to %.1f ps from the mean clock arrival (%s)" \
+      $clock $largest [join $each ", "]]
+    set mean_list [lmap {each_corner mean} $means { format "%s %.1f" $each_corner $mean }]
+    set note [expr {$skipped ? ", after $skipped nearer behind a clock gate held open" : ""}]
     puts [format "resolve_sdc: %s %s -reference_pin %s, %.1f ps from the mean at most (%s)%s" \
       $mode $clock $pin $largest [join $each ", "] $note]
     puts [format "resolve_sdc: %s %s mean arrival of %d registers (%s)" $mode $clock \
-      [dict size [lindex $sinks 1]] [join $mean_list ", "]]
+      [dict size [dict get $clock_sinks SS]] [join $mean_list ", "]]
   }
 }
 
@@ -139,7 +215,6 @@ foreach mode $modes {
 # A call whose clock name holds a variable (a loop over the ports) gets a table
 # of the clocks that it resolved, looked up by the same name.
 
-file mkdir $results/sdc
 set digest [lindex [exec sha256sum $layout] 0]
 foreach mode $modes {
   set source_file $constraints_dir/$mode.sdc
@@ -153,6 +228,11 @@ foreach mode $modes {
 
   set lines {}
   lappend lines "# Generated by scripts/resolve_sdc.tcl from $source_file and the layout $layout (sha256 [string range $digest 0 11])"
+  lappend lines "# One register's clock pin stands for each clock's mean arrival at every corner; at a"
+  lappend lines "# corner, budgets against it differ from budgets against that corner's mean by up to:"
+  dict for {clock line} [dict get $stated $mode] {
+    lappend lines $line
+  }
   set used {}
   foreach line [split [string trimright $text "\n"] "\n"] {
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file] && [file normalize $file] eq [file normalize $helper]} {
