@@ -116,8 +116,7 @@ XPROP_RTL = $(call rtl_files,dmp_top) tests/unit/kit_cell_models.sv tb/macros/fa
 # rate-buffer crossings with synchronizer bits that resolve a cycle late, and the
 # faults that the crossing checks catch
 check-cdc:
-	tests/cdc/run.sh
-	tests/cdc/faults.sh
+	tests/cdc/check.sh
 
 # Local Fault and underrun events only where the read side had no word to read,
 # with the starts that showed a port's restart missing words

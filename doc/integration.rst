@@ -338,4 +338,13 @@ Known limits
        the client sees an error block at each true end of a drop
      - Read any overflow count as at least one lost packet, not as a count
        of episodes
+   * - After an underrun the read side resumes on the first word that its
+       fill shows. A write-pointer bit that resolves a cycle late in the
+       synchronizer can keep the next word out of the fill for a cycle
+     - The buffer is empty to the read side again one word into the resumed
+       packet: one more word of Local Fault, a second error block and a
+       second underrun count (seen in the crossing runs with late
+       synchronizer bits, overflow run at seed 1)
+     - Read an underrun count as at least one cut packet, not as a count of
+       payload stops
 

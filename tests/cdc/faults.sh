@@ -13,11 +13,13 @@ expect() {
   status=$?
   if [ $status -eq 2 ]; then
     echo "could not run: $*"
+    echo "failure check_cdc: a fault case could not run: $*"
     failed=$((failed + 1))
   elif { [ "$outcome" = caught ] && [ $status -ne 0 ]; } || { [ "$outcome" = passes ] && [ $status -eq 0 ]; }; then
     echo "as expected, $outcome: $*"
   else
     echo "NOT as expected, $outcome: $*"
+    echo "failure check_cdc.faults.${2//-/_}_$outcome: not $outcome: $*"
     failed=$((failed + 1))
   fi
 }

@@ -3,7 +3,8 @@
 # Usage: tests/cdc/run.sh [--fault NAME] [--plain] [--random] [--seeds "1 2 3"] [--bench-seed N]
 #                         [--plusargs "+A +B"] [RUN ...]
 # RUN is a run of the testbench, "flush" for the flush bench or "events" for the event bench.
-# Exits 1 when a run fails and 2 when nothing could be run.
+# Exits 1 when a run fails and 2 when nothing could be run. A failed run prints
+# "failure check_cdc.VARIANT.RUN.seedN: ..." (VARIANT with underscores).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -199,6 +200,8 @@ for job in "${jobs_list[@]}"; do
   printf '%-9s seed %-3s %6s s  %s\n' "$1" "$2" "${cpu:-?}" "$verdict"
   if [ $verdict = FAIL ]; then
     grep -m 3 -E '%Error|^ERROR' "$log" | sed 's/^/    /'
+    first=$(grep -m 1 -E '%Error|^ERROR|Assertion failed' "$log" | cut -c1-160)
+    echo "failure check_cdc.${variant//-/_}.$1.seed$2: ${first:-no verdict} (log $log)"
   fi
 done
 echo "$failed of ${#jobs_list[@]} runs failed ($variant)"
