@@ -1468,7 +1468,9 @@ module dmp_tb;
     logic [31:0] value;
     bit [PORTS-1:0] idle_ports;
 
-    watchdog_cycles = 20000;
+    // Candidates come one a core cycle at BLOCK_LANES = 1 and two at 2, so the hunts and
+    // relocks of this run take twice the core cycles at BLOCK_LANES = 1
+    watchdog_cycles = 20000 * 2 / BLOCK_LANES;
     packet_max = 600;
     idle_ports = 8'b0000_1111;
     for (int n = 0; n < PORTS; n++)
@@ -3992,14 +3994,12 @@ module dmp_tb;
       part_name = parts[i];
       parts_left = parts.size() - 1 - i;
       if (i > 0) begin
-        // The part before has ended: its streams stop, and the next part starts from the
-        // bench state of a run of its own, with the design in rst_n as its first step
-        for (int n = 0; n < PORTS; n++) begin
-          drive_mode[n] = DRIVE_OFF;
-          feed[n] = 0;
-        end
-        core_wait(64);
+        // The part before has ended: its streams stop and its monitors stand down before
+        // the design sees the payload stop, and the next part starts from the bench state
+        // of a run of its own, with the design in rst_n as its first step
         bench_ready = 0;
+        init_run_state(part_name);
+        core_wait(64);
       end
       init_run_state(part_name);
       if (i > 0)
