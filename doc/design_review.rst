@@ -216,11 +216,13 @@ testbench. The lock sweep is the reference model's test in
      - A flag set by the asynchronously asserted tx reset synchronizer keeps
        the core side in flush and the event receivers from counting until
        that tx domain has left reset. The partition's copy of the tx reset
-       passes two registers without a reset, which keep their power-up value
-       while tx_clk is stopped, so false events can still be counted then
-       (``runs/power_up_counts.rst``, open).
+       is masked by that synchronizer's output and passes a reset
+       synchronizer of its own, so every tx register of the partition is in
+       reset from the first edge of a late tx_clk
+       (``runs/power_up_counts.rst``).
      - ``+test=resets`` with ``tx_clk_3`` stopped through the release of
-       ``rst_n``
+       ``rst_n``; ``+test=late_tx``, with seven tx clocks started 200 to
+       2,000 core cycles after ``rst_n``; ``make check-four-state-bench``
    * - C1
      - The SRAM write-clock lead was specified at FF only, against the mean
        arrival of the registers that feed each SRAM. At SS it is about twice
@@ -322,10 +324,8 @@ testbench. The lock sweep is the reference model's test in
      - The receiver does copy an event raised in the first tx_clk cycle after
        its tx reset ends, at some phases. No real event can come that early:
        the tx side stays in flush until its eleventh cycle, and no event is
-       raised in flush. The same window holds a real fault of release 1.0,
-       which can take the power-up state of a port's tx registers as events
-       when its tx_clk starts after ``rst_n`` (``runs/power_up_counts.rst``,
-       open).
+       raised in flush. The tx registers of a port whose tx_clk starts after
+       ``rst_n`` are in reset from its first edge (row S6), so no power-up
+       state reaches the receivers in that window either.
      - ``make check-cdc`` (directed event bench, every tx cycle 1 to 24 after
-       the reset at 16 phases); ``make check-four-state-bench`` fails on the
-       power-up fault and is listed in ``signoff/pending``
+       the reset at 16 phases); ``make check-four-state-bench``

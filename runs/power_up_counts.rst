@@ -4,8 +4,8 @@ Event counts of a port whose tx_clk starts late
 A port's tx_clk may still be stopped when ``rst_n`` is released (review row
 S6). When it starts, the port can count false SEC, DED, underrun or insertion
 events, and in one case it raised ``cli<n>_valid`` with random blocks in its
-second tx cycle. This is a fault of release 1.0; its RTL is not changed for
-it.
+second tx cycle. This was a fault of release 1.0, repaired in the RTL of
+``b247f97`` (section Repair).
 
 How it shows
 ------------
@@ -72,8 +72,18 @@ reset on the register was also tried; it is the usual structure but did not
 cure seed 4 in Verilator, whose asynchronous resets that are low from time 0
 never fire, so it could not be judged there.
 
-``make check-four-state-bench`` is the check that should pass once the change
-is in; it is listed in ``signoff/pending`` until then.
+Repair
+------
+
+Commit ``952422f`` took the proposed gate with one difference: the partition
+takes the gated copy through a one-stage reset synchronizer of its own
+(``dmp_rstsync``) instead of a plain register, so every tx register of the
+partition is in reset from the first edge of tx_clk. The testbench's
+``late_tx`` run starts seven tx clocks 200 to 2,000 core cycles after
+``rst_n`` with no payload and fails on release 1.0's RTL; it passes on the
+repaired RTL at both ``BLOCK_LANES``. The four-state bench's ``resets`` run,
+which failed on port 3 above, passes on the repaired RTL, and the row of this
+fault left ``signoff/pending``.
 
 What this does not cover
 ------------------------
