@@ -79,12 +79,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch ends every chain and sits at each change of clock tree, because the partitions' trees differ at the top"
 
-# test_mode reaches the partition for a uniform port list, but its clock muxes are in the top
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the test clock muxes of both partition clocks sit in the top, so the partition reads test_mode nowhere"
-
 # scan outputs in functional mode
 [[crossing]]
 scheme = "other"
