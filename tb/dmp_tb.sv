@@ -3418,6 +3418,8 @@ module dmp_tb;
   localparam int RESTART_FILL_LOW = 5;
 
   bit restart_watch [PORTS];
+  bit restart_span_check [PORTS];
+  longint restart_resume_tx [PORTS];
   bit restart_started [PORTS];
   bit restart_in_packet [PORTS];
   bit restart_in_fault [PORTS];
@@ -3436,10 +3438,33 @@ module dmp_tb;
     restart_watch[n] = 0;
   endfunction
 
+  // The settle lasts S = 256 tx cycles from the first read (specification, section After a
+  // restart), and nothing is read before the payload resumes into the emptied buffer, so
+  // the stream passes no block but Local Fault for at least S tx cycles after the resume.
+  localparam int SETTLE_TX_CYCLES = 256;
+
+  function automatic void watch_settle_span(int n);
+    longint span;
+    bit passed;
+    passed = 0;
+    for (int k = 0; k < CLI_BLOCKS; k++)
+      if (!is_local_fault(cli_data[n][66 * k +: 66]))
+        passed = 1;
+    if (!passed)
+      return;
+    restart_span_check[n] = 0;
+    span = tx_cycles[n] - restart_resume_tx[n];
+    if (span < SETTLE_TX_CYCLES)
+      stream_fault(n, $sformatf("the stream passed again %0d tx cycles after the payload resumed, within the settle of %0d",
+                                span, SETTLE_TX_CYCLES));
+  endfunction
+
   function automatic void watch_restart_word(int n);
     block66_t b;
     if (!restart_watch[n] || !bench_started() || !cli_valid[n])
       return;
+    if (restart_span_check[n])
+      watch_settle_span(n);
     for (int k = 0; k < CLI_BLOCKS; k++) begin
       b = cli_data[n][66 * k +: 66];
       if (is_local_fault(b)) begin
@@ -3489,6 +3514,8 @@ module dmp_tb;
         fail($sformatf("port %0d: %0d underruns %s", n, value[31:16], when));
       if (restart_faults[n] != 0)
         fail($sformatf("port %0d: %0d Local Fault episodes inside packets %s", n, restart_faults[n], when));
+      if (restart_span_check[n])
+        fail($sformatf("port %0d: only Local Fault since the payload resumed %s", n, when));
       expect_events(n, 5'h0, 5'h07, when);
       port_write(n, EVENTS, 32'h1F);
       port_write(n, CNT_FLOW, 32'h0);
@@ -3514,6 +3541,8 @@ module dmp_tb;
     core_wait(resume_cycles);
     traffic[n].mode = TRAFFIC_MIXED;
     drive_credit[n] = 0.0;
+    restart_resume_tx[n] = tx_cycles[n];
+    restart_span_check[n] = 1;
     drive_mode[n] = DRIVE_RATE;
   endtask
 
@@ -3930,6 +3959,7 @@ module dmp_tb;
     end
     for (int n = 0; n < PORTS; n++) begin
       restart_watch[n] = 0;
+      restart_span_check[n] = 0;
       restart_faults[n] = 0;
       scoreboard[n] = null;
       payload[n] = null;
