@@ -33,6 +33,7 @@ global_route -start_incremental
 source flow/lib/case_slew.tcl
 lift_case_controls
 upsize_case_slew
+split_case_branches 120 30
 restore_case_controls
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
