@@ -25,6 +25,8 @@ CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a    
 `signoff_all`_            dmp_top   sign-off    +4.1    0        +8.6    159       0     6,593
 `release_1_0`_            dmp_port  release     +49.5   0        +5.6    0         0     7,688
 `release_1_0`_            dmp_top   release     +4.1    0        +8.6    159       0     6,593
+`signoff_repaired`_       dmp_port  sign-off    +26.8   0        +5.5    0         0     7,628
+`signoff_repaired`_       dmp_top   sign-off    +3.4    0        -1.3    n/a       0     6,407
 ========================  ========  ==========  ======  =======  ======  ========  ====  ==========
 
 The first two sign-off rows are the earlier whole runs (partition at
@@ -42,7 +44,9 @@ offsets is in `cfg_phase`_. The two ``release_1_0`` rows are the whole runs
 with the release bars of the clean-clone ``make release`` at ``da4ebe2``, both
 SIGNOFF PASS. The crossing runs with late synchronizer bits are in
 `cdc_jitter`_, and the three errors of release 1.0 in `power_up_counts`_,
-`relock_underrun`_ and `overflow_burst`_.
+`relock_underrun`_ and `overflow_burst`_. The two ``signoff_repaired`` rows
+are the whole runs on the layouts of the repaired RTL, the partition at
+``5ce914a`` (SIGNOFF PASS) and the top at ``5912f79`` (hold at FF open).
 
 .. _place_first: place_first.rst
 .. _dmp_port_route: dmp_port_route.rst
@@ -58,6 +62,7 @@ SIGNOFF PASS. The crossing runs with late synchronizer bits are in
 .. _mutant_tests: mutant_tests.rst
 .. _signoff_all: signoff_all.rst
 .. _cfg_phase: cfg_phase.rst
+.. _signoff_repaired: signoff_repaired.rst
 .. _release_1_0: release_1_0.rst
 .. _cdc_jitter: cdc_jitter.rst
 .. _power_up_counts: power_up_counts.rst
