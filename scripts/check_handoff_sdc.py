@@ -18,8 +18,9 @@ MESSAGE = re.compile(r"^(\[)?(Warning|WARNING|Error|ERROR)")
 # helper in a one-corner session takes that corner's own. The stand-alone SDC states how far
 # its pin is from each clock's mean ("# reference pin of CLOCK: up to D ps ..."); a group's
 # slacks may differ by that much for its clock (the largest stated for a group that is not a
-# clock), plus an allowance for the two timers: the arrivals come from OpenROAD and the
-# helper's from OpenSTA, whose means differed by up to 1.5 ps (the top in shift mode).
+# clock), plus an allowance for the two timers: the arrivals come from the router's timer
+# and the helper's from OpenSTA, whose means differed by up to 1.5 ps (the top in shift
+# mode).
 TIMER_ALLOWANCE = 2.0
 STATED = re.compile(r"^# reference pin of (\S+): up to ([0-9.]+) ps from the mean clock arrival")
 
