@@ -13,7 +13,8 @@
 // After lost lock, flush or reset the buffer settles for SETTLE_CYCLES from the first read.
 // Every word boundary then counts as between packets, so insertion sets the buffer's base
 // while the payload is on its line, and the client gets Local Fault. The stream comes back
-// with the first word after that which starts between packets.
+// at the first block boundary between packets after that, in the first word that has one,
+// and the blocks of that word before the boundary go out as Local Fault too.
 module dmp_rate_adapt
   import dmp_pkg::*;
 (
@@ -135,6 +136,7 @@ module dmp_rate_adapt
   logic             error_pending;
   logic             underrun;
   logic             held_settle;
+  logic [LANES-1:0] held_lead;
 
   logic             active;
   logic             hold;
@@ -158,10 +160,16 @@ module dmp_rate_adapt
   logic       settle_started;
   logic [8:0] settle_count;
   logic       settle_done;
+  logic       word_outside;
   logic       release_word;
+  logic       counted;
 
+  // A stream whose packets span whole words can keep every word boundary inside a packet,
+  // so the release looks at every block boundary of the word.
   assign settle_done  = (settle_count == 9'(SETTLE_CYCLES));
-  assign release_word = settle && settle_done && taking && word_valid && !in_packet;
+  assign word_outside = !in_packet || !(&word_inside[LANES-2:0]);
+  assign release_word = settle && settle_done && taking && word_valid && word_outside;
+  assign counted      = !settle || release_word;
 
   always_ff @(posedge tx_clk) begin
     if (clear || fault) begin
@@ -190,13 +198,13 @@ module dmp_rate_adapt
   // after the first block that is neither, and the blocks before it are inside.
   for (genvar k = 0; k < LANES; k++) begin : split
     if (k == 0) begin : first
-      assign before_split[k] = in_packet && !settle;
+      assign before_split[k] = in_packet && counted;
     end else begin : later
-      assign before_split[k] = in_packet && !settle && (&word_inside[k-1:0]);
+      assign before_split[k] = in_packet && counted && (&word_inside[k-1:0]);
     end
   end
 
-  assign any_outside = !in_packet || settle || !(&word_inside[LANES-2:0]);
+  assign any_outside = settle || word_outside;
   assign take_split  = word_valid && low && any_outside;
   assign take_fault  = !word_valid && in_packet && !settle;
 
@@ -261,6 +269,7 @@ module dmp_rate_adapt
   always_ff @(posedge tx_clk) begin
     if (taking) begin
       held_before_split <= before_split;
+      held_lead         <= before_split & {LANES{settle}};
       held_resume       <= word_first_resume;
     end
   end
@@ -392,6 +401,8 @@ module dmp_rate_adapt
         out_blocks[k] = FAULT_BLOCK;
       else if (k == 0 && close)
         out_blocks[k] = ERROR_BLOCK;
+      else if (from_stream[k] && held_lead[k])
+        out_blocks[k] = FAULT_BLOCK;
       else if (from_stream[k])
         out_blocks[k] = held_blocks[k];
       else
