@@ -124,6 +124,7 @@ check-underrun:
 	UNDERRUN_THREADS=4 tests/underrun/run.sh
 
 # unit bench of the write side at ten seeds, with an error block behind every overflow drop
+# and one ev_overflow for each overflow episode
 WRITE_SIDE_FILES = rtl/dmp_pkg.sv rtl/dmp_block_kind.sv rtl/dmp_icg.sv rtl/dmp_wr_pack.sv rtl/dmp_ecc_enc.sv \
   rtl/dmp_ecc_check.sv tests/unit/kit_cell_models.sv tests/unit/port_bench_pkg.sv tests/unit/pack_tb.sv
 WRITE_SIDE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10

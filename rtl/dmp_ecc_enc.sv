@@ -3,7 +3,7 @@
 // first stage, and the word, its address and the pointer after it are registered at the
 // partition boundary in the second. An injection request flips data bit 0 (single) or
 // bits 0 and 1 (double) of each selected codeword in the next word written after the
-// request's cycle.
+// request's cycle. The last check against a full buffer is made here, see Late stop.
 module dmp_ecc_enc
   import dmp_pkg::*;
 (
@@ -18,6 +18,9 @@ module dmp_ecc_enc
   input  logic                 cfg_inject_single,
   input  logic                 cfg_inject_double,
   input  logic [CODEWORDS-1:0] cfg_inject_codewords,
+  input  logic [6:0]           wr_fill,
+  output logic                 late_stop,
+  output logic [6:0]           late_pointer,
   output logic                 wr_en,
   output logic [5:0]           wr_addr,
   output logic [WORD_BITS-1:0] wr_data,
@@ -63,7 +66,32 @@ module dmp_ecc_enc
     if (clear)
       coded_valid <= 1'b0;
     else
-      coded_valid <= word_valid;
+      coded_valid <= word_valid && !late_stop;
+  end
+
+  // Late stop
+  // The packer decides a write four cycles before it reaches wr_ptr, against a fill that
+  // is older still, so it may pass a word that fills the buffer past 64 unless the reads
+  // seen since then make room. The word is written only if wr_fill, with the write of
+  // this cycle that it does not hold yet, leaves room for it. Otherwise it and the words
+  // behind it are cancelled, and the packer starts an overflow drop from its pointer.
+
+  logic stop_now;
+  logic stopping;
+
+  assign stop_now = (wr_fill >= 7'(BUFFER_WORDS)) || (wr_fill == 7'(BUFFER_WORDS - 1) && wr_en);
+  assign stopping = coded_valid && !wr_flush && !late_stop && stop_now;
+
+  always_ff @(posedge core_clk) begin
+    if (clear)
+      late_stop <= 1'b0;
+    else
+      late_stop <= stopping;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (stopping)
+      late_pointer <= coded_pointer - 7'd1;
   end
 
   // Error injection
@@ -79,7 +107,7 @@ module dmp_ecc_enc
   logic [CODEWORDS-1:0]                    flip_second;
   logic [CODEWORDS-1:0][CODEWORD_BITS-1:0] codeword;
 
-  assign writing        = coded_valid && !wr_flush;
+  assign writing        = coded_valid && !wr_flush && !late_stop && !stop_now;
   assign single_request = {CODEWORDS{cfg_inject_single}} & cfg_inject_codewords;
   assign double_request = {CODEWORDS{cfg_inject_double}} & cfg_inject_codewords;
   assign flip_first     = single_pending | double_pending | single_request | double_request;

@@ -110,6 +110,8 @@ module dmp_port
   logic [CLI_BITS-1:0]        word_blocks;
   logic [5:0]                 word_address;
   logic [6:0]                 word_pointer;
+  logic                       late_stop;
+  logic [6:0]                 late_pointer;
 
   dmp_gearbox u_gearbox (
     .core_clk    (core_clk),
@@ -148,6 +150,8 @@ module dmp_port
     .xc_locked       (xc_locked),
     .wr_fill         (wr_fill),
     .cfg_fill_high   (cfg_fill_high),
+    .late_stop       (late_stop),
+    .late_pointer    (late_pointer),
     .word_valid      (word_valid),
     .word_blocks     (word_blocks),
     .word_address    (word_address),
@@ -168,6 +172,9 @@ module dmp_port
     .cfg_inject_single    (cfg_inject_single),
     .cfg_inject_double    (cfg_inject_double),
     .cfg_inject_codewords (cfg_inject_codewords),
+    .wr_fill              (wr_fill),
+    .late_stop            (late_stop),
+    .late_pointer         (late_pointer),
     .wr_en                (wr_en),
     .wr_addr              (wr_addr),
     .wr_data              (wr_data),

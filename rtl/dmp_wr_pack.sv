@@ -4,8 +4,10 @@
 // many as the credit of this window allows and counts the survivors, and the third is a
 // small control loop that decides where each kept block lands behind the residue and
 // whether a word is written. The last stage moves the blocks there.
-// We count our own words still in flight against the fill level, so the overflow test is
-// exact although the fill comes back from the top a few cycles late.
+// We count our own words still in flight against the fill level, which comes back from
+// the top a few cycles late. While the stream runs that figure may pass the buffer size by
+// two words, and the encoder's late stop, on a fresher fill, keeps the buffer from
+// overfilling.
 module dmp_wr_pack
   import dmp_pkg::*;
 (
@@ -18,6 +20,8 @@ module dmp_wr_pack
   input  logic                xc_locked,
   input  logic [6:0]          wr_fill,
   input  logic [6:0]          cfg_fill_high,
+  input  logic                late_stop,
+  input  logic [6:0]          late_pointer,
   output logic                word_valid,
   output logic [CLI_BITS-1:0] word_blocks,
   output logic [5:0]          word_address,
@@ -31,7 +35,12 @@ module dmp_wr_pack
   localparam int COUNT_BITS    = $clog2(LANES + 1);
   localparam int SLOTS         = 2 * LANES - 1;
   localparam int POSITION_BITS = $clog2(SLOTS);
-  localparam int FILL_LIMIT    = BUFFER_WORDS;
+  // While the stream runs, the stop figure may go this many words over the buffer,
+  // because the reads of the four cycles up to the encoder's late stop free at least two
+  // words when reads flow. An overflow episode ends only on a figure under the buffer
+  // size, so the word that ends it, and every word before it, passes the late stop.
+  localparam int STOP_MARGIN   = 2;
+  localparam int FILL_LIMIT    = BUFFER_WORDS + STOP_MARGIN;
 
   // cycles from a write decision to wr_ptr, through the place stage, the word register
   // and the encoder's two stages
@@ -349,6 +358,9 @@ module dmp_wr_pack
   logic [WRITE_LAG-1:0]                wrote;
   logic                                full_now;
   logic                                full_after_write;
+  logic                                filled_now;
+  logic                                in_episode;
+  logic                                filled_after_write;
   logic [7:0]                          fill_ahead;
 
   logic [LANES-1:0]                    keep;
@@ -387,9 +399,10 @@ module dmp_wr_pack
 
   assign held     = (COUNT_BITS + 1)'(residue_count) + (COUNT_BITS + 1)'(close) + (COUNT_BITS + 1)'(total);
   assign ready    = (held >= (COUNT_BITS + 1)'(LANES));
-  assign full     = full_now || (full_after_write && wrote[0]);
+  assign full     = in_episode ? (filled_now || (filled_after_write && wrote[0]))
+                               : (full_now || (full_after_write && wrote[0]));
   assign overflow = ready && full;
-  assign write    = ready && !full;
+  assign write    = ready && !full && !late_stop;
 
   // Where each kept block lands, as one bit per slot of the word and of the next residue,
   // and which slots keep the residue's blocks. A word that is written takes slots 0 to 7
@@ -412,7 +425,7 @@ module dmp_wr_pack
       dropping      <= 1'b1;
       pointer       <= '0;
     end else begin
-      if (!count_locked || overflow) begin
+      if (!count_locked || overflow || late_stop) begin
         residue_count <= '0;
         dropping      <= 1'b1;
       end else begin
@@ -420,7 +433,9 @@ module dmp_wr_pack
         if (count_found)
           dropping <= 1'b0;
       end
-      if (write)
+      if (late_stop)
+        pointer <= late_pointer;
+      else if (write)
         pointer <= pointer + 7'd1;
     end
   end
@@ -428,29 +443,48 @@ module dmp_wr_pack
   // Words in flight
   // A decision reaches wr_ptr WRITE_LAG cycles later and wr_fill one more after that. So
   // the decisions of the last WRITE_LAG cycles are added to wr_fill, and the one of the
-  // cycle before the decision through full_after_write. The sum never falls below the
-  // content, so writing while it is under 64 cannot overwrite an unread word.
+  // cycle before the decision through the after-write compares. A late stop cancels every
+  // word in flight, so the figure is then wr_fill alone.
+  logic [WRITE_LAG-1:0] flight;
+
+  assign flight = late_stop ? '0 : wrote;
+
   always_comb begin
     fill_ahead = 8'(wr_fill);
     for (int d = 0; d < WRITE_LAG; d++)
-      fill_ahead = fill_ahead + 8'(wrote[d]);
+      fill_ahead = fill_ahead + 8'(flight[d]);
   end
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
-      wrote            <= '0;
-      full_now         <= 1'b0;
-      full_after_write <= 1'b0;
+      wrote              <= '0;
+      full_now           <= 1'b0;
+      full_after_write   <= 1'b0;
+      filled_now         <= 1'b0;
+      filled_after_write <= 1'b0;
     end else begin
-      wrote            <= {wrote[WRITE_LAG-2:0], write};
-      full_now         <= (fill_ahead >= 8'(FILL_LIMIT));
-      full_after_write <= (fill_ahead >= 8'(FILL_LIMIT - 1));
+      wrote              <= {flight[WRITE_LAG-2:0], write};
+      full_now           <= (fill_ahead >= 8'(FILL_LIMIT));
+      full_after_write   <= (fill_ahead >= 8'(FILL_LIMIT - 1));
+      filled_now         <= (fill_ahead >= 8'(BUFFER_WORDS));
+      filled_after_write <= (fill_ahead >= 8'(BUFFER_WORDS - 1));
     end
   end
 
   // Deletions in a cycle that overflows are not counted. That is only known at the end of
   // the loop, so the deletion is registered first and the event comes a cycle later.
+  // A drop can meet the stop level again at each start, idle or ordered set, so the event
+  // is raised only by the overflow that opens an episode, which the next write ends.
   logic deleted_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (clear)
+      in_episode <= 1'b0;
+    else if (overflow || late_stop)
+      in_episode <= 1'b1;
+    else if (write)
+      in_episode <= 1'b0;
+  end
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
@@ -458,7 +492,7 @@ module dmp_wr_pack
       deleted_seen    <= 1'b0;
       ev_idle_deleted <= 1'b0;
     end else begin
-      ev_overflow     <= overflow;
+      ev_overflow     <= (overflow || late_stop) && !in_episode;
       deleted_seen    <= deleted && count_locked;
       ev_idle_deleted <= deleted_seen && !ev_overflow;
     end
@@ -532,7 +566,7 @@ module dmp_wr_pack
   always_ff @(posedge core_clk) begin
     if (clear)
       close_owed <= 1'b0;
-    else if (overflow)
+    else if (overflow || late_stop)
       close_owed <= 1'b1;
     else if (place_write)
       close_owed <= |(word_end & place_after);
@@ -594,7 +628,7 @@ module dmp_wr_pack
     if (clear)
       word_valid <= 1'b0;
     else
-      word_valid <= place_write;
+      word_valid <= place_write && !late_stop;
   end
 
 endmodule

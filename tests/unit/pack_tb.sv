@@ -30,6 +30,8 @@ module pack_tb;
   logic [5:0]           wr_addr;
   logic [WORD_BITS-1:0] wr_data;
   logic [6:0]           wr_ptr;
+  logic                 late_stop;
+  logic [6:0]           late_pointer;
 
   dmp_wr_pack u_pack (
     .core_clk        (clk),
@@ -41,6 +43,8 @@ module pack_tb;
     .xc_locked       (xc_locked),
     .wr_fill         (wr_fill),
     .cfg_fill_high   (fill_high),
+    .late_stop       (late_stop),
+    .late_pointer    (late_pointer),
     .word_valid      (word_valid),
     .word_blocks     (word_blocks),
     .word_address    (word_address),
@@ -61,6 +65,9 @@ module pack_tb;
     .cfg_inject_single    (1'b0),
     .cfg_inject_double    (1'b0),
     .cfg_inject_codewords (CODEWORDS'(1)),
+    .wr_fill              (wr_fill),
+    .late_stop            (late_stop),
+    .late_pointer         (late_pointer),
     .wr_en                (wr_en),
     .wr_addr              (wr_addr),
     .wr_data              (wr_data),
@@ -106,6 +113,7 @@ module pack_tb;
   int blocks_deleted = 0;
   int blocks_dropped = 0;
   int overflows = 0;
+  int episodes = 0;
   int deleted_events = 0;
   int error_blocks_seen = 0;
   int cycle = 0;
@@ -249,8 +257,9 @@ module pack_tb;
   endfunction
 
   // A write seen in cycle W was decided in W - 4 from blocks sent up to W - 6, and an
-  // episode announced with bound B was decided in B + 1. So the first write with
-  // W >= B + 5 is the first one after the cut, and it ends every episode up to W - 5.
+  // overflow decided in cycle D drops the blocks sent in D - 2, so its bound is D - 1.
+  // The first write with W >= B + 5 is therefore the first one after the cut, and it ends
+  // every drop up to W - 5.
   function automatic int find_from(block_t b, int bound);
     foreach (expected[i])
       if (expected[i].sent_cycle >= bound && expected[i].block == b)
@@ -318,6 +327,47 @@ module pack_tb;
     end
   endfunction
 
+  // Overflow episodes
+  // An episode runs from its first overflow to the write that ends the drop. It can hold
+  // many overflows, because a drop that resumes while the buffer is still full overflows
+  // again at its next word. An event seen in cycle E belongs to the overflow decided in
+  // E - 1, and the next episode can open before the ending write reaches the port, so
+  // overflows and events are kept by cycle and an episode is counted when its write is seen.
+  int overflow_cycles [$];
+  int event_cycles [$];
+
+  function automatic void end_episode(int write_decided);
+    int first;
+    int overflow_count;
+    int events;
+
+    first          = (overflow_cycles.size() > 0) ? overflow_cycles[0] : write_decided;
+    overflow_count = 0;
+    events         = 0;
+    while (overflow_cycles.size() > 0 && overflow_cycles[0] < write_decided) begin
+      void'(overflow_cycles.pop_front());
+      overflow_count++;
+    end
+    while (event_cycles.size() > 0 && event_cycles[0] <= write_decided) begin
+      int event_cycle;
+      event_cycle = event_cycles.pop_front();
+      if (overflow_count == 0 || event_cycle <= first)
+        fail($sformatf("ev_overflow in cycle %0d outside an overflow episode", event_cycle));
+      else
+        events++;
+    end
+    if (overflow_count == 0)
+      return;
+
+    episodes++;
+    if (events == 0)
+      fail($sformatf("overflow episode from cycle %0d (%0d overflows, ended by the write decided in cycle %0d) raised no ev_overflow",
+                     first, overflow_count, write_decided));
+    else if (events > 1)
+      fail($sformatf("overflow episode from cycle %0d (%0d overflows) raised ev_overflow %0d times",
+                     first, overflow_count, events));
+  endfunction
+
   // Write port checks
   logic [6:0] expect_pointer = '0;
 
@@ -325,8 +375,11 @@ module pack_tb;
     if (rst_n) begin
       if (wr_flush) begin
         expect_pointer = '0;
+        overflow_cycles.delete();
+        event_cycles.delete();
       end else if (wr_en) begin
         words_written++;
+        end_episode(cycle - 4);
         if (wr_addr !== expect_pointer[5:0])
           fail($sformatf("write address %0d, expected %0d", wr_addr, expect_pointer[5:0]));
         expect_pointer++;
@@ -345,10 +398,18 @@ module pack_tb;
         peak_occupancy = occupancy;
       if (occupancy > BUFFER_WORDS)
         fail($sformatf("%0d words stored, more than the limit", occupancy));
+
+      // The bound of each drop comes from the packer's own overflow, read hierarchically,
+      // because ev_overflow marks only the first drop of an episode. The encoder's late
+      // stop starts a drop in the packer in the same way.
+      if ((u_pack.overflow || late_stop) && !wr_flush) begin
+        overflow_cycles.push_back(cycle);
+        queue_bounds.push_back(cycle - 1);
+        bound_overflow.push_back(1'b1);
+      end
       if (ev_overflow) begin
         overflows++;
-        queue_bounds.push_back(cycle - 2);
-        bound_overflow.push_back(1'b1);
+        event_cycles.push_back(cycle);
       end
       if (ev_idle_deleted)
         deleted_events++;
@@ -542,10 +603,15 @@ module pack_tb;
     send_cycles(1000);
     settle();
 
-    $display("pack_tb: %0d blocks sent, %0d written, %0d deleted, %0d dropped, %0d words, %0d overflow events, %0d error blocks, peak %0d words, %0d blocks of credit granted and %0d used",
-             blocks_sent, blocks_written, blocks_deleted, blocks_dropped, words_written, overflows, error_blocks_seen, peak_occupancy, credit_granted, credit_spent);
+    $display("pack_tb: %0d blocks sent, %0d written, %0d deleted, %0d dropped, %0d words, %0d overflow events in %0d episodes, %0d error blocks, peak %0d words, %0d blocks of credit granted and %0d used",
+             blocks_sent, blocks_written, blocks_deleted, blocks_dropped, words_written, overflows, episodes, error_blocks_seen, peak_occupancy, credit_granted, credit_spent);
     if (words_written < 1000)
       fail("too few words written");
+    if (overflow_cycles.size() > 0)
+      fail($sformatf("overflow episode from cycle %0d not ended by a write", overflow_cycles[0]));
+    else
+      foreach (event_cycles[i])
+        fail($sformatf("ev_overflow in cycle %0d outside an overflow episode", event_cycles[i]));
     if (failures == 0)
       $display("BENCH PASS");
     else
