@@ -476,6 +476,7 @@ module dmp_wr_pack
   // A drop can meet the stop level again at each start, idle or ordered set, so the event
   // is raised only by the overflow that opens an episode, which the next write ends.
   logic deleted_seen;
+  logic drop_seen;
 
   always_ff @(posedge core_clk) begin
     if (clear)
@@ -490,11 +491,13 @@ module dmp_wr_pack
     if (clear) begin
       ev_overflow     <= 1'b0;
       deleted_seen    <= 1'b0;
+      drop_seen       <= 1'b0;
       ev_idle_deleted <= 1'b0;
     end else begin
       ev_overflow     <= (overflow || late_stop) && !in_episode;
       deleted_seen    <= deleted && count_locked;
-      ev_idle_deleted <= deleted_seen && !ev_overflow;
+      drop_seen       <= overflow || late_stop;
+      ev_idle_deleted <= deleted_seen && !drop_seen;
     end
   end
 

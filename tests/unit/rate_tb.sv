@@ -207,6 +207,7 @@ module rate_tb;
   int  settle_tail = 0;
   int  settle_words = 0;
   bit  settle_release = 1'b0;
+  int  lead_allowed = 0;
   int  settles = 0;
 
   function automatic void fail(string text);
@@ -226,16 +227,20 @@ module rate_tb;
     if (b == local_fault()) begin
       faults_out++;
       last_ordered_set = 1'b0;
-      if (fault_window == 0 && settle_tail == 0 && !(underrun_allowed && stream_in_packet))
+      if (settle_tail == 0 && lead_allowed > 0)
+        lead_allowed--;
+      else if (fault_window == 0 && settle_tail == 0 && !(underrun_allowed && stream_in_packet))
         fail("Local Fault where none was allowed");
       if (stream_in_packet)
         close_pending = 1'b1;
       return;
     end
 
-    // The words read in a settle go out as Local Fault, and the stream comes back with a
-    // word that starts between packets, which needs no error block.
+    // The words read in a settle go out as Local Fault, and the stream comes back at the
+    // first block boundary between packets of the next word, which needs no error block.
+    // That word's blocks before the boundary go out as Local Fault too.
     if (settle_release) begin
+      int lead;
       settle_release = 1'b0;
       settles++;
       repeat (settle_words * CLI_BLOCKS) begin
@@ -247,6 +252,13 @@ module rate_tb;
         void'(expected.pop_front());
       end
       settle_words = 0;
+      lead_allowed = 0;
+      lead = 0;
+      while (stream_in_packet && expected.size() > 0 && lead < CLI_BLOCKS - 1) begin
+        stream_in_packet = inside_after(decoded(expected[0]));
+        void'(expected.pop_front());
+        lead++;
+      end
       if (stream_in_packet)
         fail("the stream came back from a settle inside a packet");
       close_pending = 1'b0;
@@ -321,8 +333,10 @@ module rate_tb;
     settle_tail = u_rate.settle ? 2 : (settle_tail > 0 ? settle_tail - 1 : 0);
     if (u_rate.took && u_rate.settle && !u_rate.release_word)
       settle_words++;
-    if (u_rate.release_word)
+    if (u_rate.release_word) begin
       settle_release = 1'b1;
+      lead_allowed   = CLI_BLOCKS - 1;
+    end
     if (!u_rate.taking)
       stalls++;
     if (fault_window > 0 && rd_lock && !rd_flush)
