@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ppm",
-      "+test=lock",
+      "+test=lock:relock",
       "+test=resets",
       "+test=ecc",
       "+test=overflow:overflow_marked",

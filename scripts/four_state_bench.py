@@ -18,7 +18,7 @@ import subprocess
 import sys
 import time
 
-RUNS = ["workload", "ppm", "lock", "resets", "ecc", "overflow", "registers", "markers", "burst",
+RUNS = ["workload", "ppm", "lock", "relock", "resets", "ecc", "overflow", "registers", "markers", "burst",
         "transcode", "late_tx", "overflow_marked", "restart_gap", "burst_gap", "restart_lead"]
 PORT = re.compile(r"\(port (\d)\b")
 # a register read names its port or global register first in parentheses

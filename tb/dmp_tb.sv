@@ -1757,6 +1757,187 @@ module dmp_tb;
     relocks_done++;
   endtask
 
+  // Relocks on a stream of 108-byte frames at the full client load. A frame is a start, 13
+  // data blocks, a terminate with four data bytes and an idle, 16 blocks in all, so the
+  // writer's words stay at one place in the frames. The payload runs 20 ppm slow against
+  // tx_clk at +100 ppm, so nothing is deleted that would move them. Every port loses a few
+  // bits in mid-frame, which takes its lock away, and finds the new offset again. The ports
+  // take their turns 300 cycles apart, so that few of them poll STATUS at the same time.
+  //
+  // From lock to the first block at the client that is not Local Fault we allow the write
+  // side's restart (120 cycles), the settle of 256 tx cycles (484 core cycles) and the rest
+  // of a frame in progress at its end (46 cycles), 650 core cycles in all (Pollux-DMP
+  // specification, sections Lock time and After a restart), and a marker gap where one falls
+  // in between. The lock is timed at the response to the first read of STATUS that shows it,
+  // which comes after the lock itself, so the figure can only come out short.
+  localparam int RELOCK_FRAME_BYTES   = 108;
+  localparam int RELOCK_ROUNDS        = 3;
+  localparam int RELOCK_STAGGER       = 300;
+  localparam int RELOCK_SLIPS_MIN     = 2;
+  localparam int RELOCK_SLIPS_MAX     = 40;
+  localparam int RELOCK_LOSS_CYCLES   = 100;
+  localparam int RELOCK_HUNT_CYCLES   = 3000;
+  localparam int RELOCK_WATCH_CYCLES  = 2 * LOCK_SEEN_LATENCY;
+  localparam int RELOCK_STEADY_CYCLES = 400;
+
+  bit     release_watch [PORTS];
+  bit     release_gap [PORTS];
+  longint release_core [PORTS];
+
+  // First block other than Local Fault after the lock, and whether a gap came before it
+  function automatic void watch_release(int n);
+    if (!release_watch[n] || !bench_started())
+      return;
+    if (!cli_valid[n]) begin
+      release_gap[n] = 1;
+      return;
+    end
+    for (int k = 0; k < CLI_BLOCKS; k++)
+      if (!is_local_fault(cli_data[n][66 * k +: 66])) begin
+        release_core[n] = core_cycles;
+        release_watch[n] = 0;
+        return;
+      end
+  endfunction
+
+  for (genvar g = 0; g < PORTS; g++) begin : release_watches
+    always @(negedge tx_clk[g])
+      watch_release(g);
+  end
+
+  function automatic int gap_core_cycles(int n);
+    return int'($ceil(real'(marker_gap[n]) * tx_period_ps[n] / core_period_ps));
+  endfunction
+
+  task automatic relock_timed(int n, int round, output bit released);
+    logic [31:0] value;
+    longint deadline;
+    longint locked_at;
+    longint elapsed;
+    int slips;
+    int bound;
+    bit lost;
+
+    released = 0;
+    slips = bench_random.range(RELOCK_SLIPS_MIN, RELOCK_SLIPS_MAX);
+    relax(n);
+    feed[n] = 0;
+    port_write(n, EVENTS, 32'h1F);
+
+    // 257 - s junk bits put the new boundary s slips away from the old one
+    payload[n].add_junk(257 - slips);
+
+    // The loss flag is sticky, so it is read once the loss must have come, and the reads of
+    // STATUS during the hunt stay few
+    deadline = core_cycles + RELOCK_HUNT_CYCLES;
+    core_wait(RELOCK_LOSS_CYCLES);
+    do
+      port_read(n, EVENTS, value);
+    while (!value[0] && core_cycles < deadline);
+    lost = value[0];
+    if (lost)
+      do
+        port_read(n, STATUS, value);
+      while (!value[0] && core_cycles < deadline);
+    if (!lost || !value[0]) begin
+      fail($sformatf("port %0d relock %0d: %s within %0d core cycles of a slip of %0d bits",
+                     n, round, lost ? "no lock again" : "no lock loss", RELOCK_HUNT_CYCLES, 257 - slips));
+      return;
+    end
+    locked_at = core_cycles;
+
+    // The client gets only Local Fault through the settle, so the new scoreboard and the
+    // order check can start here and take the stream from its first block on
+    release_core[n] = -1;
+    release_gap[n] = 0;
+    release_watch[n] = 1;
+    restart_scoreboard(n);
+    order_state[n] = ORDER_ANY;
+    feed[n] = 1;
+    while (release_watch[n] && core_cycles < locked_at + RELOCK_WATCH_CYCLES)
+      core_wait(1);
+    release_watch[n] = 0;
+
+    bound = LOCK_SEEN_LATENCY + (release_gap[n] ? gap_core_cycles(n) : 0);
+    if (release_core[n] < 0) begin
+      fail($sformatf("port %0d relock %0d (%0d slips): only Local Fault at the client %0d core cycles after STATUS.LOCK read 1, the bound is %0d",
+                     n, round, slips, core_cycles - locked_at, bound));
+      return;
+    end
+    elapsed = release_core[n] - locked_at;
+    note($sformatf("port %0d relock %0d (%0d slips): first block other than Local Fault %0d core cycles after STATUS.LOCK read 1",
+                   n, round, slips, elapsed));
+    if (elapsed > bound) begin
+      fail($sformatf("port %0d relock %0d (%0d slips): first block other than Local Fault %0d core cycles after STATUS.LOCK read 1, the bound is %0d",
+                     n, round, slips, elapsed, bound));
+      return;
+    end
+    released = 1;
+  endtask
+
+  task automatic test_relock();
+    bit [PORTS-1:0] released;
+    int rounds;
+    int done;
+    int late [PORTS];
+
+    if (!$value$plusargs("relock_rounds=%d", rounds))
+      rounds = RELOCK_ROUNDS;
+
+    // Candidates come one a core cycle at BLOCK_LANES = 1, so the hunts take twice as long
+    watchdog_cycles = (8000 + 5000 * rounds) * 2 / BLOCK_LANES;
+    for (int n = 0; n < PORTS; n++) begin
+      tx_ppm[n] = 100;
+      payload_ppm[n] = -20;
+      late[n] = 0;
+    end
+    apply_clock_settings();
+    apply_reset(16);
+    wait_cfg_running();
+    for (int n = 0; n < PORTS; n++) begin
+      start_stream(n, TRAFFIC_BACK_TO_BACK, 0);
+      traffic[n].fixed_length = RELOCK_FRAME_BYTES;
+    end
+    wait_in_step('1, 8000);
+    for (int n = 0; n < PORTS; n++)
+      port_write(n, CNT_LOCK, 32'h0);
+
+    for (int round = 0; round < rounds; round++) begin
+      released = '0;
+      done = 0;
+      for (int n = 0; n < PORTS; n++)
+        fork
+          automatic int p = n;
+          begin
+            bit ok;
+            core_wait(1 + RELOCK_STAGGER * p);
+            relock_timed(p, round, ok);
+            released[p] = ok;
+            done++;
+          end
+        join_none
+      while (done < PORTS)
+        core_wait(8);
+
+      // The stream from the released word on must match the stimulus
+      if (released != 0) begin
+        wait_in_step(released, 4000);
+        core_wait(RELOCK_STEADY_CYCLES);
+      end
+      for (int n = 0; n < PORTS; n++) begin
+        if (!released[n])
+          late[n]++;
+        expect_events(n, 5'h01, 5'h03, $sformatf("after relock %0d", round));
+      end
+    end
+
+    for (int n = 0; n < PORTS; n++) begin
+      port_check(n, CNT_LOCK, rounds, 32'hFFFF, "one loss a relock");
+      note($sformatf("port %0d: %0d of %0d relocks gave the stream back late or never", n, late[n], rounds));
+    end
+    finish_run();
+  endtask
+
   // Resets of every kind in mid-traffic, and a tx_clk that starts late
   task automatic test_resets();
     logic [31:0] value;
@@ -3275,15 +3456,16 @@ module dmp_tb;
   localparam int REFILL_CYCLES = 20;
   localparam logic [511:0] FLIP_MASK = {8{64'h1}};
 
-  // Overflow drops between packets. Frames of up to eight data blocks with 30 to 80 idles
-  // between them put most drops outside a packet. A PERIOD of 4 with a GAP of 4 holds
-  // cli_valid low, so the reads stop until the buffer is full, and FILL_HIGH at 127 keeps
-  // deletion from making room. Every drop must leave an error block as its first block, so
-  // no frame may go missing at the client without one ahead of it. A drop whose error block
-  // finds no room starts the next episode, and one error block can then close several
-  // episodes, so the client sees at least one and at most one per episode.
+  // Overflow drops with FILL_HIGH at 127, so that deletion makes no room. The buffer fills
+  // because the reads stop (a PERIOD of 4 with a GAP of 4 holds cli_valid low) or because the
+  // payload runs at the full bus. A drop lasts up to the next start, idle or ordered set that
+  // finds room, leaves an error block as its first block and counts one episode (Pollux-DMP
+  // specification, section Overflow). So no frame may go missing at the client without an
+  // error block ahead of it, and CNT_FLOW.OVERFLOW must equal the error blocks that reach the
+  // client. Short frames between long gaps put most drops outside a packet, and long frames
+  // put them inside one.
   localparam bit [PORTS-1:0] MARK_PORTS = 8'b0101_0101;
-  localparam int MARK_ROUNDS = 2;
+  localparam int MARK_ROUNDS = 4;
   localparam logic [31:0] READS_STOPPED = {4'h0, 4'd4, 7'h0, 17'd4};
 
   bit watch_losses [PORTS];
@@ -3323,12 +3505,59 @@ module dmp_tb;
     program_markers(n);
   endtask
 
+  task automatic full_bus_for(int n, int cycles);
+    @(posedge core_clk);
+    drive_mode[n] = DRIVE_FULL;
+    repeat (cycles)
+      @(posedge core_clk);
+    drive_mode[n] = DRIVE_RATE;
+  endtask
+
+  // Rounds 0 and 1 stop the reads, round 2 runs the payload at the full bus, and round 3
+  // does one or the other by port
+  function automatic bit marked_full_bus(int round, int n);
+    return round == 2 || (round == 3 && n % 4 == 2);
+  endfunction
+
+  function automatic string marked_case(int round, int n);
+    string frames;
+    case (round)
+      0:       frames = "frames of 0 to 8 data blocks and 31 to 81 idles";
+      1, 2:    frames = "frames of 0 to 20 data blocks and 20 to 60 idles";
+      default: frames = "frames of 1,000 to 1,518 bytes";
+    endcase
+    return $sformatf("round %0d, %s, %s", round, marked_full_bus(round, n) ? "full-bus payload" : "reads stopped", frames);
+  endfunction
+
+  function automatic void marked_frames(int n, int round);
+    case (round)
+      0: begin
+        traffic[n].min_length = 0;
+        traffic[n].max_length = 71;
+        traffic[n].min_gap_bytes = 248;
+        traffic[n].extra_gap_bytes = 400;
+      end
+      1, 2: begin
+        traffic[n].min_length = 0;
+        traffic[n].max_length = 167;
+        traffic[n].min_gap_bytes = 160;
+        traffic[n].extra_gap_bytes = 320;
+      end
+      default: begin
+        traffic[n].min_length = 1000;
+        traffic[n].max_length = 1518;
+        traffic[n].min_gap_bytes = 12;
+        traffic[n].extra_gap_bytes = 40;
+      end
+    endcase
+  endfunction
+
   task automatic test_overflow_marked();
     logic [31:0] value;
     logic [31:0] thresh [PORTS];
-    int stopped;
+    int filled;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 36000;
     for (int n = 0; n < PORTS; n++)
       set_markers(n, 256, 4, 1);
     apply_clock_settings();
@@ -3340,14 +3569,13 @@ module dmp_tb;
         continue;
       port_read(n, THRESH, thresh[n]);
       port_write(n, THRESH, {thresh[n][31:15], 7'd127, thresh[n][7:0]});
-      traffic[n].min_length = 0;
-      traffic[n].max_length = 71;
-      traffic[n].min_gap_bytes = 248;
-      traffic[n].extra_gap_bytes = 400;
     end
-    core_wait(600);
 
     for (int round = 0; round < MARK_ROUNDS; round++) begin
+      for (int n = 0; n < PORTS; n++)
+        if (MARK_PORTS[n])
+          marked_frames(n, round);
+      core_wait(600);
       for (int n = 0; n < PORTS; n++) begin
         if (!MARK_PORTS[n])
           continue;
@@ -3359,29 +3587,40 @@ module dmp_tb;
         start_loss_watch(n);
       end
 
-      // The reads of each port stop for 200 to 400 core cycles
-      stopped = 0;
+      // The reads stop for 200 to 400 core cycles, or the payload runs at the full bus for 250
+      // to 500 and then goes on from its line, since the drops took what it sent ahead
+      filled = 0;
       for (int n = 0; n < PORTS; n++) begin
         if (!MARK_PORTS[n])
           continue;
         fork
           automatic int p = n;
-          automatic int cycles = bench_random.range(200, 400);
+          automatic bit full_bus = marked_full_bus(round, n);
+          automatic int cycles = full_bus ? bench_random.range(250, 500) : bench_random.range(200, 400);
           begin
-            stop_reads(p, cycles);
-            stopped++;
+            if (full_bus) begin
+              full_bus_for(p, cycles);
+              drive_credit[p] = 0.0;
+            end else begin
+              stop_reads(p, cycles);
+            end
+            filled++;
           end
         join_none
       end
-      while (stopped < $countones(MARK_PORTS))
+      while (filled < $countones(MARK_PORTS))
         core_wait(8);
 
-      // FILL_HIGH back at its old value lets deletion take the buffer down, and the last
-      // error blocks leave it
+      // FILL_HIGH back at its old value, with idles to delete, takes the buffer down, so the
+      // drops end and their last error blocks reach the client before the count is read. A
+      // pause of the payload would run the buffer empty behind a long frame that a drop cut.
       core_wait(300);
-      for (int n = 0; n < PORTS; n++)
-        if (MARK_PORTS[n])
-          port_write(n, THRESH, thresh[n]);
+      for (int n = 0; n < PORTS; n++) begin
+        if (!MARK_PORTS[n])
+          continue;
+        port_write(n, THRESH, thresh[n]);
+        traffic[n].mode = TRAFFIC_IDLE;
+      end
       core_wait(1500);
 
       for (int n = 0; n < PORTS; n++) begin
@@ -3389,21 +3628,22 @@ module dmp_tb;
           continue;
         watch_losses[n] = 0;
         port_read(n, CNT_FLOW, value);
-        note($sformatf("port %0d round %0d: %0d overflow episodes, %0d underruns, %0d error blocks at the client, %0d losses with no error block",
-                       n, round, value[15:0], value[31:16], error_blocks[n], unmarked_losses[n]));
+        note($sformatf("port %0d %s: %0d overflow episodes, %0d underruns, %0d error blocks at the client, %0d losses with no error block",
+                       n, marked_case(round, n), value[15:0], value[31:16], error_blocks[n], unmarked_losses[n]));
         if (value[15:0] == 0)
-          fail($sformatf("port %0d: no overflow with the reads stopped", n));
+          fail($sformatf("port %0d %s: no overflow", n, marked_case(round, n)));
         if (value[31:16] != 0)
-          fail($sformatf("port %0d: %0d underruns with the reads stopped", n, value[31:16]));
-        if (error_blocks[n] == 0 || error_blocks[n] > value[15:0])
-          fail($sformatf("port %0d: %0d error blocks at the client for %0d overflow drops", n, error_blocks[n], value[15:0]));
-        expect_events(n, 5'h02, 5'h07, "after the reads stopped");
+          fail($sformatf("port %0d %s: %0d underruns", n, marked_case(round, n), value[31:16]));
+        if (value[15:0] != error_blocks[n])
+          fail($sformatf("port %0d %s: CNT_FLOW.OVERFLOW %0d for %0d drops at the client, one episode for each drop expected",
+                         n, marked_case(round, n), value[15:0], error_blocks[n]));
+        expect_events(n, 5'h02, 5'h07, $sformatf("after the overflow of round %0d", round));
+        traffic[n].mode = TRAFFIC_MIXED;
       end
       wait_in_step(MARK_PORTS, 4000);
       for (int n = 0; n < PORTS; n++)
         if (MARK_PORTS[n])
           port_write(n, THRESH, {thresh[n][31:15], 7'd127, thresh[n][7:0]});
-      core_wait(300);
     end
     finish_run();
   endtask
@@ -3632,20 +3872,25 @@ module dmp_tb;
   // at +20 ppm against tx_clk at -100 ppm, so deletion holds the FILL_HIGH floor, and gaps
   // come every 2,000 client cycles. On ports 4 to 7 the payload runs at -20 ppm against
   // +100 ppm, so insertion holds the FILL_LOW floor, and PERIOD is 40,000. Each burst is
-  // placed so that a gap starts between 10 cycles before it and its end, and the payload
-  // then pauses until it is back on its line. No overflow, no underrun and no lost block
-  // are allowed.
-  localparam int GAP_BURSTS = 3;
+  // placed so that a gap starts between 10 cycles before it and its end, at an offset drawn
+  // for the burst, and the payload then pauses until it is back on its line. A burst may
+  // start anywhere in the swing above its floor, so many of them are needed to reach the top
+  // of it. No overflow, no underrun and no lost block are allowed.
+  localparam int GAP_BURSTS = 10;
   localparam int FAST_GAP_PERIOD = 2000;
   localparam int SLOW_GAP_PERIOD = 40000;
-  localparam int PHASE_PERIOD = 4000;
+  localparam int PHASE_PERIOD = 2000;
   localparam int PHASE_LEAD = 600;
-  localparam int GAP_OFFSETS [4] = '{-10, 30, 65, 99};
+  localparam int GAP_OFFSET_FIRST = -10;
   localparam int PLACE_SLACK = 6;
+  localparam int BURST_SETTLE = 400;
 
   longint gap_seen_core [PORTS];
   int     gap_seen_count [PORTS];
   int     valid_low_cycles [PORTS];
+  int     gap_bursts;
+  int     bursts_met [PORTS];
+  int     bursts_dropped [PORTS];
 
   // Client-side gap starts in core cycles, for placing the bursts
   function automatic void watch_gap_word(int n);
@@ -3682,19 +3927,16 @@ module dmp_tb;
   endtask
 
   // A burst of BURST_CYCLES full-bus words starting so that the gap expected at gap_core
-  // starts offset cycles into it. The payload owes nothing when the burst starts, so that
-  // the burst takes it exactly 100 full-bus cycles ahead of its line.
-  task automatic burst_at_gap(int n, longint gap_core, int offset);
+  // starts offset cycles into it. The payload stands on its line when the burst starts, so
+  // that the burst takes it exactly 100 full-bus cycles ahead of it. placed is where the gap
+  // came as the client saw it, the first one after the gap numbered count.
+  task automatic burst_at_gap(int n, longint gap_core, int offset, int count, output int placed);
     longint start;
-    int placed;
-    int count;
 
     start = gap_core - offset;
     while (core_cycles < start)
       @(posedge core_clk);
-    count = gap_seen_count[n];
-    if (drive_credit[n] < 0.0)
-      drive_credit[n] = 0.0;
+    drive_credit[n] = 0.0;
     full_words[n] = 0;
     drive_over_count[n] = 1;
     drive_mode[n] = DRIVE_FULL;
@@ -3705,23 +3947,28 @@ module dmp_tb;
     if (full_words[n] != BURST_CYCLES)
       fail($sformatf("port %0d: %0d full-bus words in the burst", n, full_words[n]));
 
-    // The placement is judged on the gap as the client sees it
-    if (offset >= 0)
-      wait_gap_after(n, count, 400);
+    wait_gap_after(n, count, 400);
     placed = int'(gap_seen_core[n] - start);
     if (placed < offset - PLACE_SLACK || placed > offset + PLACE_SLACK)
       fail($sformatf("port %0d: the marker gap came %0d core cycles into the burst, %0d was planned", n, placed, offset));
-    note($sformatf("port %0d: burst from core cycle %0d with the marker gap %0d cycles into it", n, start, placed));
   endtask
+
+  function automatic string burst_floor(int n);
+    return (n >= 4) ? "FILL_LOW" : "FILL_HIGH";
+  endfunction
 
   // With PERIOD 40,000 the gaps are placed through MARKER. A PERIOD of 256 starts a gap at
   // once, since the period counter is past it, and 40,000 is written back at that gap. Before
   // each burst a PERIOD of PHASE_PERIOD puts the next gap at PHASE_PERIOD client cycles after
-  // the last one, which leaves the buffer time to settle on its floor, and 40,000 is written
-  // back once that gap has begun.
+  // the last one, and 40,000 is written back once that gap has begun. Each burst is timed
+  // from the last gap the client saw, so that rounding does not add up over the bursts.
   task automatic bursts_at_gaps(int n);
+    logic [31:0] value;
     bit slow;
     int count;
+    int offset;
+    int placed;
+    int errors;
     longint gap_core;
 
     slow = (n >= 4);
@@ -3729,34 +3976,65 @@ module dmp_tb;
     if (slow)
       port_write(n, MARKER, {4'h0, 4'd4, 7'h0, 17'd256});
     wait_gap_after(n, count, slow ? 400 : 2 * tx_periods_in_core_cycles(FAST_GAP_PERIOD));
-    gap_core = gap_seen_core[n];
     if (slow)
       program_markers(n);
 
-    for (int burst = 0; burst < GAP_BURSTS; burst++) begin
-      gap_core += longint'(real'(slow ? PHASE_PERIOD : FAST_GAP_PERIOD) * core_per_tx(n));
+    for (int burst = 0; burst < gap_bursts; burst++) begin
+      count = gap_seen_count[n];
+      gap_core = gap_seen_core[n] + longint'(real'(slow ? PHASE_PERIOD : FAST_GAP_PERIOD) * core_per_tx(n));
+      offset = bench_random.range(GAP_OFFSET_FIRST, BURST_CYCLES - 1);
       if (slow) begin
         while (core_cycles < gap_core - PHASE_LEAD)
           @(posedge core_clk);
         port_write(n, MARKER, {4'h0, 4'd4, 7'h0, 17'(PHASE_PERIOD)});
       end
-      burst_at_gap(n, gap_core, GAP_OFFSETS[(n + burst) % 4]);
+      errors = error_blocks[n];
+      burst_at_gap(n, gap_core, offset, count, placed);
       if (slow)
         program_markers(n);
+      if (placed >= GAP_OFFSET_FIRST && placed < BURST_CYCLES)
+        bursts_met[n]++;
+
+      // Drops of the burst, read once the payload is back on its line and the buffer has
+      // passed the burst on
+      core_wait(BURST_SETTLE);
+      port_read(n, CNT_FLOW, value);
+      if (value != 0)
+        port_write(n, CNT_FLOW, 32'h0);
+      errors = error_blocks[n] - errors;
+      note($sformatf("port %0d burst %0d from the %s floor: the marker gap came %0d core cycles into it, %0d overflows, %0d underruns, %0d error blocks at the client",
+                     n, burst, burst_floor(n), placed, value[15:0], value[31:16], errors));
+      if (value != 0 || errors != 0) begin
+        bursts_dropped[n]++;
+        fail($sformatf("port %0d burst %0d from the %s floor, with the marker gap %0d core cycles into it: %0d overflows, %0d underruns, %0d error blocks at the client",
+                       n, burst, burst_floor(n), placed, value[15:0], value[31:16], errors));
+      end
     end
-    core_wait(1200);
+    core_wait(800);
   endtask
 
   task automatic test_burst_gap();
     logic [31:0] value;
     int done;
 
-    watchdog_cycles = 40000;
+    if (!$value$plusargs("gap_bursts=%d", gap_bursts))
+      gap_bursts = GAP_BURSTS;
+    watchdog_cycles = 16000 + gap_bursts * 4400;
     packet_max = 600;
+    // The fast payload keeps the client's marker share, so deletion also takes out the reads
+    // that the short periods stop, and every gap finds the buffer on the FILL_HIGH floor. The
+    // slow payload leaves room for the gaps that the bursts meet, one in every PHASE_PERIOD,
+    // so the four words of each gap drain again and the next gap finds the FILL_LOW floor.
+    // A payload that followed the share of PERIOD instead put the fast ports between the
+    // floors and the slow ones near FILL_HIGH.
     for (int n = 0; n < PORTS; n++) begin
-      set_markers(n, (n < 4) ? FAST_GAP_PERIOD : SLOW_GAP_PERIOD, 4, 1);
+      set_markers(n, (n < 4) ? FAST_GAP_PERIOD : SLOW_GAP_PERIOD, 4, 0);
+      if (n >= 4)
+        payload_marker_share[n] = 4.0 / real'(PHASE_PERIOD);
       tx_ppm[n] = (n < 4) ? -100 : 100;
       payload_ppm[n] = (n < 4) ? 20 : -20;
+      bursts_met[n] = 0;
+      bursts_dropped[n] = 0;
     end
     apply_clock_settings();
     apply_reset(16);
@@ -3767,8 +4045,10 @@ module dmp_tb;
     // The gap checks would take the phase-setting periods for faults
     for (int n = 4; n < PORTS; n++)
       expect_gaps(n, 0);
-    for (int n = 0; n < PORTS; n++)
+    for (int n = 0; n < PORTS; n++) begin
       port_write(n, CNT_FLOW, 32'h0);
+      error_blocks[n] = 0;
+    end
     done = 0;
     for (int n = 0; n < PORTS; n++)
       fork
@@ -3782,9 +4062,11 @@ module dmp_tb;
       core_wait(16);
 
     for (int n = 0; n < PORTS; n++) begin
+      note($sformatf("port %0d: %0d of %0d bursts met a marker gap from the %s floor, %0d of them with drops",
+                     n, bursts_met[n], gap_bursts, burst_floor(n), bursts_dropped[n]));
       port_read(n, CNT_FLOW, value);
       if (value != 0)
-        fail($sformatf("port %0d: %0d overflows and %0d underruns over bursts that meet a marker gap", n, value[15:0], value[31:16]));
+        fail($sformatf("port %0d: %0d overflows and %0d underruns after bursts that meet a marker gap", n, value[15:0], value[31:16]));
       expect_events(n, 5'h0, 5'h07, "after bursts that meet a marker gap");
     end
     finish_run();
@@ -3960,6 +4242,7 @@ module dmp_tb;
     for (int n = 0; n < PORTS; n++) begin
       restart_watch[n] = 0;
       restart_span_check[n] = 0;
+      release_watch[n] = 0;
       restart_faults[n] = 0;
       scoreboard[n] = null;
       payload[n] = null;
@@ -3976,6 +4259,7 @@ module dmp_tb;
     "workload":  test_workload();
     "ppm":       test_ppm();
     "lock":      test_lock();
+    "relock":    test_relock();
     "transcode": test_transcode();
     "late_tx":   test_late_tx();
     "resets":    test_resets();

@@ -19,7 +19,7 @@ fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload ppm lock resets ecc overflow:overflow_marked registers markers burst:burst_gap transcode late_tx restart_gap:restart_lead)
+  runs=(workload ppm lock:relock resets ecc overflow:overflow_marked registers markers burst:burst_gap transcode late_tx restart_gap:restart_lead)
 fi
 
 # The package goes first; the kit cells come from the unit tests' stand-ins
