@@ -39,15 +39,18 @@ set tx [at_mean_arrival tx_clk]
 # in the built trees. The top leaves the payload's nets alone, so the hold
 # buffers go in here, on the short paths only, where the byte count's way to
 # the gearbox's clock gate keeps its setup. That way and the byte count's
-# hold-padded short paths have 30 ps less here than the data, because the top's
-# lag at SS took 20 ps more than its budget in flat timing, and 2.9 ps more than
-# 20 in the top's own report of a later layout. The data's short paths are padded
-# against an input 15 ps early, since the top's own input buffer alone fell 1.3 ps
-# short of the hold that our view asked at 10 ps.
-set_input_delay {*}$core -max 340 [get_ports pld_data*]
+# hold-padded short paths have 30 ps less here than the data had, because the
+# top's lag at SS took 20 ps more than its budget in flat timing, and 2.9 ps more
+# than 20 in the top's own report of a later layout. The data's short paths are
+# padded against an input 15 ps early, since the top's own input buffer alone fell
+# 1.3 ps short of the hold that our view asked at 10 ps, and with that padding a
+# data bit missed setup by 0.8 ps in flat timing, so the data take 5 ps more too.
+# The byte count's short paths are padded against an input 11 ps early, since the
+# top's buffer of pld3_bytes[6] alone met our view's hold by 0.0 ps at 10 ps.
+set_input_delay {*}$core -max 345 [get_ports pld_data*]
 set_input_delay {*}$core -max 370 [get_ports pld_bytes*]
 set_input_delay {*}$core -min -15 [get_ports pld_data*]
-set_input_delay {*}$core -min -10 [get_ports pld_bytes*]
+set_input_delay {*}$core -min -11 [get_ports pld_bytes*]
 
 # rate-buffer write port, to the SRAMs in the top
 # The SRAM clocks lead our registers by design, so setup counts the longest lead at SS

@@ -26,6 +26,11 @@ set eco_input_hold_scene func_FF
 set eco_input_setup_target 30
 set eco_input_hold_keep 10
 
+# payload inputs whose hold at FF the partition's view meets by less than this (ps)
+# take slower buffers, keeping this much setup at SS (ps)
+set eco_input_hold_target 4
+set eco_input_setup_keep 3
+
 # partitions' clock buffers, which may take a slower flavour to meet the latest pin
 set eco_partition_clock_buffers {partition_clock_*}
 

@@ -282,3 +282,106 @@ proc speed_up_delay_cells {setup_scene target keep} {
     }
   }
 }
+
+# Payload input buffers that meet the partition's hold too closely
+# The top leaves the payload's nets to no hold repair, so an input whose hold at
+# FF stays under the target after the routes takes a slower flavour of its own
+# buffers, whose pins are drawn alike, as long as its setup at SS keeps setup_keep.
+proc slow_early_inputs {pattern hold_target setup_keep} {
+  global eco_input_setup_scene eco_input_hold_scene
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_mode func
+  set slowed 0
+  set short 0
+  foreach port [get_ports $pattern] {
+    set port_name [get_full_name $port]
+    if {[input_slack $port_name min $eco_input_hold_scene] >= $hold_target} {
+      continue
+    }
+    incr short
+    foreach inst [input_chain $block $port_name] {
+      if {[input_slack $port_name min $eco_input_hold_scene] >= $hold_target} {
+        break
+      }
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> base flavour]} {
+        continue
+      }
+      set old [$inst getMaster]
+      set best $old
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach slower [lrange {SL L R} [expr {[lsearch {SL L R} $flavour] + 1}] end] {
+        set master [$db findMaster ${base}_ASAP7_75t_$slower]
+        if {$master eq "NULL" || [pin_shapes $master] ne [pin_shapes $old]} {
+          continue
+        }
+        $inst swapMaster $master
+        if {[input_slack $port_name max $eco_input_setup_scene] < $setup_keep} {
+          break
+        }
+        set best $master
+        if {[input_slack $port_name min $eco_input_hold_scene] >= $hold_target} {
+          break
+        }
+      }
+      $inst swapMaster $best
+      # A buffer already at the slowest flavour may take the delay cell of its width.
+      if {[input_slack $port_name min $eco_input_hold_scene] < $hold_target
+          && [regexp {^BUFx([234])_ASAP7_75t_(SL|L|R)$} [$best getName] -> size last]} {
+        set delay [$db findMaster HB${size}xp67_ASAP7_75t_$last]
+        if {$delay ne "NULL" && [$delay getWidth] == [$best getWidth]} {
+          $inst swapMaster $delay
+          if {[input_slack $port_name max $eco_input_setup_scene] < $setup_keep} {
+            $inst swapMaster $best
+          } else {
+            set best $delay
+            lappend ::early_input_delays [list $inst $old]
+          }
+        }
+      }
+      $inst setDoNotTouch $held
+      if {$best ne $old} {
+        incr slowed
+        puts [format "early inputs: %s %s %s -> %s, hold %.1f ps, setup %.1f ps" $port_name [$inst getName] \
+          [$old getName] [$best getName] [input_slack $port_name min $eco_input_hold_scene] \
+          [input_slack $port_name max $eco_input_setup_scene]]
+      }
+    }
+  }
+  puts "early inputs: $short inputs under $hold_target ps of hold, $slowed buffers slowed"
+
+  # A delay cell's pins are drawn apart from the buffer's, so extraction names any
+  # net that the swap left open, and that cell goes back.
+  if {![info exists ::early_input_delays] || ![llength $::early_input_delays]} {
+    return
+  }
+  set failed [catch {with_output_to_variable text {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }} message]
+  set open {}
+  foreach {all net_name} [regexp -all -inline {RCX-05[0-9]+\] Net (\S+) } $text] {
+    lappend open $net_name
+  }
+  set restored 0
+  foreach record $::early_input_delays {
+    lassign $record inst old
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string map {\\ {}} [$net getName]] in $open} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $old
+        $inst setDoNotTouch $held
+        incr restored
+        break
+      }
+    }
+  }
+  puts "early inputs: [llength $::early_input_delays] delay cells, [llength $open] nets open, $restored put back"
+  if {$failed && !$restored} {
+    error "early inputs: extraction failed with no delay cell to put back: $message"
+  }
+  write_spef $::env(RESULTS_DIR)/eco_early_inputs.spef
+  read_spef $::env(RESULTS_DIR)/eco_early_inputs.spef
+}
