@@ -326,18 +326,28 @@ proc slow_early_inputs {pattern hold_target setup_keep} {
         }
       }
       $inst swapMaster $best
-      # A buffer already at the slowest flavour may take the delay cell of its width.
+      # A buffer already at the slowest flavour may take the delay cell of its width,
+      # from the fastest flavour on.
       if {[input_slack $port_name min $eco_input_hold_scene] < $hold_target
           && [regexp {^BUFx([234])_ASAP7_75t_(SL|L|R)$} [$best getName] -> size last]} {
-        set delay [$db findMaster HB${size}xp67_ASAP7_75t_$last]
-        if {$delay ne "NULL" && [$delay getWidth] == [$best getWidth]} {
+        set buffer $best
+        foreach delay_flavour {SL L R} {
+          set delay [$db findMaster HB${size}xp67_ASAP7_75t_$delay_flavour]
+          if {$delay eq "NULL" || [$delay getWidth] != [$buffer getWidth]} {
+            continue
+          }
           $inst swapMaster $delay
           if {[input_slack $port_name max $eco_input_setup_scene] < $setup_keep} {
-            $inst swapMaster $best
-          } else {
-            set best $delay
-            lappend ::early_input_delays [list $inst $old]
+            break
           }
+          set best $delay
+          if {[input_slack $port_name min $eco_input_hold_scene] >= $hold_target} {
+            break
+          }
+        }
+        $inst swapMaster $best
+        if {$best ne $buffer} {
+          lappend ::early_input_delays [list $inst $old]
         }
       }
       $inst setDoNotTouch $held
