@@ -26,6 +26,9 @@ set eco_input_hold_scene func_FF
 set eco_input_setup_target 30
 set eco_input_hold_keep 10
 
+# payload input buffers that keep this much hold at FF (ps) take SLVT for setup
+set eco_input_fast_hold_keep 12
+
 # payload inputs whose hold at FF the partition's view meets by less than this (ps)
 # take slower buffers, keeping this much setup at SS (ps)
 set eco_input_hold_target 4

@@ -395,3 +395,39 @@ proc slow_early_inputs {pattern hold_target setup_keep} {
   write_spef $::env(RESULTS_DIR)/eco_early_inputs.spef
   read_spef $::env(RESULTS_DIR)/eco_early_inputs.spef
 }
+
+# Payload input buffers with hold to spare
+# Flat timing reads some payload bits' setup a few ps worse than the partition's
+# view does, where the partition pads the short path inside. Every payload input
+# buffer whose hold at FF keeps hold_keep with the fastest flavour of its cell
+# takes that flavour.
+proc speed_up_inputs {pattern hold_keep} {
+  global eco_input_hold_scene
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_mode func
+  set faster 0
+  foreach port [get_ports $pattern] {
+    set port_name [get_full_name $port]
+    foreach inst [input_chain $block $port_name] {
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base flavour]} {
+        continue
+      }
+      set old [$inst getMaster]
+      set master [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$master eq "NULL" || [pin_shapes $master] ne [pin_shapes $old]} {
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      if {[input_slack $port_name min $eco_input_hold_scene] < $hold_keep} {
+        $inst swapMaster $old
+      } else {
+        incr faster
+      }
+      $inst setDoNotTouch $held
+    }
+  }
+  puts "fast inputs: $faster payload input buffers take SLVT"
+}

@@ -89,6 +89,9 @@ if {[info exists eco_partition_clock_buffers]} {
 if {[info exists eco_input_ports]} {
   relax_input_delay_cells $eco_input_ports
 }
+if {[info exists eco_input_fast_hold_keep]} {
+  speed_up_inputs $eco_input_ports $eco_input_fast_hold_keep
+}
 if {[info exists eco_input_hold_target]} {
   slow_early_inputs $eco_input_ports $eco_input_hold_target $eco_input_setup_keep
 }
