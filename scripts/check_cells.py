@@ -27,17 +27,30 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 THRESHOLDS = {"_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT"}
 
 
+CHECK = "check_cells"
+
+
 class Results:
+    """Each failure is printed under a key (check_cells.LEVEL.ITEM) where the item has
+    one, else under the bare check name, which no row of signoff/pending can list."""
+
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.keys = 0
 
-    def check(self, name, passed, detail):
+    def check(self, name, passed, detail, key=None):
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
         if passed:
             self.passed += 1
         else:
             self.failed += 1
+            self.keys += 1
+            print(f"failure {CHECK + '.' + key if key else CHECK}: {name}: {detail}")
+
+    def close(self):
+        print(f"{self.passed} passed, {self.failed} failed")
+        print(f"{CHECK}: {self.keys} failure{'' if self.keys == 1 else 's'} by key")
 
     def note(self, name, detail):
         print(f"      {name}: {detail}")
@@ -197,7 +210,7 @@ def main():
         figures = measure(args.def_file, macros, sites)
     except (OSError, ValueError, KeyError, IndexError) as error:
         results.check(f"{args.level} cells", False, f"{args.def_file} could not be read: {error}")
-        print(f"{results.passed} passed, {results.failed} failed")
+        results.close()
         return 1
 
     cells = figures["cells"]
@@ -212,13 +225,14 @@ def main():
     if figures["other_threshold"]:
         mix += f", {figures['other_threshold']} cells of no threshold suffix"
     results.check(f"{args.level} SLVT share", share <= MAX_SLVT_SHARE,
-                  f"{share:.1f}% of cells ({slvt} of {cells}), target at most {MAX_SLVT_SHARE:.0f}% ({mix})")
+                  f"{share:.1f}% of cells ({slvt} of {cells}), target at most {MAX_SLVT_SHARE:.0f}% ({mix})",
+                  f"{args.level}.slvt_share")
 
     # hold buffers
     hold_share = 100.0 * figures["hold_area"] / figures["cell_area"]
     results.check(f"{args.level} hold buffers", hold_share < MAX_HOLD_AREA_SHARE,
                   f"{hold_share:.2f}% of cell area ({figures['hold']} cells, {figures['hold_area']:.1f} um2), "
-                  f"target under {MAX_HOLD_AREA_SHARE:.0f}%")
+                  f"target under {MAX_HOLD_AREA_SHARE:.0f}%", f"{args.level}.hold_buffers")
 
     # utilization: cells and taps over the core outside macros
     results.note(f"{args.level} utilization", f"{figures['utilization']:.1f}% of {figures['free_area']:.1f} um2 "
@@ -240,7 +254,7 @@ def main():
                 results.check(f"{args.level} starting utilization", False,
                               f"{args.floorplan} could not be read: {error}")
 
-    print(f"{results.passed} passed, {results.failed} failed")
+    results.close()
     return 1 if results.failed else 0
 
 
