@@ -10,8 +10,12 @@ the plan, worked on paper. Each row held for the plan as it was reviewed, and
 its fix is part of the Pollux-DMP specification. Rows C1 to C10 are the
 findings of a review of the parts changed at closure (the clock split, the
 SRAM write clocks as a group, the bump pattern and the payload input ECO), by a
-reviewer who saw the requirements and those parts only. Where a row names no
-test or run, it is open.
+reviewer who saw the requirements and those parts only. Rows D1 to D4 are the
+findings of a review of the settle release inside a word and the two-stage
+overflow stop (packer and encoder), by a reviewer with no part in them, who
+worked cycle cases through the RTL and ran the write and read sides' unit
+benches with a bursty reader, flushes and lock losses at a late stop. Where a
+row names no test or run, it is open.
 
 Testbench runs are named by their ``+test=`` argument of the top-level
 testbench. The lock sweep is the reference model's test in
@@ -329,3 +333,32 @@ testbench. The lock sweep is the reference model's test in
        state reaches the receivers in that window either.
      - ``make check-cdc`` (directed event bench, every tx cycle 1 to 24 after
        the reset at 16 phases); ``make check-four-state-bench``
+   * - D1
+     - With one ev_overflow per episode, ``ev_idle_deleted`` (masked by
+       ev_overflow) counted deletions in the later overflow and late-stop
+       cycles of an episode, 54 at seed 1 of a bench with a bursty reader.
+     - minor
+     - Masked by a registered copy of the drop itself.
+     - ``make check-write-side``
+   * - D2
+     - The specification's Overflow section ended a drop below 66, where the
+       RTL ends an episode only below 64, which is what lets the ending word
+       pass the encoder's stop.
+     - minor
+     - Text corrected to 64 within an episode.
+     - Specification, section Overflow
+   * - D3
+     - The Full-bus burst section still gave the single stop at 64 and a
+       short room from the high floor.
+     - minor
+     - Section rebuilt on the packer's and the encoder's stops.
+     - ``+test=burst`` chained with ``burst_gap``
+   * - D4
+     - The read side's unit bench (``tests/unit/rate_tb.sv``) expected the
+       stream back at a word boundary and failed on the release inside a word
+       at every seed; no make target runs it.
+     - minor
+     - Its model takes the release word's lead blocks as Local Fault; seeds 1
+       to 8 pass when run by hand. It still has no make target (open).
+     - ``tests/unit/rate_tb.sv`` by hand; ``+test=lock`` chained with
+       ``relock`` in the top-level bench

@@ -207,20 +207,20 @@ line names. For the layout in the hand-off manifest the references are:
 ========  =====  ========  ===================================================================  ============
 Level     Mode   Clock     Reference pin                                                        Off the mean
 ========  =====  ========  ===================================================================  ============
-dmp_top   func   core_clk  ``u_csr7.east_req_data[0]$_DFF_P_/CLK``                              0.1 ps
-dmp_top   func   cfg_clk   ``u_regs.bus_addr_q[10]$_DFFE_PP_/CLK``                              0.0 ps
-dmp_top   func   tx_clk_0  ``u_rbuf0.codeword[3].u_ded_gray.gray[0]$_DFF_P_/CLK``               4.7 ps
-dmp_top   func   tx_clk_1  ``u_rbuf1.codeword[3].u_ded_gray.gray[3]$_SDFF_PP0_/CLK``            0.9 ps
-dmp_top   func   tx_clk_2  ``u_rbuf2.codeword[1].u_sec_gray.gray[3]$_DFF_P_/CLK``               5.0 ps
-dmp_top   func   tx_clk_3  ``u_rbuf3.codeword[3].u_sec_gray.gray[3]$_DFF_P_/CLK``               4.4 ps
-dmp_top   func   tx_clk_4  ``u_rbuf4.codeword[3].u_ded_gray.gray[3]$_DFF_P_/CLK``               3.2 ps
-dmp_top   func   tx_clk_5  ``u_rbuf5.u_lock_sync.stage2$_DFF_P_/CLK``                           0.5 ps
-dmp_top   func   tx_clk_6  ``u_rbuf6.u_underrun_gray.gray[0]$_DFF_P_/CLK``                      4.2 ps
-dmp_top   func   tx_clk_7  ``u_rbuf7.codeword[0].u_ded_gray.gray[3]$_DFF_P_/CLK``               3.4 ps
-dmp_top   shift  scan_clk  ``u_rbuf1.codeword[2].u_ded_receiver.u_sync.stage2[0]$_DFF_P_/CLK``  0.7 ps
-dmp_port  func   core_clk  ``u_wr_pack.place_blocks[380]$_DFF_P_/CLK``                          0.0 ps
-dmp_port  func   tx_clk    ``u_ecc_dec.check_data[446]$_DFF_P_/CLK``                            0.0 ps
-dmp_port  shift  scan_clk  ``u_ecc_enc.wr_addr[0]$_DFFE_PP_/CLK``                               7.2 ps
+dmp_top   func   core_clk  ``u_rbuf0.codeword[2].u_ded_receiver.u_sync.stage1[2]$_DFF_P_/CLK``  0.4 ps
+dmp_top   func   cfg_clk   ``u_regs.bus_data_q[10]$_DFFE_PP_/CLK``                              0.0 ps
+dmp_top   func   tx_clk_0  ``u_rbuf0.codeword[3].u_sec_gray.gray[0]$_DFF_P_/CLK``               5.6 ps
+dmp_top   func   tx_clk_1  ``u_rbuf1.u_inserted_gray.gray[0]$_SDFF_PP0_/CLK``                   4.3 ps
+dmp_top   func   tx_clk_2  ``u_rbuf2.codeword[1].u_sec_gray.gray[1]$_DFF_P_/CLK``               5.0 ps
+dmp_top   func   tx_clk_3  ``u_rbuf3.codeword[2].u_sec_gray.gray[0]$_DFF_P_/CLK``               4.6 ps
+dmp_top   func   tx_clk_4  ``u_rbuf4.u_lock_sync.stage2$_DFF_P_/CLK``                           4.5 ps
+dmp_top   func   tx_clk_5  ``u_clkrst.u_tx_rst5.stages[1]$_DFF_PN0_/CLK``                       2.6 ps
+dmp_top   func   tx_clk_6  ``u_rbuf6.rd_gray[1]$_DFFE_PP_/CLK``                                 3.6 ps
+dmp_top   func   tx_clk_7  ``u_rbuf7.u_wr_gray_sync.stage2[1]$_DFF_P_/CLK``                     4.4 ps
+dmp_top   shift  scan_clk  ``u_rbuf4.sec_count[5]$_DFF_P_/CLK``                                 0.5 ps
+dmp_port  func   core_clk  ``u_gearbox.block_data[3]$_DFF_P_/CLK``                              0.0 ps
+dmp_port  func   tx_clk    ``u_rate_adapt.cli_data[359]$_SDFF_PP0_/CLK``                        0.0 ps
+dmp_port  shift  scan_clk  ``u_wr_pack.fill_high[4]$_DFF_P_/CLK``                               1.2 ps
 ========  =====  ========  ===================================================================  ============
 
 "Off the mean" is the largest distance from the mean over SS, TT and FF.
@@ -232,17 +232,17 @@ A pin behind a clock gate that case analysis holds open is not taken. In shift
 mode scan_en holds the test enable of every clock gate at 1, and OpenSTA and
 OpenROAD then pass no rising edge through the gate, so they drop every budget
 that counts from a pin behind it, without a message. The resolution takes the
-register nearest the mean among those that no held gate feeds in its place. In
-the partition's shift mode that is ``u_ecc_enc.wr_addr[0]`` for
-``u_ecc_enc.wr_data[68]``, 7.2 ps off the mean at SS in place of 5.1 ps.
+register nearest the mean among those that no held gate feeds in its place.
 
 ``make check-handoff-sdc`` reads each hand-off SDC in OpenSTA with the helper's
 folder barred, and fails on an error or an unknown object. It then times each
 routed level, the top through the partition's views, one corner a session, at
 SS for setup and at FF for hold in both modes, and compares the worst slack of
 every path group with the project's SDC in the same session. They must agree
-within 5 ps, which covers the pin distances above and, in shift mode, the
-helper's own mean in OpenSTA, which leaves out the registers behind held gates.
+within the pin's distance stated in the SDC plus 4 ps, which covers the two
+timers' means: the pins are chosen on the router's timer, the chip's tools and
+the check time in OpenSTA, and the top's scan_clk mean differed by 3.5 ps
+between them on this layout.
 
 Reset
 -----
@@ -327,21 +327,6 @@ Known limits
    * - Limit
      - Effect
      - What the chip can do
-   * - A full-bus burst of 100 core cycles that starts at the top of the
-       high floor's swing and meets a marker gap can reach the overflow stop
-       level by up to 0.2 words (specification, section Full-bus burst)
-     - An overflow drop of the rest of the burst's frame, closed by an error
-       block, and an overflow count
-     - Keep full-bus bursts a few cycles under 100, or treat an overflow
-       count as a lost packet
-   * - An overflow drop counts every cycle at which it ends and starts again
-       while the stop figure stays at 64 as a new episode, where the
-       specification's section Overflow counts one
-     - CNT_FLOW.OVERFLOW and EVENTS.OVERFLOW rise many times in one long
-       overflow (66 to 155 counts in the bench's overflow_marked run), and
-       the client sees an error block at each true end of a drop
-     - Read any overflow count as at least one lost packet, not as a count
-       of episodes
    * - After an underrun the read side resumes on the first word that its
        fill shows. A write-pointer bit that resolves a cycle late in the
        synchronizer can keep the next word out of the fill for a cycle

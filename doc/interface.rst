@@ -647,7 +647,8 @@ Address base + 0x10.
      - OVERFLOW
      - W1C
      - 0
-     - The write side dropped input at a full buffer
+     - The write side began to drop input at a full buffer (once for each
+       overflow episode)
    * - 0
      - LOCK_LOSS
      - W1C
@@ -721,7 +722,9 @@ Address base + 0x1C.
      - OVERFLOW
      - RC
      - 0
-     - Overflow episodes, one for each drop at a full buffer
+     - Overflow episodes, one for each drop at a full buffer, from the
+       first word not written to the write that ends the drop with an error
+       block
 
 ECC_COUNT
 ---------

@@ -510,10 +510,14 @@ late. These delays set the thresholds.
      - Gray register (one tx cycle), two stages (up to two core cycles) and the
        ``wr_fill`` register, up to 1.28 + 3 x 0.68 = 3.3 ns
      - 2.6 read words not yet in ``wr_fill``
-   * - Read pointer to the stop decision
+   * - Read pointer to the packer's stop
      - as to ``wr_fill``, and the packer's registered compare, up to
        1.28 + 4 x 0.68 = 4.0 ns
-     - 3.1 read words not yet seen by the stop decision
+     - 3.1 read words not yet seen by the packer's stop
+   * - Read pointer to the encoder's stop
+     - as to ``wr_fill``
+     - 2.6 read words not yet seen, four core cycles fresher than the
+       packer's
    * - Read side's reads to ``rd_fill``
      - ``rd_ptr`` register, from which ``rd_fill`` is formed
      - none
@@ -533,10 +537,11 @@ cycles to the latency and are what the adapter holds through a gap.
 Here the content is the write pointer less the read pointer. A given content
 is seen differently on each side. With reads and writes at the client rate,
 the read side sees ``rd_fill`` as the content less 2.5, and the write side sees
-``wr_fill`` as the content plus 2.6 less 0.5. For its stop decision the write
-side adds every decision that ``wr_fill`` does not yet include, so the figure it
-tests is the content plus the 2.1 words not yet in ``wr_ptr`` plus 3.1, about
-the content plus 5.2.
+``wr_fill`` as the content plus 2.6 less 0.5. For its stop the packer adds
+every decision that ``wr_fill`` does not yet include, so the figure it tests
+is the content plus the 2.1 words not yet in ``wr_ptr`` plus 3.1, about the
+content plus 5.2. The encoder tests ``wr_fill`` and the write of its own
+cycle, which is the content plus 2.6 at the client rate.
 
 Payload at the port
 -------------------
@@ -604,9 +609,13 @@ payload is on or behind its line. The insertion at that moment sets the
 buffer's base as in steady state, with the content between the floor and the
 floor plus a word, and the lead goes out as Local Fault. We take
 S = **256** (327.6 ns, 484 core cycles), which leaves 123 cycles of margin.
-After the S cycles the read side goes on sending Local Fault until a word
-starts between packets, and from that word on it passes the stream. With
-frames of up to 1,518 bytes that takes up to 24 words more.
+After the S cycles the read side goes on sending Local Fault up to the first
+block boundary between packets, and from that boundary on it passes the
+stream. The boundary can fall inside a word, since a stream whose packets
+span whole words (108-byte frames are 16 blocks) can keep every word boundary
+inside a packet. The blocks of that word before the boundary go out as Local
+Fault too, and any idles that the word's insertion adds come after them. With
+frames of up to 1,518 bytes the boundary comes within 24 words.
 
 High threshold
 --------------
@@ -625,20 +634,22 @@ to the client is about 6 plus 6 = 12 tx cycles and the write pipeline.
 Full-bus burst
 --------------
 
-A full-bus burst must not reach the stop level of the overflow rule, where the
-write side's figure is 64, so a word is written only while that figure is 63
-or less. The figure is ``wr_fill`` of the cycle before plus the decisions of
-the five cycles that it does not yet include, 2.6 words at the client rate. In
-100 core cycles (67.8 ns) the burst decides 99.6 words while 53.0 are read at
-tx_clk less 100 ppm, a gain of 46.6 words. A marker gap inside the burst stops
-4 reads more. A burst can start anywhere in the swing above a floor, which is
-a word at the low floor and two at the high one.
+A full-bus burst must not reach the stop level of the overflow rule. While the
+stream runs, the packer writes a word while its figure is 65 or less, and the
+encoder writes it while ``wr_fill`` and its own write of the cycle are 63 or
+less (section Overflow). The packer's figure is ``wr_fill`` of the cycle before
+plus the decisions of the five cycles that it does not yet include, 2.6 words
+at the client rate. In 100 core cycles (67.8 ns) the burst decides 99.6 words
+while 53.0 are read at tx_clk less 100 ppm, a gain of 46.6 words. A marker
+gap inside the burst, or one shortly before it whose words the credit has not
+yet removed, stops 4 reads more. A burst can start anywhere in the swing above
+a floor, which is a word at the low floor and two at the high one.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Stop figure of a burst of 100 cycles
+   * - Packer's figure in a burst of 100 cycles
      - From the low floor
      - From the high floor
    * - Lowest ``wr_fill`` at the floor
@@ -656,15 +667,28 @@ a word at the low floor and two at the high one.
    * - Figure at the peak, without / with a gap
      - 57.8 / 61.8
      - 59.2 / 63.2
-   * - Room below 63, without / with a gap
-     - 5.2 / 1.2
-     - 3.8 / -0.2
+   * - Room below 65, without / with a gap
+     - 7.2 / 3.2
+     - 5.8 / 1.8
 
 The low floor's ``wr_fill`` is counted with the longest delays on both
-pointers. A burst from the top of the high floor's swing that meets a marker
-gap can therefore reach the stop level by up to 0.2 words, and the port then
-drops its input as the section Overflow describes. A lower ``FILL_HIGH``
-would put deletion on the insertion floor.
+pointers. The encoder sees each word four cycles after the packer, and while
+reads flow that is at least two reads later, so its view of the peak lies two
+words or more below the packer's figure and leaves the same room below 63.
+When a gap falls in the burst's last cycles the reads stop for both, but the
+gap's four tx cycles (7.5 core cycles) outlast the read pointer's way to
+``wr_fill``, so at its end the encoder sees every read made before it and its
+view is the content and the words of its own two stages. Neither stop is
+reached from either floor. A lower ``FILL_HIGH`` would put deletion on the
+insertion floor.
+
+The testbench's ``burst_gap`` part places 100-cycle bursts so that a marker
+gap falls from 10 cycles before each to its end, four ports from each floor.
+With 40 bursts a port at seeds 1 to 4 (``BLOCK_LANES`` = 2, a probe of the
+packer's figure bound into the bench) the figure peaked at 63 from the high
+floor and 61 from the low one, against the table's 63.2 and 61.8, and no
+burst overflowed. Before the encoder's stop, the same part at
+``BLOCK_LANES`` = 1 and seed 4 dropped twice on one port; it passes now.
 
 The window of 256 core cycles is longer than a burst and its return (100 plus
 88 cycles) and the write side's view delay (6 cycles). Every window that
@@ -685,16 +709,31 @@ inserted again later, which costs nothing but counts.
 Overflow
 --------
 
-The write side adds to ``wr_fill`` the words it has decided to write that
-``wr_fill`` does not yet include. When a word is ready and that sum is 64 or
-more, the word is not written. The sum never falls below the content, because
-the writer counts the words in flight and the synchronizer delay of the read
-pointer only makes the fill look higher, so the buffer can fill all 64 words
-and nothing overwrites an unread word. The 7-bit pointers tell a full buffer
-from an empty one. The port then drops its input up to the next start, idle
-or ordered-set block at which the sum is below 64 again, writes an error block as the first block after the drop
-and raises ``ev_overflow`` once for the episode. The error block ends the cut
-packet. Words dropped by a flush are not overflows.
+The write side stops in two places. The packer adds to ``wr_fill`` the words
+it has decided to write that ``wr_fill`` does not yet include, and when a word
+is ready and that sum is 66 or more, the word is not written. The encoder,
+four cycles later, writes a word only if ``wr_fill``, with the write of the
+same cycle that it does not hold yet, is 63 or less. Otherwise it cancels the
+word and the words behind it in the pipeline, and the packer takes its pointer
+back to that word and drops from there. ``wr_fill`` never falls below the
+content, because the synchronizer delay of the read pointer only makes the
+fill look higher, so the encoder's check lets the buffer fill all 64 words and
+nothing overwrites an unread word. The 7-bit pointers tell a full buffer from
+an empty one.
+
+The packer's figure may run two words over the buffer because the encoder
+sees the read pointer four cycles later, and reads at the client rate free two
+words or more in that time. The packer's stop is therefore the usual one, and
+the encoder's stops a burst only when reads have stopped as well, in a marker
+gap or with tx_clk stopped.
+
+Either stop opens an episode. The port drops its input up to the next start,
+idle or ordered-set block at which the packer's sum is below 64 again, writes
+an error block as the first block after the drop and raises ``ev_overflow``
+once for the episode, which ends with that write. A drop can meet the stop
+level again at each start, idle or ordered set before it ends, and none of
+these counts again. The error block ends the cut packet. Words dropped by a
+flush are not overflows.
 
 Throughput
 ==========
@@ -1057,22 +1096,28 @@ ends before the partition's edge gets a positive minimum.
      - Derivation
    * - ``pld_data``
      - core
-     - input 340 ps
-     - input -10 ps
-     - Top input 260 ps plus up to 80 ps through the north buffer row. For
+     - input 345 ps
+     - input -15 ps
+     - Top input 260 ps plus up to 80 ps through the north buffer row, and
+       5 ps that the hold padding below cost one bit in flat timing. For
        hold, the top's input at 0 ps against its own mean register. The two
        levels' trees scale differently with the corner, so that register lags
        the partition's registers by about 100 ps at SS and leads the
        gearbox's registers by up to 57 ps at FF in the built trees. The
        partition pads the short paths, and the top leaves the payload's nets
        unbuffered, because a hold buffer ahead of the fan-out would also delay
-       the byte count's way to the gearbox's clock gate.
+       the byte count's way to the gearbox's clock gate. At -10 ps the top's
+       input buffer alone missed the partition view's hold by 1.3 ps at FF,
+       so the data take 5 ps more.
    * - ``pld_bytes``
      - core
-     - input 360 ps
-     - input -10 ps
-     - As for ``pld_data``, with 20 ps more for setup, which the top's lag at
-       SS takes beyond its budget on the way to the clock gate. Flat timing
+     - input 370 ps
+     - input -11 ps
+     - As for ``pld_data`` before its last 5 ps, with 30 ps more for setup, which the top's lag at
+       SS takes beyond its budget on the way to the clock gate (20 ps in flat
+       timing, and 22.9 ps in the top's own report of a later layout). For
+       hold 1 ps more than the data had, since the top's input buffer alone
+       met the view's hold at FF by 0.0 ps at -10 ps. Flat timing
        holds both ports' setup at SS and hold at FF.
    * - ``cli_data``, ``cli_valid``
      - tx
