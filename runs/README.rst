@@ -27,6 +27,9 @@ CI flow at ``a55748b``    dmp_top   placed      +25.9   0        n/a     n/a    
 `release_1_0`_            dmp_top   release     +4.1    0        +8.6    159       0     6,593
 `signoff_repaired`_       dmp_port  sign-off    +26.8   0        +5.5    0         0     7,628
 `signoff_repaired`_       dmp_top   sign-off    +3.4    0        -1.3    n/a       0     6,407
+`signoff_rtl_repairs`_    dmp_top   routed ECO  +14.8   0        +4.0    n/a       0     6,418
+`signoff_rtl_repairs`_    dmp_port  sign-off    +24.1   0        +6.2    0         0     7,676
+`signoff_rtl_repairs`_    dmp_top   sign-off    +9.3    0        +4.0    n/a       0     6,418
 ========================  ========  ==========  ======  =======  ======  ========  ====  ==========
 
 The first two sign-off rows are the earlier whole runs (partition at
@@ -46,9 +49,13 @@ SIGNOFF PASS. The crossing runs with late synchronizer bits are in
 `cdc_jitter`_, and the three errors of release 1.0 in `power_up_counts`_,
 `relock_underrun`_ and `overflow_burst`_. The two ``signoff_repaired`` rows
 are the whole runs on the layouts of the repaired RTL, the partition at
-``5ce914a`` (SIGNOFF PASS) and the top at ``5912f79`` (hold at FF open).
+``5ce914a`` (SIGNOFF PASS) and the top at ``5912f79`` (hold at FF open). The
+``signoff_rtl_repairs`` rows are the top's own final report after its ECO
+stage at ``9c3d3da``, and the whole runs of one ``make signoff`` on the layouts
+of the RTL with the settle release, the episode count and the late stop.
 
 .. _place_first: place_first.rst
+.. _signoff_rtl_repairs: signoff_rtl_repairs.rst
 .. _dmp_port_route: dmp_port_route.rst
 .. _equivalence: equivalence.rst
 .. _dmp_top_route: dmp_top_route.rst
