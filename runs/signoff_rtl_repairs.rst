@@ -122,8 +122,8 @@ at seeds 1 and 3 of the overflow run::
   FAIL  rate-buffer crossings with late synchronizer bits (make check-cdc, 18.4 min)
         check_cdc.none_jitter.overflow.seed3 failed and is not listed
 
-The empty-buffer check and the write side's unit bench had not finished when
-this record was written.
+The empty-buffer check (17.6 min) and the write side's unit bench passed,
+which closed the run.
 
 Not run: the bench at other seeds inside the sign-off runs (the bench's
 ``burst_gap`` part at ``+seed=4 +gap_bursts=40`` was run by hand, above and
