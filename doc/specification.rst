@@ -682,14 +682,6 @@ view is the content and the words of its own two stages. Neither stop is
 reached from either floor. A lower ``FILL_HIGH`` would put deletion on the
 insertion floor.
 
-The testbench's ``burst_gap`` part places 100-cycle bursts so that a marker
-gap falls from 10 cycles before each to its end, four ports from each floor.
-With 40 bursts a port at seeds 1 to 4 (``BLOCK_LANES`` = 2, a probe of the
-packer's figure bound into the bench) the figure peaked at 63 from the high
-floor and 61 from the low one, against the table's 63.2 and 61.8, and no
-burst overflowed. Before the encoder's stop, the same part at
-``BLOCK_LANES`` = 1 and seed 4 dropped twice on one port; it passes now.
-
 The window of 256 core cycles is longer than a burst and its return (100 plus
 88 cycles) and the write side's view delay (6 cycles). Every window that
 overlaps a burst therefore also sees the fill before the burst or after its
@@ -1098,27 +1090,29 @@ ends before the partition's edge gets a positive minimum.
      - core
      - input 345 ps
      - input -15 ps
-     - Top input 260 ps plus up to 80 ps through the north buffer row, and
-       5 ps that the hold padding below cost one bit in flat timing. For
-       hold, the top's input at 0 ps against its own mean register. The two
-       levels' trees scale differently with the corner, so that register lags
-       the partition's registers by about 100 ps at SS and leads the
-       gearbox's registers by up to 57 ps at FF in the built trees. The
-       partition pads the short paths, and the top leaves the payload's nets
-       unbuffered, because a hold buffer ahead of the fan-out would also delay
-       the byte count's way to the gearbox's clock gate. At -10 ps the top's
-       input buffer alone missed the partition view's hold by 1.3 ps at FF,
-       so the data take 5 ps more.
+     - Top input 260 ps, up to 80 ps through the north buffer row and 5 ps
+       for the hold padding's delay. For hold, the top's input at 0 ps
+       against its own mean register and the top's input buffer alone, whose
+       earliest arrival at FF the -15 ps covers. The two levels' trees scale
+       differently with the corner, so that register lags the partition's
+       registers by about 100 ps at SS and leads the gearbox's registers by
+       up to 57 ps at FF in the built trees. The partition pads the short
+       paths. The top puts no hold buffer on the payload's nets, since one
+       ahead of the fan-out would also delay the byte count's way to the
+       gearbox's clock gate; its ECO stage gives each payload input
+       buffer a threshold flavour by its hold at FF and turns an early one
+       into the delay cell of its width (``pld3_data[491]`` takes HB4xp67 on
+       the present layout), keeping 3 ps of setup at SS.
    * - ``pld_bytes``
      - core
      - input 370 ps
      - input -11 ps
-     - As for ``pld_data`` before its last 5 ps, with 30 ps more for setup, which the top's lag at
-       SS takes beyond its budget on the way to the clock gate (20 ps in flat
-       timing, and 22.9 ps in the top's own report of a later layout). For
-       hold 1 ps more than the data had, since the top's input buffer alone
-       met the view's hold at FF by 0.0 ps at -10 ps. Flat timing
-       holds both ports' setup at SS and hold at FF.
+     - Top input 260 ps, up to 80 ps through the north buffer row and 30 ps
+       that the top's lag at SS takes beyond its budget on the way to the
+       gearbox's clock gate. For hold as for ``pld_data``, with -11 ps
+       covering the byte count's earliest arrival at FF through the top's
+       input buffer alone. Flat timing holds both ports' setup at SS and hold
+       at FF.
    * - ``cli_data``, ``cli_valid``
      - tx
      - output 580 ps

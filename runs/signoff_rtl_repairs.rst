@@ -24,22 +24,22 @@ Each row is a run of ``make ci-flow`` from the change named. The figures are
 the top's own final report (core_clk, setup at SS and hold at FF, with the
 partition's views) and, where it ran, flat timing of both netlists.
 
-=========================================  =============  ===========  ===============================
-Change                                     Top setup      Top hold     Flat timing
-=========================================  =============  ===========  ===============================
-New RTL, data's hold against -15 ps        -2.9 ps        +2.3 ps      not run
+=========================================  =============  =============  ===============================
+Change                                     Top setup      Top hold       Flat timing
+=========================================  =============  =============  ===============================
+New RTL, data's hold against -15 ps        -2.9 ps        +2.3 ps        not run
 (was -10)                                  (pld6_bytes)
-Byte count's budget 370 ps (was 360)       +8.5 ps        +2.0 ps      setup -0.8 ps (pld5_data[490])
-Data's budget 345 ps (was 340)             +4.0 ps        -0.0 ps      not run
+Byte count's budget 370 ps (was 360)       +8.5 ps        +2.0 ps        setup -0.8 ps (pld5_data[490])
+Data's budget 345 ps (was 340)             +4.0 ps        -0.0 ps        not run
                                                           (pld3_bytes)
-Byte count's hold against -13 ps           -18.7 ps       n/a          not run
+Byte count's hold against -13 ps           -18.7 ps       n/a            not run
                                            (56 paths)
-Byte count's hold against -11 ps           +0.9 ps        -1.7 ps      not run
+Byte count's hold against -11 ps           +0.9 ps        -1.7 ps        not run
                                                           (pld3_data)
-ECO: early inputs take slower flavours,    +0.9 ps        +4.0 ps      setup -0.6 ps (pld5_data[134])
+ECO: early inputs take slower flavours,    +0.9 ps        +4.0 ps        setup -0.6 ps (pld5_data[134])
 and an RVT buffer a delay cell
-ECO: inputs with 12 ps of hold take SLVT   +14.8 ps       +4.0 ps      pass (103 of 103)
-=========================================  =============  ===========  ===============================
+ECO: inputs with 12 ps of hold take SLVT   +14.8 ps       +4.0 ps        pass (103 of 103)
+=========================================  =============  =============  ===============================
 
 Each move of a partition budget changes the partition's own hold padding and
 input buffering at the payload pins, so the top's window moved by several ps
@@ -125,6 +125,30 @@ at seeds 1 and 3 of the overflow run::
 The empty-buffer check (17.6 min) and the write side's unit bench passed,
 which closed the run.
 
+The top's power analysis read 502.0 mW at TT, as in release 1.0's run
+(499.9 mW). The run of ``runs/signoff_repaired.rst`` had read 178.5 mW; the
+cause of that one low reading was not traced.
+
 Not run: the bench at other seeds inside the sign-off runs (the bench's
-``burst_gap`` part at ``+seed=4 +gap_bursts=40`` was run by hand, above and
-in the specification's section Full-bus burst).
+``burst_gap`` part at ``+seed=4 +gap_bursts=40`` was run by hand, in the
+section Full-bus burst below).
+
+Full-bus burst
+--------------
+
+The bench's ``burst_gap`` part places 100-cycle bursts so that a marker gap
+falls from 10 cycles before each to its end, four ports from each floor
+(specification, section Full-bus burst). Runs by hand of the bench with a
+probe of the packer's stop figure bound into it:
+
+* the RTL with the encoder's late stop, 40 bursts a port (``+gap_bursts=40``)
+  at seeds 1 to 4, ``BLOCK_LANES`` = 2: the figure peaked at 63 from the high
+  floor and 61 from the low one, against the specification's 63.2 and 61.8,
+  and no burst overflowed;
+* the same part at ``BLOCK_LANES`` = 1 with ``+seed=4 +gap_bursts=40``: on the
+  RTL before the encoder's late stop (before ``352b1eb``) one port dropped
+  twice; on the present RTL it passes;
+* at its default seed the part passes on the RTL before the encoder's late
+  stop too, whose bursts peaked at a packer figure of 63 under that RTL's
+  stop at 64, so the bench's own runs do not tell the two apart (README,
+  section Status, Open).
