@@ -47,14 +47,13 @@ of the top names four points along each pad as the supply sources, and the
 flow's power step writes that list (``signoff/dmp_top_power_sources.toml``,
 412 VDD and 408 VSS points).
 
-We chose the stagger because the drop at the worst point, a partition's supply
-pins, came mostly from the spreading along M9 between bump rows and from the
-partition's own pins. Bumps in aligned rows 50 um apart left 18.5 mV on VDD;
-the staggered grid gave 14.5 mV on VDD and 13.2 mV on VSS in release 1.0's
-sign-off, and gives 14.7 mV and 13.4 mV in the sign-off of the present layout,
-whose power analysis reads 502.0 mW (one earlier run read 178.5 mW; the cause
-of that low reading was not traced). Whether
-the chip's bump rules allow pads 18 um apart is for the chip team to confirm.
+The bumps are staggered because the drop at the worst point, a partition's
+supply pins, comes mostly from the spreading along M9 between bump rows and
+from the partition's own pins: bumps in aligned rows 50 um apart left 18.5 mV
+on VDD. The staggered grid gives 14.7 mV on VDD and 13.4 mV on VSS in the
+sign-off of the present layout, whose power analysis reads 502.0 mW at TT.
+Whether the chip's bump rules allow pads 18 um apart is for the chip team to
+confirm.
 The straps between the bumped ones, and M8 straps 1.8 um wide every 10.8 um,
 spread the current over the partitions.
 
@@ -62,8 +61,9 @@ The static drop is budgeted at 3% of 0.63 V per rail, 18.9 mV, and split into
 15.8 mV in the top and 3.2 mV in the partition, because the two drops add at
 the partition's pins. In the sign-off of the present layouts, the top's
 14.73 mV and the partition's 2.30 mV make 17.03 mV on VDD (2.70% of 0.63 V),
-and 13.40 and 1.92 mV make 15.32 mV on VSS (2.43%), which leaves 1.9 mV. Sign-off analyses the drop at the typical corner and states it as a
-share of that corner's 0.7 V, so its percentages are not shares of the budget.
+and 13.40 and 1.92 mV make 15.32 mV on VSS (2.43%), which leaves 1.9 mV.
+Sign-off analyses the drop at the typical corner and states it as a share of
+that corner's 0.7 V, so its percentages are not shares of the budget.
 Each SRAM is counted at 2 mW, and the nine SRAMs under each partition make
 about 4 W/mm2 in the south strip, which is why the strip has its own M5 and M6
 straps.
